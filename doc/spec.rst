@@ -1,0 +1,766 @@
+Gossau-BHS specification
+========================
+
+Gossau-BHS is the beam-hopping multicast scheduler of a regenerative payload
+processor, built in ASAP7 with the 7.5-track library for 800 MHz at SS (0.63 V,
+100 C). It contains eight hopper partitions (``bhs_hopper``), one per hopping
+transmitter, and the top logic (``bhs_top``) around them, about 206,000 cells
+and 72 SRAM macros in all. The buffer manager hands the top one descriptor per
+cycle, the top broadcasts it to the hoppers, and each hopper queues a pointer on
+every one of its footprints that belongs to the descriptor's multicast group.
+At each dwell a hopper picks one footprint, reports it to the beamformer and
+streams the queued descriptors to its framer.
+
+We follow the release rule of NASA CR-190758, ISP Contention Analysis and
+Control, sections 4.2 and 4.5 (shared memory per beam). A descriptor is stored
+once in each hopper that queues it, together with a bitmap of the footprints
+that still owe a copy. Each copy clears one bit, and when the bitmap is empty
+the hopper frees the descriptor and returns a release token. The buffer manager
+frees the packet when every hopper that queued it has done so.
+
+What is seen at the ports and registers, with all cycle numbers, is given in
+the Gossau-BHS interface document. This page describes how the design meets it.
+The names below (``FOOTPRINTS``, the revisions ``base`` and ``aging``, the modes
+``func`` and ``shift``) are the ones used in the RTL, constraints and sign-off
+configurations.
+
+
+Top logic
+---------
+
+The top contains five units.
+
+Ingress
+    Takes ``bm_desc`` into a register at the north edge in the cycle after
+    acceptance (*a* + 1) and broadcasts it through a register at the centre of
+    the north strip (*a* + 2) and one register per hopper column (*a* + 3), so
+    every hopper sees ``bc_valid`` in *a* + 3. Each hopper returns its member
+    flag four cycles later (*a* + 7). The flags are summed on the way back
+    through a column stage and a centre stage and leave as ``bm_count`` in
+    *a* + 10. ``bm_ready`` is the registered AND of the eight space flags.
+    A space flag that falls at a hopper in cycle *s* reaches ``bm_ready`` in
+    *s* + 3, so a hopper can still receive six descriptors from *s* on, and it
+    keeps room for eight.
+
+Release merge
+    Holds a two-entry skid buffer per hopper. Its ``tok_ready`` is registered
+    and stays high while at most one entry is held, so a hopper can still pass
+    one token per cycle. A round-robin arbiter moves the skid heads into the
+    ``rel_`` output register.
+
+Slot unit
+    Counts cycles into slots and slots into superframes, and restarts slot 0
+    on ``slot_sync``. At each slot start *S* it sends one strobe register per
+    hopper, on wires of its own and outside the broadcast pipeline, so every
+    hopper sees ``ss_valid`` in *S* + 1 with the index of the starting slot
+    (``ss_index``) and of the one after it (``ss_next``). Both indices and the
+    slot length are fixed at the slot start.
+
+Register bridge
+    Takes requests in the ``reg_clk`` domain and crosses them to ``clk`` with a
+    four-phase level handshake (see `Register crossing`_). On the core side it
+    drives the top registers and a register bus to each hopper (``rb_``).
+    For a group-table access it also asks the ingress for a pair of borrowed
+    broadcast cycles, which reach ``bc_borrow`` four cycles after ``rb_valid``
+    reached the hopper.
+
+Reset unit
+    Synchronizes each reset pin in its own domain with a two-stage ``bhs_sync``
+    and sends the core reset to the hoppers through the same number of register
+    stages for every hopper, so that all eight leave reset in the same cycle.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` when
+it takes a request and raises a request level toward the core. The core side
+synchronizes the level, captures address and data when it accepts the request
+(they are stable while the level is high), performs the access and raises an
+acknowledge level, which it drops once the request level has fallen. The read
+data is held stable while the acknowledge level is high, so it crosses as a
+qualified bus. If the request level falls before the access has finished,
+which only happens when the ``reg_clk`` domain alone is reset, the core side
+finishes the access and does not raise the acknowledge. After its own reset the
+``reg_clk`` side raises a new request only once the synchronized acknowledge is
+low. A synchronized copy of the core reset forces ``reg_ack`` low and holds new
+requests back while the core domain is in reset.
+
+This handshake was chosen to fix DR-5 of the Gossau-BHS design review. Before
+it, a register-domain reset during a slow hopper access let the next access
+take the old acknowledge, and a reset between the two borrowed cycles of a
+group-table write could write a wrong mask.
+
+
+Hopper
+------
+
+A hopper serves ``FOOTPRINTS`` footprints (32 planned, 24 to 32 accepted) and
+holds 256 descriptor slots and 512 pointer nodes. Its units are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Module
+     - Work
+   * - Ingress
+     - ``bhs_hop_ingress``
+     - Registers the broadcast, reads the group table, masks the member mask,
+       returns the member and space flags, and pushes member descriptors with
+       their mask into a 16-entry FIFO
+   * - Allocate
+     - ``bhs_hop_queue``
+     - Takes a free descriptor slot, writes the descriptor and its initial
+       pending bitmap
+   * - Enqueue
+     - ``bhs_hop_queue``
+     - Pushes a pointer node onto each member footprint's list, two per cycle
+   * - Footprint state
+     - ``bhs_hop_queue``
+     - Per footprint: depth, head and tail node, head slot, head successors,
+       two candidate nodes
+   * - Dwell
+     - ``bhs_hop_dwell``
+     - Reads plan entries ahead, keeps the arrival estimates, picks the
+       footprint at each slot start and reports it on ``bf_``
+   * - Copy
+     - ``bhs_hop_queue``
+     - Pops the dwell footprint once per cycle, reads the descriptor, sends the
+       copy, clears the pending bit and frees the slot when the bitmap empties
+   * - Credit counter, release queue
+     - ``bhs_hop_queue``
+     - Counts credits, holds tokens for the top's skid
+   * - Registers
+     - ``bhs_hop_regs``
+     - Decodes the ``rb_`` bus, reaches the group table and plans, and reads
+       the counters
+
+Pipeline
+~~~~~~~~
+
+Cycle numbers count from the cycle *t* in which a descriptor is at
+``bc_valid`` (for the top, *t* = *a* + 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - *t*
+     - Broadcast captured in the hopper's input register
+   * - *t* + 1
+     - Group-table read of word ``group[9:2]``
+   * - *t* + 2
+     - Group ``group[1:0]`` selected from the 128-bit word, bits at and above
+       ``FOOTPRINTS`` cleared, result registered
+   * - *t* + 3
+     - Mask tested for zero, member flag and FIFO write registered
+   * - *t* + 4
+     - ``bc_member`` at the port. The descriptor is at the FIFO head and is
+       allocated: slot chosen, descriptor and initial bitmap written
+   * - *t* + 5
+     - First pair of pushes. A descriptor with *m* members takes ceil(*m* / 2)
+       cycles, and the FIFO head is popped with the last pair
+   * - *t* + 6
+     - Depth updated. The earliest pop of the new pointer
+   * - *t* + 7
+     - Bitmap checked. An emptied bitmap puts a token into the release queue
+   * - *t* + 8
+     - Earliest ``tok_valid``, so a token always reaches ``rel_`` after the
+       descriptor's count
+
+Allocation and enqueue overlap, so a stream of descriptors with one or two
+members each moves at one descriptor per cycle. ``bc_space`` is registered and
+high while the FIFO's free entries, less the member descriptors still in the
+ingress stages, number at least eight. When descriptor slots or nodes run short,
+allocate or enqueue waits at the FIFO head, the FIFO fills and the space flag
+falls, so ``bm_ready`` is low for the whole die until copies free enough.
+
+Slot start and pick
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - *S*
+     - Slot start at the top's slot unit
+   * - *S* + 1
+     - ``ss_valid`` at the hopper. Depth, estimate and the allowed mask of the
+       read-ahead plan entry are sampled and the 32 weights formed. The
+       estimates are halved at the end of the cycle. ``dwell_stop`` ends the
+       copies of the previous dwell
+   * - *S* + 2
+     - Weights compared in groups of eight
+   * - *S* + 3
+     - Final comparison, lowest index on a tie. The result goes into the report
+       registers
+   * - *S* + 4
+     - ``bf_valid`` at the hopper and top ports. ``dwell_start`` with the
+       footprint and the copy limit, and the first pop is issued
+   * - *S* + 7
+     - First ``copy_valid``
+
+The dwell unit keeps two plan entries read ahead: entry ``ss_next`` of the
+plan that will be active in that slot, and entry 0 of the plan that will be
+active at the next superframe start (the shadow when a swap is armed). It
+reads both in the first free cycles after each strobe. A register write to an
+entry that it holds is written into the held copy as well, and a change of
+``SWAP_ARM`` makes it read entry 0 again within four cycles. The swap at a
+slot-0 strobe follows the arm state of the last read of entry 0, so an arm in
+the last few cycles before a superframe start takes effect at the next one,
+which the interface allows.
+
+``dwell_stop`` blocks any pop in its own cycle (*S'* + 1 for the next slot
+start *S'*), so the last copy of a dwell leaves the port by *S'* + 3 and the
+first of the next dwell comes at *S'* + 7.
+
+First-copy budget
+~~~~~~~~~~~~~~~~~
+
+The interface allows 10 cycles from slot start to the first copy. The budget is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Step
+     - Cycles
+     - Why
+   * - Slot strobe to the hoppers
+     - 1
+     - One register stage, not the broadcast pipeline
+   * - Plan read
+     - 0
+     - Read ahead
+   * - Pick
+     - 3
+     - Weights, two comparison stages
+   * - First pointer node
+     - 0
+     - Head slot and head successors of every footprint in flops
+   * - Descriptor read
+     - 2
+     - Regfile read and a register at the copy engine
+   * - Copy output register
+     - 1
+     - Drives the port
+   * - Total
+     - 7
+     - 3 cycles left
+
+The three spare cycles cover the aging revision, although its pick keeps the
+same three stages (see `Aging revision`_). This budget fixed DR-1, where the
+strobe went through the broadcast pipeline and the first copy came in cycle 11
+or 12.
+
+Copy loop
+~~~~~~~~~
+
+A pop is issued in cycle *X* when the dwell is open, its footprint has a
+queued pointer, a credit is held, the dwell's copy limit has not been reached
+and the release queue has a free entry for every copy in flight, this one
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - *X*
+     - Descriptor read and bitmap read at the head slot. Node read of the next
+       head, chosen from the head's two successors by its successor-bank flag.
+       Credit, depth and limit count updated
+   * - *X* + 1
+     - Bitmap word out, footprint bit cleared in the slot's half, masked
+       write-back, or, when the half is now zero, no write-back, slot freed and
+       token queued. Descriptor out and registered. Next head's node out, which
+       gives the slot for the pop in *X* + 1
+   * - *X* + 2
+     - Copy output register loaded
+   * - *X* + 3
+     - ``copy_valid`` at the hopper and top ports
+
+Two recurrences close in one cycle and can't be pipelined, because a copy
+leaves every cycle and allocate may refill a slot just freed:
+
+1. bitmap read data, bit clear, empty test and write-back (data, mask and
+   write enable) into the same regfile, and
+2. node read data, successor selection by the registered flag and the next
+   node read address.
+
+Both run from an SRAM output to an SRAM input. In the typical-only views of the
+regfiles, with the 10% derate that sign-off applies to them, the budget is
+
+    1,250 - 240 (clock-to-output, 218 + 10%) - 55 (input setup, 50 + 10%)
+    - 40 (setup uncertainty) - 80 (skew inside a hopper) = 835 ps
+
+so we keep these paths at about 800 ps of logic and wire at SS. These
+figures are estimates, because the regfile views are typical-only.
+
+A hold never stalls a copy in flight. It only delays the next pop, so the
+three-cycle pipeline holds and copy windows never overlap.
+
+
+Memories
+--------
+
+Each hopper holds nine macros, 72 in all, each behind its wrapper. Macro pins
+are on the macro's west edge on M4, and macros block M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 22 14 36
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - Contents
+   * - Group-table slice
+     - 1
+     - ``fakeram_256x128``, single port
+     - 16.72 x 84.0
+     - Four 32-bit member masks per word, group *g* in word ``g[9:2]``, bits
+       ``[32 g[1:0] +: 32]``
+   * - Dwell plans
+     - 2
+     - ``fakeram7_128x64``, single port
+     - 16.72 x 21.6
+     - Entry *e* in word *e*: ``[31:0]`` allowed mask, ``[41:32]`` copy limit
+   * - Descriptors
+     - 2
+     - ``fakeregfile_128x64``, 1R1W
+     - 8.36 x 33.6
+     - Bank ``slot[7]``, word ``slot[6:0]``
+   * - Pending bitmaps
+     - 2
+     - ``fakeregfile_64x64``, 1R1W, masked
+     - 8.36 x 28.0
+     - Bank ``slot[7]``, word ``slot[6:1]``, half ``slot[0]``
+   * - Pointer nodes
+     - 2
+     - ``fakeregfile_128x64``, 1R1W, masked
+     - 8.36 x 33.6
+     - Bank ``node[8]``, word ``node[7:1]``, half ``node[0]``
+
+The macros come to 1,404.5 + 2 x 361.2 + 4 x 280.9 + 2 x 234.1 = 3,719 um2
+per hopper.
+
+Port schedule
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Macro and port
+     - Who uses it, and when
+   * - Group table
+     - Ingress reads one word in *t* + 1 for every broadcast descriptor. A
+       register access uses the two borrowed cycles, which carry no descriptor:
+       it reads the word in the first and, for a write, writes the merged word
+       back in the second. There is never a conflict
+   * - Plan (each)
+     - The dwell unit reads up to two entries after each strobe, and again
+       after a write to a held entry or a change of ``SWAP_ARM``. A register
+       access takes any other cycle, and completes within one slot because the
+       dwell unit uses at most a few cycles of each slot. A register write of
+       one word is a read-modify-write of the 64-bit entry, in two cycles
+   * - Descriptors, write
+     - Allocate, one descriptor per cycle, in the bank of its slot
+   * - Descriptors, read
+     - Copy, in the pop cycle *X*
+   * - Bitmaps, read
+     - Copy, in *X*
+   * - Bitmaps, write
+     - Copy's write-back in *X* + 1, masked to the slot's half, or allocate's
+       initial mask, masked to its half. See the bank rule below
+   * - Nodes, write
+     - Enqueue, one node per bank per cycle, masked to the node's half
+   * - Nodes, read
+     - Copy's successor chase, in *X*
+
+Bank rule for the bitmap write port. Allocate takes its slot from the bank
+whose write port the copy leaves free in that cycle, and otherwise from the
+bank with more free slots. When only the bank that the copy writes has a free
+slot, allocate waits one cycle. After one lost cycle, allocate takes the port
+and the copy unit issues no pop in the cycle before, so that no write-back
+falls on it. The worst case is one descriptor and one copy every two cycles
+in that hopper, and only while one bank is full and every copy of the other
+bank writes back (that is, its descriptor still has pending bits). A copy that
+empties a bitmap writes nothing, because the slot is rewritten by allocate
+before any reuse, so unicast traffic never meets this case. This is the fix of
+DR-3.
+
+The masked halves make back-to-back copies of the two descriptors of one
+bitmap word safe. A read of the word being written in the same cycle returns
+the old word, whose other half is correct. A descriptor is never read in the
+cycle of its own write-back, because a footprint's list holds a descriptor
+once and the first pop of a dwell comes three cycles after the last possible
+write-back of the previous dwell. A freed slot comes back only through
+allocate, whose bitmap write precedes any pointer to the slot.
+
+Pointer nodes
+~~~~~~~~~~~~~
+
+A node is 32 bits: ``[7:0]`` descriptor slot, ``[15:8]`` successor candidate
+in bank 0, ``[23:16]`` successor candidate in bank 1, ``[31:24]`` spare (the
+enqueue stamp in the aging revision, written as 0 in the base).
+
+Two pushes per cycle must be possible for any member set, with one write to
+each bank, so the bank of a push can't depend on the bank of the previous node
+of the same list. Every footprint therefore owns one unwritten candidate node
+in each bank at all times, and every node records both candidates that its
+footprint owned when it was written. A push works as follows:
+
+1. Lane 0 writes bank 0 and lane 1 writes bank 1. A single push goes to the
+   bank with more free nodes.
+2. The push writes its slot and the footprint's two current candidates into
+   the candidate of its bank, which becomes the new tail.
+3. The successor-bank flag of the old tail (512 flags in flops, because that
+   node is already written) records the bank used.
+4. The unused candidate stays with the footprint, and a new candidate is taken
+   from the free nodes of the bank just written. Each bank keeps a free
+   bitmap and one free node found ahead, so a push never waits for the search.
+
+A pop frees the head node, and the next head is the head's successor candidate
+in the bank that its flag names. The footprint state keeps the head's slot and
+both successor candidates in flops, so the first pop of a dwell needs no node
+read. When a pop empties a list in the same cycle in which a push adds to it,
+the head registers are loaded from the push, as for a push onto an empty list.
+A node written in cycle *Y* is read correctly from *Y* + 1, and the chase never
+needs it earlier.
+
+After reset, footprint *f* owns node *f* of bank 0 and node 256 + *f* of bank
+1 as its candidates, and the free bitmaps start without them. The candidates
+hold 2 x ``FOOTPRINTS`` = 64 nodes at all times, so the usable count is
+512 - 64 = 448 pointers per hopper, the reset value of ``NODE_FREE``. The
+first plan let footprints alternate banks in step, which made a broadcast to 32
+footprints take 32 cycles (DR-2).
+
+
+Arrival estimate and pick
+-------------------------
+
+The dwell unit keeps an 8-bit estimate per footprint from the registered
+``push_mask``. A push adds 1, saturating at 255. At each strobe the pick samples
+the estimates, which are then halved, and a push in that cycle is added after
+the halving. The weight is ``fp_depth`` plus the estimate, 10 bits wide (at most
+448 + 255), and the footprints that the plan entry allows and that have a
+non-zero depth take part. A footprint with ``fp_depth`` 0 is empty.
+
+The estimate lets a footprint that is filling quickly win against a deeper
+footprint that has stopped receiving, and the halving makes it forget about one
+half per slot. For example, a footprint that receives 6 pointers in every slot
+settles at an estimate of about 12 at its pick.
+
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+top balances its port registers against the hoppers' internal clock latency,
+which the hopper's timing views state. Every port path ends or starts at a
+register. Inside the die the budgets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Register
+   * - ``bm_``
+     - 500
+     - 710
+     - North edge, centre
+   * - ``rel_``
+     - 560
+     - 650
+     - North edge, beside ``bm_``
+   * - ``copy_`` and credits
+     - 680
+     - 530
+     - In the hopper at its south edge; the north row crosses the south row
+   * - ``bf_``, ``slot_sync``
+     - 625
+     - 585
+     - In the hopper (``bf_``), west strip (``slot_sync``)
+   * - ``reg_``
+     - 4,000
+     - 5,960
+     - West strip, ``reg_clk``
+
+The inside figure is 1,250 ps (10,000 ps for ``reg_``) less the outside delay
+and the 40 ps setup uncertainty. The north row's copy wires run about 120 um
+on M7 across the south row, with a repeater in the channel.
+
+Clock tree
+~~~~~~~~~~
+
+One tree runs from the ``clk`` pin on the west edge to every register. The top
+runs a trunk along the channel between the hopper rows and a spine up the west
+channel of each column to the hopper clock pins, at mid-height of each hopper's
+west edge. ``reg_clk`` clocks only the register bridge's front end.
+
+Insertion must stay within 600 ps at SS including the 5% late derate, which
+leaves 600 / 1.05 = 571 ps before derating. We plan 240 ps from the pin to the
+hopper clock pins and 325 ps inside a hopper, 565 ps in all, with at most one
+clock-gate level between a hopper's pin and any register. Skew must stay within
+100 ps over the die and 80 ps inside a hopper. The first plan's 250 + 330 ps
+came to 609 ps with the derate (DR-7). Our own insertion and skew script
+measures the routed design at SS with the derate at every level, and states its
+derate and driver convention.
+
+Clock gates sit close to a hopper's clock entry, so they see the clock about
+265 ps before the registers that launch their enables. Every gate enable
+therefore comes from a register placed next to its gate.
+
+Resets
+~~~~~~
+
+Every functional flop has a synchronous reset or none, because the kit's scan
+flops have no asynchronous reset. Each reset pin goes through a two-stage
+``bhs_sync`` in its own domain, so assertion and release both take effect a
+few cycles after the pin, with the clocks running. The core reset then passes
+the same number of register stages to every hopper. The hopper's ``rst_n`` is
+synchronous to ``clk``. While in reset, every valid and ready that leaves a
+block is low, and ``bc_space`` is low, so ``bm_ready`` rises only after every
+hopper is out of reset.
+
+Data registers, FIFO contents and the regfile contents carry no reset. The
+design never reads a word that it has not written since reset, except the
+group table and the plans, whose contents software owns and which survive
+every reset.
+
+Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Idle standard-cell power, with the queues empty and the slots running, must be
+at most 15% of the power at full load, because the payload flies eclipse on
+battery. Gating is coarse, one ``bhs_clock_gate`` per hopper unit (ingress,
+allocate and enqueue, copy, dwell, registers), each enabled by a registered
+work-pending flag, plus the fine gating that synthesis infers. The test enable
+of every gate is ``scan_en``.
+
+The credit input register and counter stay outside every gate, and so does the
+release queue until it has drained. The first plan gated them with the copy
+unit, so credits returned after the queues emptied were lost and the hopper
+never copied again (DR-6). The slot strobe input, the ``rb_`` input register
+and the reset stage are ungated as well. With the queues empty, only the slot
+unit, the strobes, the dwell unit's reads of up to two plan entries per slot and
+its three pick cycles, and the ungated registers above toggle. The ``test=idle``
+run gives the activity for the idle figure, and ``test=workload`` the one for
+full load.
+
+
+Floorplan
+---------
+
+Hopper outline
+~~~~~~~~~~~~~~
+
+The estimate is 24,000 cells, about 3,000 um2 with scan flops, and 3,719 um2 of
+macros. Utilization is the standard-cell area of the scan-inserted netlist,
+taps and ties included, over the core area less the macros and their halos.
+With a 1.35 um halo (five rows) around each macro, the halos cover about
+836 um x 1.35 um = 1,130 um2. At 50% utilization the core is
+
+    3,000 / 0.50 + 3,719 + 1,130 = 10,850 um2
+
+which we round to an outline of about 105 x 103 um. The aging revision adds
+about 8% of hopper logic, 3,240 um2, which gives 54% in the same outline
+against the limit of 56%. All of these figures are re-derived from the first
+synthesis.
+
+Macros stand at the edges with their pins toward the logic.
+
+* The group table stands at the west edge from the north edge down, pins facing
+  east (mirrored). The two plans stand beside it to the east, also at the north
+  edge. Ingress and the dwell unit sit east of them. The clock pin at
+  mid-height of the west edge enters on M6 above the group table.
+* The six 1R1W macros form two columns on the east side that face each other,
+  bank 1 mirrored with pins facing east and bank 0 at the east edge with pins
+  facing west. Each column holds one bank's descriptors, bitmaps and nodes
+  (95.2 um tall). The copy loop sits in the 30 um between them, because it
+  reads a node, a descriptor and a bitmap of either bank every cycle, and the
+  copy engine's output registers sit between the columns and the south edge.
+
+Pins: the north edge carries the broadcast, the register bus, the slot strobe,
+the member and space flags, the release tokens and the register responses. The
+south edge carries the copy port, the credit and the beamformer report. The west
+edge carries ``clk`` at mid-height, ``rst_n``, ``scan_en`` and ``scan_in``, and
+the east edge ``scan_out``. Hoppers route on M1 to M6.
+
+Die
+~~~
+
+The die is a 2:1 rectangle. Hoppers 0 to 3 form the north row and 4 to 7 the
+south row, all in R0, with 10 um channels (12 um at most). The top logic sits in
+strips of 16 um at the north, 6 um at the south, 20 um at the west and 6 um at
+the east. That gives
+
+    width  = 20 + 4 x 105 + 3 x 10 + 6 = 476 um
+    height = 16 + 2 x 103 + 10 + 6 = 238 um
+
+The ``bm_`` and ``rel_`` pins sit at the centre of the north edge. Each column's
+copy, credit and beamformer pins sit on the south edge under that column. The
+register port, ``slot_sync``, clocks, resets and scan sit on the west edge. The
+top routes on M1 to M7, so the south row's broadcast and release wires cross the
+north row on M7, and the north row's copy wires cross the south row on M7.
+Repeaters go only into channels and strips.
+
+
+Power grid
+----------
+
+Inside a hopper, M1 and M2 rails run along the rows with M5 and M6 straps
+above, and the M6 straps are the hopper's supply pins. The top adds M8 and M9,
+joined to the hopper M6 pins by via stacks, and is fed from a flip-chip bump
+array on M9.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 0.5% (3.2 mV) inside a hopper, from its M6 pins, and 2.5%
+(15.8 mV) in the top, from the bumps to the hopper pins. For IR we take 4 mW
+for each 256x128 macro and 2 mW for each other macro, as estimates.
+
+Macros alone put 4 + 8 x 2 = 20 mW on each hopper, 1.85 W/mm2 over its
+10,815 um2. The hot spot is the east side, where the six 1R1W macros (12 mW)
+and the copy loop between them take about 47 x 103 um:
+
+    12 mW / 4,840 um2 = 2.5 W/mm2, or about 4.0 A/mm2 at 0.63 V
+
+before the copy loop's own cells. This density sets the bump pitch and the M8
+and M9 strap widths. Bumps stand on a 40 um grid, VDD and VSS alternating in a
+checkerboard. The hot spot is 47 um wide, so every hopper's hot spot lies under
+at least one column of bumps, with at least two bumps of each supply over its
+103 um height. The M8 and M9 widths are set in the power-grid script and, like
+the bump sources, are estimates until the sign-off ``ir`` check has run at both
+levels with the bumps as sources (DR-8).
+
+
+Scan
+----
+
+The design is full scan, shifted at 100 MHz on both clocks, with muxed-D scan
+flops (``SDFH*``, whose output is inverted). A chain holds one clock domain
+only, and a synchronizer's first stage is never the last flop of a chain. A
+hopper has four chains, stitched in placement order, on ``scan_in[3:0]`` and
+``scan_out[3:0]``. The top joins chain *k* of the four hoppers of a row into top
+chain ``r*4+k``, and adds two chains of its own ``clk`` registers (bits 8 and 9)
+and one of its ``reg_clk`` registers (bit 10). The scan ports are declared in
+the RTL with outputs tied low until stitching. In shift mode ``scan_en`` opens
+every clock gate.
+
+
+Aging revision
+--------------
+
+The aging revision adds head-of-line aging to the pick. It awaits the
+operator's approval of the traffic policy, so both revisions ship, built in one
+floorplan with the same outline, pins, macro placement and power grid.
+
+* Each node carries an 8-bit enqueue stamp in its spare bits, the number of
+  slot starts since reset modulo 256.
+* The dwell unit keeps a head age per footprint, counted in slots. It is 0 for
+  an empty list, grows by one at each slot start while the list is not empty
+  and saturates at 255. At each pop that leaves the list non-empty it is
+  reloaded from the slot count less the new head's stamp, modulo 256, but an
+  age of 255 stays at 255. The first plan used the stamp difference alone, which
+  wraps after 256 slots, so a head that had waited 266 slots read as 10 and
+  lost its boost (DR-9).
+* A footprint whose age exceeds ``AGE_THRESHOLD`` has ``AGE_BOOST`` added to
+  its weight, and ``BOOSTED_PICKS`` counts the picks won by a footprint that
+  received a non-zero boost.
+
+The boost condition is kept in a register per footprint, updated every cycle,
+so the weight becomes a three-input sum in the first pick stage and the pick
+still reports in *S* + 4. The base RTL reserves the stamp field (written as 0)
+and the three register addresses (read as 0). The revision is a patch in
+``eco/`` that make applies to a copy of the RTL and testbench, rebuilt in the
+frozen floorplan of the base and signed off with the same limits plus a
+frozen table.
+
+
+Verification plan
+-----------------
+
+A SystemVerilog reference model comes first. It models the block at the level
+of the Gossau-BHS interface document (counts, pointer queues per hopper and
+footprint, pick with estimates, copy windows, credits, tokens, registers and
+plans) and is also the testbench's scoreboard, because the bench can't call
+out. The self-checking top-level testbench is written from the interface
+document by someone other than the RTL's author. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - What it does
+   * - ``test=workload``
+     - Sustained workload, prints the three bench figures and gives the
+       activity for power
+   * - ``test=idle``
+     - Queues empty with slots running, gives the idle activity
+   * - ``test=core_reset``
+     - ``rst_n`` alone in mid-traffic, then a descriptor and a register access
+       in the first cycle after it
+   * - ``test=reg_reset``
+     - ``reg_rst_n`` alone during a slow hopper access and during a group-table
+       write, then an access in the first cycle after it
+   * - ``test=registers``
+     - Every register, plan writes and swaps, group-table writes against
+       traffic
+   * - ``test=exhaust``
+     - Descriptor slots and nodes run out and recover
+   * - ``test=broadcast``
+     - Groups with every footprint, and repeated 16-member groups, with the
+       enqueue rate checked
+   * - ``test=backpressure``
+     - ``rel_ready`` low for long and random spans, token counts checked per
+       handle
+   * - ``test=bank_stress``
+     - One descriptor bank full while the dwell copies the other
+   * - ``test=late_credit``
+     - Credits returned after the queues emptied, then more traffic
+   * - ``test=slot_restart``
+     - ``slot_sync`` mid-superframe, with a swap at that boundary
+   * - ``test=footprint_mask``
+     - All-ones member and plan masks at the chosen ``FOOTPRINTS``
+
+The aging revision runs the same bench, and its ``test=registers`` adds a
+footprint starved for more than 256 slots, checking the boost and
+``BOOSTED_PICKS``.
+
+Two Murphi models are checked with ``make model`` outside CI, at the smallest
+size at which requests collide.
+
+Release protocol
+    Messages between buffer manager, top and two hoppers: descriptor, count,
+    copies and tokens, with two descriptors, two footprints per hopper and a
+    release port that may stall. A message that a state does not expect is an
+    error. It checks that every counted hopper returns exactly one token, no
+    token precedes its count, and the buffer manager frees each packet once.
+
+Hopper pipeline
+    Allocate, enqueue and copy cycle by cycle with all their tables: two
+    footprints, two banks of two descriptor slots (one bitmap word each) and two
+    banks of four nodes, with only the stalls and bypasses stated here (allocate
+    against the copy's write-back, the push loaded into an emptied head, the
+    release-queue room). It leaves out credits (always held), plans, estimates
+    and aging. It checks ownership of slots and nodes, bitmap contents, the
+    order of copies per footprint, and deadlock.
+
+Neither model has been run yet. Their findings, the choices made in writing
+them, and a test for each counterexample will be added here.
