@@ -1,0 +1,126 @@
+Gossau-BHS design review
+========================
+
+The first architecture plan was reviewed against the requirements before any
+design work, and every finding below was shown with a failing case. The
+Gossau-BHS specification carries each fix. The last column names the testbench
+run, model or flow check that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The slot strobe went through the three broadcast stages before the plan
+       read, pick, node read and descriptor read, so the first copy came 11 or
+       12 cycles after the slot start, against a limit of 10.
+     - The strobe has its own wires and one register stage, plan entries are
+       read ahead (entry 0 too, from the plan that will be active), and each
+       footprint's head slot and successors are kept in flops. Budget
+       1 + 0 + 3 + 0 + 2 + 1 = 7 cycles.
+     - ``FIGURE first_copy_cycles`` of ``test=workload`` in both revisions;
+       ``test=slot_restart`` (restart in mid-superframe with a swap at that
+       boundary).
+   * - DR-2
+     - high
+     - Each push took its next node from the other bank, so the lists of all
+       footprints changed banks in step. A broadcast to 32 footprints took 32
+       cycles, and any member set with 16 tails in one bank took one push per
+       cycle. Because ``bm_ready`` is the AND of all hoppers, one slow hopper
+       halved ingress for the whole die.
+     - Every node records a successor candidate in each bank, every footprint
+       owns one unwritten candidate per bank, and a push writes the candidate
+       of its lane's bank and sets the successor-bank flag of the old tail. Two
+       pushes per cycle for any member set.
+     - ``make model`` (hopper pipeline model); ``test=broadcast`` (every
+       footprint, and repeated 16-member groups, at ceil(*m* / 2) cycles per
+       descriptor).
+   * - DR-3
+     - medium
+     - The dwell copied bank-0 descriptors every cycle while bank 1 was full.
+       Allocate waited for the bitmap write port for the whole dwell, 60 to
+       120 cycles, and the space flag, and with it ``bm_ready`` for all hoppers,
+       stayed low.
+     - A copy that empties a bitmap writes nothing back. Allocate prefers the
+       bank whose port is free, then the bank with more free slots, and after
+       one lost cycle takes the port while the copy holds one cycle. Worst case
+       one descriptor and one copy every two cycles.
+     - ``make model`` (hopper pipeline model); ``test=bank_stress``;
+       ``FIGURE ingress_pct`` and ``FIGURE copy_pct`` of ``test=workload``.
+   * - DR-4
+     - medium
+     - With ``rel_ready`` low for 20 cycles the copy loop kept issuing, and
+       the tokens of unicast copies had nowhere to go, so they were lost and
+       packets were never freed. With ``rel_ready`` high, a one-entry skid with
+       a registered ready passed only one token every two cycles.
+     - Copies issue only while the release queue has room for every copy in
+       flight. The top keeps a two-entry skid per hopper with a registered
+       ready.
+     - ``test=backpressure`` (token count per handle against ``bm_count``);
+       ``make model`` (release protocol model).
+   * - DR-5
+     - high
+     - A reset of the register-port domain alone, while the core side was
+       still finishing a hopper access, let the next access take the old
+       acknowledge, and the new write was never made. A reset between the two
+       borrowed broadcast cycles could write a wrong group mask, because
+       address and data were read live across the crossing.
+     - The core side captures address and data when it accepts a request and
+       finishes an access whose request fell without acknowledging it. The
+       register-port side raises a new request only after the synchronized
+       acknowledge is low.
+     - ``test=reg_reset`` (during a slow hopper access and during a group-table
+       write, then an access in the first cycle after the reset);
+       ``test=core_reset`` (the same for ``rst_n`` alone).
+   * - DR-6
+     - high
+     - With the queues empty the copy unit's clock gate closed, and credits
+       returned afterwards hit a stopped clock. The count drifted to zero with
+       nothing outstanding, the hopper never copied again, and ``bm_ready``
+       stayed low for the die.
+     - The credit input register and counter, and the release queue until it
+       drains, stay outside the coarse gate and are counted in the idle power.
+     - ``test=late_credit``; ``test=idle`` for the idle power figure.
+   * - DR-7
+     - medium
+     - The planned insertion of 250 + 330 = 580 ps came to 609 ps with the 5%
+       late derate that the targets name, over the 600 ps limit.
+     - Budget of 571 ps before derate: 240 ps to the hopper pins and 325 ps
+       inside, with at most one clock-gate level. The insertion script states
+       its derate and driver convention.
+     - Own insertion and skew script on the flat routed design at SS with the
+       derate, at every level.
+   * - DR-8
+     - medium
+     - Macros alone put 1.85 W/mm2 on each hopper and about 2.5 W/mm2 over its
+       six 1R1W macros. Scaled from earlier kit figures, the top's drop came to
+       2.0 to 2.6% against a share of 2.0%, while a block's own drop was about
+       0.2% against 1.0%.
+     - Shares of 0.5% inside a hopper and 2.5% in the top. Bump pitch and M8 and
+       M9 strap widths derived from the hot spot over the 1R1W columns.
+     - ``signoff ir`` at both levels, with the bumps as sources at the top.
+   * - DR-9
+     - medium
+     - In the aging revision the 8-bit stamp wraps after 256 ticks, so a head
+       that had waited 266 ticks read as 10 ticks old and lost its boost while
+       it was the longest waiter.
+     - A saturating head-age count per footprint, reloaded from the stamp
+       difference at each pop and left saturated when the popped head's count
+       was.
+     - ``test=registers`` in the aging revision (a footprint starved for more
+       than 256 slots, with the boost and ``BOOSTED_PICKS`` checked).
+   * - DR-10
+     - medium
+     - With ``FOOTPRINTS`` below 32, group-table bits at and above
+       ``FOOTPRINTS`` set the member flag and pending bits that no copy
+       clears, so the slot leaked and ``bm_count`` promised a token that never
+       came.
+     - Bits at and above ``FOOTPRINTS`` are dropped on write and on lookup.
+     - ``test=footprint_mask`` (all-ones member masks); every run uses the
+       chosen ``FOOTPRINTS``.

@@ -1,0 +1,13 @@
+Gossau-BHS
+==========
+
+Gossau-BHS is the beam-hopping multicast scheduler of a regenerative payload
+processor. It contains eight hopper partitions and the top logic around them,
+in ASAP7 at 800 MHz.
+
+* `Gossau-BHS specification <spec.rst>`_ describes the units, pipeline,
+  memories, budgets, clocking, floorplan, power grid, scan and verification plan.
+* `Gossau-BHS interface <interface.rst>`_ gives the ports, timing, register map
+  and reset behaviour that the testbench checks, and defines the bench figures.
+* `Gossau-BHS design review <design_review.rst>`_ lists the findings against the
+  first plan, their fixes and the tests that cover them.
