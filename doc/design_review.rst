@@ -24,7 +24,7 @@ run, model or flow check that covers the finding.
        read ahead (entry 0 too, from the plan that will be active), and each
        footprint's head slot and successors are kept in flops. Budget
        1 + 0 + 3 + 0 + 2 + 1 = 7 cycles.
-     - ``FIGURE first_copy_cycles`` of ``test=workload`` in both revisions;
+     - ``FIGURE first_copy_cycles`` of ``test=workload`` in both revisions, and
        ``test=slot_restart`` (restart in mid-superframe with a swap at that
        boundary).
    * - DR-2
@@ -38,7 +38,7 @@ run, model or flow check that covers the finding.
        owns one unwritten candidate per bank, and a push writes the candidate
        of its lane's bank and sets the successor-bank flag of the old tail. Two
        pushes per cycle for any member set.
-     - ``make model`` (hopper pipeline model); ``test=broadcast`` (every
+     - ``make model`` (hopper pipeline model) and ``test=broadcast`` (every
        footprint, and repeated 16-member groups, at ceil(*m* / 2) cycles per
        descriptor).
    * - DR-3
@@ -51,7 +51,7 @@ run, model or flow check that covers the finding.
        bank whose port is free, then the bank with more free slots, and after
        one lost cycle takes the port while the copy holds one cycle. Worst case
        one descriptor and one copy every two cycles.
-     - ``make model`` (hopper pipeline model); ``test=bank_stress``;
+     - ``make model`` (hopper pipeline model), ``test=bank_stress``, and
        ``FIGURE ingress_pct`` and ``FIGURE copy_pct`` of ``test=workload``.
    * - DR-4
      - medium
@@ -62,7 +62,7 @@ run, model or flow check that covers the finding.
      - Copies issue only while the release queue has room for every copy in
        flight. The top keeps a two-entry skid per hopper with a registered
        ready.
-     - ``test=backpressure`` (token count per handle against ``bm_count``);
+     - ``test=backpressure`` (token count per handle against ``bm_count``) and
        ``make model`` (release protocol model).
    * - DR-5
      - high
@@ -76,7 +76,7 @@ run, model or flow check that covers the finding.
        register-port side raises a new request only after the synchronized
        acknowledge is low.
      - ``test=reg_reset`` (during a slow hopper access and during a group-table
-       write, then an access in the first cycle after the reset);
+       write, then an access in the first cycle after the reset), and
        ``test=core_reset`` (the same for ``rst_n`` alone).
    * - DR-6
      - high
@@ -86,7 +86,7 @@ run, model or flow check that covers the finding.
        stayed low for the die.
      - The credit input register and counter, and the release queue until it
        drains, stay outside the coarse gate and are counted in the idle power.
-     - ``test=late_credit``; ``test=idle`` for the idle power figure.
+     - ``test=late_credit``, and ``test=idle`` for the idle power figure.
    * - DR-7
      - medium
      - The planned insertion of 250 + 330 = 580 ps came to 609 ps with the 5%
@@ -122,5 +122,5 @@ run, model or flow check that covers the finding.
        clears, so the slot leaked and ``bm_count`` promised a token that never
        came.
      - Bits at and above ``FOOTPRINTS`` are dropped on write and on lookup.
-     - ``test=footprint_mask`` (all-ones member masks); every run uses the
+     - ``test=footprint_mask`` (all-ones member masks). Every run uses the
        chosen ``FOOTPRINTS``.

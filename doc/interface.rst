@@ -61,7 +61,7 @@ Bit *h* of a per-hopper vector belongs to hopper *h*, and its fields sit at
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable, also the test enable of every clock gate; 0 in
+     - Scan shift enable, also the test enable of every clock gate. Low in
        functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
@@ -335,6 +335,12 @@ well.
 
 A hopper pauses its copies while its release queue has no room for a token of
 every copy in flight, which happens only while ``rel_ready`` has been held low.
+
+A copy can also lose a cycle when allocate needs the same bitmap write port.
+This happens only while one of the hopper's two descriptor banks (slots 0 to 127
+and 128 to 255) is full and the dwell copies descriptors of the other bank that
+still have pending bits after the copy. In that worst case the hopper still
+sends at least one copy and takes at least one descriptor every two cycles.
 
 
 Release tokens

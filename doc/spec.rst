@@ -491,7 +491,8 @@ register. Inside the die the budgets are:
    * - ``copy_`` and credits
      - 680
      - 530
-     - In the hopper at its south edge; the north row crosses the south row
+     - In the hopper at its south edge. The north row's wires cross the
+       south row
    * - ``bf_``, ``slot_sync``
      - 625
      - 585
