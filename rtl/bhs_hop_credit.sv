@@ -1,0 +1,33 @@
+// Copy credits held by the hopper, clocked outside any gate
+module bhs_hop_credit (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       copy_credit,
+  input  logic       take,
+  output logic [5:0] credits,
+  output logic       credit_available
+);
+
+  logic credit_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credits <= '0;
+    end else begin
+      credit_in <= copy_credit;
+      credits <= credits + 6'(credit_in) - 6'(take);
+    end
+  end
+
+  assign credit_available = credits != '0;
+
+  // at most 63 outstanding
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && credits == '0));
+      assert (!(credit_in && !take && credits == '1));
+    end
+  end
+
+endmodule
