@@ -18,6 +18,7 @@ module bhs_hop_alloc
   input  logic [1:0]        port_busy,
   input  logic [9:0]        node_free,
   input  logic              enqueue_ready,
+  input  logic              enqueue_ready_soon,
   output logic              copy_hold,
 
   input  logic              slot_free_valid,
@@ -53,7 +54,7 @@ module bhs_hop_alloc
   logic [1:0] take;
   logic [1:0] usable;
   logic bank;
-  logic ready_but_port;
+  logic nodes_ok;
   logic load;
 
   logic [1:0] pair_sum [16];
@@ -104,9 +105,12 @@ module bhs_hop_alloc
   // bank choice
   assign usable = pick_valid & ~port_busy;
   assign bank = (usable == 2'b11) ? (slot_count[1] > slot_count[0]) : usable[1];
-  assign ready_but_port = held_valid && enqueue_ready && node_free >= 10'(held_count);
-  assign granted = ready_but_port && usable != 2'b00;
-  assign copy_hold = ready_but_port && usable == 2'b00 && pick_valid != 2'b00;
+  assign nodes_ok = node_free >= 10'(held_count);
+  assign granted = held_valid && nodes_ok && enqueue_ready && usable != 2'b00;
+
+  // The hold uses a register-only superset of enqueue_ready, because it sits in the copy engine's pointer-chase
+  // cycle. It can cost a copy cycle only while the node pools are empty.
+  assign copy_hold = held_valid && nodes_ok && enqueue_ready_soon && usable == 2'b00 && pick_valid != 2'b00;
 
   assign take[0] = granted && !bank;
   assign take[1] = granted && bank;

@@ -19,11 +19,13 @@ module bhs_hop_copy
   input  logic [9:0]               dwell_limit,
   input  logic                     dwell_stop,
 
-  output logic [FOOTPRINT_W-1:0]   select_footprint,
+  input  logic [NODE_W-1:0]        start_head,
+  input  logic                     start_nonempty,
   input  logic [NODE_W-1:0]        select_head,
   input  logic                     select_nonempty,
   input  logic                     select_multiple,
-  output logic [NODE_W-1:0]        look_node,
+  output logic [15:0]              look_group,
+  output logic [31:0]              look_member,
   input  logic                     look_bank,
   output logic                     pop_valid,
   output logic [FOOTPRINT_W-1:0]   pop_footprint,
@@ -72,6 +74,7 @@ module bhs_hop_copy
   logic [9:0] remaining;
 
   // pointer chase
+  logic [NODE_W-1:0] look_node;
   logic look_valid;
   logic look_fresh;
   logic [23:0] look_hold;
@@ -112,12 +115,10 @@ module bhs_hop_copy
   assign issue = active && !dwell_start && !dwell_stop && look_valid && credit_available && room && !hold;
 
   // node read: new dwell head, successor, or head after the list ran dry
-  assign select_footprint = dwell_start ? dwell_footprint : footprint;
-
   always_comb begin
     if (dwell_start) begin
-      read = !dwell_idle && select_nonempty;
-      read_node = select_head;
+      read = !dwell_idle && start_nonempty;
+      read_node = start_head;
     end else if (issue) begin
       read = select_multiple;
       read_node = next_node;
@@ -185,7 +186,9 @@ module bhs_hop_copy
         copy_footprint <= bitmap_footprint;
       end
       release_valid <= bitmap_valid && bitmap_empty;
-      copy_count <= copy_count + 32'(bitmap_valid);
+      if (bitmap_valid) begin
+        copy_count <= copy_count + 1'b1;
+      end
     end
   end
 
@@ -197,8 +200,11 @@ module bhs_hop_copy
     end else if (issue) begin
       remaining <= remaining - 10'd1;
     end
+    // the successor flag lookup gets its select decoded a cycle ahead
     if (read) begin
       look_node <= read_node;
+      look_group <= 16'd1 << read_node[8:5];
+      look_member <= 32'd1 << read_node[4:0];
     end
     if (look_fresh) begin
       look_hold <= node_half;

@@ -16,7 +16,9 @@ module bhs_hop_credit (
       credits <= '0;
     end else begin
       credit_in <= copy_credit;
-      credits <= credits + 6'(credit_in) - 6'(take);
+      if (credit_in != take) begin
+        credits <= credit_in ? credits + 1'b1 : credits - 1'b1;
+      end
     end
   end
 

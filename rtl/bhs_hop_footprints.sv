@@ -24,11 +24,14 @@ module bhs_hop_footprints
   input  logic [FOOTPRINT_W-1:0]      pop_footprint,
   input  logic [NODE_W-1:0]           pop_next,
 
-  input  logic [FOOTPRINT_W-1:0]      select_footprint,
+  input  logic [FOOTPRINT_W-1:0]      start_footprint,
+  output logic [NODE_W-1:0]           start_head,
+  output logic                        start_nonempty,
   output logic [NODE_W-1:0]           select_head,
   output logic                        select_nonempty,
   output logic                        select_multiple,
-  input  logic [NODE_W-1:0]           look_node,
+  input  logic [15:0]                 look_group,
+  input  logic [31:0]                 look_member,
   output logic                        look_bank,
 
   output logic [32*10-1:0]            fp_depth
@@ -87,7 +90,9 @@ module bhs_hop_footprints
           end
         end
         popped = pop_valid && pop_footprint == FOOTPRINT_W'(f);
-        depth[f] <= depth[f] + 10'(pushed) - 10'(popped);
+        if (pushed != popped) begin
+          depth[f] <= pushed ? depth[f] + 1'b1 : depth[f] - 1'b1;
+        end
       end
     end
   end
@@ -126,11 +131,22 @@ module bhs_hop_footprints
     end
   end
 
-  assign select_head = head[select_footprint];
-  assign select_nonempty = listed[select_footprint];
-  assign select_multiple = multiple[select_footprint];
+  // a new dwell's footprint and the current one, on separate muxes to keep dwell_start late
+  assign start_head = head[start_footprint];
+  assign start_nonempty = listed[start_footprint];
+  assign select_head = head[pop_footprint];
+  assign select_nonempty = listed[pop_footprint];
+  assign select_multiple = multiple[pop_footprint];
 
-  assign look_bank = successor_bank[look_node];
+  // successor flag of the node the copy engine holds, selected by its decoded number
+  always_comb begin
+    logic [31:0] group_flags;
+    group_flags = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_flags = group_flags | (look_group[g] ? successor_bank[32*g +: 32] : '0);
+    end
+    look_bank = |(group_flags & look_member);
+  end
 
   always_comb begin
     fp_depth = '0;

@@ -23,7 +23,8 @@ module bhs_hop_free_pool #(
 
   logic [ENTRIES-1:0] vector;
   logic [ENTRIES-1:0] vector_next;
-  logic [INDEX_W-1:0] first;
+  logic [ENTRIES-1:0] first;
+  logic [INDEX_W-1:0] first_index;
   logic refill;
 
   bhs_hop_find_first #(
@@ -31,17 +32,15 @@ module bhs_hop_free_pool #(
   ) u_first (
     .vector (vector),
     .found  (spare_any),
-    .index  (first)
+    .first  (first),
+    .index  (first_index)
   );
 
   assign refill = take || !pick_valid;
 
   // the vector never holds the picked entry
   always_comb begin
-    vector_next = vector;
-    if (refill) begin
-      vector_next[first] = 1'b0;
-    end
+    vector_next = refill ? vector & ~first : vector;
     if (give_valid) begin
       vector_next[give_index] = 1'b1;
     end
@@ -57,13 +56,15 @@ module bhs_hop_free_pool #(
       if (refill) begin
         pick_valid <= spare_any;
       end
-      free_count <= free_count + (INDEX_W+1)'(give_valid) - (INDEX_W+1)'(take);
+      if (give_valid != take) begin
+        free_count <= give_valid ? free_count + 1'b1 : free_count - 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (refill) begin
-      pick <= first;
+      pick <= first_index;
     end
   end
 

@@ -53,7 +53,11 @@ module bhs_hop_node_pool
     if (!rst_n) begin
       node_free <= 10'(USABLE);
     end else begin
-      node_free <= node_free + 10'(free_valid) - (reserve ? 10'(reserve_count) : 10'd0);
+      if (reserve) begin
+        node_free <= node_free + 10'(free_valid) - 10'(reserve_count);
+      end else if (free_valid) begin
+        node_free <= node_free + 1'b1;
+      end
     end
   end
 

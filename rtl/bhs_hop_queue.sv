@@ -70,6 +70,7 @@ module bhs_hop_queue
 
   // enqueue and lists
   logic enqueue_ready;
+  logic enqueue_ready_soon;
   logic enqueue_busy;
   logic [1:0] push_valid;
   logic [1:0][FOOTPRINT_W-1:0] push_footprint;
@@ -84,11 +85,13 @@ module bhs_hop_queue
   logic [1:0][63:0] node_write_mask;
 
   // copy
-  logic [FOOTPRINT_W-1:0] select_footprint;
+  logic [NODE_W-1:0] start_head;
+  logic start_nonempty;
   logic [NODE_W-1:0] select_head;
   logic select_nonempty;
   logic select_multiple;
-  logic [NODE_W-1:0] look_node;
+  logic [15:0] look_group;
+  logic [31:0] look_member;
   logic look_bank;
   logic pop_valid;
   logic [FOOTPRINT_W-1:0] pop_footprint;
@@ -174,6 +177,7 @@ module bhs_hop_queue
     .port_busy         (port_busy),
     .node_free         (node_free),
     .enqueue_ready     (enqueue_ready),
+    .enqueue_ready_soon (enqueue_ready_soon),
     .copy_hold         (copy_hold),
     .slot_free_valid   (release_valid),
     .slot_free         (release_slot),
@@ -201,6 +205,7 @@ module bhs_hop_queue
     .load_mask      (granted_mask),
     .load_count     (granted_count),
     .ready          (enqueue_ready),
+    .ready_soon     (enqueue_ready_soon),
     .bank_ready     (bank_ready),
     .prefer_one     (prefer_one),
     .push_valid     (push_valid),
@@ -239,11 +244,14 @@ module bhs_hop_queue
     .pop_valid        (pop_valid),
     .pop_footprint    (pop_footprint),
     .pop_next         (pop_next),
-    .select_footprint (select_footprint),
+    .start_footprint  (dwell_footprint),
+    .start_head       (start_head),
+    .start_nonempty   (start_nonempty),
     .select_head      (select_head),
     .select_nonempty  (select_nonempty),
     .select_multiple  (select_multiple),
-    .look_node        (look_node),
+    .look_group       (look_group),
+    .look_member      (look_member),
     .look_bank        (look_bank),
     .fp_depth         (fp_depth)
   );
@@ -258,11 +266,13 @@ module bhs_hop_queue
     .dwell_footprint  (dwell_footprint),
     .dwell_limit      (dwell_limit),
     .dwell_stop       (dwell_stop),
-    .select_footprint (select_footprint),
+    .start_head       (start_head),
+    .start_nonempty   (start_nonempty),
     .select_head      (select_head),
     .select_nonempty  (select_nonempty),
     .select_multiple  (select_multiple),
-    .look_node        (look_node),
+    .look_group       (look_group),
+    .look_member      (look_member),
     .look_bank        (look_bank),
     .pop_valid        (pop_valid),
     .pop_footprint    (pop_footprint),

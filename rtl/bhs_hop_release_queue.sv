@@ -44,8 +44,12 @@ module bhs_hop_release_queue
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (DEPTH_W+1)'(push_valid) - (DEPTH_W+1)'(pop);
-      release_count <= release_count + 32'(pop);
+      if (push_valid != pop) begin
+        count <= push_valid ? count + 1'b1 : count - 1'b1;
+      end
+      if (pop) begin
+        release_count <= release_count + 1'b1;
+      end
     end
   end
 
