@@ -52,6 +52,10 @@ module bhs_top_ingress
   logic                              space_all;
   logic [COUNT_DELAY-1:0]            count_delay;
 
+  logic [15:0]                       count_low;
+  logic [15:0]                       count_high;
+  logic                              low_full;
+
   logic                              borrow_first;
   logic                              borrow_second;
   logic                              borrow_slot;
@@ -191,12 +195,23 @@ module bhs_top_ingress
   end
 
   // Accepted descriptors
+  //
+  // The count is kept in two halves, and the carry into the upper half is
+  // registered a cycle ahead, to keep a 32-bit increment out of one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_count <= 32'd0;
+      count_low <= 16'd0;
+      count_high <= 16'd0;
+      low_full <= 1'b0;
     end else if (edge_valid) begin
-      desc_count <= desc_count + 32'd1;
+      count_low <= count_low + 16'd1;
+      low_full <= count_low == 16'hFFFE;
+      if (low_full) begin
+        count_high <= count_high + 16'd1;
+      end
     end
   end
+
+  assign desc_count = {count_high, count_low};
 
 endmodule

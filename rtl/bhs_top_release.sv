@@ -35,21 +35,27 @@ module bhs_top_release
   logic [INDEX_W-1:0]                        after_index;
   logic [INDEX_W-1:0]                        any_index;
   logic [INDEX_W-1:0]                        grant_index;
+  logic [HOPPERS-1:0]                        granted;
   logic                                      after_found;
   logic                                      any_found;
   logic                                      load;
   logic                                      transfer;
+  logic [15:0]                               count_low;
+  logic [15:0]                               count_high;
+  logic                                      low_full;
 
   // Skid buffers
   for (genvar h = 0; h < HOPPERS; h++) begin : g_skid
-    logic [1:0] fill_next;
+    logic [1:0] fill_kept;
 
     assign skid_push[h] = tok_valid[h] && tok_ready[h];
-    assign skid_pop[h] = load && any_found && (grant_index == INDEX_W'(h));
+    assign skid_pop[h] = load && granted[h];
     assign skid_held[h] = skid_fill[h] != 2'd0;
     assign skid_head[h] = skid_entry[h][skid_read[h]];
-    assign fill_next = skid_fill[h] + {1'b0, skid_push[h]} - {1'b0, skid_pop[h]};
+    assign fill_kept = skid_fill[h] + {1'b0, skid_push[h]};
 
+    // rel_ready arrives late, so the pop only selects between two fills
+    // worked out beforehand.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         skid_fill[h] <= 2'd0;
@@ -57,8 +63,8 @@ module bhs_top_release
         skid_write[h] <= 1'b0;
         tok_ready[h] <= 1'b0;
       end else begin
-        skid_fill[h] <= fill_next;
-        tok_ready[h] <= fill_next != 2'd2;
+        skid_fill[h] <= skid_pop[h] ? fill_kept - 2'd1 : fill_kept;
+        tok_ready[h] <= skid_pop[h] || fill_kept != 2'd2;
         if (skid_push[h]) begin
           skid_write[h] <= !skid_write[h];
         end
@@ -94,6 +100,11 @@ module bhs_top_release
     grant_index = after_found ? after_index : any_index;
   end
 
+  always_comb begin
+    granted = '0;
+    granted[grant_index] = any_found;
+  end
+
   // Output register
   assign load = !rel_valid || rel_ready;
 
@@ -110,22 +121,33 @@ module bhs_top_release
   end
 
   always_ff @(posedge clk) begin
-    if (load && any_found) begin
+    if (load) begin
       rel_handle <= skid_head[grant_index];
     end
   end
 
   // Tokens sent
+  //
+  // The count is kept in two halves, and the carry into the upper half is
+  // registered a cycle ahead, to keep a 32-bit increment out of one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transfer <= 1'b0;
-      token_count <= 32'd0;
+      count_low <= 16'd0;
+      count_high <= 16'd0;
+      low_full <= 1'b0;
     end else begin
       transfer <= rel_valid && rel_ready;
       if (transfer) begin
-        token_count <= token_count + 32'd1;
+        count_low <= count_low + 16'd1;
+        low_full <= count_low == 16'hFFFE;
+        if (low_full) begin
+          count_high <= count_high + 16'd1;
+        end
       end
     end
   end
+
+  assign token_count = {count_high, count_low};
 
 endmodule
