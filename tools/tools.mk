@@ -1,0 +1,32 @@
+# Installed tools and the commands through which the flow calls them
+
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# identities that enter each stage's content key
+SYNTH_ID := $(shell gatesyn --version 2>/dev/null)
+PNR_ID := $(shell laypnr --version 2>/dev/null)
+SIM_ID := $(shell poppy --version 2>/dev/null)
+EQUIV_ID := $(shell eqcheck --version 2>/dev/null)
+
+# synthesis (gatesyn): $(call synthesize,top,RTL files,SDC,output folder)
+synthesize = SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) THREADS=$(THREADS) \
+  gatesyn --run-record $(4)/synth.run.json tools/synth.tcl
+
+# place and route (laypnr), on scripts of OpenROAD commands
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR_HOOK := tools/hooks/pnr.tcl
+export PNR_HOOK
+
+# simulation (Poppy)
+SIM = poppy sim
+
+# equivalence (eqcheck) of a layout netlist against the RTL:
+# $(call equivalence,top,RTL files,netlist,work folder,hints folder)
+equivalence = THREADS=$(THREADS) tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5)
+
+endif
