@@ -20,7 +20,7 @@ module bhs_top_release
   output logic [31:0]                        token_count
 );
 
-  localparam int INDEX_W = $clog2(HOPPERS);
+  localparam int INDEX_W = 3;
 
   logic [HOPPERS-1:0][1:0][HANDLE_W-1:0]     skid_entry;
   logic [HOPPERS-1:0][1:0]                   skid_fill;
@@ -77,6 +77,13 @@ module bhs_top_release
     always_ff @(posedge clk) begin
       if (skid_push[h]) begin
         skid_entry[h][skid_write[h]] <= tok_handle[h];
+      end
+    end
+
+    // No token may arrive at a full skid
+    always_ff @(posedge clk) begin
+      if (rst_n && skid_push[h]) begin
+        assert (skid_fill[h] != 2'd2);
       end
     end
   end
