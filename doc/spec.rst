@@ -82,8 +82,15 @@ qualified bus. If the request level falls before the access has finished,
 which only happens when the ``reg_clk`` domain alone is reset, the core side
 finishes the access and does not raise the acknowledge. After its own reset the
 ``reg_clk`` side raises a new request only once the synchronized acknowledge is
-low. A synchronized copy of the core reset forces ``reg_ack`` low and holds new
-requests back while the core domain is in reset.
+low. The core side also drives an ``alive`` level toward the ``reg_clk`` side,
+which is low from a core reset until the core side has seen the request level
+low, and the ``reg_clk`` side raises no request while the synchronized ``alive``
+is low. A request still waiting when the core domain is reset is therefore
+raised again after the reset and performed once. An access that the core side
+had finished just before its reset is still acknowledged, up to about three
+``reg_clk`` cycles later, and is not repeated. A core reset shorter than the
+``reg_clk`` synchronizer, with no request pending, is not seen on the
+``reg_clk`` side at all.
 
 This handshake was chosen to fix DR-5 of the Gossau-BHS design review. Before
 it, a register-domain reset during a slow hopper access let the next access
