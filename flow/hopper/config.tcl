@@ -1,0 +1,56 @@
+# Hopper settings by stage
+
+# floorplan
+# The core holds 4,681 um2 of scan-inserted cells and taps at 50% beside
+# 4,479 um2 of macros and halos: 13,841 um2, a whole number of rows and sites.
+set core_width 118.8
+set core_height 117.18
+set core_margin 1.08
+set max_routing_layer M6
+
+# macros
+set macro_halo 1.35
+set macro_gap 1.08
+# The channel between the group table and the plans is two halos wide, so it
+# keeps no rows. The table's upper pins leave it on M6 over the plans.
+set plan_channel 2.7
+# Row pieces shorter than this beside a macro get no tap, so they are cut.
+set min_row_piece 14.0
+set macro_roles {
+  group_table {fakeram_256x128 *}
+  plan0 {fakeram7_128x64 *plan0*}
+  plan1 {fakeram7_128x64 *plan1*}
+  node0 {fakeregfile_128x64 *bank*0*u_node*}
+  node1 {fakeregfile_128x64 *bank*1*u_node*}
+  desc0 {fakeregfile_128x64 *bank*0*u_desc*}
+  desc1 {fakeregfile_128x64 *bank*1*u_desc*}
+  bits0 {fakeregfile_64x64 *bank*0*u_bitmap*}
+  bits1 {fakeregfile_64x64 *bank*1*u_bitmap*}
+}
+set macro_orientation {
+  group_table MY plan0 MY plan1 MY
+  node1 MY bits1 MY desc1 MY
+  node0 R0 bits0 R0 desc0 R0
+}
+set copy_channel 30.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# taps
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set max_fanout 32
+
+# scan: chains of each clock port, and the stripe width of the snake order
+set scan_chains {clk 4}
+set scan_stripe 6.0
+set scan_sync_stage *first_stage*

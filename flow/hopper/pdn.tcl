@@ -1,0 +1,28 @@
+# Power grid with M6 supply pins
+source flow/common/settings.tcl
+source flow/hopper/config.tcl
+open_stage 3_pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# standard cells
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMs: their M4 supply stripes meet the M5 straps that cross them
+define_pdn_grid -name sram -macro -cells $macro_names -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage 4_pdn
