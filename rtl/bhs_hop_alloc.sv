@@ -108,8 +108,8 @@ module bhs_hop_alloc
   assign nodes_ok = node_free >= 10'(held_count);
   assign granted = held_valid && nodes_ok && enqueue_ready && usable != 2'b00;
 
-  // The hold uses a register-only superset of enqueue_ready, because it sits in the copy engine's pointer-chase
-  // cycle. It can cost a copy cycle only while the node pools are empty.
+  // The hold takes a register-only superset of enqueue_ready, because it steers the copy engine's pointer chase.
+  // It can hold a copy for nothing only while a node pool has run dry.
   assign copy_hold = held_valid && nodes_ok && enqueue_ready_soon && usable == 2'b00 && pick_valid != 2'b00;
 
   assign take[0] = granted && !bank;

@@ -101,7 +101,8 @@ module bhs_hop_copy
   logic bitmap_empty;
   logic [DESC_W-1:0] desc_word;
 
-  // head node word, fresh from the SRAM or held
+  // Regfile read data is defined only in the cycle after a read, so the head node word is kept in flops while the
+  // copy waits for a credit or for room.
   assign node_bank_word = node_read_data[look_node[8]];
   assign node_half = look_node[0] ? node_bank_word[55:32] : node_bank_word[23:0];
   assign node_stamp = look_node[0] ? node_bank_word[63:56] : node_bank_word[31:24];
@@ -109,12 +110,13 @@ module bhs_hop_copy
   assign look_slot = node_word[7:0];
   assign next_node = look_bank ? {1'b1, node_word[23:16]} : {1'b0, node_word[15:8]};
 
-  // issue conditions
+  // room for the copy issued now and those in the bitmap and release stages
   assign room = queue_count + (RELEASE_DEPTH_W+1)'(bitmap_valid) + (RELEASE_DEPTH_W+1)'(release_valid)
                 < (RELEASE_DEPTH_W+1)'(RELEASE_DEPTH);
   assign issue = active && !dwell_start && !dwell_stop && look_valid && credit_available && room && !hold;
 
-  // node read: new dwell head, successor, or head after the list ran dry
+  // Node read: new dwell head, successor, or head after the list ran dry. The depth flags count a node from the
+  // cycle after its write, so every node read here has been written since reset.
   always_comb begin
     if (dwell_start) begin
       read = !dwell_idle && start_nonempty;
@@ -144,7 +146,9 @@ module bhs_hop_copy
   assign pop_next = next_node;
   assign pop_pending = active && look_valid;
 
-  // clear the footprint's bit, write back unless empty
+  // Clear the footprint's bit and write the half back unless it emptied. No forwarding is needed: a read of a word
+  // whose other half is written in the same cycle returns the old word, but each write-back touches its own half
+  // only, and one descriptor is never read again within two cycles of its write-back.
   assign bitmap_word = bitmap_read_data[bitmap_slot[7]];
   assign bitmap_half = bitmap_slot[0] ? bitmap_word[63:32] : bitmap_word[31:0];
   assign bitmap_left = bitmap_half & ~(32'd1 << bitmap_footprint);
@@ -152,12 +156,15 @@ module bhs_hop_copy
 
   assign port_busy[0] = bitmap_valid && !bitmap_slot[7];
   assign port_busy[1] = bitmap_valid && bitmap_slot[7];
-  assign writeback_en = bitmap_empty ? 2'b00 : port_busy;
+  assign writeback_en = port_busy & {2{!bitmap_empty}};
   assign writeback_addr = bitmap_slot[6:1];
   assign writeback_data = {bitmap_left, bitmap_left};
   assign writeback_mask = bitmap_slot[0] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
 
   assign desc_word = desc_read_data[bitmap_slot[7]];
+
+  // the popped node returns to its pool in the bitmap stage
+  assign node_free_valid = bitmap_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +172,6 @@ module bhs_hop_copy
       look_valid <= 1'b0;
       look_fresh <= 1'b0;
       bitmap_valid <= 1'b0;
-      node_free_valid <= 1'b0;
       copy_valid <= 1'b0;
       copy_footprint <= '0;
       release_valid <= 1'b0;
@@ -180,7 +186,6 @@ module bhs_hop_copy
       look_valid <= read || (look_valid && !issue && !dwell_start);
       look_fresh <= read;
       bitmap_valid <= issue;
-      node_free_valid <= issue;
       copy_valid <= bitmap_valid;
       if (bitmap_valid) begin
         copy_footprint <= bitmap_footprint;
@@ -221,8 +226,7 @@ module bhs_hop_copy
     end
   end
 
-  assign busy = dwell_start || dwell_stop || active || look_fresh || bitmap_valid || node_free_valid || copy_valid
-                || release_valid;
+  assign busy = dwell_start || dwell_stop || active || look_fresh || bitmap_valid || copy_valid || release_valid;
 
   // a footprint's pending bit is cleared once, and only written nodes are read
   always_ff @(posedge clk) begin
