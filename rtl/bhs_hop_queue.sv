@@ -331,52 +331,87 @@ module bhs_hop_queue
     .busy          (release_busy)
   );
 
-  // memories, bank = slot[7] or node[8]
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic bitmap_en;
-    logic [5:0] bitmap_addr;
-    logic [63:0] bitmap_data;
-    logic [63:0] bitmap_mask;
+  // bitmap write ports: a copy write-back owns its bank's port in the cycle after its issue
+  logic [1:0] bitmap_write_en;
+  logic [1:0][5:0] bitmap_write_addr;
+  logic [1:0][63:0] bitmap_write_data;
+  logic [1:0][63:0] bitmap_write_mask;
 
-    // a copy write-back owns the port in the cycle after its issue
-    assign bitmap_en = port_busy[b] ? writeback_en[b] : alloc_bitmap_en[b];
-    assign bitmap_addr = port_busy[b] ? writeback_addr : alloc_bitmap_addr;
-    assign bitmap_data = port_busy[b] ? writeback_data : alloc_bitmap_data;
-    assign bitmap_mask = port_busy[b] ? writeback_mask : alloc_bitmap_mask;
-
-    bhs_rf_128x64 u_desc (
-      .clk        (clk),
-      .read_en    (desc_read_en[b]),
-      .read_addr  (desc_read_addr),
-      .read_data  (desc_read_data[b]),
-      .write_en   (desc_write_en[b]),
-      .write_addr (desc_write_addr),
-      .write_data (desc_write_data),
-      .write_mask ({64{1'b1}})
-    );
-
-    bhs_rf_64x64 u_bitmap (
-      .clk        (clk),
-      .read_en    (bitmap_read_en[b]),
-      .read_addr  (bitmap_read_addr),
-      .read_data  (bitmap_read_data[b]),
-      .write_en   (bitmap_en),
-      .write_addr (bitmap_addr),
-      .write_data (bitmap_data),
-      .write_mask (bitmap_mask)
-    );
-
-    bhs_rf_128x64 u_node (
-      .clk        (clk),
-      .read_en    (node_read_en[b]),
-      .read_addr  (node_read_addr),
-      .read_data  (node_read_data[b]),
-      .write_en   (node_write_en[b]),
-      .write_addr (node_write_addr[b]),
-      .write_data (node_write_data[b]),
-      .write_mask (node_write_mask[b])
-    );
+  for (genvar b = 0; b < 2; b++) begin : g_bitmap_port
+    assign bitmap_write_en[b] = port_busy[b] ? writeback_en[b] : alloc_bitmap_en[b];
+    assign bitmap_write_addr[b] = port_busy[b] ? writeback_addr : alloc_bitmap_addr;
+    assign bitmap_write_data[b] = port_busy[b] ? writeback_data : alloc_bitmap_data;
+    assign bitmap_write_mask[b] = port_busy[b] ? writeback_mask : alloc_bitmap_mask;
   end
+
+  // descriptors, bank = slot[7]
+  bhs_rf_128x64 u_desc0 (
+    .clk        (clk),
+    .read_en    (desc_read_en[0]),
+    .read_addr  (desc_read_addr),
+    .read_data  (desc_read_data[0]),
+    .write_en   (desc_write_en[0]),
+    .write_addr (desc_write_addr),
+    .write_data (desc_write_data),
+    .write_mask ({64{1'b1}})
+  );
+
+  bhs_rf_128x64 u_desc1 (
+    .clk        (clk),
+    .read_en    (desc_read_en[1]),
+    .read_addr  (desc_read_addr),
+    .read_data  (desc_read_data[1]),
+    .write_en   (desc_write_en[1]),
+    .write_addr (desc_write_addr),
+    .write_data (desc_write_data),
+    .write_mask ({64{1'b1}})
+  );
+
+  // pending bitmaps, bank = slot[7], two slots a word
+  bhs_rf_64x64 u_bits0 (
+    .clk        (clk),
+    .read_en    (bitmap_read_en[0]),
+    .read_addr  (bitmap_read_addr),
+    .read_data  (bitmap_read_data[0]),
+    .write_en   (bitmap_write_en[0]),
+    .write_addr (bitmap_write_addr[0]),
+    .write_data (bitmap_write_data[0]),
+    .write_mask (bitmap_write_mask[0])
+  );
+
+  bhs_rf_64x64 u_bits1 (
+    .clk        (clk),
+    .read_en    (bitmap_read_en[1]),
+    .read_addr  (bitmap_read_addr),
+    .read_data  (bitmap_read_data[1]),
+    .write_en   (bitmap_write_en[1]),
+    .write_addr (bitmap_write_addr[1]),
+    .write_data (bitmap_write_data[1]),
+    .write_mask (bitmap_write_mask[1])
+  );
+
+  // pointer nodes, bank = node[8], two nodes a word
+  bhs_rf_128x64 u_node0 (
+    .clk        (clk),
+    .read_en    (node_read_en[0]),
+    .read_addr  (node_read_addr),
+    .read_data  (node_read_data[0]),
+    .write_en   (node_write_en[0]),
+    .write_addr (node_write_addr[0]),
+    .write_data (node_write_data[0]),
+    .write_mask (node_write_mask[0])
+  );
+
+  bhs_rf_128x64 u_node1 (
+    .clk        (clk),
+    .read_en    (node_read_en[1]),
+    .read_addr  (node_read_addr),
+    .read_data  (node_read_data[1]),
+    .write_en   (node_write_en[1]),
+    .write_addr (node_write_addr[1]),
+    .write_data (node_write_data[1]),
+    .write_mask (node_write_mask[1])
+  );
 
   // allocate never writes a bank whose port a write-back holds
   always_ff @(posedge clk) begin
