@@ -1,0 +1,53 @@
+# Top settings by stage
+
+# hopper views: abstract LEF and one Liberty per corner
+set hopper_views $::env(HOPPER_VIEWS)
+set hopper_lef $hopper_views/bhs_hopper.lef
+
+# floorplan
+set channel 10.0
+set strip_north 16.0
+set strip_south 6.0
+set strip_west 20.0
+set strip_east 6.0
+# Hopper origins and the die sit on a 0.576 um grid, the least step that keeps the M3 to M7 tracks of a
+# hopper on the top's tracks (0.036, 0.048 and 0.064 um pitches), so its pins stay reachable.
+set hopper_grid 0.576
+set core_margin 1.08
+set hopper_halo 1.0
+# Soft lanes kept clear of logic for the clock trunk and spines
+set clock_lane 2.16
+set max_routing_layer M7
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16}
+set strap_m8 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6}
+# Bumps stand on a square array whose pitch is a third of the hopper column pitch, so every column sees
+# the same bumps over its hottest macros.
+set bumps_per_column 3
+set bump_pad 16.0
+
+# taps
+set tap_distance 25
+
+# placement
+set place_density 0.6
+set max_fanout 24
+
+# Each stage reads the hopper's timing view at every corner it times.
+proc read_hopper_views {corners} {
+    foreach corner $corners {
+        set view $::hopper_views/bhs_hopper_[string tolower $corner].lib
+        if {[llength $corners] == 1} {
+            read_liberty $view
+        } else {
+            read_liberty -corner $corner $view
+        }
+    }
+}
