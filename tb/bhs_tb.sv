@@ -1,0 +1,1309 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of Gossau-BHS
+module bhs_tb;
+  import bhs_pkg::*;
+
+  logic         clk;
+  logic         reg_clk;
+  logic         rst_n;
+  logic         reg_rst_n;
+  logic         scan_en;
+  logic [10:0]  scan_in;
+  logic [10:0]  scan_out;
+  logic         bm_valid;
+  logic [63:0]  bm_desc;
+  logic         bm_ready;
+  logic         bm_count_valid;
+  logic [3:0]   bm_count;
+  logic         rel_valid;
+  logic [15:0]  rel_handle;
+  logic         rel_ready;
+  logic [7:0]   copy_valid;
+  logic [39:0]  copy_footprint;
+  logic [511:0] copy_desc;
+  logic [7:0]   copy_credit;
+  logic [7:0]   bf_valid;
+  logic [39:0]  bf_footprint;
+  logic [7:0]   bf_idle;
+  logic         slot_sync;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  bhs_top dut (.*);
+
+  bhs_model model (.*);
+
+  // register map
+  localparam logic [15:0] ID = 16'h8000;
+  localparam logic [15:0] SLOT_CTRL = 16'h8001;
+  localparam logic [15:0] SLOT_CYCLES = 16'h8002;
+  localparam logic [15:0] SUPERFRAME_SLOTS = 16'h8003;
+  localparam logic [15:0] SLOT_STATUS = 16'h8004;
+  localparam logic [15:0] DESC_COUNT = 16'h8005;
+  localparam logic [15:0] TOKEN_COUNT = 16'h8006;
+  localparam logic [11:0] PLAN_CTRL = 12'h600;
+  localparam logic [11:0] DESC_FREE = 12'h601;
+  localparam logic [11:0] NODE_FREE = 12'h602;
+  localparam logic [11:0] CREDITS = 12'h603;
+  localparam logic [11:0] COPY_COUNT = 12'h604;
+  localparam logic [11:0] RELEASE_COUNT = 12'h605;
+  localparam logic [31:0] ALL_FOOTPRINTS = (FOOTPRINTS >= 32) ? 32'hffff_ffff : ((32'd1 << FOOTPRINTS) - 32'd1);
+
+  // group tables
+  localparam int TABLE_WORKLOAD = 0;
+  localparam int TABLE_MIXED = 1;
+  localparam int TABLE_EXHAUST = 2;
+  localparam int TABLE_BROADCAST = 3;
+  localparam int TABLE_BANKS = 4;
+  localparam int TABLE_ALL_ONES = 5;
+
+  // plans
+  localparam int PLAN_ALL = 0;
+  localparam int PLAN_MIXED = 1;
+  localparam int PLAN_RESTART = 2;
+  localparam int PLAN_ONE = 3;
+
+  // descriptor streams
+  localparam int STREAM_WORKLOAD = 0;
+  localparam int STREAM_UNIFORM = 1;
+  localparam int STREAM_FIXED = 2;
+  localparam int STREAM_ALTERNATE = 3;
+
+  string test;
+  int unsigned seed;
+  real period_ns;
+  longint tb_cycle;
+  int watchdog_limit;
+  int bench_errors;
+
+  // ------------------------------------------------------------------
+  // random streams
+
+  int unsigned random_state [4];
+
+  function automatic int unsigned next_random(input int stream);
+    int unsigned x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int below(input int stream, input int limit);
+    return int'(next_random(stream) % limit);
+  endfunction
+
+  function automatic bit chance(input int stream, input int percent);
+    return below(stream, 100) < percent;
+  endfunction
+
+  function automatic void bench_error(input string text);
+    bench_errors++;
+    $display("BENCH ERROR cycle %0d: %s", tb_cycle, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts 3.3 ns late so that its edges never meet those of clk
+  initial begin
+    reg_clk = 1'b0;
+    #3.3;
+    forever begin
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk)
+    tb_cycle <= tb_cycle + 1;
+
+  // ------------------------------------------------------------------
+  // group tables and plans of the runs
+
+  function automatic int footprint(input int value);
+    return ((value % FOOTPRINTS) + FOOTPRINTS) % FOOTPRINTS;
+  endfunction
+
+  function automatic logic [31:0] bit_of(input int value);
+    return 32'd1 << footprint(value);
+  endfunction
+
+  function automatic int unsigned hash(input int a, input int b);
+    int unsigned x = 32'h9e37_79b9 * (a + 1) + 32'h85eb_ca6b * (b + 7);
+    x ^= x >> 15;
+    x *= 32'h2c1b_3c6d;
+    x ^= x >> 12;
+    return x;
+  endfunction
+
+  function automatic int table_groups(input int kind);
+    case (kind)
+      TABLE_WORKLOAD: return 17;
+      TABLE_MIXED: return 16;
+      TABLE_EXHAUST: return 4;
+      TABLE_BROADCAST: return 4;
+      TABLE_BANKS: return 4;
+      TABLE_ALL_ONES: return 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] table_mask(input int kind, input int h, input int g);
+    logic [31:0] mask = '0;
+    case (kind)
+      // Two footprints in every hopper and one member descriptor in sixteen give
+      // each hopper a load of 1/8, with half a token per cycle on the release port.
+      TABLE_WORKLOAD:
+        if (g < 16)
+          mask = bit_of(g + 4 * h) | bit_of(g + 4 * h + 16);
+      TABLE_MIXED:
+        case (g)
+          0: mask = bit_of(5 * h + 1);
+          1: mask = (h < 4) ? (bit_of(7 * h) | bit_of(7 * h + 9)) : '0;
+          2: mask = (h >= 4) ? (bit_of(3 * h) | bit_of(3 * h + 11) | bit_of(3 * h + 20)) : '0;
+          3: mask = (h == 0) ? (bit_of(28) | bit_of(29) | bit_of(30) | bit_of(31)) : '0;
+          4: mask = '0;
+          default: begin
+            int unsigned x = hash(h, g);
+            if (x[0]) begin
+              mask = bit_of(int'(x[12:8]));
+              if (x[1])
+                mask |= bit_of(int'(x[20:16]));
+              if (x[2] && x[3])
+                mask |= bit_of(int'(x[28:24]));
+            end
+          end
+        endcase
+      TABLE_EXHAUST:
+        case (g)
+          0: mask = (h == 0) ? bit_of(3) : '0;
+          1: mask = (h == 0) ? (bit_of(8) | bit_of(9) | bit_of(10) | bit_of(11)) : '0;
+          2: mask = bit_of(h + 1);
+          default: mask = '0;
+        endcase
+      TABLE_BROADCAST:
+        case (g)
+          0: mask = ALL_FOOTPRINTS;
+          1: for (int f = 0; f < 32; f += 2) mask |= bit_of(f);
+          2: for (int f = 0; f < 16; f++) mask |= bit_of(f);
+          3: mask = bit_of(h) | bit_of(h + 5) | bit_of(h + 9) | bit_of(h + 13) | bit_of(h + 21);
+        endcase
+      TABLE_BANKS:
+        case (g)
+          0: mask = (h == 0) ? bit_of(0) : '0;
+          1: mask = (h == 0) ? (bit_of(0) | bit_of(1)) : '0;
+          2: mask = (h == 0) ? bit_of(2) : '0;
+          3: mask = (h == 0) ? bit_of(4) : '0;
+        endcase
+      TABLE_ALL_ONES:
+        case (g)
+          0: mask = 32'hffff_ffff;
+          1: mask = (h == 0) ? 32'hffff_ffff : bit_of(h);
+          2: mask = 32'hffff_fffe;
+          3: mask = '0;
+        endcase
+      default: mask = '0;
+    endcase
+    return mask;
+  endfunction
+
+  // every footprint is allowed in at least one entry of every plan kind
+  function automatic logic [31:0] plan_allowed(input int kind, input int plan, input int h, input int e);
+    case (kind)
+      PLAN_ALL: return ALL_FOOTPRINTS;
+      PLAN_MIXED:
+        case (e % 4)
+          0: return ALL_FOOTPRINTS;
+          1: return ALL_FOOTPRINTS & 32'h0000_ffff;
+          2: return ALL_FOOTPRINTS;
+          default: return ALL_FOOTPRINTS & 32'hffff_0001;
+        endcase
+      PLAN_RESTART:
+        if (plan == 0)
+          return (e == 0) ? (ALL_FOOTPRINTS & 32'h5555_5555) : ALL_FOOTPRINTS;
+        else
+          return (e == 0) ? (ALL_FOOTPRINTS & 32'haaaa_aaaa) : ALL_FOOTPRINTS;
+      PLAN_ONE: return (e == 0) ? 32'h0000_0001 : ALL_FOOTPRINTS;
+      default: return ALL_FOOTPRINTS;
+    endcase
+  endfunction
+
+  function automatic int plan_limit(input int kind, input int plan, input int h, input int e);
+    case (kind)
+      PLAN_MIXED: return (e % 4 == 2) ? 6 + h : 0;
+      PLAN_RESTART: return (e == 3) ? 3 : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // buffer manager
+
+  bit          traffic_on;
+  int          stream_kind;
+  int          offer_percent;
+  int          fixed_group;
+  int          alternate_groups [4];
+  int          generated;
+  int          taken;
+  logic [15:0] next_handle;
+  int          workload_order [16];
+
+  function automatic logic [15:0] fresh_handle();
+    for (int i = 0; i < 65536; i++) begin
+      next_handle++;
+      if (model.handle_record[next_handle] == -1 && !(bm_valid && bm_desc[63:48] == next_handle))
+        return next_handle;
+    end
+    bench_error("no free handle");
+    return next_handle;
+  endfunction
+
+  function automatic int choose_group();
+    int group;
+    case (stream_kind)
+      STREAM_WORKLOAD: begin
+        if (generated % 16 != 0)
+          group = 16;
+        else begin
+          int position = (generated / 16) % 16;
+          if (position == 0)
+            for (int i = 15; i > 0; i--) begin
+              int j = below(0, i + 1);
+              int swap = workload_order[i];
+              workload_order[i] = workload_order[j];
+              workload_order[j] = swap;
+            end
+          group = workload_order[position];
+        end
+      end
+      STREAM_UNIFORM: group = below(0, table_groups(TABLE_MIXED));
+      STREAM_ALTERNATE: group = alternate_groups[generated % 4];
+      default: group = fixed_group;
+    endcase
+    return group;
+  endfunction
+
+  function automatic logic [63:0] make_descriptor();
+    logic [63:0] desc;
+    desc[63:48] = fresh_handle();
+    desc[47:38] = 10'(choose_group());
+    desc[37:6] = next_random(0);
+    desc[5:0] = 6'(generated);
+    generated++;
+    return desc;
+  endfunction
+
+  always @(posedge clk) begin
+    if (bm_valid && bm_ready === 1'b1)
+      taken++;
+    if (!traffic_on)
+      bm_valid <= 1'b0;
+    else if (!bm_valid || bm_ready === 1'b1) begin
+      if (chance(0, offer_percent)) begin
+        bm_valid <= 1'b1;
+        bm_desc <= make_descriptor();
+      end
+      else
+        bm_valid <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // framers: one credit back a fixed delay after each copy
+
+  bit credit_on [HOPPERS];
+  int credit_percent;
+  int credit_delay;
+  int credit_owed [HOPPERS];
+  int credit_due [HOPPERS][64];
+  int credit_outstanding [HOPPERS];
+  bit framer_live;
+
+  // pulses start in R, the first cycle with bm_ready high after rst_n rose
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || (!framer_live && bm_ready !== 1'b1)) begin
+      framer_live = 1'b0;
+      for (int h = 0; h < HOPPERS; h++) begin
+        credit_owed[h] = 0;
+        credit_outstanding[h] = 0;
+        for (int i = 0; i < 64; i++)
+          credit_due[h][i] = 0;
+      end
+      copy_credit <= '0;
+    end
+    else begin
+      framer_live = 1'b1;
+      for (int h = 0; h < HOPPERS; h++) begin
+        bit pulse;
+        if (copy_valid[h] === 1'b1) begin
+          credit_due[h][(tb_cycle + credit_delay) % 64]++;
+          credit_outstanding[h]--;
+        end
+        credit_owed[h] += credit_due[h][tb_cycle % 64];
+        credit_due[h][tb_cycle % 64] = 0;
+        pulse = credit_on[h] && credit_owed[h] > 0 && credit_outstanding[h] < 63 && chance(1, credit_percent);
+        if (pulse) begin
+          credit_owed[h]--;
+          credit_outstanding[h]++;
+        end
+        copy_credit[h] <= pulse;
+      end
+    end
+  end
+
+  task automatic grant_credits(input int count);
+    for (int h = 0; h < HOPPERS; h++)
+      credit_owed[h] += count;
+  endtask
+
+  // ------------------------------------------------------------------
+  // release port
+
+  int rel_percent;
+
+  always @(posedge clk)
+    rel_ready <= chance(2, rel_percent);
+
+  // ------------------------------------------------------------------
+  // register port, driven and sampled on the falling edge of reg_clk
+
+  localparam int REG_WAIT_LIMIT = 4000;
+  realtime last_reg_edge = -1.0;
+
+  task automatic reg_edge();
+    @(negedge reg_clk);
+    last_reg_edge = $realtime;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, input bit now = 1'b0);
+    int waited;
+    if ($realtime != last_reg_edge && !now)
+      reg_edge();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    waited = 0;
+    do begin
+      reg_edge();
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_WAIT_LIMIT);
+    if (reg_ack !== 1'b1)
+      bench_error($sformatf("no acknowledge for %h", addr));
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      reg_edge();
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < REG_WAIT_LIMIT);
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read_word(input logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_read_only(input logic [15:0] addr);
+    logic [31:0] unused;
+    reg_access(1'b0, addr, '0, unused);
+  endtask
+
+  function automatic logic [15:0] hopper_addr(input int h, input logic [11:0] offset);
+    return {4'(h), offset};
+  endfunction
+
+  function automatic logic [15:0] plan_addr(input int h, input int plan, input int e, input int word);
+    return {4'(h), 4'(4 + plan), 7'(e), 1'(word)};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // waiting on the core domain
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (bm_ready !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bm_ready !== 1'b1)
+      bench_error("bm_ready did not rise after reset");
+  endtask
+
+  // a slot_sync pulse is sampled at the end of the cycle in which it is high
+  task automatic pulse_sync();
+    @(negedge clk);
+    while (model.cycle - model.last_slot_start < 16)
+      @(negedge clk);
+    slot_sync = 1'b1;
+    @(negedge clk);
+    slot_sync = 1'b0;
+  endtask
+
+  // wait until a slot has just started, so that a short access ends within it
+  task automatic wait_slot_start(input int after);
+    longint seen = model.last_slot_start;
+    @(negedge clk);
+    while (model.last_slot_start == seen)
+      @(negedge clk);
+    cycles(after);
+  endtask
+
+  task automatic wait_frame_start(input int after);
+    longint seen = model.last_frame_start;
+    @(negedge clk);
+    while (model.last_frame_start == seen)
+      @(negedge clk);
+    cycles(after);
+  endtask
+
+  task automatic drain(input int limit);
+    int waited = 0;
+    traffic_on = 1'b0;
+    rel_percent = 100;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b1;
+    credit_percent = 100;
+    while (!model.drained() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!model.drained())
+      bench_error($sformatf("queues not drained after %0d cycles, %0d descriptors outstanding",
+                            limit, model.outstanding));
+    cycles(32);
+  endtask
+
+  // ------------------------------------------------------------------
+  // set-up shared by the runs
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    cycles(40);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic write_groups(input int kind);
+    for (int g = 0; g < table_groups(kind); g++)
+      for (int h = 0; h < HOPPERS; h++)
+        reg_write_word(hopper_addr(h, 12'(g)), table_mask(kind, h, g));
+  endtask
+
+  task automatic write_plan(input int kind, input int plan, input int entries);
+    for (int h = 0; h < HOPPERS; h++)
+      for (int e = 0; e < entries; e++) begin
+        reg_write_word(plan_addr(h, plan, e, 0), plan_allowed(kind, plan, h, e));
+        reg_write_word(plan_addr(h, plan, e, 1), 32'(plan_limit(kind, plan, h, e)));
+      end
+  endtask
+
+  task automatic arm_swap();
+    for (int h = 0; h < HOPPERS; h++)
+      reg_write_word(hopper_addr(h, PLAN_CTRL), 32'd1);
+  endtask
+
+  // Plan 0 is active after reset and ignores writes, so the plan is written
+  // into plan 1 and made active by the swap at the first slot start.
+  task automatic bring_up(input int table_kind, input int plan_kind, input int slot_length,
+                          input int frame, input int credits, input bit both_plans);
+    reset_both();
+    grant_credits(credits);
+    reg_write_word(SLOT_CYCLES, 32'(slot_length));
+    reg_write_word(SUPERFRAME_SLOTS, 32'(frame));
+    write_groups(table_kind);
+    write_plan(plan_kind, 1, frame);
+    arm_swap();
+    reg_write_word(SLOT_CTRL, 32'd1);
+    pulse_sync();
+    if (both_plans) begin
+      wait_slot_start(4);
+      write_plan(plan_kind, 0, frame);
+    end
+  endtask
+
+  task automatic read_counters();
+    for (int h = 0; h < HOPPERS; h++) begin
+      reg_read_only(hopper_addr(h, DESC_FREE));
+      reg_read_only(hopper_addr(h, NODE_FREE));
+      reg_read_only(hopper_addr(h, CREDITS));
+      reg_read_only(hopper_addr(h, COPY_COUNT));
+      reg_read_only(hopper_addr(h, RELEASE_COUNT));
+      reg_read_only(hopper_addr(h, PLAN_CTRL));
+    end
+    reg_read_only(DESC_COUNT);
+    reg_read_only(TOKEN_COUNT);
+    reg_read_only(SLOT_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    stream_kind = STREAM_WORKLOAD;
+    offer_percent = 100;
+    credit_delay = 8;
+    bring_up(TABLE_WORKLOAD, PLAN_ALL, 64, 4, 32, 1'b0);
+    @(negedge clk);
+    while (model.last_slot_start < 0)
+      @(negedge clk);
+    traffic_on = 1'b1;
+    model.offering = 1'b1;
+    cycles(2048);
+    model.measuring = 1'b1;
+    cycles(8192);
+    model.measuring = 1'b0;
+    model.offering = 1'b0;
+    drain(6000);
+    read_counters();
+  endtask
+
+  task automatic run_idle();
+    credit_delay = 8;
+    bring_up(TABLE_WORKLOAD, PLAN_ALL, 64, 4, 32, 1'b0);
+    cycles(4096);
+    read_counters();
+  endtask
+
+  // rst_n alone, with descriptors offered in every cycle through it and after it
+  task automatic core_reset_pulse(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    offer_percent = 100;
+    cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    stream_kind = STREAM_UNIFORM;
+    offer_percent = 14;
+    credit_delay = 5;
+    credit_percent = 70;
+    rel_percent = 80;
+    bring_up(TABLE_MIXED, PLAN_MIXED, 64, 4, 24, 1'b1);
+    traffic_on = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      cycles(1500 + below(3, 300));
+
+      // first round: a descriptor and a register access in the first cycle after the reset
+      if (round == 0) begin
+        core_reset_pulse(20 + below(3, 10));
+        fork
+          begin
+            reg_access(1'b1, SLOT_CYCLES, 32'd80, value, 1'b1);
+            reg_read_word(SLOT_CYCLES, value);
+            if (value != 32'd80)
+              bench_error($sformatf("SLOT_CYCLES reads %0d after the write in the first cycle after reset", value));
+          end
+          begin
+            wait_ready();
+            grant_credits(24);
+          end
+        join
+      end
+
+      // second round: a group write still waiting for its acknowledge when rst_n falls
+      else begin
+        fork
+          reg_write_word(hopper_addr(3, 12'd20), 32'h0000_0f0f);
+          begin
+            cycles(3);
+            core_reset_pulse(20 + below(3, 10));
+            wait_ready();
+            grant_credits(24);
+          end
+        join
+        reg_read_only(hopper_addr(3, 12'd20));
+      end
+      offer_percent = 14;
+      reg_read_only(SLOT_CTRL);
+      reg_read_only(hopper_addr(0, PLAN_CTRL));
+      reg_write_word(SUPERFRAME_SLOTS, 32'd4);
+      reg_write_word(SLOT_CYCLES, 32'd64);
+      reg_write_word(SLOT_CTRL, 32'd1);
+      pulse_sync();
+    end
+    cycles(1500);
+    drain(8000);
+    read_counters();
+  endtask
+
+  // one access cut short by reg_rst_n, then one raised in the first cycle after it
+  task automatic cut_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input int delay,
+                            input bit follow_write, input logic [15:0] follow_addr, input logic [31:0] follow_data);
+    logic [31:0] unused;
+    if ($realtime != last_reg_edge)
+      reg_edge();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    repeat (delay)
+      reg_edge();
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (4 + below(3, 3))
+      reg_edge();
+    reg_rst_n = 1'b1;
+    reg_access(follow_write, follow_addr, follow_data, unused);
+  endtask
+
+  task automatic run_reg_reset();
+    stream_kind = STREAM_UNIFORM;
+    offer_percent = 14;
+    credit_delay = 6;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_MIXED, PLAN_MIXED, 64, 4, 32, 1'b1);
+
+    // group 15 shares a table word with groups 12 to 14, which carry traffic
+    for (int h = 0; h < HOPPERS; h++) begin
+      reg_write_word(hopper_addr(h, 12'd15), 32'h0000_0003);
+      reg_write_word(plan_addr(h, 0, 5, 0), 32'h0000_00ff);
+    end
+    stream_kind = STREAM_ALTERNATE;
+    alternate_groups = '{12, 13, 14, 0};
+    traffic_on = 1'b1;
+    cycles(400);
+    for (int round = 0; round < 12; round++) begin
+      int h = round % HOPPERS;
+      int delay = 1 + round % 4;
+      logic [31:0] mask = 32'h1 << (round + 4);
+      case (round % 3)
+        0: cut_access(1'b1, hopper_addr(h, 12'd15), mask, delay, 1'b1, hopper_addr(h, 12'd14), table_mask(TABLE_MIXED, h, 14));
+        1: cut_access(1'b0, plan_addr(h, 1, 1, 0), '0, delay, 1'b1, hopper_addr(h, 12'd15), mask);
+        default: cut_access(1'b1, plan_addr(h, 0, 5, 0), mask, delay, 1'b0, hopper_addr(h, 12'd15), '0);
+      endcase
+      reg_read_only(hopper_addr(h, 12'd15));
+      reg_read_only(hopper_addr(h, 12'd14));
+      reg_read_only(hopper_addr(h, 12'd13));
+      reg_read_only(plan_addr(h, 0, 5, 0));
+      cycles(below(3, 200));
+    end
+
+    // a top register cut short, then a read of it
+    cut_access(1'b0, ID, '0, 2, 1'b0, ID, '0);
+    cut_access(1'b0, hopper_addr(2, CREDITS), '0, 1, 1'b0, DESC_COUNT, '0);
+    drain(8000);
+    read_counters();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    reset_both();
+
+    // reset values
+    reg_read_only(ID);
+    reg_read_only(SLOT_CTRL);
+    reg_read_only(SLOT_CYCLES);
+    reg_read_only(SUPERFRAME_SLOTS);
+    reg_read_only(SLOT_STATUS);
+    reg_read_only(DESC_COUNT);
+    reg_read_only(TOKEN_COUNT);
+    reg_read_only(16'h8007);
+    reg_read_only(16'h8fff);
+    for (int h = 0; h < HOPPERS; h++) begin
+      for (int offset = 12'h600; offset <= 12'h609; offset++)
+        reg_read_only(hopper_addr(h, 12'(offset)));
+      reg_read_only(hopper_addr(h, 12'hfff));
+    end
+    for (int space = 9; space < 16; space++) begin
+      reg_write_word({4'(space), 12'(space * 37)}, 32'hdead_beef);
+      reg_read_only({4'(space), 12'(space * 37)});
+    end
+
+    // read-only and reserved registers ignore writes
+    reg_write_word(ID, 32'h1234_5678);
+    reg_write_word(SLOT_STATUS, 32'hffff_ffff);
+    reg_write_word(DESC_COUNT, 32'h55);
+    reg_write_word(TOKEN_COUNT, 32'h66);
+    reg_write_word(16'h8007, 32'h77);
+    reg_read_only(ID);
+    reg_read_only(SLOT_STATUS);
+    reg_read_only(DESC_COUNT);
+    reg_read_only(TOKEN_COUNT);
+    reg_read_only(16'h8007);
+    for (int h = 0; h < HOPPERS; h += 3)
+      for (int offset = 12'h601; offset <= 12'h60a; offset++) begin
+        reg_write_word(hopper_addr(h, 12'(offset)), 32'h3ff);
+        reg_read_only(hopper_addr(h, 12'(offset)));
+      end
+
+    // slot registers store their value in use
+    reg_write_word(SLOT_CYCLES, 32'd5);
+    reg_read_only(SLOT_CYCLES);
+    reg_write_word(SLOT_CYCLES, 32'h0001_2345);
+    reg_read_only(SLOT_CYCLES);
+    reg_write_word(SLOT_CYCLES, 32'd16);
+    reg_read_only(SLOT_CYCLES);
+    reg_write_word(SUPERFRAME_SLOTS, 32'd0);
+    reg_read_only(SUPERFRAME_SLOTS);
+    reg_write_word(SUPERFRAME_SLOTS, 32'd200);
+    reg_read_only(SUPERFRAME_SLOTS);
+    reg_write_word(SUPERFRAME_SLOTS, 32'h105);
+    reg_read_only(SUPERFRAME_SLOTS);
+    reg_write_word(SLOT_CTRL, 32'hffff_fffe);
+    reg_read_only(SLOT_CTRL);
+
+    // group table words, four groups each, with bits dropped at FOOTPRINTS
+    for (int g = 40; g < 48; g++)
+      for (int h = 0; h < HOPPERS; h += 2) begin
+        reg_write_word(hopper_addr(h, 12'(g)), hash(h, g));
+        reg_read_only(hopper_addr(h, 12'(g)));
+      end
+    for (int g = 40; g < 48; g++)
+      reg_read_only(hopper_addr(2, 12'(g)));
+    reg_write_word(hopper_addr(5, 12'h3ff), 32'hffff_ffff);
+    reg_read_only(hopper_addr(5, 12'h3ff));
+
+    // plans: the active plan ignores writes, the shadow takes them
+    for (int e = 0; e < 4; e++) begin
+      reg_write_word(plan_addr(1, 0, e, 0), 32'h1111_0000 + e);
+      reg_write_word(plan_addr(1, 1, e, 0), 32'h2222_0000 + e);
+      reg_write_word(plan_addr(1, 1, e, 1), 32'hffff_fc00 + e);
+    end
+    for (int e = 0; e < 4; e++) begin
+      reg_read_only(plan_addr(1, 1, e, 0));
+      reg_read_only(plan_addr(1, 1, e, 1));
+    end
+    reg_write_word(hopper_addr(1, PLAN_CTRL), 32'd1);
+    reg_read_only(hopper_addr(1, PLAN_CTRL));
+    reg_write_word(hopper_addr(1, PLAN_CTRL), 32'd0);
+    reg_read_only(hopper_addr(1, PLAN_CTRL));
+
+    // slot unit running, then a swap armed and disarmed
+    stream_kind = STREAM_UNIFORM;
+    offer_percent = 10;
+    credit_delay = 6;
+    credit_percent = 100;
+    rel_percent = 100;
+    grant_credits(32);
+    reg_write_word(SLOT_CYCLES, 32'd128);
+    reg_write_word(SUPERFRAME_SLOTS, 32'd4);
+    write_groups(TABLE_MIXED);
+    write_plan(PLAN_MIXED, 1, 4);
+    arm_swap();
+    reg_read_only(hopper_addr(6, PLAN_CTRL));
+    reg_write_word(SLOT_CTRL, 32'd1);
+    pulse_sync();
+    wait_slot_start(4);
+    for (int h = 0; h < HOPPERS; h++)
+      reg_read_only(hopper_addr(h, PLAN_CTRL));
+    write_plan(PLAN_MIXED, 0, 4);
+    traffic_on = 1'b1;
+
+    // counters while traffic flows
+    for (int round = 0; round < 3; round++) begin
+      read_counters();
+      reg_read_only(plan_addr(round, 1, round, 0));
+      reg_read_only(plan_addr(round, 0, round, 1));
+    end
+
+    // group-table writes against traffic on the other groups of the same word
+    for (int round = 0; round < 16; round++) begin
+      int h = below(3, HOPPERS);
+      reg_write_word(hopper_addr(h, 12'd16 + 12'(round % 4)), hash(round, h));
+      reg_read_only(hopper_addr(h, 12'd16 + 12'(round % 4)));
+      reg_write_word(hopper_addr(h, 12'd7), table_mask(TABLE_MIXED, h, 7));
+      reg_read_only(hopper_addr(h, 12'd5 + 12'(round % 3)));
+    end
+
+    // plan swap at a superframe start, then disarm ahead of the next one
+    wait_frame_start(8);
+    for (int h = 0; h < HOPPERS; h++)
+      reg_write_word(plan_addr(h, 0, 1, 1), 32'd3);
+    arm_swap();
+    wait_frame_start(8);
+    for (int h = 0; h < HOPPERS; h++)
+      reg_read_only(hopper_addr(h, PLAN_CTRL));
+    reg_write_word(hopper_addr(4, PLAN_CTRL), 32'd1);
+    reg_write_word(hopper_addr(4, PLAN_CTRL), 32'd0);
+    wait_frame_start(8);
+    reg_read_only(hopper_addr(4, PLAN_CTRL));
+    reg_read_only(SLOT_STATUS);
+
+    // slot length and superframe size change at the next slot start
+    wait_slot_start(2);
+    reg_write_word(SLOT_CYCLES, 32'd96);
+    wait_slot_start(2);
+    reg_write_word(SUPERFRAME_SLOTS, 32'd3);
+    cycles(600);
+    reg_read_only(SLOT_STATUS);
+    wait_slot_start(2);
+    reg_write_word(SUPERFRAME_SLOTS, 32'd4);
+    reg_write_word(SLOT_CYCLES, 32'd128);
+    drain(8000);
+    read_counters();
+    reg_read_word(DESC_COUNT, value);
+    if (value == 0)
+      bench_error("no descriptor went through");
+  endtask
+
+  task automatic run_exhaust();
+    logic [31:0] value;
+    int taken_before;
+    int low;
+    credit_delay = 4;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_EXHAUST, PLAN_ALL, 64, 4, 0, 1'b0);
+    for (int h = 1; h < HOPPERS; h++)
+      credit_owed[h] += 16;
+
+    // descriptor slots of hopper 0 run out with its credits withheld
+    for (int phase = 0; phase < 2; phase++) begin
+      credit_on[0] = 1'b0;
+      stream_kind = STREAM_FIXED;
+      fixed_group = phase;
+      offer_percent = 100;
+      taken_before = taken;
+      traffic_on = 1'b1;
+      low = 0;
+      while (low < 300) begin
+        @(negedge clk);
+        low = (bm_ready === 1'b1) ? 0 : low + 1;
+      end
+      if (phase == 0 && taken - taken_before < 256)
+        bench_error($sformatf("bm_ready stayed low after %0d descriptors, slots last for 256", taken - taken_before));
+      if (phase == 1 && (taken - taken_before) * 4 < 448)
+        bench_error($sformatf("bm_ready stayed low after %0d descriptors of 4 pointers, nodes last for 448",
+                              taken - taken_before));
+      // the descriptor at the head waits for all four of its nodes
+      reg_read_word(hopper_addr(0, phase == 0 ? DESC_FREE : NODE_FREE), value);
+      if (value >= (phase == 0 ? 1 : 4))
+        bench_error($sformatf("hopper 0 reports %0d free with bm_ready low", value));
+      reg_read_only(hopper_addr(1, DESC_FREE));
+      reg_read_only(hopper_addr(0, CREDITS));
+
+      // credits come back slowly, ingress recovers
+      credit_owed[0] += 400;
+      credit_on[0] = 1'b1;
+      credit_percent = 25;
+      stream_kind = STREAM_UNIFORM;
+      alternate_groups = '{2, 3, phase, 2};
+      stream_kind = STREAM_ALTERNATE;
+      taken_before = taken;
+      cycles(2000);
+      if (taken == taken_before)
+        bench_error("bm_ready did not recover after credits came back");
+      traffic_on = 1'b0;
+      credit_percent = 100;
+      drain(12000);
+      reg_read_only(hopper_addr(0, DESC_FREE));
+      reg_read_only(hopper_addr(0, NODE_FREE));
+    end
+    read_counters();
+  endtask
+
+  // After bm_ready first falls, ingress comes in bursts, each started by the
+  // enqueues that freed the ingress space. From one burst start to the next,
+  // the block takes as many descriptors as it enqueued, at ceil(m/2) cycles each.
+  task automatic enqueue_rate(input int group, input int members, input bit copies);
+    int expected;
+    int low;
+    int bursts;
+    int first_taken;
+    int last_taken;
+    longint first_start;
+    longint last_start;
+    expected = (members + 1) / 2;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = copies;
+    stream_kind = STREAM_FIXED;
+    fixed_group = group;
+    offer_percent = 100;
+    traffic_on = 1'b1;
+    @(negedge clk);
+    while (bm_ready === 1'b1)
+      @(negedge clk);
+    bursts = 0;
+    low = 0;
+    while (low < 12 * expected + 40 && bursts < 6) begin
+      @(negedge clk);
+      if (bm_ready === 1'b1 && low > 0) begin
+        if (bursts == 0) begin
+          first_start = tb_cycle;
+          first_taken = taken;
+        end
+        last_start = tb_cycle;
+        last_taken = taken;
+        bursts++;
+      end
+      low = (bm_ready === 1'b1) ? 0 : low + 1;
+    end
+    traffic_on = 1'b0;
+    if (bursts < 2)
+      bench_error($sformatf("group of %0d members: %0d bursts after bm_ready fell, too few to measure", members, bursts));
+    else begin
+      $display("group of %0d members: %0d descriptors in %0d cycles between bursts, %0d expected each",
+               members, last_taken - first_taken, last_start - first_start, expected);
+      if (last_start - first_start > longint'(last_taken - first_taken) * expected + 2
+          || last_start - first_start < longint'(last_taken - first_taken) * expected - 2)
+        bench_error($sformatf("enqueue of %0d members: %0d descriptors in %0d cycles, expected %0d each",
+                              members, last_taken - first_taken, last_start - first_start, expected));
+    end
+    cycles(60);
+    drain(20000);
+  endtask
+
+  task automatic run_broadcast();
+    credit_delay = 4;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_BROADCAST, PLAN_ALL, 16, 4, 0, 1'b0);
+    grant_credits(32);
+    enqueue_rate(0, FOOTPRINTS, 1'b1);
+    enqueue_rate(1, (FOOTPRINTS + 1) / 2, 1'b0);
+    enqueue_rate(2, 16, 1'b0);
+    enqueue_rate(3, 5, 1'b0);
+
+    // broadcast traffic with copies running
+    stream_kind = STREAM_ALTERNATE;
+    alternate_groups = '{0, 3, 1, 3};
+    offer_percent = 6;
+    traffic_on = 1'b1;
+    cycles(3000);
+    drain(20000);
+    read_counters();
+  endtask
+
+  task automatic run_backpressure();
+    stream_kind = STREAM_UNIFORM;
+    offer_percent = 20;
+    credit_delay = 7;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_MIXED, PLAN_MIXED, 64, 4, 40, 1'b0);
+    traffic_on = 1'b1;
+    for (int round = 0; round < 14; round++) begin
+      case (round % 4)
+        0: begin
+          rel_percent = 0;
+          cycles(200 + below(3, 600));
+          rel_percent = 100;
+          cycles(50 + below(3, 200));
+        end
+        1: begin
+          rel_percent = 30 + below(3, 40);
+          cycles(300 + below(3, 300));
+        end
+        2: begin
+          int h = below(3, HOPPERS);
+          credit_on[h] = 1'b0;
+          credit_on[(h + 3) % HOPPERS] = 1'b0;
+          rel_percent = 0;
+          cycles(150 + below(3, 300));
+          credit_on[h] = 1'b1;
+          credit_on[(h + 3) % HOPPERS] = 1'b1;
+          cycles(100);
+          rel_percent = 100;
+        end
+        default: begin
+          rel_percent = 100;
+          credit_percent = 40;
+          cycles(200 + below(3, 200));
+          credit_percent = 100;
+        end
+      endcase
+    end
+    drain(12000);
+    read_counters();
+  endtask
+
+  // Descriptors alternate between the two slot banks when neither is short,
+  // so the even ones (groups 0 and 1) fill one bank and the odd ones (group 2)
+  // the other. The dwell on footprint 0 then copies one bank while the other
+  // is full, and new descriptors can only go into the bank being copied.
+  task automatic run_bank_stress();
+    longint first;
+    int copies;
+    int taken_before;
+    credit_delay = 4;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_BANKS, PLAN_ONE, 512, 2, 0, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      credit_on[0] = 1'b0;
+      stream_kind = STREAM_ALTERNATE;
+      alternate_groups = '{0, 2, 1, 2};
+      offer_percent = 100;
+      traffic_on = 1'b1;
+      while (model.held_descriptors[0] < 250)
+        @(negedge clk);
+      alternate_groups = '{3, 3, 3, 3};
+      wait_frame_start(0);
+      credit_owed[0] += 300;
+      credit_on[0] = 1'b1;
+      copies = model.hopper_copies[0];
+      taken_before = taken;
+      while (model.hopper_copies[0] == copies)
+        @(negedge clk);
+      first = model.cycle;
+      while (model.hopper_copies[0] < copies + 100 && model.cycle < first + 400)
+        @(negedge clk);
+      $display("bank stress round %0d: 100 copies in %0d cycles, %0d descriptors taken", round, model.cycle - first,
+               taken - taken_before);
+      if (model.cycle - first > 200)
+        bench_error($sformatf("100 copies took %0d cycles with one bank full", model.cycle - first));
+      if (taken - taken_before < 25)
+        bench_error($sformatf("only %0d descriptors taken during 100 copies with one bank full", taken - taken_before));
+      traffic_on = 1'b0;
+      drain(12000);
+    end
+    read_counters();
+  endtask
+
+  task automatic run_late_credit();
+    stream_kind = STREAM_UNIFORM;
+    offer_percent = 10;
+    credit_delay = 6;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_MIXED, PLAN_MIXED, 64, 4, 20, 1'b0);
+    for (int round = 0; round < 3; round++) begin
+      traffic_on = 1'b1;
+      cycles(800);
+      drain(8000);
+
+      // credits returned long after the queues emptied
+      for (int h = 0; h < HOPPERS; h++)
+        credit_on[h] = 1'b0;
+      cycles(300 + below(3, 300));
+      for (int h = 0; h < HOPPERS; h++) begin
+        credit_owed[h] += 10 + round * 7 + h;
+        credit_on[h] = 1'b1;
+      end
+      credit_percent = 35;
+      cycles(300);
+      for (int h = 0; h < HOPPERS; h++)
+        credit_on[h] = 1'b0;
+      cycles(200);
+      for (int h = 0; h < HOPPERS; h++)
+        reg_read_only(hopper_addr(h, CREDITS));
+
+      // the kept credits alone carry the next copies
+      credit_percent = 100;
+      traffic_on = 1'b1;
+      cycles(600);
+      for (int h = 0; h < HOPPERS; h++)
+        credit_on[h] = 1'b1;
+    end
+    drain(8000);
+    read_counters();
+  endtask
+
+  task automatic run_slot_restart();
+    stream_kind = STREAM_UNIFORM;
+    offer_percent = 12;
+    credit_delay = 5;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_MIXED, PLAN_RESTART, 48, 8, 32, 1'b1);
+    traffic_on = 1'b1;
+    cycles(600);
+    for (int round = 0; round < 10; round++) begin
+      // two hoppers armed just after a superframe start, so the writes end within it
+      wait_frame_start(2);
+      if (round % 2 == 0) begin
+        reg_write_word(hopper_addr(round % HOPPERS, PLAN_CTRL), 32'd1);
+        reg_write_word(hopper_addr((round + 3) % HOPPERS, PLAN_CTRL), 32'd1);
+      end
+
+      // restart in the middle of a slot, or in the cycle a counted slot would start
+      wait_slot_start(15 + below(3, 20));
+      if (round % 3 == 2) begin
+        while (model.cycle != model.next_start - 2)
+          @(negedge clk);
+        slot_sync = 1'b1;
+        @(negedge clk);
+        slot_sync = 1'b0;
+      end
+      else
+        pulse_sync();
+      cycles(100 + below(3, 200));
+      reg_read_only(SLOT_STATUS);
+      reg_read_only(hopper_addr(round % HOPPERS, PLAN_CTRL));
+    end
+
+    // slot unit stopped, slot_sync ignored, then started again by slot_sync
+    wait_slot_start(2);
+    reg_write_word(SLOT_CYCLES, 32'd400);
+    wait_slot_start(2);
+    wait_slot_start(2);
+    reg_write_word(SLOT_CTRL, 32'd0);
+    cycles(300);
+    pulse_sync();
+    cycles(200);
+    reg_write_word(SLOT_CYCLES, 32'd48);
+    reg_write_word(SLOT_CTRL, 32'd1);
+    cycles(100);
+    pulse_sync();
+    cycles(600);
+    drain(8000);
+    read_counters();
+  endtask
+
+  task automatic run_footprint_mask();
+    credit_delay = 4;
+    credit_percent = 100;
+    rel_percent = 100;
+    bring_up(TABLE_ALL_ONES, PLAN_ALL, 48, 4, 32, 1'b0);
+    for (int h = 0; h < HOPPERS; h++) begin
+      reg_read_only(hopper_addr(h, 12'd0));
+      reg_read_only(hopper_addr(h, 12'd2));
+      reg_write_word(plan_addr(h, 0, 7, 0), 32'hffff_ffff);
+      reg_write_word(plan_addr(h, 0, 7, 1), 32'hffff_ffff);
+      reg_read_only(plan_addr(h, 0, 7, 0));
+      reg_read_only(plan_addr(h, 0, 7, 1));
+    end
+    stream_kind = STREAM_ALTERNATE;
+    alternate_groups = '{0, 1, 2, 3};
+    offer_percent = 4;
+    traffic_on = 1'b1;
+    cycles(2500);
+    drain(20000);
+    read_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // watchdog
+
+  initial begin
+    longint count;
+    count = 0;
+    wait (watchdog_limit > 0);
+    forever begin
+      @(posedge clk);
+      count++;
+      if (count > watchdog_limit) begin
+        $display("BENCH FAIL watchdog: run %s stopped after %0d cycles", test, count);
+        $error("watchdog");
+        $finish;
+      end
+      if (model.errors > 40) begin
+        $display("BENCH FAIL %0d mismatches", model.errors);
+        $error("too many mismatches");
+        $finish;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // main
+
+  initial begin
+    tb_cycle = 0;
+    bench_errors = 0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bm_valid = 1'b0;
+    bm_desc = '0;
+    copy_credit = '0;
+    slot_sync = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    traffic_on = 1'b0;
+    stream_kind = STREAM_UNIFORM;
+    offer_percent = 100;
+    fixed_group = 0;
+    alternate_groups = '{0, 0, 0, 0};
+    generated = 0;
+    taken = 0;
+    next_handle = 16'hffff;
+    credit_percent = 100;
+    credit_delay = 8;
+    rel_percent = 100;
+    watchdog_limit = 0;
+    for (int i = 0; i < 16; i++)
+      workload_order[i] = i;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b1;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    for (int i = 0; i < 4; i++)
+      random_state[i] = 32'h1234_5678 ^ (seed * 32'h9e37_79b9) ^ (i * 32'h85eb_ca6b) | 32'h1;
+    $display("run %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "workload": begin watchdog_limit = 60000; run_workload(); end
+      "idle": begin watchdog_limit = 40000; run_idle(); end
+      "core_reset": begin watchdog_limit = 60000; run_core_reset(); end
+      "reg_reset": begin watchdog_limit = 80000; run_reg_reset(); end
+      "registers": begin watchdog_limit = 120000; run_registers(); end
+      "exhaust": begin watchdog_limit = 80000; run_exhaust(); end
+      "broadcast": begin watchdog_limit = 120000; run_broadcast(); end
+      "backpressure": begin watchdog_limit = 60000; run_backpressure(); end
+      "bank_stress": begin watchdog_limit = 60000; run_bank_stress(); end
+      "late_credit": begin watchdog_limit = 60000; run_late_credit(); end
+      "slot_restart": begin watchdog_limit = 60000; run_slot_restart(); end
+      "footprint_mask": begin watchdog_limit = 60000; run_footprint_mask(); end
+      default: bench_error($sformatf("unknown run %s", test));
+    endcase
+
+    cycles(16);
+    model.final_check();
+    $display("checks: %0d descriptors, %0d copies, %0d tokens, picks %0d exact, %0d bounded, %0d unchecked, %0d first-copy",
+             model.accepted_total, model.copies_total, model.tokens_total, model.exact_picks, model.bounded_picks,
+             model.unchecked_picks, model.first_copy_checks);
+    if (test == "workload") begin
+      real ingress;
+      real copy;
+      ingress = (model.window_cycles == 0) ? 0.0 : 100.0 * real'(model.window_accepts) / real'(model.window_cycles);
+      copy = (model.window_opportunities == 0) ? 0.0 : 100.0 * real'(model.window_copies) / real'(model.window_opportunities);
+      $display("workload window: %0d cycles, %0d descriptors, %0d copies of %0d opportunities, %0d dwells timed",
+               model.window_cycles, model.window_accepts, model.window_copies, model.window_opportunities,
+               model.first_copy_dwells);
+      $display("FIGURE ingress_pct %0.2f", ingress);
+      $display("FIGURE copy_pct %0.2f", copy);
+      $display("FIGURE first_copy_cycles %0d", model.first_copy_worst);
+      if (model.first_copy_dwells == 0)
+        bench_error("no dwell qualified for the first-copy figure");
+    end
+    if (model.errors == 0 && model.bench_faults == 0 && bench_errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL %0d mismatches, %0d bench faults, %0d bench errors", model.errors, model.bench_faults,
+               bench_errors);
+      $error("run %s failed", test);
+    end
+    $finish;
+  end
+
+endmodule
