@@ -26,7 +26,7 @@ define top_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: FORCE top-synth top-gpl top-place top-picture top-early
+.PHONY: FORCE top-synth top-gpl top-place top-picture top-early top-ir top-congestion
 FORCE:
 
 # synthesis, with the hopper as a black box timed by its SS view
@@ -68,6 +68,17 @@ top-place: $(TOP_BUILD)/8_place.odb
 
 # The power grid stage also writes the bump table and the bumps as sign-off power sources.
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/3_pdn.odb
+
+# static drop at the bumps and routing demand of the placed top, as estimates
+top-ir: $(TOP_BUILD)/8_place.odb
+	$(top_env) $(PNR) flow/top/ir_estimate.tcl > $(TOP_BUILD)/logs/ir_estimate.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/ir_estimate.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/ir_estimate.txt
+
+top-congestion: $(TOP_BUILD)/8_place.odb
+	$(top_env) $(PNR) flow/top/congestion.tcl > $(TOP_BUILD)/logs/congestion.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/congestion.log; exit 1; }
+	@grep -h "GRT-9011\|GRT-9038" $(TOP_BUILD)/logs/congestion.log | tail -2
 
 # layout picture
 top-picture: $(TOP_BUILD)/8_place.odb

@@ -18,9 +18,9 @@ add_pdn_stripe -grid top -layer M8 {*}$strap_m8 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 {*}$strap_m9 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# V6 cuts need 45 nm of space, which neither the LEF's 34 nm default nor its bar cuts give. Two rows of
+# V6 cuts need 45 nm of space, which neither the LEF's 34 nm default nor its bar cuts give. Three rows of
 # cuts keep each stack off all but a few of the channels' M6 tracks.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -dont_use_vias {.*widePWR.*}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 3 -dont_use_vias {.*widePWR.*}
 # V8 arrays are drawn at a 0.114 um cut pitch, at which sign-off's comparison of GDS and wires passes.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -67,7 +67,7 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# Each bump feeds the straps of its net that its pad covers, at three points along each of them.
+# Each bump feeds the straps of its net that its pad covers, at points 2 um apart along each of them.
 set table [open $build/bumps.csv w]
 set toml [open $build/bumps.toml w]
 puts $table "bump,net,x_um,y_um"
@@ -85,7 +85,7 @@ foreach net_name {VDD VSS} {
                 lassign $strap low high
                 set centre [expr {($low + $high) / 2}]
                 if {abs($centre - $x) > $bump_pad / 2} continue
-                foreach dy [list [expr {-$bump_pad / 4}] 0 [expr {$bump_pad / 4}]] {
+                for {set dy [expr {-$bump_pad / 2}]} {$dy <= $bump_pad / 2} {set dy [expr {$dy + 2.0}]} {
                     lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $dy}]]
                 }
             }

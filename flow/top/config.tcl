@@ -25,13 +25,16 @@ set pin_layer_vertical M5
 
 # power grid
 set rail_width 0.018
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16}
-set strap_m8 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6}
-set strap_m9 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6}
-# Bumps stand on a square array whose pitch is a third of the hopper column pitch, so every column sees
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.16}
+set strap_m8 {-width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.6}
+set strap_m9 {-width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.6}
+# Bumps stand on a square array whose pitch is a quarter of the hopper column pitch, so every column sees
 # the same bumps over its hottest macros.
-set bumps_per_column 3
+set bumps_per_column 4
 set bump_pad 16.0
+# IR estimate, per hopper: macros by the IR rule, logic estimated
+set hopper_macro_mw 20.0
+set hopper_logic_mw 15.0
 
 # taps
 set tap_distance 25
