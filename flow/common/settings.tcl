@@ -64,14 +64,26 @@ proc router_settings {} {
   }
 }
 
-# Stage checkpoints. Each stage opens the database of the one before, with the
-# constraints of the functional mode, and writes its own database and DEF.
+# Constraints of the functional mode. A query that matches nothing only warns
+# in the timer, so any warning while they are read stops the stage.
+proc read_constraints {} {
+  global sdc_file
+  set ::env(SIGNOFF_MODE) func
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^.*WARNING.*$} $messages warning]} {
+    error "constraints: $warning"
+  }
+}
+
+# Stage checkpoints. Each stage opens the database of the one before and
+# writes its own database and DEF.
 proc open_stage {previous {corners SS}} {
-  global build sdc_file platform
+  global build platform
   read_corners $corners
   read_db $build/$previous.odb
-  set ::env(SIGNOFF_MODE) func
-  read_sdc $sdc_file
+  read_constraints
   source $platform/setRC.tcl
   bar_cells
   router_settings
@@ -81,6 +93,50 @@ proc save_stage {name} {
   global build
   write_db $build/$name.odb
   write_def $build/$name.def
+}
+
+# checks that stop a stage
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints
+  set messages [string trim [utl::teeStringEnd]]
+  if {$messages ne ""} {
+    error "timing: $messages"
+  }
+}
+
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] leaves the core"
+    }
+    foreach other $macros {
+      set taken [$other getBBox]
+      if {[$box xMin] < [$taken xMax] && [$taken xMin] < [$box xMax] && [$box yMin] < [$taken yMax] && [$taken yMin] < [$box yMax]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
 }
 
 # placement-stage timing summary
@@ -93,5 +149,21 @@ proc report_stage {name} {
   report_tns -digits 1 >> $report
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+  # cells by threshold voltage, taps and macros aside
+  set count {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] && ![string match TAPCELL* $master]} {
+      dict incr count $vt
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $count]]
+  set out [open $report a]
+  dict for {vt cells} $count {
+    puts $out [format "cells %-2s %6d  %5.1f%%" $vt $cells [expr {100.0 * $cells / max($total, 1)}]]
+  }
+  puts $out "cells total $total"
+  close $out
 }
 

@@ -20,12 +20,12 @@ set macro_roles {
   group_table {fakeram_256x128 *}
   plan0 {fakeram7_128x64 *plan0*}
   plan1 {fakeram7_128x64 *plan1*}
-  node0 {fakeregfile_128x64 *bank*0*u_node*}
-  node1 {fakeregfile_128x64 *bank*1*u_node*}
-  desc0 {fakeregfile_128x64 *bank*0*u_desc*}
-  desc1 {fakeregfile_128x64 *bank*1*u_desc*}
-  bits0 {fakeregfile_64x64 *bank*0*u_bitmap*}
-  bits1 {fakeregfile_64x64 *bank*1*u_bitmap*}
+  node0 {fakeregfile_128x64 *u_node0*}
+  node1 {fakeregfile_128x64 *u_node1*}
+  desc0 {fakeregfile_128x64 *u_desc0*}
+  desc1 {fakeregfile_128x64 *u_desc1*}
+  bits0 {fakeregfile_64x64 *u_bits0*}
+  bits1 {fakeregfile_64x64 *u_bits1*}
 }
 set macro_orientation {
   group_table MY plan0 MY plan1 MY

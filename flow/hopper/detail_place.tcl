@@ -18,6 +18,8 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+check_supplies
+check_constrained
 
 report_stage 9_place
 set report $build/reports/9_place_corners.txt
@@ -26,3 +28,6 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $repor
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 save_stage 9_place
+
+# congestion of this placement, from a global route that is not kept
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/9_place_congestion.rpt

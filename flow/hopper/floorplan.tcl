@@ -9,8 +9,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_corners SS
 read_verilog $build/synth.v
 link_design $design
-set ::env(SIGNOFF_MODE) func
-read_sdc $sdc_file
+read_constraints
 source $platform/setRC.tcl
 router_settings
 

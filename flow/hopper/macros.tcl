@@ -76,6 +76,7 @@ foreach {role inst} $instance {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
 
+check_macros
 foreach {role inst} $instance {
   set box [$inst getBBox]
   puts [format "%-12s %-24s %-4s %8.3f %8.3f %8.3f %8.3f" $role [$inst getName] [$inst getOrient] \

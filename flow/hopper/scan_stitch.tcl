@@ -58,17 +58,6 @@ proc snake_order {flops} {
   lmap entry $sorted { lindex $entry 3 }
 }
 
-proc output_net {flop} {
-  global block
-  set pin [$flop findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
-    $pin connect $net
-  }
-  return $net
-}
-
 # The RTL ties each scan output low until stitching. The port is taken off
 # its net, and tie cells and buffers that then drive nothing are removed.
 proc free_output {port} {
@@ -122,8 +111,9 @@ dict for {clock count} $scan_chains {
 
     set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $members {
+      [$flop findITerm SI] disconnect
       [$flop findITerm SI] connect $input
-      set input [output_net $flop]
+      set input [[$flop findITerm QN] getNet]
     }
     set port [$block findBTerm "scan_out\[$chain\]"]
     free_output $port
@@ -138,5 +128,9 @@ if {[dict size $domains]} {
 }
 close $report
 
+# This is the last stage that continuous integration runs.
+check_macros
+check_supplies
+check_constrained
 save_stage 8_scan_stitch
 write_verilog $build/8_scan_stitch.v

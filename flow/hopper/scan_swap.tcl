@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Each flop becomes its muxed-D twin of the same drive and threshold voltage,
-# with SE on scan_en. SI stays open until the chains are stitched after the
-# first global placement.
+# with SE on scan_en. Until the chains are stitched after the first global
+# placement, SI takes the flop's own QN: every SI is then timed, and each QN
+# already carries the one SI load that the chain will give it.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -33,9 +34,16 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  set output [dict get $nets QN]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_scan"]
+    [$scan_flop findITerm QN] connect $output
+  }
+  [$scan_flop findITerm SI] connect $output
   incr swapped
 }
 global_connect
+check_supplies
 
 # No flop may be left without a scan twin.
 foreach inst [$block getInsts] {

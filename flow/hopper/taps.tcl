@@ -7,5 +7,6 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_piece
 global_connect
+check_supplies
 
 save_stage 5_taps
