@@ -22,6 +22,10 @@ set macro_libs {}
 foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
   lappend macro_libs $nldm/$macro.lib
 }
+# timing views of hardened partitions, such as the hopper's for the top
+if {[info exists ::env(SYNTH_EXTRA_LIBS)]} {
+  lappend macro_libs {*}$::env(SYNTH_EXTRA_LIBS)
+}
 read_liberty {*}$cell_libs {*}$macro_libs
 
 # Every flop must have a scan twin (DFFHQN to SDFH, DFFLQN to SDFL), since the
