@@ -81,7 +81,7 @@ hopper-equiv: $(HOPPER_BUILD)/8_scan_stitch.odb
 	$(call equivalence,bhs_hopper,$(HOPPER_RTL),$(HOPPER_BUILD)/8_scan_stitch.v,$(HOPPER_BUILD)/equiv,$(HOPPER_BUILD)/stages)
 
 # floorplan and scan targets, and the same check on a damaged copy
-HOPPER_CHECK = $(hopper_env) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+HOPPER_CHECK = $(hopper_env) openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 hopper-check: $(HOPPER_BUILD)/8_scan_stitch.odb
 	CHECK_DEF=$(HOPPER_BUILD)/8_scan_stitch.def $(HOPPER_CHECK)
@@ -102,8 +102,9 @@ hopper-check-fault: $(HOPPER_BUILD)/8_scan_stitch.odb
 # layout picture
 hopper-picture: $(HOPPER_BUILD)/9_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOPPER_BUILD)/9_place.def PICTURE_FILE=$(abspath $(HOPPER_BUILD))/9_place.png \
-	  openroad -gui -no_splash -exit flow/common/picture.tcl > $(HOPPER_BUILD)/logs/picture.log 2>&1
+	  openroad -threads $(THREADS) -gui -no_splash -exit flow/common/picture.tcl > $(HOPPER_BUILD)/logs/picture.log 2>&1
 
 # early sign-off of the placed hopper
-hopper-early: $(HOPPER_BUILD)/9_place.odb
-	signoff run signoff/bhs_hopper.toml --early $(HOPPER_BUILD)/9_place.def --out $(HOPPER_BUILD)/so_early
+HOPPER_EARLY_STAGE ?= 9_place
+hopper-early: $(HOPPER_BUILD)/$(HOPPER_EARLY_STAGE).odb
+	signoff run signoff/bhs_hopper.toml --early $(HOPPER_BUILD)/$(HOPPER_EARLY_STAGE).def --out $(HOPPER_BUILD)/so_early
