@@ -35,12 +35,12 @@ Longest paths
 
 Both come from the RTL, and both meet timing here.
 
-=================================================  ======================================  ======  =======
-Start                                               End                                     Cells   Slack
-=================================================  ======================================  ======  =======
-``u_queue.u_node_pool.g_bank[1].u_pool.vector[1]``  ``u_queue.u_node_pool.node_free[9]``    27      +145.6
-``ss_valid`` (port, 400 ps budget)                  ``u_queue.u_footprints.head[22][5]``    15      +173.4
-=================================================  ======================================  ======  =======
+====================================================  ======================================  =====  ======
+Start                                                 End                                     Cells  Slack
+====================================================  ======================================  =====  ======
+``u_queue.u_node_pool.g_bank[1].u_pool.vector[1]``    ``u_queue.u_node_pool.node_free[9]``    27     +145.6
+``ss_valid`` (port, 400 ps budget)                    ``u_queue.u_footprints.head[22][5]``    15     +173.4
+====================================================  ======================================  =====  ======
 
 The first is the find-first over a node bank's 256-bit free vector, whose
 result feeds the counter update in ``bhs_hop_node_pool.sv``

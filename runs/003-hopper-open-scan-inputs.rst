@@ -3,9 +3,9 @@
 
 The flow must stop on an unconstrained endpoint, so we ran the layout stages
 with the router's strict mode, which ends a stage on any such finding. The
-global placement stage stopped::
+global placement stage stopped, and the timer's own check gave::
 
-    check_setup: 5991 unconstrained endpoint(s), first u_dwell.access_pending$_SDFFE_PP0P_/SI.
+    Warning: There are 5992 unconstrained endpoints.
 
 The scan swap left every SI open until the chains are stitched after global
 placement, so every scan flop had an endpoint without a path. The same run
@@ -27,19 +27,19 @@ read without a warning (a query that matches nothing only warns in the timer),
 after placement, every supply pin must be connected, and macros must be fixed,
 inside the core and apart.
 
-=========================================  ==============  ==============
-Figure                                      before          after
-=========================================  ==============  ==============
-unconstrained endpoints at global placement 5,991           0
-cell area change in global placement        +2.9%           0
-utilization of the stitched netlist         51.4%           50.1%
-WNS after placement, SS                     +106.7 ps       +145.6 ps
-=========================================  ==============  ==============
+============================================  ==========  ==========
+Figure                                        Before      After
+============================================  ==========  ==========
+unconstrained endpoints at global placement   5,992       0
+cell area change in global placement          +2.9%       0
+utilization of the stitched netlist           51.4%       50.1%
+WNS after placement, SS                       +106.7 ps   +145.6 ps
+============================================  ==========  ==========
 
 A copy of the constraints with one misspelt port (``scan_enable``) stopped the
 floorplan stage::
 
-    Error: floorplan.tcl, 12 constraints: [WARNING STA-0366] port 'scan_enable' not found. Near it: scan_en.
+    Error: floorplan.tcl, 12 constraints: [WARNING STA-0366] port 'scan_enable' not found.
 
 The strict mode itself is not used in the flow, because it also ends every
 stage before repair on the setup and slew misses that repair is there to fix.
