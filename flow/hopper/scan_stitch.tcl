@@ -51,9 +51,10 @@ proc snake_order {flops} {
     lassign [$flop getLocation] x y
     set stripe [expr {int($x / ($scan_stripe * $unit))}]
     set along [expr {$stripe % 2 ? -$y : $y}]
-    lappend keyed [list $stripe $along [$flop getName] $flop]
+    lappend keyed [list $stripe $along $x $flop]
   }
-  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -integer -index 2 $keyed]
+  set sorted [lsort -integer -index 1 $sorted]
   set sorted [lsort -integer -index 0 $sorted]
   lmap entry $sorted { lindex $entry 3 }
 }
@@ -109,7 +110,12 @@ dict for {clock count} $scan_chains {
       set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
     }
 
-    set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set input [$port getNet]
+    if {$input eq "NULL"} {
+      set input [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $port connect $input
+    }
     foreach flop $members {
       [$flop findITerm SI] disconnect
       [$flop findITerm SI] connect $input
