@@ -74,6 +74,9 @@ $(HOPPER_BUILD)/views/bhs_hopper.lef: $(HOPPER_BUILD)/views.key
 	    || { tail -30 $(HOPPER_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+$(HOPPER_BUILD)/views/bhs_hopper_ss.lib $(HOPPER_BUILD)/views/bhs_hopper_tt.lib \
+  $(HOPPER_BUILD)/views/bhs_hopper_ff.lib: $(HOPPER_BUILD)/views/bhs_hopper.lef ;
+
 hopper-views: $(HOPPER_BUILD)/views/bhs_hopper.lef
 
 # equivalence of the stitched netlist after global placement with the RTL
