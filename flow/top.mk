@@ -12,7 +12,7 @@ TOP_VIEWS := $(HOPPER_VIEWS)/bhs_hopper.lef $(HOPPER_VIEWS)/bhs_hopper_ss.lib $(
 TOP_SETTINGS := flow/common/settings.tcl flow/top/config.tcl $(TOP_SDC)
 
 # Every call for the top runs on four threads, so that its runs repeat exactly.
-$(TOP_BUILD)/%: private THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/% top-ir top-congestion top-picture: private THREADS = $(TOP_THREADS)
 
 top_env = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(TOP_BUILD) DESIGN=bhs_top SDC_FILE=$(TOP_SDC) \
   THREADS=$(TOP_THREADS) HOPPER_VIEWS=$(HOPPER_VIEWS)

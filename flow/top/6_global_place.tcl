@@ -5,6 +5,8 @@ open_stage 5_scan_swap {SS FF}
 read_hopper_views {SS FF}
 
 set_routing_layers -signal M2-$max_routing_layer
+# Delay cells are left to hold repair after the clock tree; here they would stand in for weak buffers.
+set_dont_use {HB*}
 global_placement -timing_driven -density $place_density
 
 report_stage 6_global_place

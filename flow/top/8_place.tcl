@@ -5,6 +5,8 @@ open_stage 7_scan_stitch {SS FF}
 read_hopper_views {SS FF}
 
 set_routing_layers -signal M2-$max_routing_layer
+# Delay cells are left to hold repair after the clock tree; here they would stand in for weak buffers.
+set_dont_use {HB*}
 
 # Every port that switches gets a buffer. The fanout limit belongs to the flow alone, not to the SDC: it gives
 # scan_en and the reset leaves buffer trees, and scan_en under case analysis needs -case_ports.

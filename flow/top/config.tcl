@@ -25,7 +25,7 @@ set pin_layer_vertical M5
 
 # power grid
 set rail_width 0.018
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.16}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.08}
 set strap_m8 {-width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.6}
 set strap_m9 {-width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.6}
 # Bumps stand on a square array whose pitch is a quarter of the hopper column pitch, so every column sees
