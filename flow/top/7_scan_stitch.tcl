@@ -217,3 +217,4 @@ foreach inst [$block getInsts] {
 }
 
 save_stage 7_scan_stitch
+write_verilog $build/7_scan_stitch.v
