@@ -10,7 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan held off
-# scan_en selects the functional D input of every scan flop and opens the clock gates only in shift mode.
+# Held low, scan_en keeps every scan flop on its D input and leaves the clock gates to their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
