@@ -22,7 +22,7 @@ define content_key
 endef
 
 .PHONY: FORCE hopper-synth hopper-gpl hopper-place hopper-views hopper-equiv \
-  hopper-check hopper-check-fault hopper-picture hopper-early
+  hopper-check hopper-check-fault hopper-picture hopper-early hopper-ir
 
 # synthesis
 $(HOPPER_BUILD)/synth.key: $(HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl FORCE
@@ -101,6 +101,12 @@ hopper-check-fault: $(HOPPER_BUILD)/8_scan_stitch.odb
 	    echo "check $$check passed a damaged layout: $$damaged"; exit 1; \
 	  fi; \
 	done
+
+# static drop estimate of the placed hopper
+hopper-ir: $(HOPPER_BUILD)/9_place.odb
+	$(hopper_env) $(PNR) flow/hopper/ir_estimate.tcl > $(HOPPER_BUILD)/logs/ir_estimate.log 2>&1 \
+	  || { tail -30 $(HOPPER_BUILD)/logs/ir_estimate.log; exit 1; }
+	@cat $(HOPPER_BUILD)/reports/ir_estimate.txt
 
 # layout picture
 hopper-picture: $(HOPPER_BUILD)/9_place.odb

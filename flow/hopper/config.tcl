@@ -32,7 +32,7 @@ set macro_orientation {
   node1 MY bits1 MY desc1 MY
   node0 R0 bits0 R0 desc0 R0
 }
-set copy_channel 30.0
+set copy_channel 30.24
 
 # pins
 set pin_layer_horizontal M4
@@ -40,7 +40,7 @@ set pin_layer_vertical M5
 
 # power grid
 set rail_width 0.018
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # taps

@@ -8,11 +8,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# The rows along the bank 1 column's pin edge hold the drivers of its inputs,
+# the densest load of the grid. The M5 straps step from there, so the first
+# pair stands over those rows, and the channel is as wide as ten steps.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $unit}]
+foreach inst [$block getInsts] {
+  if {[string match [lindex [dict get $macro_roles node1] 1] [$inst getName]] && [$inst isBlock]} {
+    set channel_rows [expr {double([[$inst getBBox] xMax]) / $unit + $macro_halo + 0.054}]
+  }
+}
+set pitch [dict get $strap_m5 -pitch]
+set offset [expr {fmod($channel_rows - $core_left, $pitch)}]
+
 # standard cells
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M5 {*}$strap_m5 -offset [format %.3f $offset] -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
