@@ -1,8 +1,8 @@
 # Hopper settings by stage
 
 # floorplan
-# The core holds 4,681 um2 of scan-inserted cells and taps at 50% beside
-# 4,479 um2 of macros and halos: 13,841 um2, a whole number of rows and sites.
+# The core holds 4,723 um2 of scan-inserted cells and taps at 50% beside
+# 4,485 um2 of macros and halos: 13,930 um2, a whole number of rows and sites.
 set core_width 118.8
 set core_height 117.18
 set core_margin 1.08
@@ -32,6 +32,7 @@ set macro_orientation {
   node1 MY bits1 MY desc1 MY
   node0 R0 bits0 R0 desc0 R0
 }
+# The copy channel is ten M5 strap steps wide plus the halos.
 set copy_channel 30.24
 
 # pins
