@@ -1,4 +1,4 @@
-004 Top placed on the hopper's views
+006 Top placed on the hopper's views
 ====================================
 
 The top RTL, synthesized with the hopper as a black box timed by its SS view,
