@@ -63,7 +63,7 @@ not allow. We leave it to repair.
 Delay cells
 -----------
 
-The shared settings free the ``HB*`` delay cells for hold repair. At the top
+The common flow settings free the ``HB*`` delay cells for hold repair. At the top
 the placer's repair also took them as weak buffers (2,426 of them, 667 on the
 port buffers). The top's placement stages now bar them, and hold repair after
 the clock tree can take them again.
