@@ -1,5 +1,5 @@
 # Gossau-BHS top level
-include = "signoff/bhs_top.limits.toml"
+include = ["signoff/bhs_top.limits.toml", "signoff/bhs_top.bumps.toml"]
 name = "bhs_top-$rev"
 design = "designs/bhs_top.json"
 
@@ -18,6 +18,20 @@ sdc = ["constraints/bhs_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bhs_top_shift.sdc"]
+
+# Scan ports carry no functional data, so they get a tenth of the period in func.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.125]
+output_ns = [0.0, 0.125]
+
+# In shift only the chains move data: every data port gets a quarter of the 10 ns period outside.
+[[timing.port]]
+name = ["bm_*", "rel_*", "copy_*", "bf_*", "slot_sync", "reg_*", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 [[macro]]
 name = "bhs_hopper"
@@ -46,3 +60,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[rebuilt]]
+committed = "signoff/bhs_top.bumps.toml"
+built = "build/top/bumps.toml"

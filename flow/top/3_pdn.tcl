@@ -135,6 +135,7 @@ puts [format "bump pitch %.3f um, pad %.1f um" $bump_pitch $bump_pad]
 set table [open $build/bumps.csv w]
 set toml [open $build/bumps.toml w]
 puts $table "bump,net,x_um,y_um"
+puts $toml "# Bump feed points of the top power grid, written by flow/top/3_pdn.tcl; do not edit\n\[power\]"
 set count 0
 foreach net_name {VDD VSS} {
     set points {}
