@@ -6,11 +6,13 @@ open_stage 8_scan_stitch {SS FF}
 set_routing_layers -signal M2-$max_routing_layer
 
 # A fanout limit of the flow alone, not of the SDC: it gives scan_en, the
-# reset and wide enables buffer trees. scan_en is under case analysis in the
-# functional mode, so repair_design must be told to buffer it.
+# reset and wide enables buffer trees. Repair leaves alone a net that case
+# analysis holds, so scan_en is freed while the design is repaired.
 set_max_fanout $max_fanout [current_design]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 estimate_parasitics -placement
