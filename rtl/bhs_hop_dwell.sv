@@ -49,8 +49,6 @@ module bhs_hop_dwell
 
   logic                            reset_seen;
   logic                            zero_capture;
-  logic                            wake;
-  logic                            pick_clk;
   logic                            pick_second;
   logic                            pick_third;
   logic [FOOTPRINT_W-1:0]          pick_footprint;
@@ -70,6 +68,7 @@ module bhs_hop_dwell
   logic                            access_pending;
   logic                            access_read;
   logic                            access_second;
+  logic                            access_finish;
   logic                            write_lands;
   logic [ENTRY_W-1:0]              access_old;
   logic [ENTRY_W-1:0]              merged;
@@ -85,7 +84,7 @@ module bhs_hop_dwell
 
   // Reset tracking
   //
-  // reset_seen keeps the pick clock running through reset, and also reads
+  // reset_seen keeps the estimate clock running through reset, and also reads
   // entry 0 of both plans, so the copies are loaded in the first cycle after it.
   always_ff @(posedge clk) begin
     reset_seen <= !rst_n;
@@ -134,18 +133,11 @@ module bhs_hop_dwell
   assign slot_entry = (ss_index == '0) ? zero_entry[active_next] : next_entry;
 
   // Pick
-  assign wake = reset_seen || ss_valid || pick_second || push_mask[FOOTPRINTS-1:0] != '0;
-
-  bhs_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (wake),
-    .test_enable (scan_en),
-    .gated_clk   (pick_clk)
-  );
-
   bhs_hop_pick u_pick (
-    .clk       (pick_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .resetting (reset_seen),
     .sample    (ss_valid),
     .advance   (pick_second),
     .allowed   (slot_entry[31:0]),
@@ -156,17 +148,29 @@ module bhs_hop_dwell
   );
 
   // Report
+  //
+  // The beamformer port has registers of its own, because the queue core's
+  // footprint select loads the dwell copy heavily.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bf_valid <= 1'b0;
       bf_footprint <= '0;
       bf_idle <= 1'b1;
+      dwell_start <= 1'b0;
     end else begin
       bf_valid <= pick_third;
+      dwell_start <= pick_third;
       if (pick_third) begin
         bf_footprint <= pick_footprint;
         bf_idle <= pick_idle;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_third) begin
+      dwell_footprint <= pick_footprint;
+      dwell_idle <= pick_idle;
     end
   end
 
@@ -176,9 +180,6 @@ module bhs_hop_dwell
     end
   end
 
-  assign dwell_start = bf_valid;
-  assign dwell_idle = bf_idle;
-  assign dwell_footprint = bf_footprint;
   assign dwell_stop = ss_valid;
 
   // Read-ahead of the next entry
@@ -196,15 +197,16 @@ module bhs_hop_dwell
 
   // Register access
   //
-  // The word is read first and written back merged in the next cycle. Whether
-  // the write lands is judged in that cycle against the roles after any swap of
-  // the same cycle, so a write never reaches the plan that is active.
+  // The word is read first and written back merged in a later cycle, which
+  // waits out a strobe cycle. A swap is thus always made before the write is
+  // judged, and a write never reaches the plan that is active.
   assign access_plan = access_addr[8];
   assign access_entry = access_addr[7:1];
   assign access_word = access_addr[0];
   assign access_old = ram_rdata[access_plan][ENTRY_W-1:0];
   assign access_read = access_pending && !access_second && !reset_seen && !fetch_here[access_plan];
-  assign write_lands = access_second && access_write && access_plan != active_next;
+  assign access_finish = access_second && !(access_write && ss_valid);
+  assign write_lands = access_finish && access_write && access_plan != active_plan;
 
   always_comb begin
     if (access_word) begin
@@ -222,11 +224,11 @@ module bhs_hop_dwell
     end else begin
       if (plan_start) begin
         access_pending <= 1'b1;
-      end else if (access_second) begin
+      end else if (access_finish) begin
         access_pending <= 1'b0;
       end
-      access_second <= access_read;
-      plan_done <= access_second;
+      access_second <= access_read || (access_second && !access_finish);
+      plan_done <= access_finish;
     end
   end
 

@@ -1,10 +1,11 @@
 // Hopper ingress.
 // A broadcast descriptor is registered, its group-table word is read, and in the
-// next cycle the hopper's member mask is selected and the descriptor is pushed
-// with it into a 16-entry FIFO that feeds the queue core. The member flag returns
-// to the top four cycles after the broadcast, and the space flag keeps room for
-// every descriptor still on its way. A register access to the group table reads
-// the word in the first of a pair of borrowed slots and writes it back in the second.
+// next cycle the hopper's member mask is selected and the descriptor is queued
+// with it for the queue core, which sees the oldest entry in a head register.
+// The member flag returns to the top four cycles after the broadcast, and the
+// space flag keeps room for every descriptor still on its way. A register access
+// to the group table reads the word in the first of a pair of borrowed slots and
+// writes it back in the second.
 module bhs_hop_ingress
   import bhs_pkg::*;
 (
@@ -32,12 +33,13 @@ module bhs_hop_ingress
 );
 
   localparam int INDEX_W = 4;
-  localparam int DEPTH = 1 << INDEX_W;
+  localparam int STORE_DEPTH = 1 << INDEX_W;
 
-  // The flag is computed from stages 1 and 2 and the FIFO. When it falls, the
-  // descriptor at the port, one more taken while the flag still showed high, and
-  // the BROADCAST_RESERVE sent after the top sees it low must all fit.
-  localparam int SPACE_LIMIT = DEPTH - BROADCAST_RESERVE - 2;
+  // The flag counts stages 1 and 2, the store and the head register. When it
+  // falls, the descriptor at the port, one more taken while the flag still
+  // showed high, and the BROADCAST_RESERVE sent after the top sees it low must
+  // all fit.
+  localparam int SPACE_LIMIT = STORE_DEPTH + 1 - BROADCAST_RESERVE - 2;
 
   localparam logic [32:0] FOOTPRINT_ONES = (33'd1 << FOOTPRINTS) - 33'd1;
   localparam logic [31:0] FOOTPRINT_MASK = FOOTPRINT_ONES[31:0];
@@ -63,17 +65,23 @@ module bhs_hop_ingress
   logic [127:0]                    ram_wdata;
   logic [127:0]                    ram_rdata;
 
-  logic [31:0]                     member_mask;
+  logic [FOOTPRINTS-1:0]           member_mask;
+  logic [3:0]                      lane_member;
   logic                            member;
   logic                            member_delay;
 
-  logic [DEPTH-1:0][DESC_W-1:0]    fifo_desc;
-  logic [DEPTH-1:0][FOOTPRINTS-1:0] fifo_mask;
+  logic [STORE_DEPTH-1:0][DESC_W-1:0]     store_desc;
+  logic [STORE_DEPTH-1:0][FOOTPRINTS-1:0] store_mask;
   logic [INDEX_W-1:0]              write_index;
   logic [INDEX_W-1:0]              read_index;
-  logic [INDEX_W:0]                count;
+  logic [INDEX_W:0]                stored;
+  logic [FOOTPRINTS-1:0]           head_mask;
   logic                            push;
   logic                            pop;
+  logic                            head_free;
+  logic                            from_store;
+  logic                            bypass;
+  logic                            to_store;
   logic [INDEX_W:0]                held;
   logic                            space_next;
 
@@ -124,7 +132,7 @@ module bhs_hop_ingress
   end
 
   assign wake = reset_seen || stage1_valid || stage1_borrow || stage2_valid
-             || member_delay || bc_member || count != '0 || group_pending;
+             || member_delay || bc_member || in_valid || group_pending;
 
   bhs_clock_gate u_gate (
     .clk         (clk),
@@ -179,14 +187,19 @@ module bhs_hop_ingress
     end
   end
 
+  // stage1_desc holds between broadcasts, so this copy needs no enable.
   always_ff @(posedge gated_clk) begin
-    if (stage1_valid) begin
-      stage2_desc <= stage1_desc;
-    end
+    stage2_desc <= stage1_desc;
   end
 
-  assign member_mask = ram_rdata[32 * stage2_desc[GROUP_LSB +: 2] +: 32] & FOOTPRINT_MASK;
-  assign member = member_mask != 32'd0;
+  // Each lane is tested before the lane select, which keeps the select off the
+  // long path from the macro output to the FIFO counters.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_member
+    assign lane_member[lane] = (ram_rdata[32 * lane +: 32] & FOOTPRINT_MASK) != 32'd0;
+  end
+
+  assign member_mask = ram_rdata[32 * stage2_desc[GROUP_LSB +: 2] +: FOOTPRINTS];
+  assign member = lane_member[stage2_desc[GROUP_LSB +: 2]];
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -198,18 +211,25 @@ module bhs_hop_ingress
     end
   end
 
-  // FIFO
+  // Queue to the core
   //
-  // Stage 2 writes the entry at write_index whether or not the descriptor is a
-  // member, which keeps the member test off the data enables. The entry is free
-  // because the space flag counts every descriptor in stage 2.
+  // The head register is loaded from the store, or straight from stage 2 when
+  // the store is empty, so a descriptor reaches in_valid three cycles after the
+  // broadcast. The head is never empty while the store holds an entry.
   assign push = stage2_valid && member;
   assign pop = in_valid && in_ready;
+  assign head_free = !in_valid || pop;
+  assign from_store = head_free && stored != '0;
+  assign bypass = head_free && stored == '0;
+  assign to_store = push && !bypass;
 
+  // Stage 2 writes the store at write_index whether or not the descriptor is a
+  // member, which keeps the member test off the data enables. The entry is free
+  // because the space flag counts every descriptor in stage 2.
   always_ff @(posedge gated_clk) begin
     if (stage2_valid) begin
-      fifo_desc[write_index] <= stage2_desc;
-      fifo_mask[write_index] <= member_mask[FOOTPRINTS-1:0];
+      store_desc[write_index] <= stage2_desc;
+      store_mask[write_index] <= member_mask;
     end
   end
 
@@ -217,28 +237,40 @@ module bhs_hop_ingress
     if (!rst_n) begin
       write_index <= '0;
       read_index <= '0;
-      count <= '0;
+      stored <= '0;
+      in_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (to_store) begin
         write_index <= write_index + 1'b1;
       end
-      if (pop) begin
+      if (from_store) begin
         read_index <= read_index + 1'b1;
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
+      if (to_store && !from_store) begin
+        stored <= stored + 1'b1;
+      end else if (from_store && !to_store) begin
+        stored <= stored - 1'b1;
+      end
+      if (head_free) begin
+        in_valid <= from_store || push;
       end
     end
   end
 
-  assign in_valid = count != '0;
-  assign in_desc = fifo_desc[read_index];
-  assign in_mask = 32'(fifo_mask[read_index]);
+  always_ff @(posedge gated_clk) begin
+    if (from_store) begin
+      in_desc <= store_desc[read_index];
+      head_mask <= store_mask[read_index];
+    end else if (bypass && stage2_valid) begin
+      in_desc <= stage2_desc;
+      head_mask <= member_mask;
+    end
+  end
+
+  assign in_mask = 32'(head_mask);
 
   // Space flag
-  assign held = count + (INDEX_W + 1)'(stage1_valid) + (INDEX_W + 1)'(stage2_valid);
+  assign held = stored + (INDEX_W + 1)'(in_valid) + (INDEX_W + 1)'(stage1_valid) + (INDEX_W + 1)'(stage2_valid);
   assign space_next = held <= (INDEX_W + 1)'(SPACE_LIMIT);
 
   always_ff @(posedge gated_clk) begin

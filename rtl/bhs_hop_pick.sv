@@ -1,13 +1,16 @@
 // Footprint pick and arrival estimates.
 // In the strobe cycle every allowed non-empty footprint gets its weight, depth
-// plus estimate, and a footprint that may not be picked gets weight 0. The next
-// cycle reduces each group of four to its heaviest, and the third cycle picks the
-// heaviest of the eight group winners, the lowest index winning every tie.
+// plus estimate, and any other footprint gets weight 0. The next cycle reduces
+// each group of four to its heaviest and the third picks the heaviest of the
+// eight group winners, the lowest index winning every tie. Each register bank
+// has its own clock gate, opened only in the cycles it loads.
 module bhs_hop_pick
   import bhs_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  resetting,
 
   input  logic                  sample,
   input  logic                  advance,
@@ -26,6 +29,11 @@ module bhs_hop_pick
   localparam int WEIGHT_W = 10;
   localparam int GROUPS = 8;
 
+  logic                                   estimate_clk;
+  logic                                   sample_clk;
+  logic                                   group_clk;
+  logic                                   estimate_wake;
+
   logic [FOOTPRINTS-1:0][7:0]             estimate;
   logic [FOOTPRINTS-1:0][WEIGHT_W-1:0]    weight;
   logic [31:0][WEIGHT_W-1:0]              leaf;
@@ -33,6 +41,33 @@ module bhs_hop_pick
   logic [GROUPS-1:0][1:0]                 group_index;
   logic [GROUPS-1:0][GROUPS-1:0]         group_at_least;
   logic [GROUPS-1:0]                      final_win;
+
+  // Clock gates
+  //
+  // The estimates also take their reset through the gate, so it opens while
+  // the unit is in reset.
+  assign estimate_wake = resetting || sample || push_mask[FOOTPRINTS-1:0] != '0;
+
+  bhs_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (estimate_wake),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  bhs_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  bhs_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
 
   // Estimates and weights
   for (genvar f = 0; f < FOOTPRINTS; f++) begin : g_footprint
@@ -43,7 +78,7 @@ module bhs_hop_pick
     assign eligible = allowed[f] && depth != 10'd0;
 
     // A push in the strobe cycle counts after the halving.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge estimate_clk) begin
       if (!rst_n) begin
         estimate[f] <= 8'd0;
       end else if (sample) begin
@@ -53,10 +88,8 @@ module bhs_hop_pick
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (sample) begin
-        weight[f] <= eligible ? depth + {2'd0, estimate[f]} : '0;
-      end
+    always_ff @(posedge sample_clk) begin
+      weight[f] <= eligible ? depth + {2'd0, estimate[f]} : '0;
     end
   end
 
@@ -107,11 +140,9 @@ module bhs_hop_pick
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        group_weight[g] <= best_weight;
-        group_index[g] <= best_index;
-      end
+    always_ff @(posedge group_clk) begin
+      group_weight[g] <= best_weight;
+      group_index[g] <= best_index;
     end
   end
 

@@ -79,7 +79,6 @@ module bhs_hop_regs
   assign group_start = start && is_group;
   assign plan_start = start && is_plan;
   assign local_done = start && !is_group && !is_plan;
-  assign arm_write = local_done && access_write && offset == HOP_PLAN_CTRL;
   assign arm_value = access_wdata[0];
 
   always_comb begin
@@ -130,8 +129,10 @@ module bhs_hop_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rb_ack <= 1'b0;
+      arm_write <= 1'b0;
     end else begin
       rb_ack <= finish;
+      arm_write <= local_done && access_write && offset == HOP_PLAN_CTRL;
     end
   end
 
