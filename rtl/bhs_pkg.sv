@@ -3,7 +3,7 @@ package bhs_pkg;
 
   // sizes
   parameter int HOPPERS = 8;
-  parameter int FOOTPRINTS = 32;
+  parameter int FOOTPRINTS = 24;
   parameter int FOOTPRINT_W = 5;
   parameter int DESC_W = 64;
   parameter int HANDLE_W = 16;
