@@ -1,0 +1,115 @@
+# The project's own checks, for what the sign-off command does not measure
+
+include tools/tools.mk
+include tools/checks.mk
+
+HOPPER_BUILD ?= build/hopper
+TOP_BUILD ?= build/top
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM)/lib/NLDM
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The newest layout file of a level: final.EXT, else the highest stage.
+# $(call newest,folder,extension)
+newest = $(firstword $(wildcard $(1)/final.$(2)) $(shell ls $(1)/[0-9]*_*.$(2) 2>/dev/null | sort -V | tail -1))
+
+HOPPER_SCAN_NETLIST ?= $(HOPPER_BUILD)/8_scan_stitch.v
+TOP_SCAN_NETLIST ?= $(TOP_BUILD)/7_scan_stitch.v
+HOPPER_LAYOUT ?= $(call newest,$(HOPPER_BUILD),def)
+TOP_LAYOUT ?= $(call newest,$(TOP_BUILD),def)
+
+CHECK_RTL := rtl/bhs_pkg.sv $(filter-out rtl/bhs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS := tb/icg_model.sv tb/fakeram_256x128.sv tb/fakeram7_128x64.sv \
+  tb/fakeregfile_128x64.sv tb/fakeregfile_64x64.sv
+
+OWN_CHECKS := scan-shift xprop slvt-share flat-timing clock-tree idle-power
+
+.PHONY: own-checks own-checks-fault $(OWN_CHECKS) $(addsuffix -fault,$(OWN_CHECKS)) \
+  scan-shift-hopper scan-shift-top
+
+# every check, going on after a failure
+own-checks own-checks-fault:
+	@failed=0; \
+	for check in $(if $(filter %-fault,$@),$(addsuffix -fault,$(OWN_CHECKS)),$(OWN_CHECKS)); do \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "$@: $$failed of $(words $(OWN_CHECKS)) checks failed"; \
+	[ $$failed -eq 0 ]
+
+# A damaged input must end the check with a FAIL line and a non-zero exit.
+# $(call expect_failure,command,log)
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@( $(1) ) > $(2) 2>&1; status=$$?; tail -1 $(2); \
+	if [ $$status -ne 0 ] && tail -1 $(2) | grep -q ' FAIL$$'; then \
+	  echo "refused as it must be"; \
+	else \
+	  echo "passed a damaged input, see $(2)"; exit 1; \
+	fi
+endef
+
+# cell models for simulation, from the TT Liberty of every threshold voltage
+CELL_MODELS := $(CHECKS_BUILD)/models/cells.v
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+$(CELL_MODELS): tools/checks.mk
+	@mkdir -p $(dir $@)
+	@$(call cell_models,$@,$(CELL_LIBS)) > $(dir $@)cells.log 2>&1 \
+	  || { echo "cell models: none written, see $(dir $@)cells.log FAIL"; rm -f $@; exit 1; }
+
+# scan shift through every chain of the stitched netlists
+scan_shift = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" python3 scripts/scan_shift.py \
+  --models $(CELL_MODELS) $(addprefix --macros ,$(MACRO_MODELS)) --bench tests/cases/scan_shift.sv
+
+scan_shift_hopper = $(scan_shift) --level hopper --top bhs_hopper --bench-top scan_shift_hopper \
+  --bench tests/cases/scan_shift_hopper.sv --out $(CHECKS_BUILD)/scan_shift/hopper
+
+scan_shift_top = $(scan_shift) --level top --top bhs_top --bench-top scan_shift_top \
+  --bench tests/cases/scan_shift_top.sv --out $(CHECKS_BUILD)/scan_shift/top
+
+scan-shift: scan-shift-hopper scan-shift-top
+
+scan-shift-hopper: $(CELL_MODELS)
+	@$(scan_shift_hopper) --netlist $(HOPPER_SCAN_NETLIST)
+
+scan-shift-top: $(CELL_MODELS)
+	@$(scan_shift_top) --netlist $(TOP_SCAN_NETLIST) --netlist $(HOPPER_SCAN_NETLIST)
+
+# One scan flop has SE tied low: the trace still counts it, the shift must not pass it.
+scan-shift-fault: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/fault
+	sed "0,/\.SE(scan_en)/s//.SE(1'b0)/" $(HOPPER_SCAN_NETLIST) > $(CHECKS_BUILD)/fault/scan_enable_low.v
+	$(call expect_failure,$(scan_shift_hopper) --netlist $(CHECKS_BUILD)/fault/scan_enable_low.v \
+	  --out $(CHECKS_BUILD)/fault/scan_shift,$(CHECKS_BUILD)/fault/scan_shift.log)
+
+# control outputs known after reset, in four states
+xprop_run = $(CHECK_SIM) $(1) $(MACRO_MODELS) tests/cases/xprop_tb.sv $(CHECK_SIM_TOP) xprop_tb > $(2) 2>&1; \
+  status=$$?; line=$$(grep '^xprop: ' $(2) | tail -1); \
+  if [ -z "$$line" ]; then echo "xprop: no verdict from the simulator (exit $$status), see $(2) FAIL"; exit 1; fi; \
+  echo "$$line"; [ $$status -eq 0 ] && [ "$${line%PASS}" != "$$line" ]
+
+xprop:
+	@mkdir -p $(CHECKS_BUILD)/xprop
+	@$(call xprop_run,$(CHECK_RTL),$(CHECKS_BUILD)/xprop/xprop.log)
+
+# bm_ready loses its reset, so it is unknown for the whole reset.
+xprop-fault:
+	@rm -rf $(CHECKS_BUILD)/fault/rtl && mkdir -p $(CHECKS_BUILD)/fault/rtl
+	cp $(CHECK_RTL) $(CHECKS_BUILD)/fault/rtl/
+	sed -i "s/bm_ready <= 1'b0;/bm_ready <= bm_ready;/" $(CHECKS_BUILD)/fault/rtl/bhs_top_ingress.sv
+	$(call expect_failure,$(call xprop_run,$(addprefix $(CHECKS_BUILD)/fault/,$(CHECK_RTL)),$(CHECKS_BUILD)/fault/xprop_sim.log),$(CHECKS_BUILD)/fault/xprop.log)
+
+# SLVT share of each level and of the die
+slvt_share = python3 scripts/slvt_share.py $(addprefix --lef ,$(CELL_LEFS)) --die bhs_top
+
+slvt-share:
+	@$(slvt_share) --level bhs_hopper=$(HOPPER_LAYOUT) --level bhs_top=$(TOP_LAYOUT)
+
+# Every RVT cell of the hopper becomes its SLVT twin.
+slvt-share-fault:
+	@mkdir -p $(CHECKS_BUILD)/fault
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(HOPPER_SCAN_NETLIST) > $(CHECKS_BUILD)/fault/all_slvt.v
+	$(call expect_failure,$(slvt_share) --level bhs_hopper=$(CHECKS_BUILD)/fault/all_slvt.v \
+	  --level bhs_top=$(TOP_SCAN_NETLIST),$(CHECKS_BUILD)/fault/slvt_share.log)
