@@ -70,6 +70,8 @@ module bhs_model
   int bounded_picks;
   int unchecked_picks;
   int first_copy_checks;
+  int limit_checks;
+  int tied_picks;
   longint window_cycles;
   longint window_accepts;
   longint window_copies;
@@ -237,6 +239,7 @@ module bhs_model
   bit     dwell_qualified [HOPPERS];
   bit     dwell_in_workload [HOPPERS];
   bit     dwell_settled [HOPPERS];
+  bit     dwell_full [HOPPERS];
 
   bit     qualified_at [HOPPERS][SAMPLE_RING];
   int     accepted_at_start [HOPPERS][SAMPLE_RING][32];
@@ -356,6 +359,8 @@ module bhs_model
     bounded_picks = 0;
     unchecked_picks = 0;
     first_copy_checks = 0;
+    limit_checks = 0;
+    tied_picks = 0;
     window_cycles = 0;
     window_accepts = 0;
     window_copies = 0;
@@ -766,7 +771,13 @@ module bhs_model
       bit exact = 1'b1;
       int picked = sample_footprint[ring][h];
       logic [31:0] allowed = sample_allowed[ring][h];
-      if (!sample_plan_known[ring][h] || !hopper_quiet(ring, h, start)) begin
+      if (!sample_plan_known[ring][h]) begin
+        unchecked_picks++;
+        continue;
+      end
+      if (!hopper_quiet(ring, h, start)) begin
+        if (!sample_idle[ring][h] && sample_high[ring][h][picked] <= 0)
+          mismatch($sformatf("hopper %0d picked empty footprint %0d at slot start %0d", h, picked, start));
         unchecked_picks++;
         continue;
       end
@@ -796,6 +807,8 @@ module bhs_model
         int weight_other = sample_low[ring][h][g] + sample_est_low[ring][h][g];
         if (g == picked || !allowed[g] || sample_low[ring][h][g] <= 0)
           continue;
+        if (exact && weight_other == weight_picked)
+          tied_picks++;
         if (weight_other > weight_picked || (weight_other == weight_picked && g < picked)) begin
           mismatch($sformatf("hopper %0d slot start %0d picked %0d (weight %0d..%0d) over %0d (weight %0d..%0d)",
                              h, start, picked,
@@ -818,6 +831,14 @@ module bhs_model
           first_copy_worst = value;
         first_copy_dwells++;
       end
+
+      // a limited dwell that had its limit in pointers and credits at S sends exactly its limit
+      if (dwell_exists[h] && dwell_full[h] && cycle - dwell_start[h] >= dwell_limit[h] + 18) begin
+        limit_checks++;
+        if (dwell_copies[h] != dwell_limit[h])
+          mismatch($sformatf("hopper %0d dwell of slot start %0d sent %0d copies, limit %0d with pointers and credits held",
+                             h, dwell_start[h], dwell_copies[h], dwell_limit[h]));
+      end
       dwell_exists[h] = 1'b1;
       dwell_start[h] = start;
       dwell_idle[h] = sample_idle[ring][h];
@@ -828,6 +849,10 @@ module bhs_model
       dwell_in_workload[h] = offering;
       dwell_qualified[h] = !sample_idle[ring][h] && qualified_at[h][ring];
       dwell_settled[h] = !sample_backlog[ring][h] && rel_low_last < start - 512;
+      dwell_full[h] = dwell_settled[h] && !sample_idle[ring][h] && f < FOOTPRINTS
+                      && sample_limit[ring][h] > 0 && sample_limit[ring][h] <= 8
+                      && accepted_at_start[h][ring][f] - popped[h][f] >= sample_limit[ring][h]
+                      && pulses_at_start[h][ring] - hopper_copies[h] >= sample_limit[ring][h];
     end
   endfunction
 
@@ -923,10 +948,13 @@ module bhs_model
       for (int h = 0; h < HOPPERS; h++) begin
         if (copy_valid[h] === 1'b1)
           take_copy(h);
-        if (copy_credit[h] === 1'b1)
-          credit_pulses[h]++;
-        if (credit_pulses[h] - hopper_copies[h] > 63)
-          bench_fault($sformatf("framer %0d holds back more than 63 credits", h));
+        // a pulse beyond 63 held credits is lost, which is only certain with nothing queued
+        if (copy_credit[h] === 1'b1) begin
+          if (credit_pulses[h] - hopper_copies[h] < 63)
+            credit_pulses[h]++;
+          else if (held_pointers[h] != 0 || pend_read[h] != pend_write[h] || last_copy[h] > cycle - 8)
+            bench_fault($sformatf("framer %0d returns a 64th credit while copies may be in flight", h));
+        end
       end
 
       // pointer and credit counts as the port definitions see them
@@ -1356,7 +1384,7 @@ module bhs_model
       if (reg_ack === 1'b1 && !ack_seen) begin
         if (!access_active || access_acked)
           mismatch("reg_ack rose with no request raised");
-        else if (core_state != 0)
+        else if (core_state == 2 || core_state == 3)
           mismatch("reg_ack rose while the core domain was in reset");
         else begin
           access_acked = 1'b1;

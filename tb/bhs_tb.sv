@@ -51,6 +51,8 @@ module bhs_tb;
   localparam logic [11:0] CREDITS = 12'h603;
   localparam logic [11:0] COPY_COUNT = 12'h604;
   localparam logic [11:0] RELEASE_COUNT = 12'h605;
+  localparam int WORKLOAD_GROUPS = (FOOTPRINTS + 1) / 2;
+  localparam int USABLE_NODES = 512 - 2 * FOOTPRINTS;
   localparam logic [31:0] ALL_FOOTPRINTS = (FOOTPRINTS >= 32) ? 32'hffff_ffff : ((32'd1 << FOOTPRINTS) - 32'd1);
 
   // group tables
@@ -169,8 +171,8 @@ module bhs_tb;
       // Two footprints in every hopper and one member descriptor in sixteen give
       // each hopper a load of 1/8, with half a token per cycle on the release port.
       TABLE_WORKLOAD:
-        if (g < 16)
-          mask = bit_of(g + 4 * h) | bit_of(g + 4 * h + 16);
+        if (g < WORKLOAD_GROUPS)
+          mask = bit_of(g + 4 * h) | bit_of(g + 4 * h + WORKLOAD_GROUPS);
       TABLE_MIXED:
         case (g)
           0: mask = bit_of(5 * h + 1);
@@ -191,9 +193,9 @@ module bhs_tb;
         endcase
       TABLE_EXHAUST:
         case (g)
-          0: mask = (h == 0) ? bit_of(3) : '0;
-          1: mask = (h == 0) ? (bit_of(8) | bit_of(9) | bit_of(10) | bit_of(11)) : '0;
-          2: mask = bit_of(h + 1);
+          0: mask = bit_of(h + 3);
+          1: mask = bit_of(h + 8) | bit_of(h + 9) | bit_of(h + 17) | bit_of(h + 26);
+          2: mask = (h == 0) ? bit_of(1) : '0;
           default: mask = '0;
         endcase
       TABLE_BROADCAST:
@@ -246,7 +248,7 @@ module bhs_tb;
   function automatic int plan_limit(input int kind, input int plan, input int h, input int e);
     case (kind)
       PLAN_MIXED: return (e % 4 == 2) ? 6 + h : 0;
-      PLAN_RESTART: return (e == 3) ? 3 : 0;
+      PLAN_RESTART: return (e == 0) ? 0 : 2 + e % 3;
       default: return 0;
     endcase
   endfunction
@@ -255,6 +257,7 @@ module bhs_tb;
   // buffer manager
 
   bit          traffic_on;
+  bit          offer_early;
   int          stream_kind;
   int          offer_percent;
   int          fixed_group;
@@ -262,7 +265,7 @@ module bhs_tb;
   int          generated;
   int          taken;
   logic [15:0] next_handle;
-  int          workload_order [16];
+  int          workload_order [WORKLOAD_GROUPS];
 
   function automatic logic [15:0] fresh_handle();
     for (int i = 0; i < 65536; i++) begin
@@ -281,9 +284,9 @@ module bhs_tb;
         if (generated % 16 != 0)
           group = 16;
         else begin
-          int position = (generated / 16) % 16;
+          int position = (generated / 16) % WORKLOAD_GROUPS;
           if (position == 0)
-            for (int i = 15; i > 0; i--) begin
+            for (int i = WORKLOAD_GROUPS - 1; i > 0; i--) begin
               int j = below(0, i + 1);
               int swap = workload_order[i];
               workload_order[i] = workload_order[j];
@@ -315,7 +318,7 @@ module bhs_tb;
     if (!traffic_on)
       bm_valid <= 1'b0;
     else if (!bm_valid || bm_ready === 1'b1) begin
-      if (chance(0, offer_percent)) begin
+      if (chance(0, offer_percent) && (!offer_early || tb_cycle - model.last_slot_start < 20)) begin
         bm_valid <= 1'b1;
         bm_desc <= make_descriptor();
       end
@@ -637,6 +640,7 @@ module bhs_tb;
         fork
           reg_write_word(hopper_addr(3, 12'd20), 32'h0000_0f0f);
           begin
+            wait (reg_req === 1'b1);
             cycles(3);
             core_reset_pulse(20 + below(3, 10));
             wait_ready();
@@ -822,6 +826,10 @@ module bhs_tb;
     write_plan(PLAN_MIXED, 0, 4);
     traffic_on = 1'b1;
 
+    // plan reads against the dwell units' own reads
+    for (int round = 0; round < 24; round++)
+      reg_read_only(plan_addr(round % HOPPERS, round % 2, round % 4, round / 4 % 2));
+
     // counters while traffic flows
     for (int round = 0; round < 3; round++) begin
       read_counters();
@@ -877,12 +885,11 @@ module bhs_tb;
     credit_percent = 100;
     rel_percent = 100;
     bring_up(TABLE_EXHAUST, PLAN_ALL, 64, 4, 0, 1'b0);
-    for (int h = 1; h < HOPPERS; h++)
-      credit_owed[h] += 16;
 
-    // descriptor slots of hopper 0 run out with its credits withheld
+    // descriptor slots, then pointer nodes, run out with credits withheld
     for (int phase = 0; phase < 2; phase++) begin
-      credit_on[0] = 1'b0;
+      for (int h = 0; h < HOPPERS; h++)
+        credit_on[h] = 1'b0;
       stream_kind = STREAM_FIXED;
       fixed_group = phase;
       offer_percent = 100;
@@ -895,21 +902,23 @@ module bhs_tb;
       end
       if (phase == 0 && taken - taken_before < 256)
         bench_error($sformatf("bm_ready stayed low after %0d descriptors, slots last for 256", taken - taken_before));
-      if (phase == 1 && (taken - taken_before) * 4 < 448)
-        bench_error($sformatf("bm_ready stayed low after %0d descriptors of 4 pointers, nodes last for 448",
-                              taken - taken_before));
+      if (phase == 1 && (taken - taken_before) * 4 < USABLE_NODES)
+        bench_error($sformatf("bm_ready stayed low after %0d descriptors of 4 pointers, nodes last for %0d",
+                              taken - taken_before, USABLE_NODES));
+
       // the descriptor at the head waits for all four of its nodes
-      reg_read_word(hopper_addr(0, phase == 0 ? DESC_FREE : NODE_FREE), value);
-      if (value >= (phase == 0 ? 1 : 4))
-        bench_error($sformatf("hopper 0 reports %0d free with bm_ready low", value));
-      reg_read_only(hopper_addr(1, DESC_FREE));
-      reg_read_only(hopper_addr(0, CREDITS));
+      for (int h = 0; h < HOPPERS; h++) begin
+        reg_read_word(hopper_addr(h, phase == 0 ? DESC_FREE : NODE_FREE), value);
+        if (value >= (phase == 0 ? 1 : 4))
+          bench_error($sformatf("hopper %0d reports %0d free with bm_ready low", h, value));
+        reg_read_only(hopper_addr(h, phase == 0 ? NODE_FREE : DESC_FREE));
+      end
 
       // credits come back slowly, ingress recovers
-      credit_owed[0] += 400;
-      credit_on[0] = 1'b1;
+      grant_credits(400);
+      for (int h = 0; h < HOPPERS; h++)
+        credit_on[h] = 1'b1;
       credit_percent = 25;
-      stream_kind = STREAM_UNIFORM;
       alternate_groups = '{2, 3, phase, 2};
       stream_kind = STREAM_ALTERNATE;
       taken_before = taken;
@@ -919,8 +928,10 @@ module bhs_tb;
       traffic_on = 1'b0;
       credit_percent = 100;
       drain(12000);
-      reg_read_only(hopper_addr(0, DESC_FREE));
-      reg_read_only(hopper_addr(0, NODE_FREE));
+      for (int h = 0; h < HOPPERS; h++) begin
+        reg_read_only(hopper_addr(h, DESC_FREE));
+        reg_read_only(hopper_addr(h, NODE_FREE));
+      end
     end
     read_counters();
   endtask
@@ -962,6 +973,8 @@ module bhs_tb;
       low = (bm_ready === 1'b1) ? 0 : low + 1;
     end
     traffic_on = 1'b0;
+    for (int h = 0; h < HOPPERS; h += 3)
+      reg_read_only(hopper_addr(h, NODE_FREE));
     if (bursts < 2)
       bench_error($sformatf("group of %0d members: %0d bursts after bm_ready fell, too few to measure", members, bursts));
     else begin
@@ -1111,6 +1124,18 @@ module bhs_tb;
       for (int h = 0; h < HOPPERS; h++)
         reg_read_only(hopper_addr(h, CREDITS));
 
+      // pulses beyond 63 held credits are lost
+      if (round == 1) begin
+        credit_owed[7] += 70;
+        credit_outstanding[7] = -100;
+        credit_on[7] = 1'b1;
+        credit_percent = 100;
+        cycles(100);
+        credit_on[7] = 1'b0;
+        credit_outstanding[7] = 63;
+        reg_read_only(hopper_addr(7, CREDITS));
+      end
+
       // the kept credits alone carry the next copies
       credit_percent = 100;
       traffic_on = 1'b1;
@@ -1129,15 +1154,23 @@ module bhs_tb;
     credit_percent = 100;
     rel_percent = 100;
     bring_up(TABLE_MIXED, PLAN_RESTART, 48, 8, 32, 1'b1);
+
+    // limited dwells, with descriptors only early in each slot so that most picks see settled queues
+    offer_early = 1'b1;
+    offer_percent = 40;
     traffic_on = 1'b1;
-    cycles(600);
+    cycles(3000);
+    offer_early = 1'b0;
+    offer_percent = 12;
     for (int round = 0; round < 10; round++) begin
-      // two hoppers armed just after a superframe start, so the writes end within it
+      // two hoppers armed just after a superframe start, then entry 0 of their shadow plan rewritten
       wait_frame_start(2);
-      if (round % 2 == 0) begin
-        reg_write_word(hopper_addr(round % HOPPERS, PLAN_CTRL), 32'd1);
-        reg_write_word(hopper_addr((round + 3) % HOPPERS, PLAN_CTRL), 32'd1);
-      end
+      if (round % 2 == 0)
+        for (int i = 0; i < 2; i++) begin
+          int h = (round + 3 * i) % HOPPERS;
+          reg_write_word(hopper_addr(h, PLAN_CTRL), 32'd1);
+          reg_write_word(plan_addr(h, 1 - model.plan_active[h], 0, 0), ALL_FOOTPRINTS & hash(round, h));
+        end
 
       // restart in the middle of a slot, or in the cycle a counted slot would start
       wait_slot_start(15 + below(3, 20));
@@ -1237,6 +1270,7 @@ module bhs_tb;
     reg_addr = '0;
     reg_wdata = '0;
     traffic_on = 1'b0;
+    offer_early = 1'b0;
     stream_kind = STREAM_UNIFORM;
     offer_percent = 100;
     fixed_group = 0;
@@ -1248,7 +1282,7 @@ module bhs_tb;
     credit_delay = 8;
     rel_percent = 100;
     watchdog_limit = 0;
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < WORKLOAD_GROUPS; i++)
       workload_order[i] = i;
     for (int h = 0; h < HOPPERS; h++)
       credit_on[h] = 1'b1;
@@ -1279,9 +1313,9 @@ module bhs_tb;
 
     cycles(16);
     model.final_check();
-    $display("checks: %0d descriptors, %0d copies, %0d tokens, picks %0d exact, %0d bounded, %0d unchecked, %0d first-copy",
-             model.accepted_total, model.copies_total, model.tokens_total, model.exact_picks, model.bounded_picks,
-             model.unchecked_picks, model.first_copy_checks);
+    $display("checks: %0d descriptors, %0d copies, %0d tokens, picks %0d exact (%0d tied), %0d bounded, %0d unchecked, %0d first-copy, %0d limit",
+             model.accepted_total, model.copies_total, model.tokens_total, model.exact_picks, model.tied_picks,
+             model.bounded_picks, model.unchecked_picks, model.first_copy_checks, model.limit_checks);
     if (test == "workload") begin
       real ingress;
       real copy;
