@@ -1,0 +1,45 @@
+# Gossau-BHS: bench, models, layout of both levels and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tb/bench.mk
+
+CI_OUT := build/ci
+
+.PHONY: help check check-list function-top function-hopper mutants early-hopper early-top
+
+help:
+	@echo "make check         the checks that run on every landing (.ci/run)"
+	@echo "make bench         every testbench run in the fast simulator"
+	@echo "make bench-sim     every testbench run in the four-state simulator"
+	@echo "make hopper-place  hopper from synthesis to detailed placement"
+	@echo "make top-place     top from synthesis to detailed placement"
+
+# RTL and bench, as the sign-off command judges them
+function-top:
+	signoff run signoff/bhs_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+
+function-hopper:
+	signoff run signoff/bhs_hopper.toml --only lock,design,bench --out $(CI_OUT)/hopper_function
+
+mutants:
+	signoff run signoff/bhs_top.toml --only mutants --out $(CI_OUT)/top_mutants
+
+# constraints and taps of each placed level
+early-hopper: $(HOPPER_BUILD)/8_scan_stitch.odb
+	signoff run signoff/bhs_hopper.toml --early $(HOPPER_BUILD)/8_scan_stitch.def --out $(CI_OUT)/hopper_early
+
+early-top: $(TOP_BUILD)/7_scan_stitch.odb
+	signoff run signoff/bhs_top.toml --early $(TOP_BUILD)/7_scan_stitch.def --out $(CI_OUT)/top_early
+
+CHECKS := function-top function-hopper mutants hopper-gpl hopper-check hopper-check-fault \
+  hopper-equiv early-hopper top-gpl early-top
+
+check-list:
+	@echo $(CHECKS)
+
+check:
+	@scripts/run_checks.sh $(CHECKS)
