@@ -48,6 +48,14 @@ define expect_failure
 	fi
 endef
 
+# A tool run whose log holds the check's own lines, each starting with its
+# name, and ends with its verdict line. No verdict is a failure.
+# $(call tool_check,name,command,log)
+tool_check = mkdir -p $(dir $(3)); $(2) > $(3) 2>&1; status=$$?; \
+  grep -a '^$(1)  ' $(3); line=$$(grep -a '^$(1): ' $(3) | tail -1); \
+  if [ -z "$$line" ]; then echo "$(1): no verdict (exit $$status), see $(3) FAIL"; exit 1; fi; \
+  echo "$$line"; [ $$status -eq 0 ] && [ "$${line%PASS}" != "$$line" ]
+
 # cell models for simulation, from the TT Liberty of every threshold voltage
 CELL_MODELS := $(CHECKS_BUILD)/models/cells.v
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
@@ -85,13 +93,9 @@ scan-shift-fault: $(CELL_MODELS)
 	  --out $(CHECKS_BUILD)/fault/scan_shift,$(CHECKS_BUILD)/fault/scan_shift.log)
 
 # control outputs known after reset, in four states
-xprop_run = $(CHECK_SIM) $(1) $(MACRO_MODELS) tests/cases/xprop_tb.sv $(CHECK_SIM_TOP) xprop_tb > $(2) 2>&1; \
-  status=$$?; line=$$(grep '^xprop: ' $(2) | tail -1); \
-  if [ -z "$$line" ]; then echo "xprop: no verdict from the simulator (exit $$status), see $(2) FAIL"; exit 1; fi; \
-  echo "$$line"; [ $$status -eq 0 ] && [ "$${line%PASS}" != "$$line" ]
+xprop_run = $(call tool_check,xprop,$(CHECK_SIM) $(1) $(MACRO_MODELS) tests/cases/xprop_tb.sv $(CHECK_SIM_TOP) xprop_tb,$(2))
 
 xprop:
-	@mkdir -p $(CHECKS_BUILD)/xprop
 	@$(call xprop_run,$(CHECK_RTL),$(CHECKS_BUILD)/xprop/xprop.log)
 
 # bm_ready loses its reset, so it is unknown for the whole reset.
@@ -113,3 +117,55 @@ slvt-share-fault:
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(HOPPER_SCAN_NETLIST) > $(CHECKS_BUILD)/fault/all_slvt.v
 	$(call expect_failure,$(slvt_share) --level bhs_hopper=$(CHECKS_BUILD)/fault/all_slvt.v \
 	  --level bhs_top=$(TOP_SCAN_NETLIST),$(CHECKS_BUILD)/fault/slvt_share.log)
+
+# flat timing of the routed levels, both modes at SS and FF
+FLAT_TOP_NETLIST ?= $(call newest,$(TOP_BUILD),v)
+FLAT_HOPPER_NETLIST ?= $(call newest,$(HOPPER_BUILD),v)
+TOP_SPEF ?= $(TOP_BUILD)/final.spef $(TOP_BUILD)/signoff/parasitics/CORNER.spef build/signoff/bhs_top/parasitics/CORNER.spef
+HOPPER_SPEF ?= $(HOPPER_BUILD)/final.spef $(HOPPER_BUILD)/signoff/parasitics/CORNER.spef \
+  build/signoff/bhs_hopper/parasitics/CORNER.spef
+
+flat_env = THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  HOPPER_NETLIST=$(FLAT_HOPPER_NETLIST) TOP_SPEF="$(TOP_SPEF)" HOPPER_SPEF="$(HOPPER_SPEF)"
+
+# $(call flat_timing,report folder,more settings)
+flat_timing = $(call tool_check,flat-timing,$(flat_env) $(2) CORNERS="SS FF" SDC_FUNC=constraints/bhs_top_func.sdc \
+  SDC_SHIFT=constraints/bhs_top_shift.sdc REPORTS=$(1) $(CHECK_STA) scripts/flat_timing.tcl,$(1)/timing.log)
+
+flat-timing:
+	@$(call flat_timing,$(CHECKS_BUILD)/flat_timing)
+
+# The routed levels with no parasitics at all must be refused.
+flat-timing-fault:
+	$(call expect_failure,$(call flat_timing,$(CHECKS_BUILD)/fault/flat_timing,TOP_SPEF=none HOPPER_SPEF=none),\
+	  $(CHECKS_BUILD)/fault/flat_timing.log)
+
+# clock insertion and skew of the routed levels at SS, and clock-gate levels inside the hoppers
+# $(call clock_tree,report folder,more settings)
+clock_tree = $(call tool_check,clock-tree,$(flat_env) $(2) CORNERS=SS SDC_FUNC=constraints/bhs_top_func.sdc \
+  $(CHECK_STA) scripts/clock_tree.tcl,$(1)/clock_tree.log)
+
+clock-tree:
+	@$(call clock_tree,$(CHECKS_BUILD)/clock_tree)
+
+clock-tree-fault:
+	$(call expect_failure,$(call clock_tree,$(CHECKS_BUILD)/fault/clock_tree,TOP_SPEF=none HOPPER_SPEF=none),\
+	  $(CHECKS_BUILD)/fault/clock_tree.log)
+
+# idle against full-load standard-cell power at TT, from gate-level runs of the testbench
+# $(call idle_power,output folder,hopper netlist)
+idle_power = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_STA="$(CHECK_STA)" $(flat_env) \
+  HOPPER_NETLIST=$(2) CORNERS=TT SDC_FUNC=constraints/bhs_top_func.sdc python3 scripts/idle_power.py \
+  --models $(CELL_MODELS) $(addprefix --macros ,$(MACRO_MODELS)) --bench rtl/bhs_pkg.sv --bench tb/bhs_model.sv \
+  --bench tb/bhs_tb.sv --bench tests/cases/power_dump.sv --netlist $(2) --netlist $(FLAT_TOP_NETLIST) \
+  --power-script scripts/idle_power.tcl --out $(1)
+
+idle-power: $(CELL_MODELS)
+	@$(call idle_power,$(CHECKS_BUILD)/idle_power,$(FLAT_HOPPER_NETLIST))
+
+# Every clock gate of the hopper is held open, as if its enable were tied high.
+idle-power-fault: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/fault
+	sed "s/\.ENA([^)]*)/.ENA(1'b1)/" $(FLAT_HOPPER_NETLIST) > $(CHECKS_BUILD)/fault/gates_open.v
+	$(call expect_failure,$(call idle_power,$(CHECKS_BUILD)/fault/idle_power,$(CHECKS_BUILD)/fault/gates_open.v),\
+	  $(CHECKS_BUILD)/fault/idle_power.log)

@@ -121,7 +121,7 @@ module xprop_tb;
       waited++;
     end while (reg_ack !== 1'b0 && waited < 400);
     if (waited >= 400)
-      $display("XPROP note: no complete handshake for address %h", addr);
+      $display("xprop  note: no complete handshake for address %h", addr);
   endtask
 
   function automatic logic [15:0] hopper_addr(input int h, input logic [11:0] offset);
@@ -213,10 +213,10 @@ module xprop_tb;
       for (int i = 0; i < OUTPUTS; i++) begin
         total += unknown[i];
         if (unknown[i] != 0)
-          $display("XPROP %s unknown in %0d sampled cycles, first in cycle %0d", NAMES[i], unknown[i],
+          $display("xprop  %s unknown in %0d sampled cycles, first in cycle %0d", NAMES[i], unknown[i],
                    first_unknown[i]);
       end
-      $display("XPROP traffic: %0d descriptors offered, %0d accepted, %0d copies", offered, accepted, copies);
+      $display("xprop  traffic: %0d descriptors offered, %0d accepted, %0d copies", offered, accepted, copies);
       if (accepted == 0 || copies == 0)
         $display("xprop: no descriptor or copy passed, %0d cycles sampled FAIL", sampled);
       else if (total != 0)
