@@ -318,7 +318,7 @@ module bhs_tb;
     if (!traffic_on)
       bm_valid <= 1'b0;
     else if (!bm_valid || bm_ready === 1'b1) begin
-      if (chance(0, offer_percent) && (!offer_early || tb_cycle - model.last_slot_start < 20)) begin
+      if (chance(0, offer_percent) && (!offer_early || tb_cycle - model.last_slot_start < 12)) begin
         bm_valid <= 1'b1;
         bm_desc <= make_descriptor();
       end
@@ -993,19 +993,21 @@ module bhs_tb;
     credit_delay = 4;
     credit_percent = 100;
     rel_percent = 100;
-    bring_up(TABLE_BROADCAST, PLAN_ALL, 16, 4, 0, 1'b0);
+    bring_up(TABLE_BROADCAST, PLAN_ALL, 16, 4, 0, 1'b1);
     grant_credits(32);
     enqueue_rate(0, FOOTPRINTS, 1'b1);
     enqueue_rate(1, (FOOTPRINTS + 1) / 2, 1'b0);
     enqueue_rate(2, 16, 1'b0);
     enqueue_rate(3, 5, 1'b0);
 
-    // broadcast traffic with copies running
+    // broadcast traffic with copies running, and plan reads against 16-cycle slots
     stream_kind = STREAM_ALTERNATE;
     alternate_groups = '{0, 3, 1, 3};
     offer_percent = 6;
     traffic_on = 1'b1;
-    cycles(3000);
+    for (int round = 0; round < 40; round++)
+      reg_read_only(plan_addr(round % HOPPERS, round / 8 % 2, round % 4, round / 4 % 2));
+    cycles(800);
     drain(20000);
     read_counters();
   endtask
@@ -1165,11 +1167,14 @@ module bhs_tb;
     for (int round = 0; round < 10; round++) begin
       // two hoppers armed just after a superframe start, then entry 0 of their shadow plan rewritten
       wait_frame_start(2);
+      // The new mask excludes every footprint of the old one, so a stale entry 0 shows in the pick.
       if (round % 2 == 0)
         for (int i = 0; i < 2; i++) begin
           int h = (round + 3 * i) % HOPPERS;
+          int shadow = 1 - model.plan_active[h];
+          logic [31:0] mask = ALL_FOOTPRINTS & ~model.plan_word[h][shadow][0];
           reg_write_word(hopper_addr(h, PLAN_CTRL), 32'd1);
-          reg_write_word(plan_addr(h, 1 - model.plan_active[h], 0, 0), ALL_FOOTPRINTS & hash(round, h));
+          reg_write_word(plan_addr(h, shadow, 0, 0), (mask == '0) ? ALL_FOOTPRINTS : mask);
         end
 
       // restart in the middle of a slot, or in the cycle a counted slot would start
