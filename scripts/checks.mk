@@ -9,7 +9,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM)/lib/NLDM
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# The newest layout file of a level: final.EXT, else the highest stage.
+# The last layout file of a level: final.EXT, else the highest stage's.
 # $(call newest,folder,extension)
 newest = $(firstword $(wildcard $(1)/final.$(2)) $(shell ls $(1)/[0-9]*_*.$(2) 2>/dev/null | sort -V | tail -1))
 
