@@ -418,10 +418,12 @@ module bhs_model
     return list_write[h][f] - list_read[h][f];
   endfunction
 
-  // resolve pushes whose latest cycle has passed
+  // Resolve pushes whose latest cycle lies before this one. A push in the cycle
+  // of a slot start is in that slot's depth but reaches the estimate only after
+  // the halving, so it stays uncertain for the sample.
   function automatic void resolve_pushes();
     for (int h = 0; h < HOPPERS; h++) begin
-      while (pend_read[h] != pend_write[h] && pend_late[h][pend_read[h] % PENDING_DEPTH] <= cycle) begin
+      while (pend_read[h] != pend_write[h] && pend_late[h][pend_read[h] % PENDING_DEPTH] < cycle) begin
         int index = pend_read[h] % PENDING_DEPTH;
         logic [31:0] mask = rec_mask[pend_record[h][index]][h];
         for (int f = 0; f < 32; f++) begin
