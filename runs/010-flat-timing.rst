@@ -38,8 +38,9 @@ unbuffered clock net. The slacks therefore say nothing about the design::
 
 The 2,392 unannotated drivers are 299 per hopper, all on outputs without a
 load (unused adder carries, SRAM read bits and tie cells), which the
-estimate writes no net for. The run took 1 min 42 s on two threads, most of
-it in the SDCs' mean-arrival reference pins, which are found once per mode.
+estimate writes no net for. The run took 1 min 42 s on two threads. About a
+minute of that goes into reading the two SDCs, whose mean-arrival reference
+pins are searched over every register once per mode.
 
 Not checked
 -----------
