@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include tb/bench.mk
+include scripts/checks.mk
 
 CI_OUT := build/ci
 
