@@ -11,3 +11,7 @@ in ASAP7 at 800 MHz.
   and reset behaviour that the testbench checks, and defines the bench figures.
 * `Gossau-BHS design review <design_review.rst>`_ lists the findings against the
   first plan, their fixes and the tests that cover them.
+* `Gossau-BHS protocol models <protocol_models.rst>`_ describes the Murphi
+  models of the release messages and the hopper pipeline and what they found.
+* `Top floorplan and power grid <floorplan_top.rst>`_ derives the die, channels,
+  strips, pins, straps and bump array of the top.

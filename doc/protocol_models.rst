@@ -5,7 +5,9 @@ Two parts of Gossau-BHS pass state between units in ways that go wrong only in
 rare cycles: the multicast release messages between the buffer manager, the
 top and the hoppers, and the hopper pipeline that allocates a descriptor slot,
 pushes pointer nodes and copies and frees descriptors through shared SRAMs. We
-check both with Murphi models in ``models/`` before their RTL is written.
+check both with Murphi models in ``models/``. The models were written at the
+same time as the first RTL, not ahead of it, and their findings were then
+compared with the RTL and the specification.
 
 Each model is a synchronous machine. One firing of its single rule is one clock
 cycle, and the rule parameters are the inputs of that cycle (an offered

@@ -400,10 +400,11 @@ slot, allocate waits one cycle. After one lost cycle, allocate takes the port
 and the copy unit issues no pop in the cycle before, so that no write-back
 falls on it. The worst case is one descriptor and one copy every two cycles
 in that hopper, and only while one bank is full and every copy of the other
-bank writes back (that is, its descriptor still has pending bits). A copy that
-empties a bitmap writes nothing, because the slot is rewritten by allocate
-before any reuse, so unicast traffic never meets this case. This is the fix of
-DR-3.
+bank is in its bitmap stage. A copy that empties a bitmap writes nothing,
+because the slot is rewritten by allocate before any reuse, but it still holds
+the port for allocate's choice. We keep the empty test out of allocate's path
+that way, so unicast traffic can meet the one lost cycle too. This is the fix
+of DR-3.
 
 The masked halves make back-to-back copies of the two descriptors of one
 bitmap word safe. A read of the word being written in the same cycle returns
@@ -752,23 +753,21 @@ footprint starved for more than 256 slots, checking the boost and
 ``BOOSTED_PICKS``.
 
 Two Murphi models are checked with ``make model`` outside CI, at the smallest
-size at which requests collide.
+size at which requests collide: one of the release messages (two handles, two
+hoppers) and one of the hopper pipeline cycle by cycle (two footprints, two or
+three descriptor slots and three nodes per bank, with credits and release-queue
+room as an input that may stall in any cycle). Gossau-BHS protocol models gives
+their sizes, run times, what each leaves out, and their findings. The findings
+that bind the RTL are these:
 
-Release protocol
-    Messages between buffer manager, top and two hoppers: descriptor, count,
-    copies and tokens, with two descriptors, two footprints per hopper and a
-    release port that may stall. A message that a state does not expect is an
-    error. It checks that every counted hopper returns exactly one token, no
-    token precedes its count, and the buffer manager frees each packet once.
-
-Hopper pipeline
-    Allocate, enqueue and copy cycle by cycle with all their tables: two
-    footprints, two banks of two descriptor slots (one bitmap word each) and two
-    banks of four nodes, with only the stalls and bypasses stated here (allocate
-    against the copy's write-back, the push loaded into an emptied head, the
-    release-queue room). It leaves out credits (always held), plans, estimates
-    and aging. It checks ownership of slots and nodes, bitmap contents, the
-    order of copies per footprint, and deadlock.
-
-Neither model has been run yet. Their findings, the choices made in writing
-them, and a test for each counterexample will be added here.
+* A push onto a footprint whose only pointer is popped in the same cycle loads
+  the head registers (the pipeline model's counterexample).
+* The copy's bitmap write-back is masked to its own half word, also when
+  allocate writes the partner half while the copy is in flight.
+* A new dwell leaves at least one idle issue cycle after the old dwell's last
+  copy. The three cycles of the pick give that.
+* The earliest release token for a handle leaves three cycles after its count,
+  so the buffer manager never sees a token before or with its count.
+* Allocate treats the bitmap write port as busy for any copy in the bitmap
+  stage, even one that empties the bitmap, so unicast traffic can also meet the
+  one lost cycle of allocate.
