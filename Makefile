@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/top.mk
 include tb/bench.mk
 include scripts/checks.mk
+include models/model.mk
 
 CI_OUT := build/ci
 
@@ -16,6 +17,7 @@ help:
 	@echo "make check         the checks that run on every landing (.ci/run)"
 	@echo "make bench         every testbench run in the fast simulator"
 	@echo "make bench-sim     every testbench run in the four-state simulator"
+	@echo "make model         the Murphi models (outside CI)"
 	@echo "make hopper-place  hopper from synthesis to detailed placement"
 	@echo "make top-place     top from synthesis to detailed placement"
 
