@@ -68,6 +68,7 @@ module bhs_tb;
   localparam int PLAN_MIXED = 1;
   localparam int PLAN_RESTART = 2;
   localparam int PLAN_ONE = 3;
+  localparam int PLAN_DISTINCT = 4;
 
   // descriptor streams
   localparam int STREAM_WORKLOAD = 0;
@@ -241,6 +242,7 @@ module bhs_tb;
         else
           return (e == 0) ? (ALL_FOOTPRINTS & 32'haaaa_aaaa) : ALL_FOOTPRINTS;
       PLAN_ONE: return (e == 0) ? 32'h0000_0001 : ALL_FOOTPRINTS;
+      PLAN_DISTINCT: return ALL_FOOTPRINTS & ~bit_of(e);
       default: return ALL_FOOTPRINTS;
     endcase
   endfunction
@@ -249,6 +251,7 @@ module bhs_tb;
     case (kind)
       PLAN_MIXED: return (e % 4 == 2) ? 6 + h : 0;
       PLAN_RESTART: return (e == 0) ? 0 : 2 + e % 3;
+      PLAN_DISTINCT: return 500 + e;
       default: return 0;
     endcase
   endfunction
@@ -993,7 +996,7 @@ module bhs_tb;
     credit_delay = 4;
     credit_percent = 100;
     rel_percent = 100;
-    bring_up(TABLE_BROADCAST, PLAN_ALL, 16, 4, 0, 1'b1);
+    bring_up(TABLE_BROADCAST, PLAN_DISTINCT, 16, 4, 0, 1'b1);
     grant_credits(32);
     enqueue_rate(0, FOOTPRINTS, 1'b1);
     enqueue_rate(1, (FOOTPRINTS + 1) / 2, 1'b0);
@@ -1005,8 +1008,8 @@ module bhs_tb;
     alternate_groups = '{0, 3, 1, 3};
     offer_percent = 6;
     traffic_on = 1'b1;
-    for (int round = 0; round < 40; round++)
-      reg_read_only(plan_addr(round % HOPPERS, round / 8 % 2, round % 4, round / 4 % 2));
+    for (int round = 0; round < 64; round++)
+      reg_read_only(plan_addr(round % HOPPERS, round / 8 % 2, round / 16 % 4, round / 4 % 2));
     cycles(800);
     drain(20000);
     read_counters();
@@ -1168,9 +1171,9 @@ module bhs_tb;
       // two hoppers armed just after a superframe start, then entry 0 of their shadow plan rewritten
       wait_frame_start(2);
       // The new mask excludes every footprint of the old one, so a stale entry 0 shows in the pick.
-      if (round % 2 == 0)
+      if (round % 4 != 3)
         for (int i = 0; i < 2; i++) begin
-          int h = (round + 3 * i) % HOPPERS;
+          int h = (round + 5 * i) % HOPPERS;
           int shadow = 1 - model.plan_active[h];
           logic [31:0] mask = ALL_FOOTPRINTS & ~model.plan_word[h][shadow][0];
           reg_write_word(hopper_addr(h, PLAN_CTRL), 32'd1);
