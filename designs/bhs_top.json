@@ -88,6 +88,7 @@
   "spec": "doc/spec.rst",
   "model": "tb/bhs_model.sv",
   "macros": [
+    "bhs_hopper",
     "fakeram_256x128",
     "fakeram7_128x64",
     "fakeregfile_128x64",
