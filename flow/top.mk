@@ -4,7 +4,10 @@ include tools/tools.mk
 
 TOP_BUILD ?= build/top
 TOP_THREADS := 4
-HOPPER_VIEWS ?= build/hopper/views
+# The routed hopper's views replace the placed hopper's once they are the newer, so a hopper placed again
+# is not joined to the routing of its previous outline.
+HOPPER_VIEWS ?= $(shell test build/hopper/views_final/bhs_hopper.lef -nt build/hopper/views/bhs_hopper.lef \
+  && echo build/hopper/views_final || echo build/hopper/views)
 TOP_RTL ?= rtl/bhs_pkg.sv rtl/bhs_sync.sv rtl/bhs_clock_gate.sv \
   $(sort $(wildcard rtl/bhs_top_*.sv)) $(sort $(wildcard rtl/bhs_reg_*.sv)) rtl/bhs_top.sv
 TOP_SDC := constraints/bhs_top_func.sdc
@@ -89,3 +92,5 @@ top-picture: $(TOP_BUILD)/8_place.odb
 # early sign-off of the placed top
 top-early: $(TOP_BUILD)/8_place.odb
 	signoff run signoff/bhs_top.toml --early $(TOP_BUILD)/8_place.def --out $(TOP_BUILD)/so_early
+
+include flow/top_route.mk

@@ -43,6 +43,12 @@ set tap_distance 25
 set place_density 0.6
 set max_fanout 24
 
+# clock tree
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_span 90.0
+set delay_buffer BUFx4_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
 # Each stage reads the hopper's timing view at every corner it times.
 proc read_hopper_views {corners} {
     foreach corner $corners {

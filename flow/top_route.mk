@@ -1,0 +1,74 @@
+# Top-level flow rules, clock tree through GDS
+
+HOPPER_FINAL ?= build/hopper
+PYTHON_EXE ?= python3
+TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/common/clocked.tcl flow/top/clocked.tcl
+TOP_KLAYOUT_ID := $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
+
+.PHONY: top-cts top-route top-final top-gds top-final-picture top-timing top-signoff
+
+# layout stages: database and the database it starts from
+TOP_ROUTE_STAGES := 9_cts:8_place 10_route:9_cts 11_fill:10_route 12_eco:11_fill
+
+define top_route_stage
+$(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(2).odb flow/top/$(1).tcl $(TOP_ROUTE_SETTINGS) $(TOP_VIEWS) FORCE
+	$$(call top_key,$(TOP_BUILD)/$(2).odb flow/top/$(1).tcl $(TOP_ROUTE_SETTINGS) $(TOP_VIEWS) $(wildcard $(PNR_HOOK)),$$(PNR_ID))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
+	@mkdir -p $(TOP_BUILD)/logs
+	$$(top_env) $$(PNR) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { rm -f $$@; tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+endef
+$(foreach stage,$(TOP_ROUTE_STAGES),$(eval $(call top_route_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+
+top-cts: $(TOP_BUILD)/9_cts.odb
+top-route: $(TOP_BUILD)/10_route.odb
+
+# The final layout is the ECO stage's, which passes the filled layout on unchanged when nothing misses.
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/12_eco.odb
+	cp $(TOP_BUILD)/12_eco.def $(TOP_BUILD)/final.def
+	cp $(TOP_BUILD)/12_eco.v $(TOP_BUILD)/final.v
+	cp $< $@
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
+
+top-final: $(TOP_BUILD)/final.odb
+
+# GDS: the routed top with the kit's cell layouts and the routed hopper's GDS, one copy a hopper instance.
+# The hopper's abstract LEF gives its outline while the DEF is read, and its GDS fills it in.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_ARGS := --tech $(TOP_PLATFORM)/KLayout/asap7.lyt \
+  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,--lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+    --gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --lef $(HOPPER_VIEWS)/bhs_hopper.lef --gds $(HOPPER_FINAL)/final.gds \
+  --allow-empty 'fake.*'
+
+$(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.def $(HOPPER_FINAL)/final.gds $(HOPPER_VIEWS)/bhs_hopper.lef \
+  flow/common/gds_merge.py FORCE
+	$(call top_key,$(TOP_BUILD)/final.def $(HOPPER_FINAL)/final.gds $(HOPPER_VIEWS)/bhs_hopper.lef \
+	  flow/common/gds_merge.py,$(TOP_KLAYOUT_ID) $(TOP_GDS_ARGS))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
+	@mkdir -p $(TOP_BUILD)/logs
+	$(PYTHON_EXE) flow/common/gds_merge.py --def $(TOP_BUILD)/final.def $(TOP_GDS_ARGS) \
+	  --out $@.part > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	mv $@.part $@
+
+top-gds: $(TOP_BUILD)/final.gds
+
+# picture of the final layout
+top-final-picture: $(TOP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_BUILD)/final.def PICTURE_FILE=$(abspath $(TOP_BUILD))/final.png \
+	  EXTRA_LEFS=$(HOPPER_VIEWS)/bhs_hopper.lef openroad -threads $(TOP_THREADS) -gui -no_splash -exit \
+	  flow/common/picture.tcl > $(TOP_BUILD)/logs/final_picture.log 2>&1
+
+# Sign-off of the final top: slack, clocks and limits while the layout changes, then the whole run, which
+# takes tens of gigabytes and runs alone.
+top-timing: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
+	signoff run signoff/bhs_top.toml -j $(TOP_THREADS) --only slack,clocks,electrical \
+	  --out $(TOP_BUILD)/so_timing > $(TOP_BUILD)/so_timing.log
+
+top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
+	signoff run signoff/bhs_top.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/so_full > $(TOP_BUILD)/so_full.log
