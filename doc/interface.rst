@@ -333,8 +333,11 @@ before *c* since the core domain left reset. Credits returned while the queues
 are empty are kept, and a credit pulse in the same cycle as a copy counts as
 well.
 
-A hopper pauses its copies while its release queue has no room for a token of
-every copy in flight, which happens only while ``rel_ready`` has been held low.
+A hopper pauses its copies while its 16-entry release queue has no room for a
+token of every copy in flight. The release port carries at most one token a
+cycle for the whole die, so this happens while ``rel_ready`` has been held low,
+or when the eight hoppers together free descriptors faster than one a cycle for
+long enough to fill their queues and the top's skid buffers.
 
 A copy can also lose a cycle when allocate needs the same bitmap write port.
 This happens only while one of the hopper's two descriptor banks (slots 0 to 127

@@ -137,7 +137,8 @@ holds 256 descriptor slots and 512 pointer nodes. Its units are:
        copy, clears the pending bit and frees the slot when the bitmap empties
    * - Credit counter, release queue
      - ``bhs_hop_queue``
-     - Counts credits, holds tokens for the top's skid
+     - Counts credits (saturating at 63), holds up to 16 tokens for the top's
+       skid
    * - Registers
      - ``bhs_hop_regs``
      - Decodes the ``rb_`` bus, reaches the group table and plans, and reads

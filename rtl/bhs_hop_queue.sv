@@ -41,7 +41,7 @@ module bhs_hop_queue
   output logic [31:0]            release_count
 );
 
-  localparam int RELEASE_DEPTH_W = 2;
+  localparam int RELEASE_DEPTH_W = 4;
 
   // gated clocks
   logic resetting;
