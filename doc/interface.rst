@@ -567,8 +567,9 @@ leaves the other domain running.
 No port takes a transfer while the logic behind it is in reset. While the core
 domain is in reset, ``bm_ready``, ``bm_count_valid``, ``rel_valid``,
 ``copy_valid`` and ``bf_valid`` are low, and ``copy_credit``, ``rel_ready`` and
-``slot_sync`` are ignored. While either domain is in reset, ``reg_ack`` is low
-and ``reg_req`` is not taken. In the 12 cycles after ``rst_n`` falls the core
+``slot_sync`` are ignored. While either domain is in reset, ``reg_req`` is not
+taken, and ``reg_ack`` is low but for the late acknowledge described under
+`Core reset alone`_. In the 12 cycles after ``rst_n`` falls the core
 domain may still complete transfers, and the testbench treats their outcome as
 unknown.
 
@@ -591,8 +592,11 @@ group tables and the plans keep their contents.
 
 A register access whose ``reg_ack`` had risen before the core reset was
 complete before it, and its effect is then reset like any other state. An
-access whose ``reg_ack`` had not yet risen is performed after the core domain
-leaves reset, and ``reg_ack`` rises then. Its result is that of the access
+access that the core side completed in the last cycles before the reset may
+still raise ``reg_ack`` up to three ``reg_clk`` cycles after ``rst_n`` falls,
+because the acknowledge crosses a synchronizer, and it is not performed again.
+Any other access whose ``reg_ack`` had not yet risen is performed after the
+core domain leaves reset, and ``reg_ack`` rises then. Its result is that of the access
 performed once after the reset, because no register has a side effect on write
 or read (a group-table or plan write that had already been made is simply made
 again with the same data). A requester that still holds ``reg_req`` high after
