@@ -28,9 +28,10 @@ top-route: $(TOP_BUILD)/10_route.odb
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/12_eco.odb
 	cp $(TOP_BUILD)/12_eco.def $(TOP_BUILD)/final.def
 	cp $(TOP_BUILD)/12_eco.v $(TOP_BUILD)/final.v
+	cp $(TOP_BUILD)/12_eco.spef $(TOP_BUILD)/final.spef
 	cp $< $@
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 
 top-final: $(TOP_BUILD)/final.odb
 

@@ -100,6 +100,30 @@ set out [open $report a]
 puts $out "nets routed again $rerouted"
 puts $out "router violations $violations"
 close $out
+# Utilization is the standard-cell area, taps and ties included, fill left out, over the core less the
+# hoppers and their halos.
+set cell_area 0.0
+set cells 0
+set blocked 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} continue
+    set w [ord::dbu_to_microns [$master getWidth]]
+    set h [ord::dbu_to_microns [$master getHeight]]
+    if {[$master isBlock]} {
+        set blocked [expr {$blocked + ($w + 2 * $hopper_halo) * ($h + 2 * $hopper_halo)}]
+    } else {
+        set cell_area [expr {$cell_area + $w * $h}]
+        incr cells
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set figures [open $build/reports/12_eco_figures.txt w]
+puts $figures [format "cells %d\ncell_area_um2 %.1f\nutilization_pct %.2f" $cells $cell_area \
+    [expr {100 * $cell_area / ($core_area - $blocked)}]]
+close $figures
+
 if {$violations} {
     error "router: $violations violations left after the ECO, see $build/reports/12_eco_drc.rpt"
 }

@@ -91,12 +91,31 @@ foreach half {west east} pair [list [lrange $spine_xs 0 1] [lrange $spine_xs 2 3
     }
 }
 
-# register tree root
-# The top's registers hang below a root buffer at the centre. Delay buffers go in ahead of it below, once the
-# tree exists, until the registers meet the hoppers' own flops.
+# register tree roots
+# The top's ungated registers hang below a root buffer at the centre, and its clock gates on a buffer of
+# their own beside it. The tree builder does not balance a gated branch against the rest, so a gate left on
+# the register net came some 160 ps late. Fed from the centre, a gate's registers start early, and delay
+# buffers bring each group to its aim once the trees exist.
 set register_net [clock_buffer clkreg_root $trunk_buffer $centre_x [expr {$trunk_y - 1.0}] $centre_net]
+set gate_net ""
+set ungated {}
+set gated {}
 foreach iterm $register_pins {
-    $iterm connect $register_net
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {$gate_net eq ""} {
+            set gate_net [clock_buffer clkgate_root $trunk_buffer $centre_x [expr {$trunk_y + 1.0}] $centre_net]
+        }
+        $iterm connect $gate_net
+        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$sink getIoType] eq "INPUT"} {
+                lappend gated [[$sink getInst] getName]/[[$sink getMTerm] getName]
+            }
+        }
+    } else {
+        $iterm connect $register_net
+        lappend ungated [$inst getName]/[[$iterm getMTerm] getName]
+    }
 }
 set trunk_insts [lmap inst [$block getInsts] {
     if {![string match clktrunk_* [$inst getName]] && ![string match clkspine_* [$inst getName]]} continue
@@ -105,11 +124,30 @@ set trunk_insts [lmap inst [$block getInsts] {
 global_connect
 detailed_placement
 
-# register trees for clk below its root, and for reg_clk from its port
+# register trees for clk below its roots, and for reg_clk from its port
+# The tree builder gives a net behind a clock gate a tree only when the net is listed.
 set reg_clock_net [[$block findBTerm reg_clk] getNet]
+set tree_nets {}
+set front [list $register_net $reg_clock_net]
+if {$gate_net ne ""} {
+    lappend front $gate_net
+}
+while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend front [[$inst findITerm GCLK] getNet]
+        }
+    }
+    if {$net ne $gate_net} {
+        lappend tree_nets [$net getName]
+    }
+}
+puts "tree nets: $tree_nets"
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
-    -clk_nets [list [$register_net getName] [$reg_clock_net getName]]
+    -sink_clustering_size 24 -sink_clustering_max_diameter 30 -clk_nets $tree_nets
 
 # propagated clock from here on
 set ::clock_tree_built 1
@@ -117,17 +155,44 @@ read_constraints
 estimate_parasitics -placement
 
 # balance against the hoppers
-# Each hopper's flops see its pin's arrival plus the latency that its timing view states. The top's registers
-# aim at the latest hopper pin plus that latency, so that paths into and out of the hoppers keep their whole
-# cycle and hold across the boundary needs no padding.
-proc mean_register_arrival {} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins -clock clk] {
-        if {[[[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} continue
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
+# Each hopper's flops see its pin's arrival plus the latency that its timing view states. The ungated
+# registers aim at the latest hopper pin plus that latency, so that paths into and out of the hoppers keep
+# their whole cycle and hold across the boundary needs no padding. The gated registers then aim at the
+# ungated ones.
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
+
+# Delay buffers go in ahead of a root until the mean arrival at its registers reaches the aim.
+proc delay_to_aim {root pins aim} {
+    global delay_buffer
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set arrival [mean_arrival $pins]
+    set count 0
+    set step 0.0
+    while {$arrival < $aim - $step / 2 && $count < 40} {
+        incr count
+        set input [[$root findITerm A] getNet]
+        [$root findITerm A] disconnect
+        lassign [$root getLocation] x y
+        set delayed [clock_buffer [$root getName]_delay$count $delay_buffer [expr {double($x) / $unit}] \
+            [expr {double($y) / $unit}] $input]
+        [$root findITerm A] connect $delayed
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [mean_arrival $pins]
+        set step [expr {$arrival - $previous}]
+    }
+    if {$arrival < $aim - 20.0} {
+        error [format "%s: registers reach %.1f ps against an aim of %.1f ps after %d delay buffers" \
+            [$root getName] $arrival $aim $count]
+    }
+    puts [format "%s: registers %.1f ps at SS against an aim of %.1f ps, after %d delay buffers" \
+        [$root getName] $arrival $aim $count]
+    return $arrival
+}
+
 set hopper_arrival 0.0
 set hopper_slew 0.0
 foreach iterm $hopper_pins {
@@ -136,30 +201,11 @@ foreach iterm $hopper_pins {
     set hopper_slew [expr {max($hopper_slew, [get_property $pin slew_max_rise])}]
 }
 set latency [hopper_latency $hopper_slew]
-set aim [expr {$hopper_arrival + $latency}]
-set root [$block findInst clkreg_root]
-set arrival [mean_register_arrival]
-puts [format "hopper pins %.1f ps (slew %.1f ps), hopper latency %.1f ps, aim %.1f ps, registers %.1f ps at SS" \
-    $hopper_arrival $hopper_slew $latency $aim $arrival]
-set count 0
-set step 0.0
-while {$arrival < $aim - $step / 2 && $count < 40} {
-    incr count
-    set input [[$root findITerm A] getNet]
-    [$root findITerm A] disconnect
-    lassign [$root getLocation] x y
-    set delayed [clock_buffer clkreg_delay$count $delay_buffer [expr {double($x) / $unit}] \
-        [expr {double($y) / $unit}] $input]
-    [$root findITerm A] connect $delayed
-    estimate_parasitics -placement
-    set previous $arrival
-    set arrival [mean_register_arrival]
-    set step [expr {$arrival - $previous}]
+puts [format "hopper pins %.1f ps (slew %.1f ps), hopper latency %.1f ps, at SS" $hopper_arrival $hopper_slew $latency]
+set arrival [delay_to_aim [$block findInst clkreg_root] $ungated [expr {$hopper_arrival + $latency}]]
+if {[llength $gated]} {
+    delay_to_aim [$block findInst clkgate_root] $gated $arrival
 }
-if {$arrival < $aim - 20.0} {
-    error [format "registers reach %.1f ps against an aim of %.1f ps after %d delay buffers" $arrival $aim $count]
-}
-puts [format "registers %.1f ps at SS after %d delay buffers" $arrival $count]
 global_connect
 detailed_placement
 
