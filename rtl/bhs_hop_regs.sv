@@ -2,12 +2,15 @@
 // A request from the register bus is captured and decoded in the next cycle.
 // Control and status registers answer at once, a group-table word is handed to
 // the ingress and a plan word to the dwell unit, and the block acknowledges when
-// that unit reports the access done. One access is open at a time.
+// that unit reports the access done. One access is open at a time. The request,
+// address and data registers run on a clock gate that is open only while an
+// access is on its way in or pending.
 module bhs_hop_regs
   import bhs_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rb_valid,
   input  logic        rb_write,
@@ -38,6 +41,7 @@ module bhs_hop_regs
   input  logic [31:0] release_count
 );
 
+  logic        gated_clk;
   logic        busy;
   logic        start;
   logic [11:0] offset;
@@ -63,7 +67,19 @@ module bhs_hop_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Access clock gate
+  //
+  // rb_valid comes from a register in the top and opens the gate for the
+  // capture edge. Every finish comes while busy is set, so busy covers the
+  // read-data load. None of the gated flops has a reset.
+  bhs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rb_valid || busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (rb_valid && !busy) begin
       access_write <= rb_write;
       offset <= rb_addr;
@@ -137,7 +153,7 @@ module bhs_hop_regs
   end
 
   // Read data is loaded for reads only, so a write leaves the last read value.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (finish && !access_write) begin
       rb_rdata <= finish_rdata;
     end

@@ -131,6 +131,7 @@ module bhs_hopper
   bhs_hop_regs u_regs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rb_valid      (rb_valid),
     .rb_write      (rb_write),
     .rb_addr       (rb_addr),

@@ -4,12 +4,15 @@
 // If the request falls before the access completes, the access is finished
 // without raising the acknowledge. After its own reset it waits for the request
 // to be seen low, and shows this on alive, so a request that was up across a
-// core reset is dropped and raised again by the register-port side.
+// core reset is dropped and raised again by the register-port side. The captured
+// request, the column stage and the read data run on a clock gate that opens
+// with the synchronized request and stays open while the access is busy.
 module bhs_reg_core
   import bhs_pkg::*;
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic                            request,
   input  logic                            request_write,
@@ -47,6 +50,7 @@ module bhs_reg_core
   } state_t;
 
   state_t                         state;
+  logic                           gated_clk;
   logic                           request_sync;
   logic                           dropped;
   logic                           access_write;
@@ -172,8 +176,21 @@ module bhs_reg_core
     end
   end
 
+  // Data clock gate
+  //
+  // The capture edge comes while request_sync is high, and every later load of
+  // the access (column stage, hopper read data, response) while busy. A late
+  // hopper acknowledge outside busy may leave column_rdata stale, which is
+  // harmless because only HOPPER_WAIT reads it. None of these flops has a reset.
+  bhs_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (request_sync || busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Captured request, held for the whole access
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (state == IDLE && request_sync) begin
       access_write <= request_write;
       access_addr <= request_addr;
@@ -181,7 +198,7 @@ module bhs_reg_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (finish) begin
       response_data <= result;
     end
@@ -201,7 +218,7 @@ module bhs_reg_core
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       column_write[c] <= access_write;
       column_addr[c] <= access_addr[11:0];
       column_wdata[c] <= access_wdata;
@@ -215,7 +232,7 @@ module bhs_reg_core
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (rb_ack[c]) begin
         column_rdata[c] <= rb_rdata[c];
       end else if (rb_ack[c + COLUMNS]) begin

@@ -187,6 +187,7 @@ module bhs_top
   bhs_reg_core u_reg_core (
     .clk            (clk),
     .rst_n          (bridge_rst_n),
+    .scan_en        (scan_en),
     .request        (request),
     .request_write  (request_write),
     .request_addr   (request_addr),
