@@ -50,6 +50,16 @@ body = re.sub(r"\boutput\s+(\[[^\]]+\]\s*)?scan_out\s*;", lambda m: "wire " + (m
 open(sys.argv[2], "w").write(head + body)
 PY
 
+# The reference leaves an x where the RTL does (a read past the end of an
+# array of 24 entries, say). Where the findings name one, any value of the
+# netlist may stand for it; elsewhere the netlist must agree with every value.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref/findings.txt"; then
+  golden_x=dont_care
+  echo "reference has unknowns, compared as don't care:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/ref/findings.txt"
+fi
+
 hint_line=""
 if [ -n "$hints" ] && [ -d "$hints" ]; then
   cp -r "$(realpath "$hints")" "$work/hints"
@@ -71,7 +81,7 @@ fi
   done
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['clk']"
   echo "constants: {scan_en: 0}"
