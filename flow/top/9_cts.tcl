@@ -92,26 +92,26 @@ foreach half {west east} pair [list [lrange $spine_xs 0 1] [lrange $spine_xs 2 3
 }
 
 # register tree roots
-# The top's ungated registers hang below a root buffer at the centre, and its clock gates on a buffer of
-# their own beside it. The tree builder does not balance a gated branch against the rest, so a gate left on
-# the register net came some 160 ps late. Fed from the centre, a gate's registers start early, and delay
+# The top's ungated registers hang below a root buffer at the centre, and each clock gate on a root buffer
+# of its own beside it. The tree builder does not balance a gated branch against the rest, and a gate left
+# on the register net came some 160 ps late. Fed from the centre, a gate's registers start early, and delay
 # buffers bring each group to its aim once the trees exist.
 set register_net [clock_buffer clkreg_root $trunk_buffer $centre_x [expr {$trunk_y - 1.0}] $centre_net]
-set gate_net ""
 set ungated {}
-set gated {}
+set gates {}
 foreach iterm $register_pins {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        if {$gate_net eq ""} {
-            set gate_net [clock_buffer clkgate_root $trunk_buffer $centre_x [expr {$trunk_y + 1.0}] $centre_net]
-        }
+        set root clkgate_[dict size $gates]
+        set gate_net [clock_buffer $root $trunk_buffer $centre_x [expr {$trunk_y + 1.0}] $centre_net]
         $iterm connect $gate_net
+        set pins {}
         foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$sink getIoType] eq "INPUT"} {
-                lappend gated [[$sink getInst] getName]/[[$sink getMTerm] getName]
+                lappend pins [[$sink getInst] getName]/[[$sink getMTerm] getName]
             }
         }
+        dict set gates $root $pins
     } else {
         $iterm connect $register_net
         lappend ungated [$inst getName]/[[$iterm getMTerm] getName]
@@ -128,10 +128,8 @@ detailed_placement
 # The tree builder gives a net behind a clock gate a tree only when the net is listed.
 set reg_clock_net [[$block findBTerm reg_clk] getNet]
 set tree_nets {}
-set front [list $register_net $reg_clock_net]
-if {$gate_net ne ""} {
-    lappend front $gate_net
-}
+set gate_nets [lmap root [dict keys $gates] { [[$block findInst $root] findITerm Y] getNet }]
+set front [list $register_net $reg_clock_net {*}$gate_nets]
 while {[llength $front]} {
     set net [lindex $front 0]
     set front [lrange $front 1 end]
@@ -141,7 +139,7 @@ while {[llength $front]} {
             lappend front [[$inst findITerm GCLK] getNet]
         }
     }
-    if {$net ne $gate_net} {
+    if {$net ni $gate_nets} {
         lappend tree_nets [$net getName]
     }
 }
@@ -203,8 +201,8 @@ foreach iterm $hopper_pins {
 set latency [hopper_latency $hopper_slew]
 puts [format "hopper pins %.1f ps (slew %.1f ps), hopper latency %.1f ps, at SS" $hopper_arrival $hopper_slew $latency]
 set arrival [delay_to_aim [$block findInst clkreg_root] $ungated [expr {$hopper_arrival + $latency}]]
-if {[llength $gated]} {
-    delay_to_aim [$block findInst clkgate_root] $gated $arrival
+dict for {root pins} $gates {
+    delay_to_aim [$block findInst $root] $pins $arrival
 }
 global_connect
 detailed_placement
