@@ -4,7 +4,8 @@
 // the fourth cycle. After every strobe the entry of the announced next slot is read
 // from the active plan, and entry 0 of both plans is kept in flops, so a restart by
 // slot_sync or a plan swap finds its entry without a read. Register accesses use a
-// plan memory in the cycles that these reads leave free.
+// plan memory in the cycles that these reads leave free. The slot registers and
+// the access registers each run on a clock gate of their own.
 module bhs_hop_dwell
   import bhs_pkg::*;
 (
@@ -47,6 +48,8 @@ module bhs_hop_dwell
   localparam logic [32:0] FOOTPRINT_ONES = (33'd1 << FOOTPRINTS) - 33'd1;
   localparam logic [31:0] FOOTPRINT_MASK = FOOTPRINT_ONES[31:0];
 
+  logic                            slot_clk;
+  logic                            access_clk;
   logic                            reset_seen;
   logic                            zero_capture;
   logic                            pick_second;
@@ -97,6 +100,27 @@ module bhs_hop_dwell
       zero_capture <= reset_seen;
     end
   end
+
+  // Clock gates
+  //
+  // The slot gate opens in the strobe cycle, for the report and the read-ahead
+  // in the fourth cycle, and through reset for the report's reset values.
+  // ss_valid reaches it straight from the port, as it does the pick's sample
+  // gate. The access gate opens while a plan access is pending and for the
+  // capture of entry 0 after reset.
+  bhs_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (reset_seen || ss_valid || pick_third),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  bhs_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (zero_capture || access_pending),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
 
   // Strobe pipeline
   always_ff @(posedge clk) begin
@@ -154,27 +178,31 @@ module bhs_hop_dwell
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bf_valid <= 1'b0;
-      bf_footprint <= '0;
-      bf_idle <= 1'b1;
       dwell_start <= 1'b0;
     end else begin
       bf_valid <= pick_third;
       dwell_start <= pick_third;
-      if (pick_third) begin
-        bf_footprint <= pick_footprint;
-        bf_idle <= pick_idle;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
+    if (!rst_n) begin
+      bf_footprint <= '0;
+      bf_idle <= 1'b1;
+    end else if (pick_third) begin
+      bf_footprint <= pick_footprint;
+      bf_idle <= pick_idle;
+    end
+  end
+
+  always_ff @(posedge slot_clk) begin
     if (pick_third) begin
       dwell_footprint <= pick_footprint;
       dwell_idle <= pick_idle;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (ss_valid) begin
       dwell_limit <= slot_entry[41:32];
     end
@@ -183,13 +211,13 @@ module bhs_hop_dwell
   assign dwell_stop = ss_valid;
 
   // Read-ahead of the next entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (ss_valid) begin
       next_index <= ss_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (pick_third) begin
       next_entry <= ram_rdata[active_plan][ENTRY_W-1:0];
     end
@@ -232,7 +260,7 @@ module bhs_hop_dwell
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access_second && !access_write) begin
       if (access_word) begin
         plan_rdata <= {22'd0, access_old[41:32]};
@@ -244,7 +272,7 @@ module bhs_hop_dwell
 
   // Entry 0 of both plans
   for (genvar p = 0; p < 2; p++) begin : g_zero
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
       if (zero_capture) begin
         zero_entry[p] <= ram_rdata[p][ENTRY_W-1:0];
       end else if (write_lands && access_plan == p && access_entry == '0) begin

@@ -96,7 +96,7 @@ module bhs_hop_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (bc_valid) begin
       stage1_desc <= bc_desc;
     end
@@ -117,7 +117,7 @@ module bhs_hop_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (table_update) begin
       group_rdata <= ram_rdata[32 * access_group[1:0] +: 32] & FOOTPRINT_MASK;
     end
@@ -127,11 +127,13 @@ module bhs_hop_ingress
   //
   // The gated clock also runs through reset, so that the gated flops take
   // their synchronous reset. rst_n must therefore stay low for two cycles.
+  // bc_valid comes straight from the port to load stage1_desc. Its input
+  // budget of 250 ps still leaves about 600 ps to the enable pin of the gate.
   always_ff @(posedge clk) begin
     reset_seen <= !rst_n;
   end
 
-  assign wake = reset_seen || stage1_valid || stage1_borrow || stage2_valid
+  assign wake = reset_seen || bc_valid || stage1_valid || stage1_borrow || stage2_valid
              || member_delay || bc_member || in_valid || group_pending;
 
   bhs_clock_gate u_gate (
