@@ -15,6 +15,8 @@ set_max_fanout $max_fanout [current_design]
 global_route -congestion_report_file $build/reports/10_congestion.rpt -verbose
 
 # repair on global-route parasitics
+# Delay cells serve hold repair alone. Left free, slew and setup repair took them as weak buffers.
+set_dont_use {HB*}
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -23,6 +25,7 @@ global_route -end_incremental -congestion_report_file $build/reports/10_congesti
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

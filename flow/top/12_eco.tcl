@@ -51,8 +51,10 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limit_violati
 
     # repair, then legalize with every unchanged cell held, so only new and resized cells move
     global_route -start_incremental
+    set_dont_use {HB*}
     repair_design
     repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use {HB*}
     repair_timing -hold -hold_margin $hold_margin
     set held {}
     foreach inst [$block getInsts] {

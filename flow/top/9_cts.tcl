@@ -216,7 +216,9 @@ set_dont_touch [lmap inst $trunk_insts { get_cells [$inst getName] }]
 # check is false by design.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+set_dont_use {HB*}
 repair_timing -setup -setup_margin 20
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
