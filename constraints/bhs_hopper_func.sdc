@@ -1,8 +1,10 @@
-# Gossau-BHS hopper constraints for modes func and shift (SIGNOFF_MODE), in ps and fF
+# Gossau-BHS hopper constraints, functional mode, in ps and fF
 
+# The shift mode's file sets hopper_mode and reads this one.
 set mode func
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set mode $::env(SIGNOFF_MODE)
+if {[info exists hopper_mode]} {
+  set mode $hopper_mode
+  unset hopper_mode
 }
 
 # clk

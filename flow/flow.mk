@@ -6,7 +6,7 @@ HOPPER_BUILD ?= build/hopper
 HOPPER_RTL ?= rtl/bhs_pkg.sv rtl/bhs_ram_group.sv rtl/bhs_ram_plan.sv \
   rtl/bhs_rf_128x64.sv rtl/bhs_rf_64x64.sv rtl/bhs_clock_gate.sv rtl/bhs_sync.sv \
   $(sort $(wildcard rtl/bhs_hop_*.sv)) rtl/bhs_hopper.sv
-HOPPER_SDC := constraints/bhs_hopper.sdc
+HOPPER_SDC := constraints/bhs_hopper_func.sdc
 HOPPER_SETTINGS := flow/common/settings.tcl flow/hopper/config.tcl $(HOPPER_SDC)
 
 hopper_env = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(HOPPER_BUILD) DESIGN=bhs_hopper SDC_FILE=$(HOPPER_SDC) THREADS=$(THREADS)

@@ -68,7 +68,6 @@ proc router_settings {} {
 # in the timer, so any warning while they are read stops the stage.
 proc read_constraints {} {
   global sdc_file
-  set ::env(SIGNOFF_MODE) func
   utl::teeStringBegin
   read_sdc $sdc_file
   set messages [utl::teeStringEnd]
