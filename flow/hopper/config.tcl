@@ -1,11 +1,11 @@
 # Hopper settings by stage
 
 # floorplan
-# The core holds 4,188 um2 of scan-inserted cells and taps (FOOTPRINTS 24) at
-# 50% beside 4,485 um2 of macros and halos: 12,861 um2, a whole number of rows
+# The core holds 4,301 um2 of scan-inserted cells and taps (FOOTPRINTS 24) at
+# 50% beside 4,485 um2 of macros and halos: 13,087 um2, a whole number of rows
 # and sites.
-set core_width 113.4
-set core_height 113.4
+set core_width 114.48
+set core_height 114.48
 set core_margin 1.08
 set max_routing_layer M6
 
