@@ -122,6 +122,7 @@ module bhs_top
   bhs_top_ingress u_ingress (
     .clk            (clk),
     .rst_n          (ingress_rst_n),
+    .scan_en        (scan_en),
     .bm_valid       (bm_valid),
     .bm_desc        (bm_desc),
     .bm_ready       (bm_ready),

@@ -4,12 +4,15 @@
 // through a column and a centre stage, so bm_count leaves the north edge
 // exactly COUNT_LATENCY cycles after acceptance. bm_ready is the registered AND
 // of all space flags, and is also dropped for two cycles whenever the register
-// bridge needs a pair of borrowed broadcast slots for a group-table access.
+// bridge needs a pair of borrowed broadcast slots for a group-table access. The
+// centre and column descriptor registers and the descriptor count run on clock
+// gates opened by the valid bit of the stage before.
 module bhs_top_ingress
   import bhs_pkg::*;
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic                             bm_valid,
   input  logic [DESC_W-1:0]                bm_desc,
@@ -34,6 +37,8 @@ module bhs_top_ingress
   // three broadcast stages, four in the hopper, three gather stages.
   localparam int COUNT_DELAY = COUNT_LATENCY - 2;
 
+  logic                              centre_clk;
+  logic [COLUMNS-1:0]                column_clk;
   logic                              accept;
   logic                              edge_valid;
   logic [DESC_W-1:0]                 edge_desc;
@@ -79,6 +84,25 @@ module bhs_top_ingress
     end
   end
 
+  // Descriptor clock gates
+  //
+  // The centre gate also takes the count registers, so it opens during reset.
+  bhs_clock_gate u_centre_gate (
+    .clk         (clk),
+    .enable      (!rst_n || edge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (centre_clk)
+  );
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_gate
+    bhs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (centre_valid),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk[c])
+    );
+  end
+
   // Centre stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,7 +114,7 @@ module bhs_top_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge centre_clk) begin
     if (edge_valid) begin
       centre_desc <= edge_desc;
     end
@@ -114,7 +138,7 @@ module bhs_top_ingress
       column_members[c] <= {1'b0, bc_member[c]} + {1'b0, bc_member[c + COLUMNS]};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge column_clk[c]) begin
       if (centre_valid) begin
         column_desc[c] <= centre_desc;
       end
@@ -198,7 +222,7 @@ module bhs_top_ingress
   //
   // The count is kept in two halves, and the carry into the upper half is
   // registered a cycle ahead, to keep a 32-bit increment out of one cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge centre_clk) begin
     if (!rst_n) begin
       count_low <= 16'd0;
       count_high <= 16'd0;
