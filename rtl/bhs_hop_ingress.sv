@@ -127,8 +127,9 @@ module bhs_hop_ingress
   //
   // The gated clock also runs through reset, so that the gated flops take
   // their synchronous reset. rst_n must therefore stay low for two cycles.
-  // bc_valid comes straight from the port to load stage1_desc. Its input
-  // budget of 250 ps still leaves about 600 ps to the enable pin of the gate.
+  // bc_valid enters the wake straight from the port, so that stage1_desc can
+  // load. After synthesis that path keeps about 400 ps of slack at SS once the
+  // gate's early clock (about 265 ps) is counted.
   always_ff @(posedge clk) begin
     reset_seen <= !rst_n;
   end
