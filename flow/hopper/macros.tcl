@@ -37,14 +37,26 @@ proc height {role} {
 }
 
 # Lower-left corners, rounded down onto the site and row grid of the core.
+# The router reaches an SRAM pin only on an M4 track, so the macro then moves
+# down, by less than a track pitch, until its pins stand on the tracks.
+set m4_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
 proc put {role x y} {
-  global instance macro_orientation core_left core_bottom
+  global instance macro_orientation core_left core_bottom m4_tracks unit
   set x [expr {$core_left + floor(($x - $core_left) / 0.054 + 1e-6) * 0.054}]
   set y [expr {$core_bottom + floor(($y - $core_bottom) / 0.27 + 1e-6) * 0.27}]
-  set name [[dict get $instance $role] getName]
-  place_macro -macro_name $name -location [list $x $y] \
+  set inst [dict get $instance $role]
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
     -orientation [dict get $macro_orientation $role] -exact
-  [dict get $instance $role] setPlacementStatus FIRM
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} break
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set track [lindex $m4_tracks [lsearch -integer -sorted -bisect $m4_tracks $pin_y]]
+  set y [expr {$y - double($pin_y - $track) / $unit}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation [dict get $macro_orientation $role] -exact
+  $inst setPlacementStatus FIRM
 }
 
 # group table and plans, pins east toward ingress and the dwell unit
