@@ -40,3 +40,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# port budgets of the hopper, derived in its SDC
+[[timing.port]]
+name = ["bc_valid", "bc_borrow", "bc_desc*", "rst_n", "scan_en", "scan_in*"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["bc_member", "bc_space", "scan_out*"]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["ss_*", "rb_valid", "rb_write", "rb_addr*", "rb_wdata*", "tok_ready"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["rb_ack", "rb_rdata*", "tok_valid", "tok_handle*"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["copy_credit"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["copy_valid", "copy_footprint*", "copy_desc*"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["bf_*"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
