@@ -4,10 +4,12 @@ include tools/tools.mk
 
 TOP_BUILD ?= build/top
 TOP_THREADS := 4
-# The routed hopper's views replace the placed hopper's once they are the newer, so a hopper placed again
-# is not joined to the routing of its previous outline.
-HOPPER_VIEWS ?= $(shell test build/hopper/views_final/bhs_hopper.lef -nt build/hopper/views/bhs_hopper.lef \
-  && echo build/hopper/views_final || echo build/hopper/views)
+# The routed hopper's views replace the placed hopper's as soon as they exist, since the top's tree needs
+# the hopper's own clock latency and its GDS merges the routed hopper. The choice is made once a make call,
+# so a hopper run that rewrites either folder meanwhile cannot switch the views between two stages.
+ifeq ($(origin HOPPER_VIEWS),undefined)
+HOPPER_VIEWS := $(if $(wildcard build/hopper/views_final/bhs_hopper.lef),build/hopper/views_final,build/hopper/views)
+endif
 TOP_RTL ?= rtl/bhs_pkg.sv rtl/bhs_sync.sv rtl/bhs_clock_gate.sv \
   $(sort $(wildcard rtl/bhs_top_*.sv)) $(sort $(wildcard rtl/bhs_reg_*.sv)) rtl/bhs_top.sv
 TOP_SDC := constraints/bhs_top_func.sdc
