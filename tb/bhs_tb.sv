@@ -62,6 +62,7 @@ module bhs_tb;
   localparam int TABLE_BROADCAST = 3;
   localparam int TABLE_BANKS = 4;
   localparam int TABLE_ALL_ONES = 5;
+  localparam int TABLE_PROTOCOL = 6;
 
   // plans
   localparam int PLAN_ALL = 0;
@@ -69,6 +70,22 @@ module bhs_tb;
   localparam int PLAN_RESTART = 2;
   localparam int PLAN_ONE = 3;
   localparam int PLAN_DISTINCT = 4;
+  localparam int PLAN_POINTER = 5;
+  localparam int PLAN_GAP = 6;
+  localparam int PLAN_PARTNER = 7;
+
+  // footprints of hopper 0 in the protocol-model cases
+  localparam int FP_SINGLE = 3;
+  localparam int FP_FIRST = 5;
+  localparam int FP_SECOND = 9;
+  localparam int FP_FREED = 1;
+  localparam int FP_PARTNER = 2;
+  localparam int FP_PARTNER_LAST = 6;
+  localparam int FP_FILLER = 12;
+  localparam int FP_REFILL = 7;
+  localparam int GAP_LIMIT = 12;
+  localparam int FP_DEEP = 20;
+  localparam int FP_RISING = 22;
 
   // descriptor streams
   localparam int STREAM_WORKLOAD = 0;
@@ -162,6 +179,7 @@ module bhs_tb;
       TABLE_BROADCAST: return 4;
       TABLE_BANKS: return 4;
       TABLE_ALL_ONES: return 4;
+      TABLE_PROTOCOL: return 10;
       default: return 0;
     endcase
   endfunction
@@ -220,6 +238,21 @@ module bhs_tb;
           2: mask = 32'hffff_fffe;
           3: mask = '0;
         endcase
+      // Only hopper 0 takes part in groups 0 to 6, so its tokens reach rel_ without
+      // waiting for the arbiter. Groups 7 to 9 are for every hopper.
+      TABLE_PROTOCOL:
+        case (g)
+          0: mask = (h == 0) ? bit_of(FP_SINGLE) : '0;
+          1: mask = (h == 0) ? bit_of(FP_FIRST) : '0;
+          2: mask = (h == 0) ? (bit_of(FP_FIRST) | bit_of(FP_SECOND)) : '0;
+          3: mask = (h == 0) ? bit_of(FP_FREED) : '0;
+          4: mask = (h == 0) ? (bit_of(FP_PARTNER) | bit_of(FP_PARTNER_LAST)) : '0;
+          5: mask = (h == 0) ? bit_of(FP_FILLER) : '0;
+          6: mask = (h == 0) ? bit_of(FP_REFILL) : '0;
+          7: mask = bit_of(FP_DEEP);
+          8: mask = bit_of(FP_RISING);
+          9: mask = bit_of(0);
+        endcase
       default: mask = '0;
     endcase
     return mask;
@@ -243,6 +276,22 @@ module bhs_tb;
           return (e == 0) ? (ALL_FOOTPRINTS & 32'haaaa_aaaa) : ALL_FOOTPRINTS;
       PLAN_ONE: return (e == 0) ? 32'h0000_0001 : ALL_FOOTPRINTS;
       PLAN_DISTINCT: return ALL_FOOTPRINTS & ~bit_of(e);
+      PLAN_POINTER: return (h == 0) ? bit_of(FP_SINGLE) : ALL_FOOTPRINTS;
+      PLAN_GAP:
+        if (h != 0)
+          return ALL_FOOTPRINTS;
+        else
+          case (e)
+            0: return bit_of(FP_FIRST);
+            1: return bit_of(FP_SECOND);
+            default: return bit_of(FP_SINGLE);
+          endcase
+      PLAN_PARTNER:
+        if (h != 0)
+          return ALL_FOOTPRINTS;
+        else
+          return (e == 0) ? (bit_of(FP_FREED) | bit_of(FP_PARTNER) | bit_of(FP_PARTNER_LAST) | bit_of(FP_REFILL))
+                          : bit_of(FP_FILLER);
       default: return ALL_FOOTPRINTS;
     endcase
   endfunction
@@ -252,6 +301,7 @@ module bhs_tb;
       PLAN_MIXED: return (e % 4 == 2) ? 6 + h : 0;
       PLAN_RESTART: return (e == 0) ? 0 : 2 + e % 3;
       PLAN_DISTINCT: return 500 + e;
+      PLAN_GAP: return (h == 0 && e == 0) ? GAP_LIMIT : 0;
       default: return 0;
     endcase
   endfunction
@@ -330,6 +380,21 @@ module bhs_tb;
     end
   end
 
+  // One descriptor in the current cycle, driven at the falling edge. The buffer
+  // manager's own process drops bm_valid again at the next rising edge while
+  // its traffic is off.
+  task automatic offer_group(input int group, output longint accepted, output logic [63:0] desc);
+    @(negedge clk);
+    while (bm_ready !== 1'b1)
+      @(negedge clk);
+    stream_kind = STREAM_FIXED;
+    fixed_group = group;
+    desc = make_descriptor();
+    bm_desc = desc;
+    bm_valid = 1'b1;
+    accepted = model.cycle;
+  endtask
+
   // ------------------------------------------------------------------
   // framers: one credit back a fixed delay after each copy
 
@@ -339,6 +404,7 @@ module bhs_tb;
   int credit_owed [HOPPERS];
   int credit_due [HOPPERS][64];
   int credit_outstanding [HOPPERS];
+  int credit_kick [HOPPERS];
   bit framer_live;
 
   // pulses start in R, the first cycle with bm_ready high after rst_n rose
@@ -348,6 +414,7 @@ module bhs_tb;
       for (int h = 0; h < HOPPERS; h++) begin
         credit_owed[h] = 0;
         credit_outstanding[h] = 0;
+        credit_kick[h] = 0;
         for (int i = 0; i < 64; i++)
           credit_due[h][i] = 0;
       end
@@ -364,7 +431,13 @@ module bhs_tb;
         credit_owed[h] += credit_due[h][tb_cycle % 64];
         credit_due[h][tb_cycle % 64] = 0;
         pulse = credit_on[h] && credit_owed[h] > 0 && credit_outstanding[h] < 63 && chance(1, credit_percent);
-        if (pulse) begin
+        // a kick is one pulse at a chosen cycle, outside the owed credits
+        if (credit_kick[h] > 0) begin
+          credit_kick[h]--;
+          credit_outstanding[h]++;
+          pulse = 1'b1;
+        end
+        else if (pulse) begin
           credit_owed[h]--;
           credit_outstanding[h]++;
         end
@@ -486,6 +559,48 @@ module bhs_tb;
     while (model.last_frame_start == seen)
       @(negedge clk);
     cycles(after);
+  endtask
+
+  task automatic wait_slot_index(input int index, input int after);
+    do
+      wait_slot_start(0);
+    while (model.slot_index != index);
+    cycles(after);
+  endtask
+
+  // cycles from a kick at a falling edge to the copy that the kicked credit lets out
+  task automatic kick_delay(input int h, output int delay);
+    int copies = model.hopper_copies[h];
+    longint kicked = model.cycle;
+    credit_kick[h]++;
+    while (model.hopper_copies[h] == copies && model.cycle < kicked + 100)
+      @(negedge clk);
+    delay = int'(model.cycle - 1 - kicked);
+    if (model.hopper_copies[h] == copies)
+      bench_error($sformatf("hopper %0d sent no copy after a credit with a pointer queued", h));
+  endtask
+
+  // a descriptor in cycle a and a credit kick in cycle a + after, either order
+  task automatic offer_then_kick(input int group, input int after, output longint accepted, output logic [63:0] desc);
+    if (after >= 0) begin
+      offer_group(group, accepted, desc);
+      cycles(after);
+      credit_kick[0]++;
+    end
+    else begin
+      @(negedge clk);
+      credit_kick[0]++;
+      repeat (-after - 1)
+        @(negedge clk);
+      offer_group(group, accepted, desc);
+    end
+  endtask
+
+  task automatic expect_free(input logic [11:0] offset, input int expected);
+    logic [31:0] value;
+    reg_read_word(hopper_addr(0, offset), value);
+    if (value != 32'(expected))
+      bench_error($sformatf("hopper 0 register %h reads %0d, expected %0d", offset, value, expected));
   endtask
 
   task automatic drain(input int limit);
@@ -1010,9 +1125,11 @@ module bhs_tb;
     traffic_on = 1'b1;
     for (int round = 0; round < 64; round++)
       reg_read_only(plan_addr(round % HOPPERS, round / 8 % 2, round / 16 % 4, round / 4 % 2));
+
     cycles(800);
     drain(20000);
     read_counters();
+    plan_read_case();
   endtask
 
   task automatic run_backpressure();
@@ -1061,7 +1178,9 @@ module bhs_tb;
   // Descriptors alternate between the two slot banks when neither is short,
   // so the even ones (groups 0 and 1) fill one bank and the odd ones (group 2)
   // the other. The dwell on footprint 0 then copies one bank while the other
-  // is full, and new descriptors can only go into the bank being copied.
+  // is full, and new descriptors can only go into the bank being copied. In the
+  // last round every copy empties its bitmap, and allocate still loses a cycle
+  // to each copy in the bitmap stage.
   task automatic run_bank_stress();
     longint first;
     int copies;
@@ -1070,10 +1189,11 @@ module bhs_tb;
     credit_percent = 100;
     rel_percent = 100;
     bring_up(TABLE_BANKS, PLAN_ONE, 512, 2, 0, 1'b0);
-    for (int round = 0; round < 2; round++) begin
+    cover_wanted[COVER_LOST_CYCLE] = 1'b1;
+    for (int round = 0; round < 3; round++) begin
       credit_on[0] = 1'b0;
       stream_kind = STREAM_ALTERNATE;
-      alternate_groups = '{0, 2, 1, 2};
+      alternate_groups = (round < 2) ? '{0, 2, 1, 2} : '{0, 2, 0, 2};
       offer_percent = 100;
       traffic_on = 1'b1;
       while (model.held_descriptors[0] < 250)
@@ -1089,15 +1209,19 @@ module bhs_tb;
       first = model.cycle;
       while (model.hopper_copies[0] < copies + 100 && model.cycle < first + 400)
         @(negedge clk);
-      $display("bank stress round %0d: 100 copies in %0d cycles, %0d descriptors taken", round, model.cycle - first,
+      $display("bank stress round %0d: 100 copies in %0d cycles, %0d descriptors taken", round, model.cycle - first + 1,
                taken - taken_before);
       if (model.cycle - first > 200)
         bench_error($sformatf("100 copies took %0d cycles with one bank full", model.cycle - first));
       if (taken - taken_before < 25)
         bench_error($sformatf("only %0d descriptors taken during 100 copies with one bank full", taken - taken_before));
+      if (round == 2 && model.cycle - first > 99)
+        cover_hits[COVER_LOST_CYCLE]++;
       traffic_on = 1'b0;
       drain(12000);
     end
+    read_counters();
+    partner_case();
     read_counters();
   endtask
 
@@ -1149,6 +1273,8 @@ module bhs_tb;
         credit_on[h] = 1'b1;
     end
     drain(8000);
+    read_counters();
+    pointer_cases();
     read_counters();
   endtask
 
@@ -1212,6 +1338,9 @@ module bhs_tb;
     cycles(600);
     drain(8000);
     read_counters();
+    dwell_gap_case();
+    estimate_case();
+    read_counters();
   endtask
 
   task automatic run_footprint_mask();
@@ -1234,6 +1363,307 @@ module bhs_tb;
     cycles(2500);
     drain(20000);
     read_counters();
+  endtask
+
+  // ------------------------------------------------------------------
+  // protocol-model cases
+
+  // Footprint 3 of hopper 0 holds one pointer in a long dwell with no credit.
+  // Each trial sends a descriptor for it and kicks one credit so that the pop
+  // of the old pointer falls a few cycles around the new pointer's push.
+  task automatic pointer_cases();
+    longint accepted;
+    logic [63:0] desc;
+    int delay;
+    cover_wanted[COVER_PUSH_POP] = 1'b1;
+    cover_wanted[COVER_TOKEN] = 1'b1;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b0;
+    rel_percent = 100;
+    bring_up(TABLE_PROTOCOL, PLAN_POINTER, 2048, 1, 0, 1'b0);
+    offer_group(0, accepted, desc);
+    wait_slot_start(8);
+    kick_delay(0, delay);
+    $display("credit kick to copy: %0d cycles", delay);
+    offer_group(0, accepted, desc);
+    cycles(40);
+
+    // push in a + 8 meets the pop in a + 8 + offset
+    for (int offset = -3; offset <= 3; offset++) begin
+      offer_then_kick(0, 11 - delay + offset, accepted, desc);
+      cycles(40);
+    end
+
+    // a credit held and an empty list, so a new pointer is copied at once
+    for (int round = 0; round < 3; round++) begin
+      credit_kick[0] += 2;
+      cycles(40);
+      offer_group(0, accepted, desc);
+      cycles(40);
+    end
+    credit_kick[0] += 1;
+    cycles(40);
+    grant_credits(32);
+    drain(8000);
+    expect_free(NODE_FREE, USABLE_NODES);
+    expect_free(DESC_FREE, 256);
+  endtask
+
+  // Footprint 5 holds GAP_LIMIT pointers, the last of them also on footprint 9,
+  // and the slots of 16 cycles end with that copy, so the next dwell copies the
+  // same descriptor after the shortest gap.
+  task automatic dwell_gap_case();
+    longint accepted;
+    logic [63:0] desc;
+    int copies;
+    cover_wanted[COVER_DWELL_GAP] = 1'b1;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b0;
+    bring_up(TABLE_PROTOCOL, PLAN_GAP, 16, 4, 0, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < GAP_LIMIT - 1; i++)
+        offer_group(1, accepted, desc);
+      offer_group(2, accepted, desc);
+      for (int i = 0; i < 3; i++)
+        offer_group(1, accepted, desc);
+      copies = model.hopper_copies[0];
+
+      // slots 2 and 3 allow only the empty footprint 3, so the credits wait for slot 0
+      wait_slot_index(2, 0);
+      credit_kick[0] += GAP_LIMIT + 4;
+      while (model.hopper_copies[0] < copies + GAP_LIMIT + 4 && model.cycle < model.last_slot_start + 200)
+        @(negedge clk);
+      cycles(20);
+    end
+    grant_credits(32);
+    drain(4000);
+  endtask
+
+  // After reset descriptor i of an idle hopper goes to slot i / 2 of bank i % 2,
+  // so descriptors 40 and 42 share bitmap word 10 of bank 0. With every slot
+  // taken, the copy of descriptor 40 frees slot 20, and a new descriptor is sent
+  // so that allocate writes it into slot 20 in the cycle in which the copy of
+  // descriptor 42 reads that word.
+  task automatic partner_case();
+    longint accepted;
+    logic [63:0] desc;
+    int delay;
+    cover_wanted[COVER_PARTNER] = 1'b1;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b0;
+    bring_up(TABLE_PROTOCOL, PLAN_PARTNER, 64, 2, 0, 1'b0);
+    for (int i = 0; i < 256; i++) begin
+      offer_group((i == 40) ? 3 : ((i == 42) ? 4 : 5), accepted, desc);
+      if (i == 42)
+        partner_desc = desc;
+    end
+    cycles(40);
+    expect_free(DESC_FREE, 0);
+
+    // two slot starts after the fill, so no estimate tips the pick away from footprint 1
+    wait_slot_index(1, 0);
+    wait_slot_index(0, 8);
+    kick_delay(0, delay);
+    cycles(30);
+    expect_free(DESC_FREE, 1);
+
+    // footprint 2 next, then allocate in a + 7 meets the pop of descriptor 42, whose copy leaves in a + 9
+    wait_slot_index(0, 8);
+    offer_then_kick(6, 9 - delay, partner_offer, desc);
+    cycles(40);
+    grant_credits(32);
+    drain(12000);
+    expect_free(DESC_FREE, 256);
+    expect_free(NODE_FREE, USABLE_NODES);
+  endtask
+
+  // Footprint 20 is deeper, but its pushes have decayed over three halvings,
+  // while footprint 22 was filled in the slot before, so only the estimate
+  // makes footprint 22 the pick in every hopper.
+  task automatic estimate_case();
+    longint accepted;
+    logic [63:0] desc;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b0;
+    bring_up(TABLE_PROTOCOL, PLAN_ALL, 256, 4, 0, 1'b0);
+    wait_slot_start(4);
+    for (int i = 0; i < 6; i++)
+      offer_group(7, accepted, desc);
+    repeat (3)
+      wait_slot_start(0);
+    cycles(4);
+    for (int i = 0; i < 4; i++)
+      offer_group(8, accepted, desc);
+    wait_slot_start(8);
+    for (int h = 0; h < HOPPERS; h++)
+      if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(FP_RISING))
+        bench_error($sformatf("hopper %0d picked footprint %0d, expected %0d by its estimate", h,
+                              bf_footprint[5*h +: 5], FP_RISING));
+    grant_credits(32);
+    drain(4000);
+
+    // Back on plan 0, a write to entry 0 of plan 1 must leave the held copy of
+    // plan 0's entry 0 alone. Entry 0 of plan 0 now excludes footprint 0, the
+    // new entry 0 of plan 1 allows only footprint 0, and footprint 0 is the
+    // deepest. The hoppers still hold credits, so the pointers are sent after
+    // the pick of slot 3, whose dwell is idle.
+    for (int h = 0; h < HOPPERS; h++)
+      reg_write_word(plan_addr(h, 0, 0, 0), ALL_FOOTPRINTS & ~32'h1);
+    wait_frame_start(2);
+    arm_swap();
+    wait_frame_start(4);
+    for (int h = 0; h < HOPPERS; h++)
+      reg_write_word(plan_addr(h, 1, 0, 0), 32'h0000_0001);
+    wait_slot_index(3, 8);
+    for (int i = 0; i < 3; i++)
+      offer_group(9, accepted, desc);
+    offer_group(7, accepted, desc);
+    wait_frame_start(8);
+    for (int h = 0; h < HOPPERS; h++)
+      if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(FP_DEEP))
+        bench_error($sformatf("hopper %0d picked footprint %0d in slot 0 of plan 0, expected %0d", h,
+                              bf_footprint[5*h +: 5], FP_DEEP));
+    grant_credits(32);
+    drain(8000);
+  endtask
+
+  // Register accesses keep the phase of reg_clk, eight core cycles, so reads
+  // in 16-cycle slots never meet the dwell unit's own plan read. Slots of 17
+  // cycles walk them over it, and every entry of the plan reads differently.
+  task automatic plan_read_case();
+    bring_up(TABLE_PROTOCOL, PLAN_DISTINCT, 17, 4, 0, 1'b1);
+    for (int round = 0; round < 20 * HOPPERS; round++) begin
+      int h = round / 20;
+      reg_read_only(plan_addr(h, model.plan_active[h], round % 4, round / 4 % 2));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // protocol-model cases seen at the ports
+
+  localparam int COVER_PUSH_POP = 0;
+  localparam int COVER_DWELL_GAP = 1;
+  localparam int COVER_PARTNER = 2;
+  localparam int COVER_LOST_CYCLE = 3;
+  localparam int COVER_TOKEN = 4;
+  localparam int COVERS = 5;
+  // shortest gap seen, a unicast pointer pushed onto the open dwell's empty list with a credit held
+  localparam int TOKEN_GAP_CLOSE = 6;
+
+  string  cover_name [COVERS] = '{"push_pop", "dwell_gap", "partner_half", "lost_cycle", "token_gap"};
+  int     cover_hits [COVERS];
+  bit     cover_wanted [COVERS];
+  int     token_gap_least;
+  bit     rel_taken_last;
+  bit     rel_valid_last;
+  longint copy_last_cycle [HOPPERS];
+  logic [63:0] copy_last_desc [HOPPERS];
+  int     copy_last_footprint [HOPPERS];
+  bit     report_since_copy [HOPPERS];
+  logic [63:0] partner_desc;
+  longint partner_offer;
+
+  initial begin
+    for (int i = 0; i < COVERS; i++)
+      cover_hits[i] = 0;
+    token_gap_least = 1000;
+    rel_taken_last = 1'b0;
+    rel_valid_last = 1'b0;
+    partner_offer = -1000;
+    for (int h = 0; h < HOPPERS; h++) begin
+      copy_last_cycle[h] = -1000;
+      report_since_copy[h] = 1'b0;
+    end
+  end
+
+  // no other member descriptor of hopper h in the 16 cycles before this one
+  function automatic bit quiet_before(input int h, input int record);
+    for (int back = 1; back < 64; back++) begin
+      int other = (record - back + 65536) % 65536;
+      if (model.rec_accept[other] < model.rec_accept[record] - 16 || model.rec_accept[other] > model.rec_accept[record])
+        return 1'b1;
+      if (model.rec_mask[other][h] != '0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sampled at the falling edge, where the ports show cycle model.cycle and the
+  // model holds the state left by the cycle before.
+  always @(negedge clk) begin
+    longint now;
+    int f;
+    logic [63:0] desc;
+    int head;
+    int next;
+    int record;
+    longint gap;
+    now = model.cycle;
+    if (model.core_up()) begin
+      for (int h = 0; h < HOPPERS; h++) begin
+        if (copy_valid[h] === 1'b1) begin
+          f = int'(copy_footprint[5*h +: 5]);
+          desc = copy_desc[64*h +: 64];
+
+          // Pop of a one-pointer list in the cycle of a push onto it: the copy
+          // leaves 3 cycles after the pop, and a descriptor accepted in a reaches
+          // an idle hopper's push lane in a + 8.
+          if (f < FOOTPRINTS && model.queued_depth(h, f) == 2) begin
+            head = model.list_record[h][f][model.list_read[h][f] % 512];
+            next = model.list_record[h][f][(model.list_read[h][f] + 1) % 512];
+            if (model.rec_desc[head] == desc && model.rec_accept[next] == now - 11
+                && model.ones(model.rec_mask[next][h]) <= 2 && quiet_before(h, next))
+              cover_hits[COVER_PUSH_POP]++;
+          end
+
+          // One descriptor as the last copy of a dwell and the first of the next.
+          // The last copy leaves by S' + 2 and the next dwell's first at S' + 7.
+          if (report_since_copy[h] && copy_last_desc[h] == desc && copy_last_footprint[h] != f
+              && now - copy_last_cycle[h] <= 5)
+            cover_hits[COVER_DWELL_GAP]++;
+
+          // copy of the partner slot's descriptor popped in the cycle that allocate refills the freed slot
+          if (h == 0 && desc == partner_desc && f == FP_PARTNER && now == partner_offer + 9)
+            cover_hits[COVER_PARTNER]++;
+
+          copy_last_cycle[h] = now;
+          copy_last_desc[h] = desc;
+          copy_last_footprint[h] = f;
+          report_since_copy[h] = 1'b0;
+        end
+        if (bf_valid[h] === 1'b1)
+          report_since_copy[h] = 1'b1;
+      end
+
+      // a token first shows on rel_ only after the cycle of its count
+      if (rel_valid === 1'b1 && (!rel_valid_last || rel_taken_last)) begin
+        record = model.handle_record[rel_handle];
+        if (record >= 0) begin
+          gap = now - (model.rec_accept[record] + 10);
+          if (gap <= 0)
+            bench_error($sformatf("token for handle %h on rel_ %0d cycles after its count", rel_handle, gap));
+          if (gap < token_gap_least)
+            token_gap_least = int'(gap);
+          if (gap <= TOKEN_GAP_CLOSE)
+            cover_hits[COVER_TOKEN]++;
+        end
+      end
+    end
+    rel_valid_last = rel_valid === 1'b1;
+    rel_taken_last = rel_valid === 1'b1 && rel_ready === 1'b1;
+  end
+
+  task automatic report_covers();
+    for (int i = 0; i < COVERS; i++) begin
+      if (cover_wanted[i])
+        $display("cover %s %0d (required)", cover_name[i], cover_hits[i]);
+      else
+        $display("cover %s %0d", cover_name[i], cover_hits[i]);
+      if (cover_wanted[i] && cover_hits[i] == 0)
+        bench_error($sformatf("case %s was never hit", cover_name[i]));
+    end
+    if (token_gap_least < 1000)
+      $display("closest token after its count: %0d cycles", token_gap_least);
   endtask
 
   // ------------------------------------------------------------------
@@ -1310,17 +1740,18 @@ module bhs_tb;
       "reg_reset": begin watchdog_limit = 80000; run_reg_reset(); end
       "registers": begin watchdog_limit = 120000; run_registers(); end
       "exhaust": begin watchdog_limit = 80000; run_exhaust(); end
-      "broadcast": begin watchdog_limit = 120000; run_broadcast(); end
+      "broadcast": begin watchdog_limit = 160000; run_broadcast(); end
       "backpressure": begin watchdog_limit = 60000; run_backpressure(); end
       "bank_stress": begin watchdog_limit = 60000; run_bank_stress(); end
       "late_credit": begin watchdog_limit = 60000; run_late_credit(); end
-      "slot_restart": begin watchdog_limit = 60000; run_slot_restart(); end
+      "slot_restart": begin watchdog_limit = 120000; run_slot_restart(); end
       "footprint_mask": begin watchdog_limit = 60000; run_footprint_mask(); end
       default: bench_error($sformatf("unknown run %s", test));
     endcase
 
     cycles(16);
     model.final_check();
+    report_covers();
     $display("checks: %0d descriptors, %0d copies, %0d tokens, picks %0d exact (%0d tied), %0d bounded, %0d unchecked, %0d first-copy, %0d limit",
              model.accepted_total, model.copies_total, model.tokens_total, model.exact_picks, model.tied_picks,
              model.bounded_picks, model.unchecked_picks, model.first_copy_checks, model.limit_checks);
