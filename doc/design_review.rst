@@ -51,7 +51,9 @@ run, model or flow check that covers the finding.
        bank whose port is free, then the bank with more free slots, and after
        one lost cycle takes the port while the copy holds one cycle. Worst case
        one descriptor and one copy every two cycles.
-     - ``make model`` (hopper pipeline model), ``test=bank_stress``, and
+     - ``make model`` (hopper pipeline model), ``test=bank_stress`` (also a
+       round of descriptors that each empty their bitmap, and allocate into a
+       freed slot while the partner slot's copy reads the word), and
        ``FIGURE ingress_pct`` and ``FIGURE copy_pct`` of ``test=workload``.
    * - DR-4
      - medium

@@ -285,34 +285,47 @@ RTL must not lose.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 46 30
 
    * - Counterexample
      - Suggested bench scenario
+     - Covered by
    * - Push and pop meet on a one-pointer list
      - One pointer queued on the dwell footprint, credits held, and a new
        descriptor for that footprint sent so that its push lands in the cycle of
        the pop. Sweep the send cycle over a few cycles around that point and
        check the copy order, one token per descriptor, and ``NODE_FREE`` back at
        448 when idle.
+     - ``test=late_credit`` (cover ``push_pop``)
    * - Dwell change without an idle cycle reads a stale bitmap
      - A descriptor queued on two footprints that are picked in consecutive
        slots, with the shortest slot (16 cycles) and the copy limit set so that
        this descriptor is the first dwell's last copy. Check exactly two copies
        and one token.
+     - ``test=slot_restart`` (cover ``dwell_gap``)
    * - Whole-word write-back restores a stale half
      - One bank kept nearly full so that allocate refills the partner slot of a
        word (slot number with bit 0 flipped) while a copy of the other slot in
        that word is in flight. Check every copy and token of both descriptors
        once.
+     - ``test=bank_stress`` (cover ``partner_half``)
    * - Copy never holds and allocate starves
      - The case of DR-3 (``test=bank_stress``), with an assertion bound into
        ``bhs_hop_queue`` that a FIFO head with a free slot never waits two
        cycles in a row for the bitmap port.
+     - ``test=bank_stress`` by its copy and ingress rates only, because the
+       bench does not reach inside the design
    * - Pushes tied to one bank
      - The cases of DR-2 (``test=broadcast``), measuring ceil(*m* / 2) enqueue
        cycles per descriptor of *m* members.
+     - ``test=broadcast``
    * - Token reaches ``rel_`` with its count
      - A unicast descriptor to an idle hopper whose footprint is being copied,
        with credits held and ``rel_ready`` high. Check that ``rel_valid`` for
        the handle comes at least one cycle after its ``bm_count_valid``.
+     - ``test=late_credit`` (cover ``token_gap``), and every run checks the
+       gap of every token
+   * - Allocate loses a cycle under unicast traffic
+     - One bank full and the dwell copying descriptors of the other bank that
+       each empty their bitmap, while new descriptors arrive.
+     - ``test=bank_stress`` (cover ``lost_cycle``)

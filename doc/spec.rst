@@ -736,18 +736,65 @@ document by someone other than the RTL's author. Its runs are:
      - Descriptor slots and nodes run out and recover
    * - ``test=broadcast``
      - Groups with every footprint, and repeated 16-member groups, with the
-       enqueue rate checked
+       enqueue rate checked. Plan reads in 17-cycle slots, which meet the
+       dwell unit's own plan reads
    * - ``test=backpressure``
      - ``rel_ready`` low for long and random spans, token counts checked per
        handle
    * - ``test=bank_stress``
-     - One descriptor bank full while the dwell copies the other
+     - One descriptor bank full while the dwell copies the other, in the last
+       round with descriptors that each empty their bitmap. Then allocate
+       refills a freed slot in the cycle in which the copy of its partner slot
+       reads the shared bitmap word
    * - ``test=late_credit``
-     - Credits returned after the queues emptied, then more traffic
+     - Credits returned after the queues emptied, then more traffic. Then a
+       push onto a one-pointer list swept over the cycle of its pop, and
+       unicast descriptors copied at once from an empty dwell list
    * - ``test=slot_restart``
-     - ``slot_sync`` mid-superframe, with a swap at that boundary
+     - ``slot_sync`` mid-superframe, with a swap at that boundary. Then one
+       descriptor as the last copy of a limited dwell and the first copy of
+       the next, in 16-cycle slots, and a pick that only the estimate
+       decides
    * - ``test=footprint_mask``
      - All-ones member and plan masks at the chosen ``FOOTPRINTS``
+
+The protocol-model cases are driven from the ports alone, so each run that
+holds one also counts at the ports how often the colliding cycle really
+happened. It prints the counts as ``cover`` lines and fails when a case that it
+holds was never hit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Cover
+     - Run
+     - Counted when
+   * - ``push_pop``
+     - ``test=late_credit``
+     - A copy leaves in *a* + 11 from a list of two pointers, whose second
+       was accepted in *a* by a hopper with no other member descriptor in the
+       16 cycles before, so its push met the pop of the first
+   * - ``token_gap``
+     - ``test=late_credit``
+     - A token first shows on ``rel_`` within 6 cycles after its count, the
+       shortest gap of the design (unicast pointer pushed onto the dwell's
+       empty list with a credit held)
+   * - ``dwell_gap``
+     - ``test=slot_restart``
+     - One descriptor is the last copy of a dwell and, at most 5 cycles later,
+       the first copy of the next dwell on another footprint
+   * - ``partner_half``
+     - ``test=bank_stress``
+     - The copy of the partner slot's descriptor leaves in *a* + 9, where *a*
+       is the acceptance of the descriptor that refills the freed slot
+   * - ``lost_cycle``
+     - ``test=bank_stress``
+     - 100 copies of descriptors that each empty their bitmap take more than
+       100 cycles while one bank is full
+
+Every run also checks that no token shows on ``rel_`` in or before the cycle of
+its count.
 
 The aging revision runs the same bench, and its ``test=registers`` adds a
 footprint starved for more than 256 slots, checking the boost and
