@@ -37,16 +37,16 @@ Balance against the hoppers
 ---------------------------
 
 The hopper's timing view states its own clock latency as a max_clock_tree_path
-arc on its clock pin, a table over the slew at that pin (192 to 211 ps at SS).
+arc on its clock pin, a table over the slew at that pin (about 200 to 230 ps at SS).
 A hopper flop is therefore clocked at the pin's arrival plus that latency, and
-the top's registers aim there. For example, with the hopper pins at 244.3 ps
-and their slew giving a latency of 202.9 ps, the ungated registers aim at
-447.3 ps.
+the top's registers aim there. For example, with the hopper pins at 249.3 ps
+and their slew giving a latency of 212.5 ps, the ungated registers aim at
+461.8 ps.
 
 The registers hang below a root buffer at the centre, fed from the centre
 buffer, and the tree builder builds their tree below it. BUFx4 delay buffers
 then go in ahead of the root, one at a time, until the mean register arrival
-reaches the aim (six buffers in the example, to 459.0 ps). Paths into and out
+reaches the aim (five buffers in the example, to 461.6 ps). Paths into and out
 of the hoppers then keep their whole cycle, and hold across the boundary needs
 no padding.
 
@@ -54,7 +54,7 @@ The tree builder does not balance a gated branch against the rest, so each
 clock gate gets a root buffer of its own beside the register root, a tree
 below its output, and its own delay buffers up to the ungated registers' mean.
 With a shared root, six gates of different sizes spread the registers over
-131 ps after routing, and with a root each over 35 ps.
+131 ps after routing, and with a root each over about 30 ps.
 
 The budget of 600 ps from the pin to any flop at SS, derate included, is spent
 as follows on the routed top.
@@ -62,9 +62,9 @@ as follows on the routed top.
 ==================================  ===================
 Part                                Late, SS
 ==================================  ===================
-``clk`` pin to hopper clock pins    197 to 199 ps
-inside a hopper                     about 200 to 240 ps
-top registers                       422 to 457 ps
+``clk`` pin to hopper clock pins    200 to 203 ps
+inside a hopper                     184 to 235 ps
+top registers                       425 to 454 ps
 ==================================  ===================
 
 Routing
