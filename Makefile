@@ -39,7 +39,7 @@ early-top: $(TOP_BUILD)/7_scan_stitch.odb
 	signoff run signoff/bhs_top.toml --early $(TOP_BUILD)/7_scan_stitch.def --out $(CI_OUT)/top_early
 
 CHECKS := function-top function-hopper mutants hopper-gpl hopper-check hopper-check-fault \
-  hopper-equiv early-hopper top-gpl early-top
+  hopper-equiv early-hopper top-gpl early-top scan-shift xprop
 
 check-list:
 	@echo $(CHECKS)
