@@ -63,6 +63,7 @@ module bhs_tb;
   localparam int TABLE_BANKS = 4;
   localparam int TABLE_ALL_ONES = 5;
   localparam int TABLE_PROTOCOL = 6;
+  localparam int TABLE_SPREAD = 7;
 
   // plans
   localparam int PLAN_ALL = 0;
@@ -180,6 +181,7 @@ module bhs_tb;
       TABLE_BANKS: return 4;
       TABLE_ALL_ONES: return 4;
       TABLE_PROTOCOL: return 10;
+      TABLE_SPREAD: return 4;
       default: return 0;
     endcase
   endfunction
@@ -253,6 +255,8 @@ module bhs_tb;
           8: mask = bit_of(FP_RISING);
           9: mask = bit_of(0);
         endcase
+      // group g has one footprint in hopper g alone
+      TABLE_SPREAD: mask = (h == g) ? bit_of(FP_SINGLE) : '0;
       default: mask = '0;
     endcase
     return mask;
@@ -471,7 +475,7 @@ module bhs_tb;
   endtask
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
-                            output logic [31:0] rdata, input bit now = 1'b0);
+                            output logic [31:0] rdata, input bit now = 1'b0, input int hold = 0);
     int waited;
     if ($realtime != last_reg_edge && !now)
       reg_edge();
@@ -487,6 +491,8 @@ module bhs_tb;
     if (reg_ack !== 1'b1)
       bench_error($sformatf("no acknowledge for %h", addr));
     rdata = reg_rdata;
+    repeat (hold)
+      reg_edge();
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -621,6 +627,134 @@ module bhs_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // protocol-model cases seen at the ports
+
+  localparam int COVER_PUSH_POP = 0;
+  localparam int COVER_DWELL_GAP = 1;
+  localparam int COVER_PARTNER = 2;
+  localparam int COVER_LOST_CYCLE = 3;
+  localparam int COVER_TOKEN = 4;
+  localparam int COVERS = 5;
+  // shortest gap seen, a unicast pointer pushed onto the open dwell's empty list with a credit held
+  localparam int TOKEN_GAP_CLOSE = 6;
+
+  string  cover_name [COVERS] = '{"push_pop", "dwell_gap", "partner_half", "lost_cycle", "token_gap"};
+  int     cover_hits [COVERS];
+  bit     cover_wanted [COVERS];
+  int     token_gap_least;
+  bit     rel_taken_last;
+  bit     rel_valid_last;
+  longint copy_last_cycle [HOPPERS];
+  logic [63:0] copy_last_desc [HOPPERS];
+  int     copy_last_footprint [HOPPERS];
+  bit     report_since_copy [HOPPERS];
+  logic [63:0] partner_desc;
+  longint partner_offer;
+
+  initial begin
+    for (int i = 0; i < COVERS; i++)
+      cover_hits[i] = 0;
+    token_gap_least = 1000;
+    rel_taken_last = 1'b0;
+    rel_valid_last = 1'b0;
+    partner_offer = -1000;
+    for (int h = 0; h < HOPPERS; h++) begin
+      copy_last_cycle[h] = -1000;
+      report_since_copy[h] = 1'b0;
+    end
+  end
+
+  // no other member descriptor of hopper h in the 16 cycles before this one
+  function automatic bit quiet_before(input int h, input int record);
+    for (int back = 1; back < 64; back++) begin
+      int other = (record - back + 65536) % 65536;
+      if (model.rec_accept[other] < model.rec_accept[record] - 16 || model.rec_accept[other] > model.rec_accept[record])
+        return 1'b1;
+      if (model.rec_mask[other][h] != '0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sampled at the falling edge, where the ports show cycle model.cycle and the
+  // model holds the state left by the cycle before.
+  always @(negedge clk) begin
+    longint now;
+    int f;
+    logic [63:0] desc;
+    int head;
+    int next;
+    int record;
+    longint gap;
+    now = model.cycle;
+    if (model.core_up()) begin
+      for (int h = 0; h < HOPPERS; h++) begin
+        if (copy_valid[h] === 1'b1) begin
+          f = int'(copy_footprint[5*h +: 5]);
+          desc = copy_desc[64*h +: 64];
+
+          // Pop of a one-pointer list in the cycle of a push onto it: the copy
+          // leaves 3 cycles after the pop, and a descriptor accepted in a reaches
+          // an idle hopper's push lane in a + 8.
+          if (f < FOOTPRINTS && model.queued_depth(h, f) == 2) begin
+            head = model.list_record[h][f][model.list_read[h][f] % 512];
+            next = model.list_record[h][f][(model.list_read[h][f] + 1) % 512];
+            if (model.rec_desc[head] == desc && model.rec_accept[next] == now - 11
+                && model.ones(model.rec_mask[next][h]) <= 2 && quiet_before(h, next))
+              cover_hits[COVER_PUSH_POP]++;
+          end
+
+          // One descriptor as the last copy of a dwell and the first of the next.
+          // The last copy leaves by S' + 2 and the next dwell's first at S' + 7.
+          if (report_since_copy[h] && copy_last_desc[h] == desc && copy_last_footprint[h] != f
+              && now - copy_last_cycle[h] <= 5)
+            cover_hits[COVER_DWELL_GAP]++;
+
+          // copy of the partner slot's descriptor popped in the cycle that allocate refills the freed slot
+          if (h == 0 && desc == partner_desc && f == FP_PARTNER && now == partner_offer + 9)
+            cover_hits[COVER_PARTNER]++;
+
+          copy_last_cycle[h] = now;
+          copy_last_desc[h] = desc;
+          copy_last_footprint[h] = f;
+          report_since_copy[h] = 1'b0;
+        end
+        if (bf_valid[h] === 1'b1)
+          report_since_copy[h] = 1'b1;
+      end
+
+      // a token first shows on rel_ only after the cycle of its count
+      if (rel_valid === 1'b1 && (!rel_valid_last || rel_taken_last)) begin
+        record = model.handle_record[rel_handle];
+        if (record >= 0) begin
+          gap = now - (model.rec_accept[record] + 10);
+          if (gap <= 0)
+            bench_error($sformatf("token for handle %h on rel_ %0d cycles after its count", rel_handle, gap));
+          if (gap < token_gap_least)
+            token_gap_least = int'(gap);
+          if (gap <= TOKEN_GAP_CLOSE)
+            cover_hits[COVER_TOKEN]++;
+        end
+      end
+    end
+    rel_valid_last = rel_valid === 1'b1;
+    rel_taken_last = rel_valid === 1'b1 && rel_ready === 1'b1;
+  end
+
+  task automatic report_covers();
+    for (int i = 0; i < COVERS; i++) begin
+      if (cover_wanted[i])
+        $display("cover %s %0d (required)", cover_name[i], cover_hits[i]);
+      else
+        $display("cover %s %0d", cover_name[i], cover_hits[i]);
+      if (cover_wanted[i] && cover_hits[i] == 0)
+        bench_error($sformatf("case %s was never hit", cover_name[i]));
+    end
+    if (token_gap_least < 1000)
+      $display("closest token after its count: %0d cycles", token_gap_least);
+  endtask
+
+  // ------------------------------------------------------------------
   // set-up shared by the runs
 
   task automatic reset_both();
@@ -733,7 +867,7 @@ module bhs_tb;
     rel_percent = 80;
     bring_up(TABLE_MIXED, PLAN_MIXED, 64, 4, 24, 1'b1);
     traffic_on = 1'b1;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       cycles(1500 + below(3, 300));
 
       // first round: a descriptor and a register access in the first cycle after the reset
@@ -753,14 +887,16 @@ module bhs_tb;
         join
       end
 
-      // second round: a group write still waiting for its acknowledge when rst_n falls
+      // Later rounds: a group write still waiting for its acknowledge when rst_n
+      // falls. The last reset is the shortest allowed, so the core side leaves
+      // it while the register-port side still holds the request up.
       else begin
         fork
           reg_write_word(hopper_addr(3, 12'd20), 32'h0000_0f0f);
           begin
             wait (reg_req === 1'b1);
             cycles(3);
-            core_reset_pulse(20 + below(3, 10));
+            core_reset_pulse((round == 2) ? 16 : 20 + below(3, 10));
             wait_ready();
             grant_credits(24);
           end
@@ -800,6 +936,25 @@ module bhs_tb;
     reg_access(follow_write, follow_addr, follow_data, unused);
   endtask
 
+  // The write repeats the group's own mask, because the bench cannot tell
+  // whether the core side makes it, and descriptors of that group are in flight.
+  task automatic early_cut(input logic [15:0] addr, input logic [31:0] data);
+    if ($realtime != last_reg_edge)
+      reg_edge();
+    reg_rst_n = 1'b0;
+    reg_edge();
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_edge();
+    reg_req = 1'b0;
+    repeat (4)
+      reg_edge();
+    reg_rst_n = 1'b1;
+    reg_read_only(addr);
+  endtask
+
   task automatic run_reg_reset();
     stream_kind = STREAM_UNIFORM;
     offer_percent = 14;
@@ -833,6 +988,11 @@ module bhs_tb;
       cycles(below(3, 200));
     end
 
+    // reg_rst_n falls a reg_clk cycle before the request, so the register-port
+    // side drops the request while the core side is still writing the group
+    for (int h = 0; h < HOPPERS; h += 3)
+      early_cut(hopper_addr(h, 12'd13), table_mask(TABLE_MIXED, h, 13));
+
     // a top register cut short, then a read of it
     cut_access(1'b0, ID, '0, 2, 1'b0, ID, '0);
     cut_access(1'b0, hopper_addr(2, CREDITS), '0, 1, 1'b0, DESC_COUNT, '0);
@@ -863,6 +1023,13 @@ module bhs_tb;
       reg_write_word({4'(space), 12'(space * 37)}, 32'hdead_beef);
       reg_read_only({4'(space), 12'(space * 37)});
     end
+
+    // reg_req held a cycle past the acknowledge
+    for (int h = 0; h < HOPPERS; h += 4) begin
+      logic [31:0] unused;
+      reg_access(1'b0, hopper_addr(h, DESC_FREE), '0, unused, 1'b0, 1);
+    end
+    reg_access(1'b0, ID, '0, value, 1'b0, 2);
 
     // read-only and reserved registers ignore writes
     reg_write_word(ID, 32'h1234_5678);
@@ -1173,6 +1340,32 @@ module bhs_tb;
     end
     drain(12000);
     read_counters();
+    counter_wrap_case();
+  endtask
+
+  // 65,600 unicast descriptors, one token each, carry DESC_COUNT and
+  // TOKEN_COUNT into their upper halves. They are spread over four hoppers,
+  // and offers stay below the one token a cycle of the release port.
+  task automatic counter_wrap_case();
+    int taken_before;
+    credit_delay = 4;
+    credit_percent = 100;
+    rel_percent = 100;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b1;
+    bring_up(TABLE_SPREAD, PLAN_ALL, 256, 4, 32, 1'b0);
+    stream_kind = STREAM_ALTERNATE;
+    alternate_groups = '{0, 1, 2, 3};
+    offer_percent = 90;
+    taken_before = taken;
+    traffic_on = 1'b1;
+    while (taken - taken_before < 65600)
+      @(negedge clk);
+    traffic_on = 1'b0;
+    drain(8000);
+    reg_read_only(DESC_COUNT);
+    reg_read_only(TOKEN_COUNT);
+    reg_read_only(hopper_addr(0, COPY_COUNT));
   endtask
 
   // Descriptors alternate between the two slot banks when neither is short,
@@ -1539,134 +1732,6 @@ module bhs_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // protocol-model cases seen at the ports
-
-  localparam int COVER_PUSH_POP = 0;
-  localparam int COVER_DWELL_GAP = 1;
-  localparam int COVER_PARTNER = 2;
-  localparam int COVER_LOST_CYCLE = 3;
-  localparam int COVER_TOKEN = 4;
-  localparam int COVERS = 5;
-  // shortest gap seen, a unicast pointer pushed onto the open dwell's empty list with a credit held
-  localparam int TOKEN_GAP_CLOSE = 6;
-
-  string  cover_name [COVERS] = '{"push_pop", "dwell_gap", "partner_half", "lost_cycle", "token_gap"};
-  int     cover_hits [COVERS];
-  bit     cover_wanted [COVERS];
-  int     token_gap_least;
-  bit     rel_taken_last;
-  bit     rel_valid_last;
-  longint copy_last_cycle [HOPPERS];
-  logic [63:0] copy_last_desc [HOPPERS];
-  int     copy_last_footprint [HOPPERS];
-  bit     report_since_copy [HOPPERS];
-  logic [63:0] partner_desc;
-  longint partner_offer;
-
-  initial begin
-    for (int i = 0; i < COVERS; i++)
-      cover_hits[i] = 0;
-    token_gap_least = 1000;
-    rel_taken_last = 1'b0;
-    rel_valid_last = 1'b0;
-    partner_offer = -1000;
-    for (int h = 0; h < HOPPERS; h++) begin
-      copy_last_cycle[h] = -1000;
-      report_since_copy[h] = 1'b0;
-    end
-  end
-
-  // no other member descriptor of hopper h in the 16 cycles before this one
-  function automatic bit quiet_before(input int h, input int record);
-    for (int back = 1; back < 64; back++) begin
-      int other = (record - back + 65536) % 65536;
-      if (model.rec_accept[other] < model.rec_accept[record] - 16 || model.rec_accept[other] > model.rec_accept[record])
-        return 1'b1;
-      if (model.rec_mask[other][h] != '0)
-        return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
-  // Sampled at the falling edge, where the ports show cycle model.cycle and the
-  // model holds the state left by the cycle before.
-  always @(negedge clk) begin
-    longint now;
-    int f;
-    logic [63:0] desc;
-    int head;
-    int next;
-    int record;
-    longint gap;
-    now = model.cycle;
-    if (model.core_up()) begin
-      for (int h = 0; h < HOPPERS; h++) begin
-        if (copy_valid[h] === 1'b1) begin
-          f = int'(copy_footprint[5*h +: 5]);
-          desc = copy_desc[64*h +: 64];
-
-          // Pop of a one-pointer list in the cycle of a push onto it: the copy
-          // leaves 3 cycles after the pop, and a descriptor accepted in a reaches
-          // an idle hopper's push lane in a + 8.
-          if (f < FOOTPRINTS && model.queued_depth(h, f) == 2) begin
-            head = model.list_record[h][f][model.list_read[h][f] % 512];
-            next = model.list_record[h][f][(model.list_read[h][f] + 1) % 512];
-            if (model.rec_desc[head] == desc && model.rec_accept[next] == now - 11
-                && model.ones(model.rec_mask[next][h]) <= 2 && quiet_before(h, next))
-              cover_hits[COVER_PUSH_POP]++;
-          end
-
-          // One descriptor as the last copy of a dwell and the first of the next.
-          // The last copy leaves by S' + 2 and the next dwell's first at S' + 7.
-          if (report_since_copy[h] && copy_last_desc[h] == desc && copy_last_footprint[h] != f
-              && now - copy_last_cycle[h] <= 5)
-            cover_hits[COVER_DWELL_GAP]++;
-
-          // copy of the partner slot's descriptor popped in the cycle that allocate refills the freed slot
-          if (h == 0 && desc == partner_desc && f == FP_PARTNER && now == partner_offer + 9)
-            cover_hits[COVER_PARTNER]++;
-
-          copy_last_cycle[h] = now;
-          copy_last_desc[h] = desc;
-          copy_last_footprint[h] = f;
-          report_since_copy[h] = 1'b0;
-        end
-        if (bf_valid[h] === 1'b1)
-          report_since_copy[h] = 1'b1;
-      end
-
-      // a token first shows on rel_ only after the cycle of its count
-      if (rel_valid === 1'b1 && (!rel_valid_last || rel_taken_last)) begin
-        record = model.handle_record[rel_handle];
-        if (record >= 0) begin
-          gap = now - (model.rec_accept[record] + 10);
-          if (gap <= 0)
-            bench_error($sformatf("token for handle %h on rel_ %0d cycles after its count", rel_handle, gap));
-          if (gap < token_gap_least)
-            token_gap_least = int'(gap);
-          if (gap <= TOKEN_GAP_CLOSE)
-            cover_hits[COVER_TOKEN]++;
-        end
-      end
-    end
-    rel_valid_last = rel_valid === 1'b1;
-    rel_taken_last = rel_valid === 1'b1 && rel_ready === 1'b1;
-  end
-
-  task automatic report_covers();
-    for (int i = 0; i < COVERS; i++) begin
-      if (cover_wanted[i])
-        $display("cover %s %0d (required)", cover_name[i], cover_hits[i]);
-      else
-        $display("cover %s %0d", cover_name[i], cover_hits[i]);
-      if (cover_wanted[i] && cover_hits[i] == 0)
-        bench_error($sformatf("case %s was never hit", cover_name[i]));
-    end
-    if (token_gap_least < 1000)
-      $display("closest token after its count: %0d cycles", token_gap_least);
-  endtask
-
-  // ------------------------------------------------------------------
   // watchdog
 
   initial begin
@@ -1741,7 +1806,7 @@ module bhs_tb;
       "registers": begin watchdog_limit = 120000; run_registers(); end
       "exhaust": begin watchdog_limit = 80000; run_exhaust(); end
       "broadcast": begin watchdog_limit = 160000; run_broadcast(); end
-      "backpressure": begin watchdog_limit = 60000; run_backpressure(); end
+      "backpressure": begin watchdog_limit = 160000; run_backpressure(); end
       "bank_stress": begin watchdog_limit = 60000; run_bank_stress(); end
       "late_credit": begin watchdog_limit = 60000; run_late_credit(); end
       "slot_restart": begin watchdog_limit = 120000; run_slot_restart(); end
