@@ -725,13 +725,16 @@ document by someone other than the RTL's author. Its runs are:
      - Queues empty with slots running, gives the idle activity
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic, then a descriptor and a register access
-       in the first cycle after it
+       in the first cycle after it. The last reset lasts the shortest allowed
+       16 cycles, so the core side leaves it while the request is still up
    * - ``test=reg_reset``
      - ``reg_rst_n`` alone during a slow hopper access and during a group-table
-       write, then an access in the first cycle after it
+       write, then an access in the first cycle after it. Also ``reg_rst_n``
+       falling a ``reg_clk`` cycle before a group write, so the request drops
+       while the core side is still busy with it
    * - ``test=registers``
      - Every register, plan writes and swaps, group-table writes against
-       traffic
+       traffic, and ``reg_req`` held past the acknowledge
    * - ``test=exhaust``
      - Descriptor slots and nodes run out and recover
    * - ``test=broadcast``
@@ -740,7 +743,8 @@ document by someone other than the RTL's author. Its runs are:
        dwell unit's own plan reads
    * - ``test=backpressure``
      - ``rel_ready`` low for long and random spans, token counts checked per
-       handle
+       handle. Then 65,600 unicast descriptors, which carry ``DESC_COUNT`` and
+       ``TOKEN_COUNT`` into their upper halves
    * - ``test=bank_stress``
      - One descriptor bank full while the dwell copies the other, in the last
        round with descriptors that each empty their bitmap. Then allocate
@@ -753,8 +757,9 @@ document by someone other than the RTL's author. Its runs are:
    * - ``test=slot_restart``
      - ``slot_sync`` mid-superframe, with a swap at that boundary. Then one
        descriptor as the last copy of a limited dwell and the first copy of
-       the next, in 16-cycle slots, and a pick that only the estimate
-       decides
+       the next, in 16-cycle slots, a pick that only the estimate decides,
+       and a write to entry 0 of the shadow plan that must leave the active
+       plan's entry 0 alone
    * - ``test=footprint_mask``
      - All-ones member and plan masks at the chosen ``FOOTPRINTS``
 
