@@ -10,50 +10,6 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
-# SRAMs onto the M4 tracks
-# The router reaches SRAM pins only on M4 tracks. An SRAM whose pins stand
-# between tracks moves down onto the next one (up where the core ends), and
-# the grid vias that join its M4 supply stripes to the M5 straps move along.
-# The shift is under one track pitch, well inside the halo.
-set m4 [[ord::get_db_tech] findLayer M4]
-set m4_tracks [lsort -integer [[$block findTrackGrid $m4] getGridY]]
-set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL"} break
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set below [lindex $m4_tracks [expr {[lsearch -integer -sorted -bisect $m4_tracks $pin_y]}]]
-  set shift [expr {$below - $pin_y}]
-  set box [$inst getBBox]
-  if {[$box yMin] + $shift < [[$block getCoreArea] yMin]} {
-    incr shift $m4_pitch
-  }
-  if {$shift == 0} continue
-
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} continue
-        if {[[[$sbox getBlockVia] getBottomLayer] getName] ne "M4"} continue
-        lassign [$sbox getViaXY] x y
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-        odb::dbSBox_create $swire [$sbox getBlockVia] $x [expr {$y + $shift}] [$sbox getWireShapeType]
-        odb::dbSBox_destroy $sbox
-      }
-    }
-  }
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  lassign [$inst getLocation] x y
-  $inst setLocation $x [expr {$y + $shift}]
-  $inst setPlacementStatus $status
-  puts [format "%s moved %+d nm onto the M4 tracks" [$inst getName] $shift]
-}
-check_macros
-
 # port buffers
 # Every port that switches must meet a buffer alone, and placement left the
 # ports on logic. They get their buffers here, ahead of the tree and repair.

@@ -32,16 +32,12 @@ set pin_edge_blockages [block_macro_pin_edges]
 # An overflow stops the stage here, with the congestion report written.
 global_route -congestion_report_file $build/reports/11_congestion.rpt -verbose
 
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair.rpt
-
+# Repair on global-route parasitics, limits last. The hold cells drive their
+# nets slowly, so slew and load keep 10% in hand for the routed wires.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair.rpt

@@ -1,4 +1,4 @@
-# Timing and electrical ECO on the routed, filled layout
+# Timing and electrical ECO rounds on the routed, filled layout
 source flow/common/settings.tcl
 source flow/hopper/config.tcl
 source flow/common/clocked.tcl
@@ -6,9 +6,10 @@ open_clocked_stage 12_fill {SS FF}
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_max_fanout $max_fanout [current_design]
+set block [ord::get_db_block]
 
-# Each net is known by its pins and their places, so the nets that the
-# repair touches can be found afterwards and routed again.
+# Each net is known by its pins and their places, so the nets that a round
+# touches can be found afterwards and routed again.
 proc net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -23,25 +24,38 @@ proc net_pins {block} {
   return $pins
 }
 
-# timing on the extracted layout
-extract_routed 13_eco_start
-report_timing_summary $build/reports/13_eco_start.txt
+# The layout is written before each extraction, which drops the router's
+# patches, so it goes on unchanged when no round runs.
+save_stage 13_eco
+write_verilog -remove_cells $fill_cells $build/13_eco.v
 
-# A round runs when an end misses its margin or a limit is broken. The
-# margins cover the difference between this extraction and sign-off's, which
-# read setup 7 ps better and hold 1 ps worse on a trial layout.
+# A round runs while an end misses its margin or a limit is broken, three
+# rounds at most. The margins cover the difference between this extraction
+# and sign-off's, which read setup 7 ps better and hold 1 ps worse on a trial
+# layout. The hold cells drive their nets slowly, and a round that repairs
+# slew on estimated wires left them a few ps over the limit once routed, so
+# slew and load keep 10% in hand.
 set setup_margin 10
 set hold_margin 5
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d limit violations" \
-  $setup_slack $hold_slack $limit_violations]
-
+set slew_margin 10
+set max_rounds 3
+set round 0
 set violations 0
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limit_violations > 0} {
-  set block [ord::get_db_block]
+while 1 {
+  extract_routed 13_eco
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  puts [format "after ECO round %d: setup %.1f ps, hold %.1f ps, %d limit violations" \
+    $round $setup_slack $hold_slack $limit_violations]
+  if {$round == 0} {
+    report_timing_summary $build/reports/13_eco_start.txt
+  }
+  set clean [expr {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limit_violations == 0}]
+  if {$clean || $round == $max_rounds} break
+  incr round
+
   remove_fillers
   set before [net_pins $block]
   set standing {}
@@ -49,12 +63,12 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limit_violati
     dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Repair, then legalize with the unchanged cells held, so that only new and
-  # resized cells move.
+  # Repair, limits last, then legalize with the unchanged cells held, so that
+  # only new and resized cells move.
   global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -81,7 +95,7 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limit_violati
     }
     incr rerouted
   }
-  puts "ECO: $rerouted nets to route again"
+  puts "ECO round $round: $rerouted nets to route again"
   global_route -end_incremental -congestion_report_file $build/reports/13_eco_congestion.rpt
 
   set pin_edge_blockages [block_macro_pin_edges]
@@ -96,16 +110,22 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $limit_violati
   global_connect
   check_placement
   check_supplies
+  save_stage 13_eco
+  write_verilog -remove_cells $fill_cells $build/13_eco.v
+  if {$violations} break
 }
 
-save_stage 13_eco
-write_verilog -remove_cells $fill_cells $build/13_eco.v
-
-extract_routed 13_eco
 set report $build/reports/13_eco.txt
 report_timing_summary $report
 report_register_clock $build/reports/13_eco_clock.txt
-drt::check_drc -output_file $build/reports/13_eco_drc_check.rpt
+set out [open $report a]
+puts $out "ECO rounds $round"
+puts $out "router violations $violations"
+close $out
 if {$violations} {
-  error "router: $violations violations left after the ECO, see $build/reports/13_eco_drc.rpt"
+  error "router: $violations violations left after ECO round $round, see $build/reports/13_eco_drc.rpt"
+}
+if {!$clean} {
+  error [format "ECO: setup %.1f ps, hold %.1f ps and %d limit violations left after %d rounds" \
+    $setup_slack $hold_slack $limit_violations $round]
 }
