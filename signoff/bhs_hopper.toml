@@ -74,3 +74,11 @@ output_ns = [0.0, 0.75]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# With 24 footprints no register of the hopper stores bits 24 to 31 of a write:
+# group and plan masks drop the bits at and above FOOTPRINTS, and the other
+# writable registers are narrower.
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]", "rb_wdata[31]"]
+reason = "bits at and above FOOTPRINTS (24) of a written mask are dropped, and no other writable hopper register is wider than 10 bits"
