@@ -11,7 +11,7 @@ include models/model.mk
 
 CI_OUT := build/ci
 
-.PHONY: help check check-list function-top function-hopper mutants early-hopper early-top
+.PHONY: signoff-bumps help check check-list function-top function-hopper mutants early-hopper early-top
 
 help:
 	@echo "make check         the checks that run on every landing (.ci/run)"
@@ -40,6 +40,10 @@ early-top: $(TOP_BUILD)/7_scan_stitch.odb
 
 CHECKS := function-top function-hopper mutants hopper-gpl hopper-check hopper-check-fault \
   hopper-equiv early-hopper top-gpl early-top scan-shift xprop
+
+# the top grid's bump feed points, committed for sign-off's power sources
+signoff-bumps: $(TOP_BUILD)/3_pdn.odb
+	cp $(TOP_BUILD)/bumps.toml signoff/bhs_top.bumps.toml
 
 check-list:
 	@echo $(CHECKS)

@@ -35,9 +35,9 @@ output_ns = [0.0, 2.5]
 
 [[macro]]
 name = "bhs_hopper"
-lef = "build/hopper/views/bhs_hopper.lef"
+lef = "build/hopper/views_final/bhs_hopper.lef"
 gds = "build/hopper/final.gds"
-lib = { slow = "build/hopper/views/bhs_hopper_ss.lib", typical = "build/hopper/views/bhs_hopper_tt.lib", fast = "build/hopper/views/bhs_hopper_ff.lib" }
+lib = { slow = "build/hopper/views_final/bhs_hopper_ss.lib", typical = "build/hopper/views_final/bhs_hopper_tt.lib", fast = "build/hopper/views_final/bhs_hopper_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
