@@ -36,7 +36,8 @@ early-hopper: $(HOPPER_BUILD)/8_scan_stitch.odb
 	signoff run signoff/bhs_hopper.toml --early $(HOPPER_BUILD)/8_scan_stitch.def --out $(CI_OUT)/hopper_early
 
 early-top: $(TOP_BUILD)/7_scan_stitch.odb
-	signoff run signoff/bhs_top.toml --early $(TOP_BUILD)/7_scan_stitch.def --out $(CI_OUT)/top_early
+	signoff run signoff/bhs_top.toml -D hopper_views=$(HOPPER_VIEWS) --early $(TOP_BUILD)/7_scan_stitch.def \
+	  --out $(CI_OUT)/top_early
 
 CHECKS := function-top function-hopper mutants hopper-gpl hopper-check hopper-check-fault \
   hopper-equiv early-hopper top-gpl early-top scan-shift xprop

@@ -5,6 +5,7 @@ design = "designs/bhs_top.json"
 
 [vars]
 rev = "base"
+hopper_views = "build/hopper/views_final"
 
 [files]
 synth = "build/top/synth.v"
@@ -35,9 +36,9 @@ output_ns = [0.0, 2.5]
 
 [[macro]]
 name = "bhs_hopper"
-lef = "build/hopper/views_final/bhs_hopper.lef"
+lef = "$hopper_views/bhs_hopper.lef"
 gds = "build/hopper/final.gds"
-lib = { slow = "build/hopper/views_final/bhs_hopper_ss.lib", typical = "build/hopper/views_final/bhs_hopper_tt.lib", fast = "build/hopper/views_final/bhs_hopper_ff.lib" }
+lib = { slow = "$hopper_views/bhs_hopper_ss.lib", typical = "$hopper_views/bhs_hopper_tt.lib", fast = "$hopper_views/bhs_hopper_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
