@@ -37,8 +37,8 @@ Clock gates
 The next RTL added a clock gate to the register core, and later five more to
 the ingress, and the tree broke in two ways. The tree builder only builds below
 a gate when its output net is listed, so 389 registers first hung on the gate
-output without a tree (``Latency 1555.7 - 2609.7 ps, skew 1054.0 ps, largest
-slew at a register 5505.0 ps``). Once the gated nets were listed, their
+output without a tree. The builder reported latencies of 1,556 to 2,610 ps
+below the register root and a slew of 5.5 ns at a register. Once the gated nets were listed, their
 registers came late, because the builder does not balance a gated branch
 against the rest. A gate now gets a root buffer of its own at the centre,
 beside the register root, and its own delay buffers up to the ungated

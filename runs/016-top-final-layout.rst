@@ -41,10 +41,10 @@ cells (fill left out)         31,266                      26,188
 Results
 -------
 
-Global routing used 6.84% of the resources with no overflow. The tightest spot,
-``(190.4, 247.4) (192.7, 249.7) um: 119%``, is in the north strip above
-hopper 1, where the broadcast leaves the centre, and 0.3% of the die is above
-100%. Timing at global route was +5.2 ps of setup and +13.1 ps of hold, inside
+Global routing used 6.84% of the resources with no overflow. The tightest spot
+is a 2.3 um square at (190.4, 247.4) um in the north strip above hopper 1,
+where the broadcast leaves the centre. It holds 119% of what detailed routing
+can fill, and 0.3% of the die is above 100%. Timing at global route was +5.2 ps of setup and +13.1 ps of hold, inside
 the stage's floor, and detailed routing ended with no violation in 19 s.
 
 =========================================  =================================
