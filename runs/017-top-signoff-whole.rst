@@ -33,8 +33,10 @@ others         PASS     size, structure, design, equiv, rtl, placement,
 =============  =======  ====================================================
 
 The layout checks all passed. The four failures lie outside the layout. The
-bump table moved with the die (531.072 um wide, against 541.44 before), so the
-committed copy must be refreshed. The register bridge and the two reset
+bump table moved with the die (531.072 um wide, against 541.44 before). The
+committed copy has since been refreshed and matches the built one, and the
+committed configuration now names the routed hopper's views, so both changes
+of this run's configuration are now part of it. The register bridge and the two reset
 synchronizers need their ``[[crossing]]`` entries, for which the run wrote
 drafts (``crossings/unlisted.toml`` in its folder). The bench and gate-level
 failures come from the RTL and bench of that moment, with the hoppers
