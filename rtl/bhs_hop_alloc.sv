@@ -152,8 +152,17 @@ module bhs_hop_alloc
   assign desc_free = 9'(slot_count[0]) + 9'(slot_count[1]);
   assign busy = in_valid || held_valid || slot_free_valid || (~pick_valid & spare_any) != 2'b00;
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(held_valid && held_count == '0));
     end
   end

@@ -228,9 +228,18 @@ module bhs_hop_copy
 
   assign busy = dwell_start || dwell_stop || active || look_fresh || bitmap_valid || copy_valid || release_valid;
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a footprint's pending bit is cleared once, and only written nodes are read
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(bitmap_valid && !bitmap_half[bitmap_footprint]));
       assert (!(look_fresh && node_stamp != '0));
     end

@@ -27,8 +27,17 @@ module bhs_hop_credit (
 
   assign credit_available = credits != '0;
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(take && credits == '0));
     end
   end

@@ -155,9 +155,18 @@ module bhs_hop_footprints
     end
   end
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // lanes never share a footprint, lists never underflow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push_valid == 2'b11 && push_footprint[0] == push_footprint[1]));
       for (int f = 0; f < FOOTPRINTS; f++) begin
         assert (!(pop_valid && pop_footprint == FOOTPRINT_W'(f) && depth[f] == '0));

@@ -68,9 +68,18 @@ module bhs_hop_free_pool #(
     end
   end
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // no double allocation or double free
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(take && !pick_valid));
       assert (!(give_valid && vector[give_index]));
       assert (!(give_valid && pick_valid && pick == give_index));

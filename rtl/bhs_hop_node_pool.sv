@@ -63,8 +63,17 @@ module bhs_hop_node_pool
 
   assign busy = take != 2'b00 || free_valid || (~pick_valid & spare_any) != 2'b00;
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(reserve && node_free < 10'(reserve_count)));
     end
   end

@@ -413,9 +413,18 @@ module bhs_hop_queue
     .write_mask (node_write_mask[1])
   );
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // allocate never writes a bank whose port a write-back holds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ((port_busy & alloc_bitmap_en) == 2'b00);
     end
   end

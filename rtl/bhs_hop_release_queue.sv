@@ -59,9 +59,18 @@ module bhs_hop_release_queue
     end
   end
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the copy engine reserves room before it issues
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push_valid && count == (DEPTH_W+1)'(DEPTH)));
     end
   end

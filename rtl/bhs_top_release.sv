@@ -44,6 +44,15 @@ module bhs_top_release
   logic [15:0]                               count_high;
   logic                                      low_full;
 
+  // Checks wait for the first reset, because simulation may start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Skid buffers
   for (genvar h = 0; h < HOPPERS; h++) begin : g_skid
     logic [1:0] fill_kept;
@@ -82,7 +91,7 @@ module bhs_top_release
 
     // No token may arrive at a full skid
     always_ff @(posedge clk) begin
-      if (rst_n && skid_push[h]) begin
+      if (rst_n && checks_armed && skid_push[h]) begin
         assert (skid_fill[h] != 2'd2);
       end
     end
