@@ -65,3 +65,26 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[rebuilt]]
 committed = "signoff/bhs_top.bumps.toml"
 built = "build/top/bumps.toml"
+
+# register port crossing: four-phase levels through two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request", "u_reg_core.acknowledge", "u_reg_core.alive"]
+reason = "request, acknowledge and alive are levels that stay put until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.request_write", "u_reg_front.request_addr", "u_reg_front.request_wdata"]
+reason = "held stable while the request level is high; the core side captures them after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.response_data"]
+reason = "held stable while the acknowledge level is high; the front end captures it after its synchronized acknowledge"
+
+# reset pins, each synchronized in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken as data by a two-stage synchronizer of its domain"
