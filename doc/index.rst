@@ -15,3 +15,6 @@ in ASAP7 at 800 MHz.
   models of the release messages and the hopper pipeline and what they found.
 * `Top floorplan and power grid <floorplan_top.rst>`_ derives the die, channels,
   strips, pins, straps and bump array of the top.
+* `Top clock tree and routing <clock_route_top.rst>`_ describes the top's clock
+  trunk and spines, how its registers are balanced against the hoppers, and the
+  routing and ECO stages.
