@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
-include flow/flow.mk
+include flow/route.mk
 include flow/top.mk
 include tb/bench.mk
 include scripts/checks.mk
@@ -11,7 +11,7 @@ include models/model.mk
 
 CI_OUT := build/ci
 
-.PHONY: signoff-bumps help check check-list function-top function-hopper mutants early-hopper early-top
+.PHONY: signoff signoff-bumps help check check-list function-top function-hopper mutants early-hopper early-top
 
 help:
 	@echo "make check         the checks that run on every landing (.ci/run)"
@@ -20,6 +20,7 @@ help:
 	@echo "make model         the Murphi models (outside CI)"
 	@echo "make hopper-place  hopper from synthesis to detailed placement"
 	@echo "make top-place     top from synthesis to detailed placement"
+	@echo "make signoff       both levels from a clean checkout to GDS, the sign-off command at each, and the own checks"
 
 # RTL and bench, as the sign-off command judges them
 function-top:
@@ -51,3 +52,8 @@ check-list:
 
 check:
 	@scripts/run_checks.sh $(CHECKS)
+
+# Every level to GDS, the sign-off command on the hopper and then the top, whose
+# levels check reads the hopper's report, and the project's own checks.
+signoff:
+	@scripts/run_checks.sh hopper-signoff top-signoff own-checks

@@ -39,6 +39,7 @@ name = "bhs_hopper"
 lef = "$hopper_views/bhs_hopper.lef"
 gds = "build/hopper/final.gds"
 lib = { slow = "$hopper_views/bhs_hopper_ss.lib", typical = "$hopper_views/bhs_hopper_tt.lib", fast = "$hopper_views/bhs_hopper_ff.lib" }
+report = "build/hopper/so_full/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
