@@ -121,8 +121,8 @@ slvt-share-fault:
 # flat timing of the routed levels, both modes at SS and FF
 FLAT_TOP_NETLIST ?= $(call newest,$(TOP_BUILD),v)
 FLAT_HOPPER_NETLIST ?= $(call newest,$(HOPPER_BUILD),v)
-TOP_SPEF ?= $(TOP_BUILD)/final.spef $(TOP_BUILD)/signoff/parasitics/CORNER.spef build/signoff/bhs_top/parasitics/CORNER.spef
-HOPPER_SPEF ?= $(HOPPER_BUILD)/final.spef $(HOPPER_BUILD)/signoff/parasitics/CORNER.spef \
+TOP_SPEF ?= $(TOP_BUILD)/final.spef $(TOP_BUILD)/so_full/parasitics/CORNER.spef $(TOP_BUILD)/signoff/parasitics/CORNER.spef build/signoff/bhs_top/parasitics/CORNER.spef
+HOPPER_SPEF ?= $(HOPPER_BUILD)/final.spef $(HOPPER_BUILD)/so_full/parasitics/CORNER.spef $(HOPPER_BUILD)/signoff/parasitics/CORNER.spef \
   build/signoff/bhs_hopper/parasitics/CORNER.spef
 
 flat_env = THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
