@@ -40,13 +40,12 @@ hopper 1 ``u_copy.copy_desc[15]`` to ``copy_desc[79]``   -8.2 ps   SS setup
 =================================================  =======  ======================
 
 The top's own run read +43.5 ps of setup and +13.2 ps of hold on the same
-layout. Two things differ in the flat run. The copy outputs of the north row
-cross the south row, and the top's run times them from the hopper view's
-clock-to-output arcs, which came from an SDC that estimates the port wire
-differently. And the port budgets count from the mean clock arrival of all
-registers, which the flat run takes over every flop of the die (the hoppers'
-at about 380 ps pull the mean some 40 ps earlier than the top's registers
-alone), so input hold paths into the top's registers lose that much.
+layout. The cause of the difference has not been traced yet. Two differences
+between the runs are the candidates. The top's run times the north row's copy
+outputs from the hopper view's clock-to-output arcs, while the flat run times
+the hopper's own output register and wire. And the port budgets count from the
+mean clock arrival of the registers, which the flat run takes over every flop
+of the die, the hoppers' included.
 
 The check also reports 728 drivers without parasitics, which are the hopper
 nets that the top's SPEF and the hoppers' SPEFs don't name (port and feed
