@@ -64,6 +64,7 @@ module bhs_tb;
   localparam int TABLE_ALL_ONES = 5;
   localparam int TABLE_PROTOCOL = 6;
   localparam int TABLE_SPREAD = 7;
+  localparam int TABLE_SINGLES = 8;
 
   // plans
   localparam int PLAN_ALL = 0;
@@ -182,6 +183,7 @@ module bhs_tb;
       TABLE_ALL_ONES: return 4;
       TABLE_PROTOCOL: return 10;
       TABLE_SPREAD: return 4;
+      TABLE_SINGLES: return FOOTPRINTS;
       default: return 0;
     endcase
   endfunction
@@ -257,6 +259,7 @@ module bhs_tb;
         endcase
       // group g has one footprint in hopper g alone
       TABLE_SPREAD: mask = (h == g) ? bit_of(FP_SINGLE) : '0;
+      TABLE_SINGLES: mask = bit_of(g);
       default: mask = '0;
     endcase
     return mask;
@@ -1672,28 +1675,42 @@ module bhs_tb;
 
   // Footprint 20 is deeper, but its pushes have decayed over three halvings,
   // while footprint 22 was filled in the slot before, so only the estimate
-  // makes footprint 22 the pick in every hopper.
+  // makes footprint 22 the pick in every hopper. Group g holds footprint g.
   task automatic estimate_case();
     longint accepted;
     logic [63:0] desc;
     for (int h = 0; h < HOPPERS; h++)
       credit_on[h] = 1'b0;
-    bring_up(TABLE_PROTOCOL, PLAN_ALL, 256, 4, 0, 1'b0);
+    bring_up(TABLE_SINGLES, PLAN_ALL, 256, 4, 0, 1'b0);
     wait_slot_start(4);
     for (int i = 0; i < 6; i++)
-      offer_group(7, accepted, desc);
+      offer_group(FP_DEEP, accepted, desc);
     repeat (3)
       wait_slot_start(0);
     cycles(4);
     for (int i = 0; i < 4; i++)
-      offer_group(8, accepted, desc);
+      offer_group(FP_RISING, accepted, desc);
     wait_slot_start(8);
     for (int h = 0; h < HOPPERS; h++)
       if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(FP_RISING))
         bench_error($sformatf("hopper %0d picked footprint %0d, expected %0d by its estimate", h,
                               bf_footprint[5*h +: 5], FP_RISING));
+
+    // Every other footprint in turn takes four pointers in one slot and must
+    // win the next pick by its estimate of 4 over weights of at most 6.
+    for (int f = 0; f < FOOTPRINTS; f++) begin
+      if (f == FP_DEEP || f == FP_RISING)
+        continue;
+      for (int i = 0; i < 4; i++)
+        offer_group(f, accepted, desc);
+      wait_slot_start(8);
+      for (int h = 0; h < HOPPERS; h++)
+        if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(f))
+          bench_error($sformatf("hopper %0d picked footprint %0d, expected %0d by its estimate", h,
+                                bf_footprint[5*h +: 5], f));
+    end
     grant_credits(32);
-    drain(4000);
+    drain(8000);
 
     // Back on plan 0, a write to entry 0 of plan 1 must leave the held copy of
     // plan 0's entry 0 alone. Entry 0 of plan 0 now excludes footprint 0, the
@@ -1709,8 +1726,8 @@ module bhs_tb;
       reg_write_word(plan_addr(h, 1, 0, 0), 32'h0000_0001);
     wait_slot_index(3, 8);
     for (int i = 0; i < 3; i++)
-      offer_group(9, accepted, desc);
-    offer_group(7, accepted, desc);
+      offer_group(0, accepted, desc);
+    offer_group(FP_DEEP, accepted, desc);
     wait_frame_start(8);
     for (int h = 0; h < HOPPERS; h++)
       if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(FP_DEEP))
