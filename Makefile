@@ -11,7 +11,7 @@ include models/model.mk
 
 CI_OUT := build/ci
 
-.PHONY: signoff signoff-bumps help check check-list function-top function-hopper mutants early-hopper early-top
+.PHONY: signoff signoff-bumps help check check-list function-top function-hopper mutants coverage early-hopper early-top
 
 help:
 	@echo "make check         the checks that run on every landing (.ci/run)"
@@ -32,6 +32,9 @@ function-hopper:
 mutants:
 	signoff run signoff/bhs_top.toml --only mutants --out $(CI_OUT)/top_mutants
 
+coverage:
+	signoff run signoff/bhs_top.toml --only coverage --out $(CI_OUT)/top_coverage
+
 # constraints and taps of each placed level
 early-hopper: $(HOPPER_BUILD)/8_scan_stitch.odb
 	signoff run signoff/bhs_hopper.toml --early $(HOPPER_BUILD)/8_scan_stitch.def --out $(CI_OUT)/hopper_early
@@ -40,7 +43,7 @@ early-top: $(TOP_BUILD)/7_scan_stitch.odb
 	signoff run signoff/bhs_top.toml -D hopper_views=$(HOPPER_VIEWS) --early $(TOP_BUILD)/7_scan_stitch.def \
 	  --out $(CI_OUT)/top_early
 
-CHECKS := function-top function-hopper mutants hopper-gpl hopper-check hopper-check-fault \
+CHECKS := function-top function-hopper mutants coverage hopper-gpl hopper-check hopper-check-fault \
   hopper-equiv early-hopper top-gpl early-top scan-shift xprop
 
 # the top grid's bump feed points, committed for sign-off's power sources

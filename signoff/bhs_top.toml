@@ -1,5 +1,5 @@
 # Gossau-BHS top level
-include = ["signoff/bhs_top.limits.toml", "signoff/bhs_top.bumps.toml"]
+include = ["signoff/bhs_top.limits.toml", "signoff/bhs_top.bumps.toml", "signoff/bhs_top.coverage.toml"]
 name = "bhs_top-$rev"
 design = "designs/bhs_top.json"
 
