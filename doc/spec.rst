@@ -757,9 +757,9 @@ document by someone other than the RTL's author. Its runs are:
    * - ``test=slot_restart``
      - ``slot_sync`` mid-superframe, with a swap at that boundary. Then one
        descriptor as the last copy of a limited dwell and the first copy of
-       the next, in 16-cycle slots, a pick that only the estimate decides,
-       and a write to entry 0 of the shadow plan that must leave the active
-       plan's entry 0 alone
+       the next, in 16-cycle slots, picks that only the estimate decides, for
+       every footprint in turn, and a write to entry 0 of the shadow plan that
+       must leave the active plan's entry 0 alone
    * - ``test=footprint_mask``
      - All-ones member and plan masks at the chosen ``FOOTPRINTS``
 

@@ -53,8 +53,9 @@ Survivors and their tests
        cycle. The mutated netlist shows that it is the generate instance of
        footprint 17 alone
      - A pick that only the estimate decides (footprints 20 and 22 in every
-       hopper, ``test=slot_restart``), which does not reach footprint 17
-     - survives
+       hopper, ``test=slot_restart``), which did not reach footprint 17, then
+       the same for every footprint in turn
+     - survives, then caught by ``test=slot_restart`` (see below)
    * - 10 (all)
      - The held copy of entry 0 is written for plan 0 on a write to either
        plan
@@ -104,6 +105,12 @@ in the first run, which ran beside two bench builds. Both stay under the
 now runs 2.5 s of the bench's 9 s, because of its 65,600 descriptors, and
 every surviving mutant repeats it.
 
-Not checked: mutant 9's footprint 17 and mutant 18 want a per-footprint sweep
-of the estimates and a look at hopper 5's slot count with the register reads
-printed. Neither was done.
+After the second run we added the sweep over every footprint and rebuilt the
+second run's mutated design with the new bench. Mutant 9 then fails
+``test=slot_restart``, and the design with no mutant passes it::
+
+    MISMATCH cycle 72054: hopper 1 slot start 72048 picked 16 (weight 6..6) over 17 (weight 8..8)
+    BENCH ERROR cycle 72057: hopper 1 picked footprint 16, expected 17 by its estimate
+
+Not checked: mutant 18 wants a look at hopper 5's slot count with the register
+reads printed, and mutant 22 a test of its own. Neither was done.
