@@ -23,5 +23,9 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set unit [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $unit} }]
-set resolution [expr {[lindex $area 2] / 1200.0}]
+set width 1200.0
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set resolution [expr {[lindex $area 2] / $width}]
 save_image -resolution $resolution -area $area $::env(PICTURE_FILE)
