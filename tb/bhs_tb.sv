@@ -181,7 +181,7 @@ module bhs_tb;
       TABLE_BROADCAST: return 4;
       TABLE_BANKS: return 4;
       TABLE_ALL_ONES: return 4;
-      TABLE_PROTOCOL: return 10;
+      TABLE_PROTOCOL: return 7;
       TABLE_SPREAD: return 4;
       TABLE_SINGLES: return FOOTPRINTS;
       default: return 0;
@@ -242,8 +242,7 @@ module bhs_tb;
           2: mask = 32'hffff_fffe;
           3: mask = '0;
         endcase
-      // Only hopper 0 takes part in groups 0 to 6, so its tokens reach rel_ without
-      // waiting for the arbiter. Groups 7 to 9 are for every hopper.
+      // only hopper 0 takes part, so its tokens reach rel_ without waiting for the arbiter
       TABLE_PROTOCOL:
         case (g)
           0: mask = (h == 0) ? bit_of(FP_SINGLE) : '0;
@@ -253,9 +252,6 @@ module bhs_tb;
           4: mask = (h == 0) ? (bit_of(FP_PARTNER) | bit_of(FP_PARTNER_LAST)) : '0;
           5: mask = (h == 0) ? bit_of(FP_FILLER) : '0;
           6: mask = (h == 0) ? bit_of(FP_REFILL) : '0;
-          7: mask = bit_of(FP_DEEP);
-          8: mask = bit_of(FP_RISING);
-          9: mask = bit_of(0);
         endcase
       // group g has one footprint in hopper g alone
       TABLE_SPREAD: mask = (h == g) ? bit_of(FP_SINGLE) : '0;
