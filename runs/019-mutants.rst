@@ -22,10 +22,14 @@ Results
      - 27 of 30
      - 16 of 20
      - 17 min 28 s (1,045 s in the check)
-   * - After
+   * - After the protocol-model cases and new tests
      - 27 of 30
      - 17 of 20
      - 11 min 44 s (700 s in the check)
+   * - After the estimate sweep
+     - 28 of 30
+     - 17 of 20
+     - 11 min 4 s (660 s in the check)
 
 The first run left these survivors::
 
@@ -111,6 +115,11 @@ second run's mutated design with the new bench. Mutant 9 then fails
 
     MISMATCH cycle 72054: hopper 1 slot start 72048 picked 16 (weight 6..6) over 17 (weight 8..8)
     BENCH ERROR cycle 72057: hopper 1 picked footprint 16, expected 17 by its estimate
+
+A third full run on that bench confirmed it and left mutants 18 and 22 over
+all modules and 99, 104 and 107 in control logic. That run still wrote three
+unused groups into the group table, which the bench has dropped since, with
+all twelve runs passing in both simulators.
 
 Not checked: mutant 18 wants a look at hopper 5's slot count with the register
 reads printed, and mutant 22 a test of its own. Neither was done.
