@@ -4,8 +4,8 @@ Gossau-BHS specification
 Gossau-BHS is the beam-hopping multicast scheduler of a regenerative payload
 processor, built in ASAP7 with the 7.5-track library for 800 MHz at SS (0.63 V,
 100 C). It contains eight hopper partitions (``bhs_hopper``), one per hopping
-transmitter, and the top logic (``bhs_top``) around them, about 206,000 cells
-and 72 SRAM macros in all. The buffer manager hands the top one descriptor per
+transmitter, and the top logic (``bhs_top``) around them, about 233,000 cells
+at synthesis (206,000 estimated) and 72 SRAM macros in all. The buffer manager hands the top one descriptor per
 cycle, the top broadcasts it to the hoppers, and each hopper queues a pointer on
 every one of its footprints that belongs to the descriptor's multicast group.
 At each dwell a hopper picks one footprint, reports it to the beamformer and
@@ -28,25 +28,31 @@ configurations.
 Top logic
 ---------
 
-The top contains five units.
+The top contains five units. It came to 5,453 cells (1,563 registers) at first
+synthesis, well under the estimate of 14,000. Its units are small next to that
+estimate (pipeline registers, skid buffers, counters and the register bridge),
+and nothing was added to make up the difference.
 
 Ingress
     Takes ``bm_desc`` into a register at the north edge in the cycle after
     acceptance (*a* + 1) and broadcasts it through a register at the centre of
     the north strip (*a* + 2) and one register per hopper column (*a* + 3), so
-    every hopper sees ``bc_valid`` in *a* + 3. Each hopper returns its member
+    every hopper sees ``bc_valid`` in *a* + 3. A column register feeds both
+    hoppers of its column (hopper *h* sits in column *h* mod 4). Each hopper returns its member
     flag four cycles later (*a* + 7). The flags are summed on the way back
     through a column stage and a centre stage and leave as ``bm_count`` in
     *a* + 10. ``bm_ready`` is the registered AND of the eight space flags.
     A space flag that falls at a hopper in cycle *s* reaches ``bm_ready`` in
     *s* + 3, so a hopper can still receive six descriptors from *s* on, and it
-    keeps room for eight.
+    keeps room for eight. ``bm_ready`` rises again 3 cycles after the last flag
+    has risen.
 
 Release merge
     Holds a two-entry skid buffer per hopper. Its ``tok_ready`` is registered
     and stays high while at most one entry is held, so a hopper can still pass
     one token per cycle. A round-robin arbiter moves the skid heads into the
-    ``rel_`` output register.
+    ``rel_`` output register, starting its search after the hopper it served
+    last (hopper 0 after reset).
 
 Slot unit
     Counts cycles into slots and slots into superframes, and restarts slot 0
@@ -60,14 +66,20 @@ Register bridge
     Takes requests in the ``reg_clk`` domain and crosses them to ``clk`` with a
     four-phase level handshake (see `Register crossing`_). On the core side it
     drives the top registers and a register bus to each hopper (``rb_``).
-    For a group-table access it also asks the ingress for a pair of borrowed
-    broadcast cycles, which reach ``bc_borrow`` four cycles after ``rb_valid``
-    reached the hopper.
+    It runs one access at a time and holds the ``rb_`` write flag, address and
+    data stable until ``rb_ack``. For a group-table access starting in cycle
+    *b* it also asks the ingress for a pair of borrowed broadcast cycles.
+    ``rb_valid`` reaches the hopper in *b* + 1 and ``bc_borrow`` is high in
+    *b* + 5 and *b* + 6, and ``bm_ready`` is low for exactly two cycles to
+    leave that gap in the stream.
 
 Reset unit
     Synchronizes each reset pin in its own domain with a two-stage ``bhs_sync``
     and sends the core reset to the hoppers through the same number of register
     stages for every hopper, so that all eight leave reset in the same cycle.
+    When ``rst_n`` is sampled low at the end of cycle *t*, the top and every
+    hopper are in reset from *t* + 5. In simulation ``bm_ready`` rose 7 cycles
+    after ``rst_n`` rose.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -101,8 +113,16 @@ group-table write could write a wrong mask.
 Hopper
 ------
 
-A hopper serves ``FOOTPRINTS`` footprints (32 planned, 24 to 32 accepted) and
-holds 256 descriptor slots and 512 pointer nodes. Its units are:
+A hopper serves ``FOOTPRINTS`` footprints and holds 256 descriptor slots and
+512 pointer nodes. The plan asked for 32 footprints and accepted 24 to 32. We
+built 24, the accepted size nearest the cell estimate of 24,000. At first
+synthesis the hopper came to 31,643 cells at 32 footprints and 27,915 at 24,
+and the current RTL synthesizes to 28,405 (run 005, Hopper at FOOTPRINTS 24).
+That is about 18% over the estimate, because synthesis keeps every register as
+written and the RTL holds the 17-entry ingress FIFO, the footprint lists' heads, tails, candidates
+and successor flags and the free-slot and free-node vectors in flops. The die
+then carries 8 x 24 = 192 footprints. Nothing was added or left out to meet the
+estimate. Its units are:
 
 .. list-table::
    :header-rows: 1
@@ -115,18 +135,18 @@ holds 256 descriptor slots and 512 pointer nodes. Its units are:
      - ``bhs_hop_ingress``
      - Registers the broadcast, reads the group table, masks the member mask,
        returns the member and space flags, and pushes member descriptors with
-       their mask into a 16-entry FIFO
+       their mask into a FIFO of a 16-entry store and a head register
    * - Allocate
      - ``bhs_hop_queue``
-     - Takes a free descriptor slot, writes the descriptor and its initial
-       pending bitmap
+     - Holds one descriptor from the FIFO head, takes a free descriptor slot
+       once nodes for all its members are free, writes the descriptor and its
+       initial pending bitmap
    * - Enqueue
      - ``bhs_hop_queue``
      - Pushes a pointer node onto each member footprint's list, two per cycle
    * - Footprint state
      - ``bhs_hop_queue``
-     - Per footprint: depth, head and tail node, head slot, head successors,
-       two candidate nodes
+     - Per footprint: depth, head and tail node, two candidate nodes
    * - Dwell
      - ``bhs_hop_dwell``
      - Reads plan entries ahead, keeps the arrival estimates, picks the
@@ -138,7 +158,9 @@ holds 256 descriptor slots and 512 pointer nodes. Its units are:
    * - Credit counter, release queue
      - ``bhs_hop_queue``
      - Counts credits (saturating at 63), holds up to 16 tokens for the top's
-       skid
+       skid. The queue had 4 entries at first, and ``copy_pct`` came to 88.3
+       against the goal of 99, because the room rule held copies back. With 16
+       it reaches 100
    * - Registers
      - ``bhs_hop_regs``
      - Decodes the ``rb_`` bus, reaches the group table and plans, and reads
@@ -162,29 +184,46 @@ Cycle numbers count from the cycle *t* in which a descriptor is at
      - Group-table read of word ``group[9:2]``
    * - *t* + 2
      - Group ``group[1:0]`` selected from the 128-bit word, bits at and above
-       ``FOOTPRINTS`` cleared, result registered
+       ``FOOTPRINTS`` cleared, member descriptor written into the FIFO
    * - *t* + 3
-     - Mask tested for zero, member flag and FIFO write registered
+     - Member flag registered. At the earliest the descriptor is at the FIFO
+       head (``in_valid``) and is taken into allocate's holding register
    * - *t* + 4
-     - ``bc_member`` at the port. The descriptor is at the FIFO head and is
-       allocated: slot chosen, descriptor and initial bitmap written
+     - ``bc_member`` at the port (0 in every other cycle). Allocate checks the
+       free nodes against the held descriptor, chooses a slot and writes the
+       descriptor and its initial bitmap
    * - *t* + 5
-     - First pair of pushes. A descriptor with *m* members takes ceil(*m* / 2)
-       cycles, and the FIFO head is popped with the last pair
+     - Enqueue takes the lowest and highest pending member
    * - *t* + 6
-     - Depth updated. The earliest pop of the new pointer
+     - First pair of pushes (node writes). A descriptor with *m* members takes
+       ceil(*m* / 2) cycles
    * - *t* + 7
-     - Bitmap checked. An emptied bitmap puts a token into the release queue
+     - Depth counts the new pointer. If its footprint is the dwell's and the
+       list was empty, its node is read
    * - *t* + 8
-     - Earliest ``tok_valid``, so a token always reaches ``rel_`` after the
+     - Earliest pop of the new pointer
+   * - *t* + 9
+     - Bitmap checked. An emptied bitmap frees the slot and queues a token
+   * - *t* + 10
+     - Earliest ``copy_valid`` (4 cycles after the node write)
+   * - *t* + 11
+     - Earliest ``tok_valid``, at least 8 cycles after the queue core took
+       the descriptor, so a token always reaches ``rel_`` after the
        descriptor's count
 
 Allocation and enqueue overlap, so a stream of descriptors with one or two
-members each moves at one descriptor per cycle. ``bc_space`` is registered and
-high while the FIFO's free entries, less the member descriptors still in the
-ingress stages, number at least eight. When descriptor slots or nodes run short,
-allocate or enqueue waits at the FIFO head, the FIFO fills and the space flag
-falls, so ``bm_ready`` is low for the whole die until copies free enough.
+members each moves at one descriptor per cycle. The holding register takes a new
+descriptor (``in_ready``) when it is empty or when its descriptor is allocated
+in the same cycle.
+
+The FIFO holds 17 descriptors (16 in the store and one in the head register).
+``bc_space`` is registered and high while the descriptors in ingress stages 1
+and 2, the store and the head register total 7 or fewer. That leaves 10 entries
+of margin: the descriptor at the port, one more while the flag still shows
+high, and the 8 that the top may still send. ``bc_space`` is low in reset and
+rises in the second cycle after reset ends. When descriptor slots or nodes run
+short, allocate waits with the held descriptor, the FIFO fills and the space
+flag falls, so ``bm_ready`` is low for the whole die until copies free enough.
 
 Slot start and pick
 ~~~~~~~~~~~~~~~~~~~
@@ -199,7 +238,7 @@ Slot start and pick
      - Slot start at the top's slot unit
    * - *S* + 1
      - ``ss_valid`` at the hopper. Depth, estimate and the allowed mask of the
-       read-ahead plan entry are sampled and the 32 weights formed. The
+       read-ahead plan entry are sampled and the ``FOOTPRINTS`` weights formed. The
        estimates are halved at the end of the cycle. ``dwell_stop`` ends the
        copies of the previous dwell
    * - *S* + 2
@@ -209,23 +248,38 @@ Slot start and pick
        registers
    * - *S* + 4
      - ``bf_valid`` at the hopper and top ports. ``dwell_start`` with the
-       footprint and the copy limit, and the first pop is issued
+       footprint and the copy limit. The head node of the picked footprint is
+       read
+   * - *S* + 5
+     - Head node out, which gives the slot. First pop issued
    * - *S* + 7
      - First ``copy_valid``
 
-The dwell unit keeps two plan entries read ahead: entry ``ss_next`` of the
-plan that will be active in that slot, and entry 0 of the plan that will be
-active at the next superframe start (the shadow when a swap is armed). It
-reads both in the first free cycles after each strobe. A register write to an
-entry that it holds is written into the held copy as well, and a change of
-``SWAP_ARM`` makes it read entry 0 again within four cycles. The swap at a
-slot-0 strobe follows the arm state of the last read of entry 0, so an arm in
-the last few cycles before a superframe start takes effect at the next one,
-which the interface allows.
+The dwell unit reads entry 0 of both plans during reset and keeps them in
+flops, and a register write to entry 0 of either plan updates its copy. In
+*S* + 2 of every slot it reads entry ``ss_next`` from the active plan. A slot
+with index 0 uses the entry-0 copy of the plan that is active after the swap,
+so a restart by ``slot_sync`` or a swap needs no read. A write to ``SWAP_ARM``
+takes effect one cycle after it is decoded, and when it lands in the cycle of a
+swap strobe, the write counts first.
 
-``dwell_stop`` blocks any pop in its own cycle (*S'* + 1 for the next slot
-start *S'*), so the last copy of a dwell leaves the port by *S'* + 3 and the
-first of the next dwell comes at *S'* + 7.
+Register accesses to the plans use the cycles that these reads leave free. A
+plan word is written as a read-modify-write of the 64-bit entry. Word 0 drops
+the bits at and above ``FOOTPRINTS``, and bits 63:42 are written 0. A write
+lands only on the plan that is the shadow after any swap of its own cycle.
+Control and status registers acknowledge on ``rb_ack`` two cycles after
+``rb_valid``, and plan accesses take at least five cycles. An ``rb_valid``
+that arrives while an access is open is ignored.
+
+The dwell unit drives ``dwell_start``, ``dwell_idle`` and ``dwell_footprint``
+straight from registers, because the copy engine uses them in the same cycle
+to address the head node read. ``dwell_stop`` is ``ss_valid`` itself (*S'* + 1
+for the next slot start *S'*). No pop is issued in a ``dwell_stop`` or
+``dwell_start`` cycle, so the last copy of a dwell leaves the port by *S'* + 2
+and the first of the next dwell comes at *S'* + 7. A dwell also ends with the
+pop that reaches its copy limit, and a new ``dwell_start`` ends any older
+dwell. After reset ``bf_idle`` is 1 and ``bf_footprint`` is 0, and
+``dwell_start`` pulses with every report, idle ones included.
 
 First-copy budget
 ~~~~~~~~~~~~~~~~~
@@ -248,12 +302,12 @@ The interface allows 10 cycles from slot start to the first copy. The budget is
    * - Pick
      - 3
      - Weights, two comparison stages
-   * - First pointer node
-     - 0
-     - Head slot and head successors of every footprint in flops
+   * - Head node read
+     - 1
+     - Read in the ``dwell_start`` cycle, gives the slot
    * - Descriptor read
-     - 2
-     - Regfile read and a register at the copy engine
+     - 1
+     - Regfile read, issued with the first pop
    * - Copy output register
      - 1
      - Drives the port
@@ -266,13 +320,21 @@ same three stages (see `Aging revision`_). This budget fixed DR-1, where the
 strobe went through the broadcast pipeline and the first copy came in cycle 11
 or 12.
 
+The plan kept each footprint's head slot and head successors in flops, so the
+first pop needed no node read and the descriptor read took two cycles. We read
+the head node in the ``dwell_start`` cycle instead, which saves 256 flops. The
+node read takes the cycle that the register at the copy engine took before, so
+the first copy still leaves exactly 3 cycles after ``dwell_start`` (*S* + 7).
+The first pop also reads the next head, so no gap follows the first copy.
+This change is DR-11 of the design review.
+
 Copy loop
 ~~~~~~~~~
 
 A pop is issued in cycle *X* when the dwell is open, its footprint has a
 queued pointer, a credit is held, the dwell's copy limit has not been reached
 and the release queue has a free entry for every copy in flight, this one
-included.
+included (queue count plus copies in the bitmap and release stages below 16).
 
 .. list-table::
    :header-rows: 1
@@ -283,16 +345,17 @@ included.
    * - *X*
      - Descriptor read and bitmap read at the head slot. Node read of the next
        head, chosen from the head's two successors by its successor-bank flag.
-       Credit, depth and limit count updated
+       Credit taken, depth and limit count updated
    * - *X* + 1
      - Bitmap word out, footprint bit cleared in the slot's half, masked
-       write-back, or, when the half is now zero, no write-back, slot freed and
-       token queued. Descriptor out and registered. Next head's node out, which
-       gives the slot for the pop in *X* + 1
+       write-back, or, when the half is now zero, no write-back and slot freed.
+       Descriptor out and loaded into the copy output register. Next head's
+       node out, which gives the slot for the pop in *X* + 1
    * - *X* + 2
-     - Copy output register loaded
+     - ``copy_valid`` at the hopper and top ports. A token of an emptied
+       bitmap enters the release queue
    * - *X* + 3
-     - ``copy_valid`` at the hopper and top ports
+     - Earliest ``tok_valid`` of that token
 
 Two recurrences close in one cycle and can't be pipelined, because a copy
 leaves every cycle and allocate may refill a slot just freed:
@@ -312,7 +375,18 @@ so we keep these paths at about 800 ps of logic and wire at SS. These
 figures are estimates, because the regfile views are typical-only.
 
 A hold never stalls a copy in flight. It only delays the next pop, so the
-three-cycle pipeline holds and copy windows never overlap.
+two-cycle pipeline holds and copy windows never overlap.
+
+When the dwell's list runs dry and then refills while the dwell is open, the
+copy engine reads the new head node in the cycle after its write, so the copy
+leaves 4 cycles after the node write. The credit counter counts a
+``copy_credit`` pulse one cycle after it and takes a credit at every pop, 2
+cycles before the copy's ``copy_valid``. It saturates at 63, and further pulses
+are lost. ``COPY_COUNT`` steps in the cycle in which ``copy_valid`` rises, and
+``RELEASE_COUNT`` on the clock edge after a token transfer. ``copy_desc`` and
+``tok_handle`` carry no reset and are unknown until the first copy or token,
+while ``copy_footprint`` resets to 0. ``fp_depth`` reads 0 for every footprint
+at and above ``FOOTPRINTS``.
 
 
 Memories
@@ -373,12 +447,15 @@ Port schedule
      - Ingress reads one word in *t* + 1 for every broadcast descriptor. A
        register access uses the two borrowed cycles, which carry no descriptor:
        it reads the word in the first and, for a write, writes the merged word
-       back in the second. There is never a conflict
+       back in the second. There is never a conflict. A pair that arrives
+       with no group access pending is ignored, and a request that becomes
+       pending in mid-pair waits for the next pair. With the first borrowed
+       cycle in *b*, ``rb_ack`` rises in *b* + 4. A write is acknowledged
+       without loading ``rb_rdata``
    * - Plan (each)
-     - The dwell unit reads up to two entries after each strobe, and again
-       after a write to a held entry or a change of ``SWAP_ARM``. A register
-       access takes any other cycle, and completes within one slot because the
-       dwell unit uses at most a few cycles of each slot. A register write of
+     - The dwell unit reads one entry of the active plan in *S* + 2 of every
+       slot, and entry 0 of both plans during reset. A register access takes
+       any other cycle, so it completes within one slot. A register write of
        one word is a read-modify-write of the 64-bit entry, in two cycles
    * - Descriptors, write
      - Allocate, one descriptor per cycle, in the bank of its slot
@@ -395,8 +472,8 @@ Port schedule
      - Copy's successor chase, in *X*
 
 Bank rule for the bitmap write port. Allocate takes its slot from the bank
-whose write port the copy leaves free in that cycle, and otherwise from the
-bank with more free slots. When only the bank that the copy writes has a free
+whose write port the copy leaves free in that cycle. When both ports are free
+it takes the bank with more free slots, bank 0 on a tie. When only the bank that the copy writes has a free
 slot, allocate waits one cycle. After one lost cycle, allocate takes the port
 and the copy unit issues no pop in the cycle before, so that no write-back
 falls on it. The worst case is one descriptor and one copy every two cycles
@@ -411,7 +488,7 @@ The masked halves make back-to-back copies of the two descriptors of one
 bitmap word safe. A read of the word being written in the same cycle returns
 the old word, whose other half is correct. A descriptor is never read in the
 cycle of its own write-back, because a footprint's list holds a descriptor
-once and the first pop of a dwell comes three cycles after the last possible
+once and the first pop of a dwell comes four cycles after the last possible
 write-back of the previous dwell. A freed slot comes back only through
 allocate, whose bitmap write precedes any pointer to the slot.
 
@@ -428,8 +505,9 @@ of the same list. Every footprint therefore owns one unwritten candidate node
 in each bank at all times, and every node records both candidates that its
 footprint owned when it was written. A push works as follows:
 
-1. Lane 0 writes bank 0 and lane 1 writes bank 1. A single push goes to the
-   bank with more free nodes.
+1. Lane 0 takes the lowest pending member and writes bank 0, and lane 1 takes
+   the highest and writes bank 1. A single push goes to the bank with more
+   free nodes, bank 0 on a tie.
 2. The push writes its slot and the footprint's two current candidates into
    the candidate of its bank, which becomes the new tail.
 3. The successor-bank flag of the old tail (512 flags in flops, because that
@@ -439,17 +517,20 @@ footprint owned when it was written. A push works as follows:
    bitmap and one free node found ahead, so a push never waits for the search.
 
 A pop frees the head node, and the next head is the head's successor candidate
-in the bank that its flag names. The footprint state keeps the head's slot and
-both successor candidates in flops, so the first pop of a dwell needs no node
-read. When a pop empties a list in the same cycle in which a push adds to it,
-the head registers are loaded from the push, as for a push onto an empty list.
+in the bank that its flag names. The footprint state keeps only the head node
+number, and the copy engine reads the head node in the ``dwell_start`` cycle.
+When a pop empties a list in the same cycle in which a push adds to it, the
+head register is loaded from the push, as for a push onto an empty list.
 A node written in cycle *Y* is read correctly from *Y* + 1, and the chase never
 needs it earlier.
 
 After reset, footprint *f* owns node *f* of bank 0 and node 256 + *f* of bank
 1 as its candidates, and the free bitmaps start without them. The candidates
-hold 2 x ``FOOTPRINTS`` = 64 nodes at all times, so the usable count is
-512 - 64 = 448 pointers per hopper, the reset value of ``NODE_FREE``. The
+hold 2 x ``FOOTPRINTS`` = 48 nodes at all times, also while a list is empty,
+so the usable count is 512 - 48 = 464 pointers per hopper, the reset value of
+``NODE_FREE``. The count also leaves out the nodes already promised to the
+descriptor that allocate has accepted, so enough nodes are checked against the
+held descriptor alone. The
 first plan let footprints alternate banks in step, which made a broadcast to 32
 footprints take 32 cycles (DR-2).
 
@@ -461,7 +542,7 @@ The dwell unit keeps an 8-bit estimate per footprint from the registered
 ``push_mask``. A push adds 1, saturating at 255. At each strobe the pick samples
 the estimates, which are then halved, and a push in that cycle is added after
 the halving. The weight is ``fp_depth`` plus the estimate, 10 bits wide (at most
-448 + 255), and the footprints that the plan entry allows and that have a
+464 + 255), and the footprints that the plan entry allows and that have a
 non-zero depth take part. A footprint with ``fp_depth`` 0 is empty.
 
 The estimate lets a footprint that is filling quickly win against a deeper
@@ -533,8 +614,11 @@ measures the routed design at SS with the derate at every level, and states its
 derate and driver convention.
 
 Clock gates sit close to a hopper's clock entry, so they see the clock about
-265 ps before the registers that launch their enables. Every gate enable
-therefore comes from a register placed next to its gate.
+265 ps before the registers that launch their enables. Gate enables therefore
+come from a register placed next to the gate, except three that come straight
+from hopper inputs (``rb_valid``, ``bc_valid`` and ``ss_valid``). After
+synthesis with ideal clocks these had 469 ps or more of setup slack at SS
+(run 018, Idle power after coarse gating of the register and slot blocks).
 
 Resets
 ~~~~~~
@@ -544,7 +628,9 @@ flops have no asynchronous reset. Each reset pin goes through a two-stage
 ``bhs_sync`` in its own domain, so assertion and release both take effect a
 few cycles after the pin, with the clocks running. The core reset then passes
 the same number of register stages to every hopper. The hopper's ``rst_n`` is
-synchronous to ``clk``. While in reset, every valid and ready that leaves a
+synchronous to ``clk`` and must stay low for at least two cycles, because a
+clock gate opens only in the first cycle of reset and the flops behind it take
+their reset on the next edge. While in reset, every valid and ready that leaves a
 block is low, and ``bc_space`` is low, so ``bm_ready`` rises only after every
 hopper is out of reset.
 
@@ -558,20 +644,60 @@ Clock gating and idle power
 
 Idle standard-cell power, with the queues empty and the slots running, must be
 at most 15% of the power at full load, because the payload flies eclipse on
-battery. Gating is coarse, one ``bhs_clock_gate`` per hopper unit (ingress,
-allocate and enqueue, copy, dwell, registers), each enabled by a registered
-work-pending flag, plus the fine gating that synthesis infers. The test enable
-of every gate is ``scan_en``.
+battery. Gating is coarse, with ``bhs_clock_gate`` cells enabled by a
+registered work-pending flag or by the strobe that starts the work, plus the
+fine gating that synthesis infers. The test enable of every gate is
+``scan_en``, and every gate in front of flops with a reset opens during reset.
+The gates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Block
+     - Gates
+     - Registers behind them
+   * - Hopper ingress
+     - 1
+     - Input stage, stage-1 descriptor, group-table read data and the group
+       table macro. Also opened by ``bc_valid``
+   * - Hopper queue core
+     - 6
+     - Allocate, enqueue, footprint state, node pools, copy, release queue
+   * - Hopper pick
+     - 3
+     - Estimates, sampled pick inputs, comparison stages
+   * - Hopper dwell unit
+     - 2
+     - Slot registers (opened by ``ss_valid``), and the plan-access and
+       entry-0 registers
+   * - Hopper register block
+     - 1
+     - Request, address and data, opened by ``rb_valid`` itself
+   * - Top register core
+     - 1
+     - Core side of the register bridge
+   * - Top ingress
+     - 5
+     - Centre descriptor and count on one gate, each column's descriptor
+       register on its own
 
 The credit input register and counter stay outside every gate, and so does the
-release queue until it has drained. The first plan gated them with the copy
+release queue until it has drained. The top's release merge (0.30 mW idle) and
+slot unit are left ungated as well, because the slot unit must run and a gate
+on the release skids would need an enable from the hoppers' ``tok_valid``
+across up to 300 um. The first plan gated them with the copy
 unit, so credits returned after the queues emptied were lost and the hopper
 never copied again (DR-6). The slot strobe input, the ``rb_`` input register
 and the reset stage are ungated as well. With the queues empty, only the slot
-unit, the strobes, the dwell unit's reads of up to two plan entries per slot and
-its three pick cycles, and the ungated registers above toggle. The ``test=idle``
-run gives the activity for the idle figure, and ``test=workload`` the one for
-full load.
+unit, the strobes, the dwell unit's plan read and pick in each slot, and the
+ungated registers above toggle. The ``test=idle`` run gives the activity for
+the idle figure, and ``test=workload`` the one for full load. Before the gates
+on the register blocks, dwell unit and ingress stages were added, idle power
+came to 15.1% of full load. With them it is 4.8% (run 018, Idle power after
+coarse gating of the register and slot blocks). That figure is from synthesized
+netlists without the clock tree, and has not yet been measured on the routed
+design.
 
 
 Floorplan
@@ -580,18 +706,41 @@ Floorplan
 Hopper outline
 ~~~~~~~~~~~~~~
 
-The estimate is 24,000 cells, about 3,000 um2 with scan flops, and 3,719 um2 of
-macros. Utilization is the standard-cell area of the scan-inserted netlist,
-taps and ties included, over the core area less the macros and their halos.
-With a 1.35 um halo (five rows) around each macro, the halos cover about
-836 um x 1.35 um = 1,130 um2. At 50% utilization the core is
+Utilization is the standard-cell area of the scan-inserted netlist, taps and
+ties included, over the core area less the macros and their halos. The plan
+sized the hopper for 24,000 cells (about 3,000 um2) in an outline of about
+105 x 103 um, but the first netlist filled that outline to 74.6% (run 001,
+Hopper outline from the first synthesis). We therefore derive the outline from
+the netlist at ``FOOTPRINTS`` = 24:
 
-    3,000 / 0.50 + 3,719 + 1,130 = 10,850 um2
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
 
-which we round to an outline of about 105 x 103 um. The aging revision adds
-about 8% of hopper logic, 3,240 um2, which gives 54% in the same outline
-against the limit of 56%. All of these figures are re-derived from the first
-synthesis.
+   * - Item
+     - Area (um2)
+   * - Synthesized standard cells
+     - 3,830
+   * - Swap of 5,622 flops to scan flops
+     - 410
+   * - Taps and end caps
+     - 62
+   * - Scan-inserted total
+     - 4,301
+   * - Macros (3,719 um2) and their 1.35 um halos
+     - 4,485
+
+The macros stand flush against the north, west and east edges, so their halos
+are needed only on the inner sides. At 50% utilization the core is
+
+    4,301 / 0.50 + 4,485 = 13,087 um2
+
+which we round to a core of 114.48 x 114.48 um (2,120 sites by 424 rows). With
+the 1.08 um core margin the hopper outline is 116.64 x 116.64 um. The floorplan
+check reads 49.9% in it (run 005, Hopper at FOOTPRINTS 24). The aging revision
+adds about 8% of hopper logic, which gives about 54% in the same outline
+against the limit of 56%. That figure is an estimate until the revision is
+synthesized.
 
 Macros stand at the edges with their pins toward the logic.
 
@@ -616,12 +765,21 @@ Die
 ~~~
 
 The die is a 2:1 rectangle. Hoppers 0 to 3 form the north row and 4 to 7 the
-south row, all in R0, with 10 um channels (12 um at most). The top logic sits in
-strips of 16 um at the north, 6 um at the south, 20 um at the west and 6 um at
-the east. That gives
+south row, all in R0. The top logic sits in the channels between them (10 um
+planned, 12 um at most) and in strips of at least 16 um at the north, 6 um at
+the south, 20 um at the west and 6 um at the east. Hopper origins sit on a
+0.576 um grid, the least common multiple of the M3 to M7 track pitches, so
+the hopper pins stay on the top's tracks. On that grid the channels become
+10.08 um and the south and west strips 5.76 and 20.16 um:
 
-    width  = 20 + 4 x 105 + 3 x 10 + 6 = 476 um
-    height = 16 + 2 x 103 + 10 + 6 = 238 um
+    pitch  = 116.64 + 10.08 = 126.72 um (rows and columns)
+    height = 5.76 + 126.72 + 116.64 + 16 = 265.12 -> 265.536 um (grid)
+    width  = 2 x 265.536 = 531.072 um
+
+The columns and strips need only 20.16 + 3 x 126.72 + 116.64 + 6 = 522.96 um of
+the width, so the west strip takes the rest and is 27.648 um wide. The north
+strip ends at 16.416 um and the east strip at 6.624 um. The routed top uses
+this die (run 016, Top routed on the resized hopper).
 
 The ``bm_`` and ``rel_`` pins sit at the centre of the north edge. Each column's
 copy, credit and beamformer pins sit on the south edge under that column. The
@@ -644,19 +802,20 @@ their drops add: 0.5% (3.2 mV) inside a hopper, from its M6 pins, and 2.5%
 (15.8 mV) in the top, from the bumps to the hopper pins. For IR we take 4 mW
 for each 256x128 macro and 2 mW for each other macro, as estimates.
 
-Macros alone put 4 + 8 x 2 = 20 mW on each hopper, 1.85 W/mm2 over its
-10,815 um2. The hot spot is the east side, where the six 1R1W macros (12 mW)
-and the copy loop between them take about 47 x 103 um:
+Macros alone put 4 + 8 x 2 = 20 mW on each hopper, 1.47 W/mm2 over its
+13,605 um2. The hot spot is the east side, where the six 1R1W macros (12 mW)
+and the copy loop between them take about 47 x 114 um:
 
-    12 mW / 4,840 um2 = 2.5 W/mm2, or about 4.0 A/mm2 at 0.63 V
+    12 mW / 5,360 um2 = 2.2 W/mm2, or about 3.5 A/mm2 at 0.63 V
 
 before the copy loop's own cells. This density sets the bump pitch and the M8
-and M9 strap widths. Bumps stand on a 40 um grid, VDD and VSS alternating in a
-checkerboard. The hot spot is 47 um wide, so every hopper's hot spot lies under
-at least one column of bumps, with at least two bumps of each supply over its
-103 um height. The M8 and M9 widths are set in the power-grid script and, like
-the bump sources, are estimates until the sign-off ``ir`` check has run at both
-levels with the bumps as sources (DR-8).
+and M9 strap widths. Bumps stand on a square array at a quarter of the hopper
+column pitch (31.68 um), VDD and VSS alternating in a checkerboard, so every
+column sees the same bumps over its hottest macros. M8 and M9 straps are
+1.8 um wide at a 5.6 um pitch. The committed grid gave 0.67% (VDD) and 0.46%
+(VSS) in the flow's own analysis on the earlier hopper outline (run 005, Top
+bump pitch and strap widths). These figures are estimates until the sign-off
+``ir`` check has run at both levels with the bumps as sources (DR-8).
 
 
 Scan
@@ -814,7 +973,7 @@ their sizes, run times, what each leaves out, and their findings. The findings
 that bind the RTL are these:
 
 * A push onto a footprint whose only pointer is popped in the same cycle loads
-  the head registers (the pipeline model's counterexample).
+  the head register (the pipeline model's counterexample).
 * The copy's bitmap write-back is masked to its own half word, also when
   allocate writes the partner half while the copy is in flight.
 * A new dwell leaves at least one idle issue cycle after the old dwell's last
