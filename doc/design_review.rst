@@ -4,7 +4,8 @@ Gossau-BHS design review
 The first architecture plan was reviewed against the requirements before any
 design work, and every finding below was shown with a failing case. The
 Gossau-BHS specification carries each fix. The last column names the testbench
-run, model or flow check that covers the finding.
+run, model or flow check that covers the finding. Later changes of the plan's
+architecture are reviewed the same way and follow from DR-11 on.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ run, model or flow check that covers the finding.
      - The strobe has its own wires and one register stage, plan entries are
        read ahead (entry 0 too, from the plan that will be active), and each
        footprint's head slot and successors are kept in flops. Budget
-       1 + 0 + 3 + 0 + 2 + 1 = 7 cycles.
+       1 + 0 + 3 + 0 + 2 + 1 = 7 cycles. DR-11 replaces the head flops.
      - ``FIGURE first_copy_cycles`` of ``test=workload`` in both revisions, and
        ``test=slot_restart`` (restart in mid-superframe with a swap at that
        boundary).
@@ -126,3 +127,20 @@ run, model or flow check that covers the finding.
      - Bits at and above ``FOOTPRINTS`` are dropped on write and on lookup.
      - ``test=footprint_mask`` (all-ones member masks). Every run uses the
        chosen ``FOOTPRINTS``.
+   * - DR-11
+     - low
+     - None found. The head slot and successors of every footprint are no
+       longer kept in flops, and the head node is read in the ``dwell_start``
+       cycle instead, which saves 256 flops. We worked through a dwell whose
+       footprint holds several pointers: the node read in *S* + 4 gives the
+       slot in *S* + 5, the first pop reads the descriptor and the next head
+       node there, and the first copy still leaves in *S* + 7, exactly 3
+       cycles after ``dwell_start``, with the second copy in the next cycle.
+       The node read needs ``dwell_start``, ``dwell_idle`` and
+       ``dwell_footprint`` straight from registers.
+     - The node read takes the cycle of the register that the plan put after
+       the descriptor read. The dwell unit drives the three dwell signals
+       from registers. Budget 1 + 0 + 3 + 1 + 1 + 1 = 7 cycles.
+     - ``FIGURE first_copy_cycles`` of ``test=workload``, and
+       ``test=slot_restart`` (restart in mid-superframe with a swap, and one
+       descriptor as the last copy of one dwell and the first of the next).
