@@ -61,6 +61,10 @@ The timing follows the hopper latencies (member flag 4 cycles after
    * - ``rel_valid``
      - *a* + 13
 
+The RTL is slower than this. Its earliest ``tok_valid`` is in *a* + 14 and its
+earliest ``rel_valid`` six cycles after the count (cover ``token_gap``), so the
+model checks the harder case.
+
 The buffer manager treats any message that its state does not expect as an
 error: a token for a free handle, a token before the count (a token in the
 same cycle as its count counts as before), a count for a handle that is not
@@ -98,7 +102,8 @@ Hopper pipeline
 * the enqueue stage, two pushes per cycle from two lanes,
 * the two node regfiles (bank = ``node[8]``) with slot and two successor
   candidates per node, the free-node bitmaps and the successor-bank flags,
-* per footprint the depth, head node, head slot, tail and the two candidates,
+* per footprint the depth, head node, head slot, tail and the two candidates
+  (the head slot as the plan kept it, see below),
 * the dwell footprint and the bitmap stage of the copy engine.
 
 A pop in cycle *X* reads the bitmap half of the head slot and chooses the next
@@ -111,6 +116,12 @@ the next dwell on any footprint may then issue after one idle cycle (the plan
 has three, and the free issue input covers longer gaps). Credit, release-queue
 room and copy limit are folded into one issue input that is free in every
 cycle.
+
+The model was written before DR-11 of the design review and still keeps the
+head slot of every footprint. The RTL reads the head node in the
+``dwell_start`` cycle instead, which gives the first pop the same slot, so the
+model was left as it was. It does not check that node read itself, which
+``test=slot_restart`` and the ``first_copy_cycles`` figure cover.
 
 The model runs at two sizes:
 
@@ -242,7 +253,8 @@ follow them or the models must change with it.
 
 * Every footprint owns its two candidates from reset on, also while empty. A
   push onto an empty list then needs no extra node, and the usable count is
-  512 - 2 x ``FOOTPRINTS`` = 448.
+  512 - 2 x ``FOOTPRINTS``, which is 464 at the 24 footprints built. The model
+  itself checks this rule with two footprints and three nodes a bank.
 * A push onto a list whose only pointer is popped in the same cycle loads the
   head registers, as a push onto an empty list does. Without it the list keeps
   its pointer but loses its head (first counterexample below).
@@ -295,7 +307,7 @@ RTL must not lose.
        descriptor for that footprint sent so that its push lands in the cycle of
        the pop. Sweep the send cycle over a few cycles around that point and
        check the copy order, one token per descriptor, and ``NODE_FREE`` back at
-       448 when idle.
+       464 when idle.
      - ``test=late_credit`` (cover ``push_pop``)
    * - Dwell change without an idle cycle reads a stale bitmap
      - A descriptor queued on two footprints that are picked in consecutive
