@@ -30,19 +30,19 @@ under a VSS strap at the group table's edge (x = 17.80 um), as a short::
         srcs: net:VSS obstruction:
         bbox = (17.8040, 34.2240) - (17.8400, 115.1370) on Layer M5
 
-The clock tree stage moves every SRAM whose pins stand between tracks down onto
-the next M4 track, together with the 132 vias per rail that join its M4
-supply stripes to the M5 straps. On the current placement the shifts are 6 to
-36 nm, well inside the 1.35 um halo::
+Until the macro stage placed the SRAMs on the tracks, the clock tree stage
+moved every SRAM whose pins stood between tracks down onto the next M4 track,
+together with the vias that join its M4 supply stripes to the M5 straps (132
+per rail on each 1R1W macro). The shifts were 6 to 42 nm, well inside the
+1.35 um halo, and every via stayed on its own stripe::
 
     u_dwell.u_plan0.u_macro moved -36 nm onto the M4 tracks
     u_queue.u_bits0.u_macro moved -6 nm onto the M4 tracks
     u_queue.u_node0.u_macro moved -30 nm onto the M4 tracks
 
-The move does nothing once the macro stage places the macros on the M4 grid
-(y a multiple of 48 nm, or of 2.16 um to stay on the rows as well), which is
-the better place for it. The route stage also refuses SRAM pins that are off
-the tracks before it starts the global route::
+The macro stage now sets each SRAM down onto the tracks itself, so that move
+is gone. The route stage still refuses SRAM pins that are off the tracks
+before it starts the global route::
 
     u_dwell.u_plan0.u_macro: 137 pins lie off the M4 tracks, so the macro must be placed on the track grid
 
@@ -62,26 +62,28 @@ cells for hold repair.
 Results
 -------
 
+The last column is the final layout of run 015, on the placement whose SRAMs
+the macro stage sets on the tracks.
+
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 first route     trial, no       trial, strips   final layout
-                                                       strips          and buffers
+                                                       strips
 =====================================  ==============  ==============  ==============  ==============
 SRAM pins without access               1,723           0               0               0
 router violations                      not routed      651             0               0
-ports without a buffer                 120             120             0               0
-WNS at SS, extracted                                                   +102.9 ps       +82.4 ps
-hold at FF, extracted                                                  +14.1 ps        +12.9 ps
+ports without a buffer (sign-off)      not run         not run         120             0
 global route overflow                  0               0               0               0
 =====================================  ==============  ==============  ==============  ==============
 
 The trial's partial sign-off read setup +143.3 ps and hold +10.0 ps, against
-+136.7 and +10.7 from our own extraction of the same layout before the port
-buffers, and the clocks passed with a skew of 48 ps, a port skew of 39.7 ps
-(limit 62.5) and a clock slew of 24.8 ps at TT (limit 60).
++136.7 and +10.7 from our own extraction of the same layout, and the clocks
+passed with a skew of 48 ps, a port skew of 39.7 ps (limit 62.5) and a clock
+slew of 24.8 ps at TT (limit 60). The port buffers then cost the trial 34 ps
+of setup slack (+136.7 to +102.5 ps after the ECO stage).
 
 Not checked
 -----------
 
-The trial layout is not the project's: its macro script was a patched copy.
-The port buffers were checked by the whole sign-off run of the final layout
-(run 015), not on the trial.
+The trial layout is not the project's, because its macro script was a patched
+copy. The port buffers were checked by the whole sign-off run of the final
+layout (run 015), not on the trial.
