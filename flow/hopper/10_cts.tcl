@@ -166,6 +166,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# setup and hold repair
 set_max_fanout $max_fanout [current_design]
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 15
