@@ -18,6 +18,10 @@ cycle numbers are ``clk`` cycles. A transfer on a valid/ready pair happens in
 cycle *t* when both signals are high in *t*, that is, when both are sampled
 high at the rising edge that ends *t*.
 
+Each hopper serves ``FOOTPRINTS`` footprints, numbered from 0. This build has
+``FOOTPRINTS`` = 24, so 192 footprints on the die. Footprint fields stay five
+bits wide, and a value of 24 or more never appears on an output.
+
 
 Clocks
 ------
@@ -223,8 +227,8 @@ Each hopper enqueues the pointers of a descriptor with *m* member footprints in
 ceil(*m* / 2) cycles, for any member set. When a hopper's enqueue is the only
 limit (copies stopped, pools not short), the block accepts on average one
 descriptor every ceil(*m* / 2) cycles once ``bm_ready`` has first fallen.
-Descriptor slots (256 per hopper) and usable pointer nodes (448 per hopper at
-``FOOTPRINTS`` = 32, see ``NODE_FREE``) bound how much can be queued. When a pool
+Descriptor slots (256 per hopper) and usable pointer nodes (464 per hopper at
+the built ``FOOTPRINTS`` of 24, see ``NODE_FREE``) bound how much can be queued. When a pool
 runs out, ``bm_ready`` stays low until copies free enough of it.
 
 
@@ -277,7 +281,7 @@ weight, and the lowest index wins a tie. The weight of footprint *f* is
     weight(*f*) = depth(*f*) + estimate(*f*)
 
 depth(*f*)
-    The number of pointers queued on *f* (0 to 448).
+    The number of pointers queued on *f* (0 to 464).
 estimate(*f*)
     An 8-bit arrival estimate. Each pointer pushed onto *f* adds 1, saturating
     at 255. At every slot start, after the pick has sampled it, the estimate of
@@ -341,8 +345,9 @@ long enough to fill their queues and the top's skid buffers.
 
 A copy can also lose a cycle when allocate needs the same bitmap write port.
 This happens only while one of the hopper's two descriptor banks (slots 0 to 127
-and 128 to 255) is full and the dwell copies descriptors of the other bank that
-still have pending bits after the copy. In that worst case the hopper still
+and 128 to 255) is full and the dwell copies descriptors of the other bank,
+also descriptors whose last copy this is, so unicast traffic can meet it too.
+In that worst case the hopper still
 sends at least one copy and takes at least one descriptor every two cycles.
 
 
@@ -488,9 +493,9 @@ read 0 and ignore writes.
    * - 0x602
      - ``NODE_FREE``
      - ro
-     - 448
+     - 464
      - Pointers that can still be queued: 512 - 2 x ``FOOTPRINTS`` less the
-       pointers queued
+       pointers queued and those of a descriptor accepted but not yet queued
    * - 0x603
      - ``CREDITS``
      - ro
@@ -689,11 +694,11 @@ descriptors, with the load spread evenly over the hopper's footprints. A hopper
 can send one copy per cycle, so this is an eighth of its capacity. The margin
 is needed because a dwell serves only one footprint, so each footprint is picked
 about once every ``FOOTPRINTS`` slots, and the hopper then holds about
-*L* x ``SLOT_CYCLES`` x ``FOOTPRINTS`` / 2 = 1/8 x 64 x 32 / 2 = 128 pointers,
-half of its 256 descriptor slots. For example, groups 0 to 31 are each a member
-of footprint (*g* + 4 *h*) mod 32 in hopper *h*, group 32 is a member of no
-footprint, and each descriptor names group 32 with probability 7/8 and one of
-groups 0 to 31 otherwise.
+*L* x ``SLOT_CYCLES`` x ``FOOTPRINTS`` / 2 = 1/8 x 64 x 24 / 2 = 96 pointers,
+well within its 256 descriptor slots. For example, groups 0 to 23 are each a
+member of footprint (*g* + 4 *h*) mod 24 in hopper *h*, group 24 is a member of
+no footprint, and each descriptor names group 24 with probability 7/8 and one
+of groups 0 to 23 otherwise.
 
 Definitions
 ~~~~~~~~~~~
