@@ -228,8 +228,9 @@ ceil(*m* / 2) cycles, for any member set. When a hopper's enqueue is the only
 limit (copies stopped, pools not short), the block accepts on average one
 descriptor every ceil(*m* / 2) cycles once ``bm_ready`` has first fallen.
 Descriptor slots (256 per hopper) and usable pointer nodes (464 per hopper at
-the built ``FOOTPRINTS`` of 24, see ``NODE_FREE``) bound how much can be queued. When a pool
-runs out, ``bm_ready`` stays low until copies free enough of it.
+the built ``FOOTPRINTS`` of 24, see ``NODE_FREE``) bound how much can be
+queued. When a pool runs out, ``bm_ready`` stays low until copies free enough
+of it.
 
 
 Slots and dwells

@@ -5,9 +5,10 @@ Gossau-BHS is the beam-hopping multicast scheduler of a regenerative payload
 processor, built in ASAP7 with the 7.5-track library for 800 MHz at SS (0.63 V,
 100 C). It contains eight hopper partitions (``bhs_hopper``), one per hopping
 transmitter, and the top logic (``bhs_top``) around them, about 233,000 cells
-at synthesis (206,000 estimated) and 72 SRAM macros in all. The buffer manager hands the top one descriptor per
-cycle, the top broadcasts it to the hoppers, and each hopper queues a pointer on
-every one of its footprints that belongs to the descriptor's multicast group.
+at synthesis (206,000 estimated) and 72 SRAM macros in all. The buffer manager
+hands the top one descriptor per cycle, the top broadcasts it to the hoppers,
+and each hopper queues a pointer on every one of its footprints that belongs
+to the descriptor's multicast group.
 At each dwell a hopper picks one footprint, reports it to the beamformer and
 streams the queued descriptors to its framer.
 
@@ -38,11 +39,11 @@ Ingress
     acceptance (*a* + 1) and broadcasts it through a register at the centre of
     the north strip (*a* + 2) and one register per hopper column (*a* + 3), so
     every hopper sees ``bc_valid`` in *a* + 3. A column register feeds both
-    hoppers of its column (hopper *h* sits in column *h* mod 4). Each hopper returns its member
-    flag four cycles later (*a* + 7). The flags are summed on the way back
-    through a column stage and a centre stage and leave as ``bm_count`` in
-    *a* + 10. ``bm_ready`` is the registered AND of the eight space flags.
-    A space flag that falls at a hopper in cycle *s* reaches ``bm_ready`` in
+    hoppers of its column (hopper *h* sits in column *h* mod 4). Each hopper
+    returns its member flag four cycles later (*a* + 7). The flags are summed
+    on the way back through a column stage and a centre stage and leave as
+    ``bm_count`` in *a* + 10. ``bm_ready`` is the registered AND of the eight
+    space flags. A space flag that falls at a hopper in cycle *s* reaches ``bm_ready`` in
     *s* + 3, so a hopper can still receive six descriptors from *s* on, and it
     keeps room for eight. ``bm_ready`` rises again 3 cycles after the last flag
     has risen.
@@ -119,10 +120,10 @@ built 24, the accepted size nearest the cell estimate of 24,000. At first
 synthesis the hopper came to 31,643 cells at 32 footprints and 27,915 at 24,
 and the current RTL synthesizes to 28,405 (run 005, Hopper at FOOTPRINTS 24).
 That is about 18% over the estimate, because synthesis keeps every register as
-written and the RTL holds the 17-entry ingress FIFO, the footprint lists' heads, tails, candidates
-and successor flags and the free-slot and free-node vectors in flops. The die
-then carries 8 x 24 = 192 footprints. Nothing was added or left out to meet the
-estimate. Its units are:
+written and the RTL holds the 17-entry ingress FIFO, the footprint lists'
+heads, tails, candidates and successor flags and the free-slot and free-node
+vectors in flops. The die then carries 8 x 24 = 192 footprints. Nothing was
+added or left out to meet the estimate. Its units are:
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +239,9 @@ Slot start and pick
      - Slot start at the top's slot unit
    * - *S* + 1
      - ``ss_valid`` at the hopper. Depth, estimate and the allowed mask of the
-       read-ahead plan entry are sampled and the ``FOOTPRINTS`` weights formed. The
-       estimates are halved at the end of the cycle. ``dwell_stop`` ends the
-       copies of the previous dwell
+       read-ahead plan entry are sampled and the ``FOOTPRINTS`` weights
+       formed. The estimates are halved at the end of the cycle.
+       ``dwell_stop`` ends the copies of the previous dwell
    * - *S* + 2
      - Weights compared in groups of eight
    * - *S* + 3
@@ -473,11 +474,11 @@ Port schedule
 
 Bank rule for the bitmap write port. Allocate takes its slot from the bank
 whose write port the copy leaves free in that cycle. When both ports are free
-it takes the bank with more free slots, bank 0 on a tie. When only the bank that the copy writes has a free
-slot, allocate waits one cycle. After one lost cycle, allocate takes the port
-and the copy unit issues no pop in the cycle before, so that no write-back
-falls on it. The worst case is one descriptor and one copy every two cycles
-in that hopper, and only while one bank is full and every copy of the other
+it takes the bank with more free slots, bank 0 on a tie. When only the bank
+that the copy writes has a free slot, allocate waits one cycle. In the cycle
+that it loses, the copy unit issues no pop, and allocate takes the port in the
+next cycle, so no write-back falls on it. The worst case is one descriptor and
+one copy every two cycles in that hopper, and only while one bank is full and every copy of the other
 bank is in its bitmap stage. A copy that empties a bitmap writes nothing,
 because the slot is rewritten by allocate before any reuse, but it still holds
 the port for allocate's choice. We keep the empty test out of allocate's path
