@@ -12,23 +12,29 @@ the floorplan script derives them again whenever that abstract changes.
 Die
 ---
 
-The hopper abstract measures 120.96 x 119.34 um. We keep the planned channel of
-10 um and strips of 16 um north, 6 um south, 20 um west and 6 um east, and place
-every hopper origin on a 0.576 um grid. That grid is the least common multiple of
-the M3, M4, M5, M6 and M7 track pitches (0.036, 0.048 and 0.064 um), so the
-hopper's pins stay on the top's tracks. Rounding the pitches to the grid gives
+The hopper abstract measures 116.64 x 116.64 um (run 016, Top routed on the
+resized hopper). We keep the planned channel of 10 um and strips of 16 um north,
+6 um south, 20 um west and 6 um east, and place every hopper origin on a
+0.576 um grid. That grid is the least common multiple of the M3, M4, M5, M6 and
+M7 track pitches (0.036, 0.048 and 0.064 um), so the hopper's pins stay on the
+top's tracks. Rounding the pitches up to the grid gives
 
 ::
 
-    column pitch = 120.96 + 10 = 130.96 -> 130.752 um  (channel 9.792 um)
-    row pitch    = 119.34 + 10 = 129.34 -> 129.600 um  (channel 10.260 um)
+    column pitch = 116.64 + 10 = 126.64 -> 126.720 um  (channel 10.080 um)
+    row pitch    = 116.64 + 10 = 126.64 -> 126.720 um  (channel 10.080 um)
 
-    width  = 20.160 + 3 x 130.752 + 120.960 + 6     = 539.376 um
-    height =  5.760 + 129.600 + 119.340 + 16        = 270.700 um
+    width  = 20.160 + 3 x 126.720 + 116.640 + 6     = 522.960 um
+    height =  5.760 + 126.720 + 116.640 + 16        = 265.120 um
 
 The die must be a 2:1 rectangle. Twice the height is the larger figure, so the
-height is rounded up to the grid (270.72 um) and the west strip takes the extra
-2.304 um of width. Both channels stay under the 12 um limit.
+height is rounded up to the grid (265.536 um), and the extra 8.112 um of width
+goes to the west strip (27.648 um, on the origin grid) and the east strip
+(6.624 um), for a die of 531.072 x 265.536 um (0.1410 mm2). Both
+channels stay under the 12 um limit. The table below still gives the strip
+sizes and cell counts of the first placement, on a hopper abstract of
+120.96 x 119.34 um (run 006, Top placed on the hopper's views), whose die was
+541.44 x 270.72 um.
 
 =====================  ===========  =========================================
 Item                   Size (um)    Holds
@@ -66,18 +72,18 @@ Hopper placement
 Each hopper is found by the ``copy_valid`` port that its own ``copy_valid`` pin
 drives, so hopper *h* always lands in column *h* mod 4.
 
-======  ===============  ======  ======
-Hopper  Origin (um)      Row     Column
-======  ===============  ======  ======
-0       22.464, 135.360  north   0
-1       153.216, 135.360 north   1
-2       283.968, 135.360 north   2
-3       414.720, 135.360 north   3
-4       22.464, 5.760    south   0
-5       153.216, 5.760   south   1
-6       283.968, 5.760   south   2
-7       414.720, 5.760   south   3
-======  ===============  ======  ======
+======  =================  ======  ======
+Hopper  Origin (um)        Row     Column
+======  =================  ======  ======
+0       27.648, 132.480    north   0
+1       154.368, 132.480   north   1
+2       281.088, 132.480   north   2
+3       407.808, 132.480   north   3
+4       27.648, 5.760      south   0
+5       154.368, 5.760     south   1
+6       281.088, 5.760     south   2
+7       407.808, 5.760     south   3
+======  =================  ======  ======
 
 The south row's broadcast, register and release wires cross the north row on
 M7, and the north row's copy and beamformer wires cross the south row on M7.
