@@ -60,7 +60,18 @@
     "seconds": 40,
     "instance": "dut.g_hopper[0].u_hopper",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=exhaust",
+      "+test=broadcast",
+      "+test=backpressure",
+      "+test=bank_stress",
+      "+test=late_credit",
+      "+test=slot_restart",
+      "+test=footprint_mask"
     ]
   },
   "spec": "doc/spec.rst",
