@@ -68,7 +68,10 @@ macros passed. None of the failing items comes from the layout stages:
   twice the drop. The cure lies in the grid over the bitmap macros.
 * ``gatesim``: ``bhs_top_release.sv:86: Assertion failed in
   bhs_tb.dut.u_release.g_skid[0]`` at 1 ns, from seed 1, on the synthesized
-  netlist as well as the final one, so the layout does not cause it.
+  netlist as well as the final one, so the layout does not cause it. Once
+  the RTL's assertions waited for the first reset, a run of ``--only gatesim``
+  on the same final layout passed both items (``PASS  gatesim  2 of 2 items
+  passed``, 12 minutes).
 * ``mutants``: 16 of 30 caught (at least 85% needed), 13 of 20 in control.
 * ``structure``: ``rb_wdata[24]`` to ``rb_wdata[31]`` are unread at
   FOOTPRINTS 24 and are not listed under ``[[allow]]``.
