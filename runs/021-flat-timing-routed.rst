@@ -55,3 +55,10 @@ Not done: the misses are listed as open. The next layout round should time the
 copy outputs of the north row with the flat arrival (one more repeater stage
 in the channel, or budgets that the hopper's views carry), and give the
 ``bm_desc`` input registers hold margin against the die's mean arrival.
+
+SLVT share
+----------
+
+The own check ``slvt-share`` ran on the same final layouts::
+
+    slvt-share: SLVT share bhs_hopper 1.5%, bhs_top 10.8%, die 2.0% (limit 35%) PASS

@@ -1,0 +1,154 @@
+Runs
+====
+
+Each row is a run that decided something. Its record, named by the run number,
+gives the failing paths or report lines, the diagnosis, the fix that followed,
+and what was not checked. Timing is at SS with 5% OCV (10% on the typical-only
+SRAM views) and 40 ps of setup uncertainty, hold at FF. Figures that pass
+through the SRAMs rest on their typical-only views and are estimates. A dash
+means the run did not measure the figure. DRC counts markers outside the rules
+that stock ASAP7 blocks break too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 16 9 8 9 9 8 9
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - Hopper outline from the first synthesis (32 footprints)
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 118.8 x 117.2 core
+   * - 002
+     - Hopper placed at SS (32 footprints)
+     - detailed placement
+     - +145.6
+     - 0
+     - -5.6 (ideal clocks)
+     - 0
+     - \-
+     - 8,578
+   * - 003
+     - Hopper scan inputs open before stitching
+     - scan stitching
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 004
+     - Hopper grid pitch and the drop beside the 1R1W pins
+     - power grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 005
+     - Hopper at FOOTPRINTS 24 (outline 114.48 um core)
+     - detailed placement
+     - +135.3
+     - 0
+     - -5.3 (ideal clocks)
+     - 0
+     - \-
+     - 8,133
+   * - 005
+     - Top bump pitch and strap widths
+     - power grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 006
+     - Top placed on the hopper's placed views
+     - detailed placement
+     - +125.8
+     - 0
+     - +15.3 (ideal clocks)
+     - 2 edges (trial route)
+     - \-
+     - 1,570 (cells)
+   * - 013
+     - Hopper clock tree and the SRAM clock pins
+     - clock tree
+     - +100.5 (estimated wires)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 014
+     - Hopper routing, SRAM pin access and port buffers
+     - detailed route
+     - +82.4
+     - 0
+     - +12.9
+     - 0
+     - 0 router
+     - \-
+   * - 015
+     - Hopper final layout and whole sign-off
+     - GDS, whole sign-off
+     - +160.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,505 (cells)
+   * - 015
+     - Top clock tree and routing, first pass
+     - detailed route
+     - see record
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - 016
+     - Top routed on the resized hopper
+     - GDS
+     - +60.5
+     - 0
+     - +11.4
+     - 0
+     - 0 router
+     - 2,055 (cells)
+   * - 017
+     - Whole sign-off of the routed top (stopped in DRC)
+     - sign-off, incomplete
+     - +43.5
+     - 0
+     - +13.2
+     - 0
+     - 2,598 in 81 of 292 windows
+     - \-
+   * - 021
+     - Flat timing and clock tree of the routed die
+     - own checks
+     - -31.0
+     - -54.1
+     - -18.9
+     - \-
+     - \-
+     - \-
+
+Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
+power after clock gating, the mutants and the coverage. Their figures are in the
+README's table of targets.
