@@ -83,8 +83,9 @@ Open:
   the hopper's synchronous reset arrived), mutants (the hopper was tested by
   the workload run alone) and structure (unread `rb_wdata[31:24]`). Each has
   been answered since (assertions wait for the first reset, all twelve runs,
-  an `[[allow]]` entry with its reason), and the next whole run must confirm
-  it. The top's whole run also failed crossings (entries added, and the check
+  an `[[allow]]` entry with its reason). A separate `--only gatesim` run on
+  the same hopper layout passed after the assertion change. The next whole run
+  must confirm the rest. The top's whole run also failed crossings (entries added, and the check
   now passes on its own) and gatesim (the same assertion).
 * The idle-power figure must be measured again on the routed netlists.
 * RTL freeze is not declared yet. The outline that the 50% utilization gives is
