@@ -29,4 +29,17 @@ SIM = poppy sim
 # $(call equivalence,top,RTL files,netlist,work folder,hints folder)
 equivalence = THREADS=$(THREADS) tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5)
 
+# one-line summaries of a tool log: $(call synth_summary,log), $(call route_summary,log)
+synth_summary = grep -h "FLOW-040" $(1)
+route_summary = grep -h "GRT-9011\|GRT-9038" $(1) | tail -2
+
+# the installed tools that the flow calls
+INSTALLED_TOOLS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for command in $(INSTALLED_TOOLS); do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+
 endif
