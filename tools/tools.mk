@@ -36,10 +36,14 @@ route_summary = grep -h "GRT-9011\|GRT-9038" $(1) | tail -2
 # the installed tools that the flow calls
 INSTALLED_TOOLS := gatesyn laypnr poppy eqcheck
 
+TOOLS_PREVIOUS_GOAL := $(.DEFAULT_GOAL)
+
 .PHONY: tools-check
 tools-check:
 	@for command in $(INSTALLED_TOOLS); do \
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
+
+.DEFAULT_GOAL := $(TOOLS_PREVIOUS_GOAL)
 
 endif
