@@ -32,7 +32,7 @@ $(HOPPER_BUILD)/synth.v: $(HOPPER_BUILD)/synth.key
 	@mkdir -p $(HOPPER_BUILD)/logs
 	$(call synthesize,bhs_hopper,$(HOPPER_RTL),$(HOPPER_SDC),$(HOPPER_BUILD)) > $(HOPPER_BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(HOPPER_BUILD)/logs/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(HOPPER_BUILD)/logs/synth.log
+	@$(call synth_summary,$(HOPPER_BUILD)/logs/synth.log)
 
 # layout stages: database, script, database it starts from
 HOPPER_STAGES := \

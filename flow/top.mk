@@ -43,7 +43,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 	SYNTH_EXTRA_LIBS=$(HOPPER_VIEWS)/bhs_hopper_ss.lib \
 	  $(call synthesize,bhs_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)) > $(TOP_BUILD)/logs/synth.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(TOP_BUILD)/logs/synth.log
+	@$(call synth_summary,$(TOP_BUILD)/logs/synth.log)
 
 # layout stages: database and script, database it starts from
 TOP_STAGES := \
@@ -83,7 +83,7 @@ top-ir: $(TOP_BUILD)/8_place.odb
 top-congestion: $(TOP_BUILD)/8_place.odb
 	$(top_env) $(PNR) flow/top/congestion.tcl > $(TOP_BUILD)/logs/congestion.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/logs/congestion.log; exit 1; }
-	@grep -h "GRT-9011\|GRT-9038" $(TOP_BUILD)/logs/congestion.log | tail -2
+	@$(call route_summary,$(TOP_BUILD)/logs/congestion.log)
 
 # layout picture
 top-picture: $(TOP_BUILD)/8_place.odb
