@@ -109,7 +109,7 @@ coverage, the hopper flow through global placement with its floorplan and scan
 check (and that check on damaged layouts), equivalence of the stitched hopper
 netlist with the RTL, early sign-off of both placed levels, the scan shift
 through every chain and the four-state reset check, and ends with a line
-`N passed, N failed`. It takes about 25 minutes on this machine.
+`N passed, N failed`. It takes about 30 minutes on this machine.
 
 Other targets:
 
