@@ -344,12 +344,14 @@ cycle for the whole die, so this happens while ``rel_ready`` has been held low,
 or when the eight hoppers together free descriptors faster than one a cycle for
 long enough to fill their queues and the top's skid buffers.
 
-A copy can also lose a cycle when allocate needs the same bitmap write port.
-This happens only while one of the hopper's two descriptor banks (slots 0 to 127
-and 128 to 255) is full and the dwell copies descriptors of the other bank,
-also descriptors whose last copy this is, so unicast traffic can meet it too.
-In that worst case the hopper still
-sends at least one copy and takes at least one descriptor every two cycles.
+Copies never wait for a descriptor that is being stored. Each of the hopper's
+two descriptor banks (slots 0 to 127 and 128 to 255) has one pending-bitmap
+write port, which the copies' write-backs use first. While one bank is full and
+the dwell copies descriptors of the other bank in every cycle, a new descriptor
+waits in the hopper until that port has a free cycle, which is at the latest
+when the dwell stops copying that bank. During the wait the hopper takes no
+descriptor, so ``bm_ready`` can fall for the die, and the copies go on at one
+a cycle.
 
 
 Release tokens
@@ -582,8 +584,16 @@ unknown.
 After ``rst_n`` rises, ``bm_ready`` rises within 32 cycles. We call the first
 cycle with ``bm_ready`` high *R*. From *R* on every part of the core domain is
 out of reset, so a descriptor offered in every cycle is first accepted in *R*,
-and credit pulses, ``rel_ready`` and ``slot_sync`` count from *R* on. The
-testbench sends no credit pulse between the rise of ``rst_n`` and *R*.
+and credit pulses, ``rel_ready`` and ``slot_sync`` count from *R* on. A
+hopper holds no credit at *R*, and a credit pulse sent before *R* may be lost.
+
+A framer can't see *R*, so its rule counts from the pin. While ``rst_n`` is
+low, a framer drops every copy in flight and frees all its buffer places. It
+sends no ``copy_credit`` pulse in the 32 cycles after ``rst_n`` rises, and
+then returns one credit for each free buffer place. After that it returns one
+credit for each copy that it receives. The buffer manager likewise treats every
+descriptor that it offered before the reset as dropped (see `Core reset
+alone`_), so it expects no token for it.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
