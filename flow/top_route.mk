@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/common/clocked.tcl flow/top/clocked.tcl
 TOP_KLAYOUT_ID := $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
 
-.PHONY: top-cts top-route top-final top-gds top-final-picture top-timing top-signoff
+.PHONY: top-cts top-route top-final top-gds top-final-picture top-timing top-signoff top-views handoff
 
 # layout stages: database and the database it starts from
 TOP_ROUTE_STAGES := 9_cts:8_place 10_route:9_cts 11_fill:10_route 12_eco:11_fill
@@ -71,5 +71,47 @@ top-timing: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
 	signoff run signoff/bhs_top.toml -j $(TOP_THREADS) --only slack,clocks,electrical \
 	  --out $(TOP_BUILD)/so_timing > $(TOP_BUILD)/so_timing.log
 
+# The whole run's DRC windows take one core each, so it gets every core that the machine can spare, and records
+# its figures in runs/signoff.csv.
+TOP_SIGNOFF_THREADS ?= 12
+
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
-	signoff run signoff/bhs_top.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/so_full > $(TOP_BUILD)/so_full.log
+	signoff run signoff/bhs_top.toml -j $(TOP_SIGNOFF_THREADS) --record --out $(TOP_BUILD)/so_full \
+	  > $(TOP_BUILD)/so_full.log
+
+# Abstract LEF and Liberty of the routed top, one corner a session, from the SDC without driving cells
+$(TOP_BUILD)/views.key: $(TOP_BUILD)/final.odb flow/top/views.tcl $(TOP_ROUTE_SETTINGS) $(TOP_VIEWS) \
+  $(HOPPER_VIEWS)/bhs_hopper_tt.lib FORCE
+	$(call top_key,$(TOP_BUILD)/final.odb flow/top/views.tcl $(TOP_ROUTE_SETTINGS) $(TOP_VIEWS) \
+	  $(HOPPER_VIEWS)/bhs_hopper_tt.lib $(wildcard $(PNR_HOOK)),$(PNR_ID))
+
+$(TOP_BUILD)/views/bhs_top.lef: $(TOP_BUILD)/views.key
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/views
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_BUILD)/views/bhs_top_views.sdc
+	for corner in SS TT FF; do \
+	  $(top_env) VIEW_CORNER=$$corner SDC_FILE=$(TOP_BUILD)/views/bhs_top_views.sdc \
+	    $(PNR) flow/top/views.tcl > $(TOP_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { rm -f $@; tail -30 $(TOP_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+top-views: $(TOP_BUILD)/views/bhs_top.lef
+
+# Hand-off views of both levels for chip integration: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF,
+# the final netlist and the functional constraints
+HANDOFF := build/handoff
+
+handoff: $(TOP_BUILD)/views/bhs_top.lef $(TOP_BUILD)/final.gds $(HOPPER_FINAL)/final.gds \
+  $(HOPPER_VIEWS)/bhs_hopper.lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bhs_top $(HANDOFF)/bhs_hopper
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/bhs_top/bhs_top.gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/bhs_top/bhs_top.v
+	cp $(TOP_SDC) $(HANDOFF)/bhs_top/bhs_top.sdc
+	cp $(TOP_BUILD)/views/bhs_top.lef $(TOP_BUILD)/views/bhs_top_*.lib $(TOP_BUILD)/views/bhs_top_*.spef \
+	  $(HANDOFF)/bhs_top/
+	cp $(HOPPER_FINAL)/final.gds $(HANDOFF)/bhs_hopper/bhs_hopper.gds
+	cp $(HOPPER_FINAL)/final.v $(HANDOFF)/bhs_hopper/bhs_hopper.v
+	cp $(HOPPER_SDC) $(HANDOFF)/bhs_hopper/bhs_hopper.sdc
+	cp $(HOPPER_VIEWS)/bhs_hopper.lef $(HOPPER_VIEWS)/bhs_hopper_*.lib $(HOPPER_VIEWS)/bhs_hopper_*.spef \
+	  $(HANDOFF)/bhs_hopper/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@ls -l $(HANDOFF)/*
