@@ -752,9 +752,24 @@ slots. It is 0 while the footprint's list is empty, grows by one at every slot
 start while the list is not empty (after the pick has sampled it) and saturates
 at 255. Each pointer records the number of slot starts since reset, modulo 256,
 when it is pushed. When a pointer is copied and the list stays non-empty, the
-age is reloaded with the slot count less the new head's record, modulo 256,
-except that an age of 255 stays at 255. A footprint whose age exceeds
-``AGE_THRESHOLD`` is boosted, and the weight becomes
+age is reloaded with the time that the new head has waited, in slots, and
+saturates at 255. That time is the slot count less the new head's record,
+modulo 256, unless the head was pushed 256 or more slot starts ago.
+
+To tell the two apart, each hopper keeps two counts per footprint: the queued
+pointers pushed before the slot count last wrapped from 255 to 0, and those
+pushed before the wrap ahead of that one. At each wrap the second count takes
+the first's value and the first takes the list's depth. Each copy lowers each
+non-zero count by one, since the copied pointer is the oldest in the list. After
+a copy, the new head has waited 256 slots or more when the second count is
+non-zero, or when only the first is non-zero and the slot count is not below the
+head's record. For example, with a threshold of 100, a head that waited 300
+slots is copied and the next head was pushed 2 slots ago. Its age is reloaded
+as 2, so the footprint loses its boost at once. An age that stayed at 255
+would have boosted the footprint until its list emptied.
+
+A footprint whose age exceeds ``AGE_THRESHOLD`` is boosted, and the weight
+becomes
 
     weight(*f*) = depth(*f*) + estimate(*f*) + (age(*f*) > ``AGE_THRESHOLD`` ? ``AGE_BOOST`` : 0)
 
