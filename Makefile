@@ -21,6 +21,7 @@ help:
 	@echo "make hopper-place  hopper from synthesis to detailed placement"
 	@echo "make top-place     top from synthesis to detailed placement"
 	@echo "make signoff       both levels from a clean checkout to GDS, the sign-off command at each, and the own checks"
+	@echo "make handoff       GDS, LEF, Liberty, SPEF, netlist and constraints of both levels in build/handoff"
 
 # RTL and bench, as the sign-off command judges them
 function-top:
@@ -57,6 +58,7 @@ check:
 	@scripts/run_checks.sh $(CHECKS)
 
 # Every level to GDS, the sign-off command on the hopper and then the top, whose
-# levels check reads the hopper's report, and the project's own checks.
+# levels check reads the hopper's report, the project's own checks (the hopper's
+# utilization among the floorplan checks) and the hand-off views.
 signoff:
-	@scripts/run_checks.sh hopper-signoff top-signoff own-checks
+	@scripts/run_checks.sh hopper-signoff top-signoff hopper-check own-checks handoff
