@@ -3,7 +3,7 @@
 // A descriptor from ingress waits in one register until a slot, nodes for its members and the enqueue stage are
 // free. It then takes a slot from a bank whose bitmap write port the copy engine leaves free this cycle, the bank
 // with more free slots if both qualify, and writes the descriptor and its initial pending bitmap in that cycle.
-// When the only bank with a free slot has its port taken by a copy write-back, the copy engine holds one cycle.
+// Copy write-backs own their port, so while the only bank with a free slot is being copied we keep waiting.
 module bhs_hop_alloc
   import bhs_pkg::*;
 (
@@ -18,8 +18,6 @@ module bhs_hop_alloc
   input  logic [1:0]        port_busy,
   input  logic [9:0]        node_free,
   input  logic              enqueue_ready,
-  input  logic              enqueue_ready_soon,
-  output logic              copy_hold,
 
   input  logic              slot_free_valid,
   input  logic [SLOT_W-1:0] slot_free,
@@ -107,10 +105,6 @@ module bhs_hop_alloc
   assign bank = (usable == 2'b11) ? (slot_count[1] > slot_count[0]) : usable[1];
   assign nodes_ok = node_free >= 10'(held_count);
   assign granted = held_valid && nodes_ok && enqueue_ready && usable != 2'b00;
-
-  // The hold takes a register-only superset of enqueue_ready, because it steers the copy engine's pointer chase.
-  // It can hold a copy for nothing only while a node pool has run dry.
-  assign copy_hold = held_valid && nodes_ok && enqueue_ready_soon && usable == 2'b00 && pick_valid != 2'b00;
 
   assign take[0] = granted && !bank;
   assign take[1] = granted && bank;

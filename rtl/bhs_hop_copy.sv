@@ -49,7 +49,6 @@ module bhs_hop_copy
   output logic [63:0]              writeback_mask,
 
   input  logic                     credit_available,
-  input  logic                     hold,
   input  logic [RELEASE_DEPTH_W:0] queue_count,
 
   output logic                     node_free_valid,
@@ -113,7 +112,7 @@ module bhs_hop_copy
   // room for the copy issued now and those in the bitmap and release stages
   assign room = queue_count + (RELEASE_DEPTH_W+1)'(bitmap_valid) + (RELEASE_DEPTH_W+1)'(release_valid)
                 < (RELEASE_DEPTH_W+1)'(RELEASE_DEPTH);
-  assign issue = active && !dwell_start && !dwell_stop && look_valid && credit_available && room && !hold;
+  assign issue = active && !dwell_start && !dwell_stop && look_valid && credit_available && room;
 
   // Node read: new dwell head, successor, or head after the list ran dry. The depth flags count a node from the
   // cycle after its write, so every node read here has been written since reset.

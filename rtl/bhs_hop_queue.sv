@@ -55,7 +55,6 @@ module bhs_hop_queue
   // allocate
   logic alloc_waiting;
   logic alloc_busy;
-  logic copy_hold;
   logic granted;
   logic [SLOT_W-1:0] granted_slot;
   logic [31:0] granted_mask;
@@ -70,7 +69,6 @@ module bhs_hop_queue
 
   // enqueue and lists
   logic enqueue_ready;
-  logic enqueue_ready_soon;
   logic enqueue_busy;
   logic [1:0] push_valid;
   logic [1:0][FOOTPRINT_W-1:0] push_footprint;
@@ -177,8 +175,6 @@ module bhs_hop_queue
     .port_busy         (port_busy),
     .node_free         (node_free),
     .enqueue_ready     (enqueue_ready),
-    .enqueue_ready_soon (enqueue_ready_soon),
-    .copy_hold         (copy_hold),
     .slot_free_valid   (release_valid),
     .slot_free         (release_slot),
     .desc_write_en     (desc_write_en),
@@ -205,7 +201,7 @@ module bhs_hop_queue
     .load_mask      (granted_mask),
     .load_count     (granted_count),
     .ready          (enqueue_ready),
-    .ready_soon     (enqueue_ready_soon),
+    .ready_soon     (),
     .bank_ready     (bank_ready),
     .prefer_one     (prefer_one),
     .push_valid     (push_valid),
@@ -293,7 +289,6 @@ module bhs_hop_queue
     .writeback_data   (writeback_data),
     .writeback_mask   (writeback_mask),
     .credit_available (credit_available),
-    .hold             (copy_hold),
     .queue_count      (queue_count),
     .node_free_valid  (node_free_valid),
     .node_free        (node_free_index),
@@ -426,6 +421,16 @@ module bhs_hop_queue
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert ((port_busy & alloc_bitmap_en) == 2'b00);
+    end
+  end
+
+  // A waiting descriptor must never cost a copy cycle. With a head, a credit and room for every token in flight,
+  // the copy engine pops whatever allocate does.
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
+      assert (!(pop_pending && !dwell_start && !dwell_stop && credit_available && !pop_valid
+                && queue_count + (RELEASE_DEPTH_W+1)'(port_busy != 2'b00) + (RELEASE_DEPTH_W+1)'(release_valid)
+                   < (RELEASE_DEPTH_W+1)'(1 << RELEASE_DEPTH_W)));
     end
   end
 
