@@ -44,6 +44,7 @@ set pin_layer_vertical M5
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_bitmap_m5 {-width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5}
 
 # taps
 set tap_distance 25

@@ -33,8 +33,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: their M4 supply stripes meet the M5 straps that cross them
-define_pdn_grid -name sram -macro -cells $macro_names -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The bitmap SRAMs draw as much as the 128x64 ones through half the M4
+# stripes, so they get M5 straps of their own at a finer pitch, joined to the
+# M6 straps above.
+define_pdn_grid -name bitmap -macro -cells {fakeregfile_64x64} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid bitmap -layer M5 {*}$strap_bitmap_m5
+add_pdn_connect -grid bitmap -layers {M4 M5}
+add_pdn_connect -grid bitmap -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
