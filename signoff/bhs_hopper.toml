@@ -5,11 +5,12 @@ design = "designs/bhs_hopper.json"
 
 [vars]
 rev = "base"
+hopper_build = "build/hopper"
 
 [files]
-synth = "build/hopper/synth.v"
-def = "build/hopper/final.def"
-gds = "build/hopper/final.gds"
+synth = "$hopper_build/synth.v"
+def = "$hopper_build/final.def"
+gds = "$hopper_build/final.gds"
 
 [[mode]]
 name = "func"

@@ -5,12 +5,14 @@ design = "designs/bhs_top.json"
 
 [vars]
 rev = "base"
+hopper_build = "build/hopper"
 hopper_views = "build/hopper/views_final"
+top_build = "build/top"
 
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -37,9 +39,9 @@ output_ns = [0.0, 2.5]
 [[macro]]
 name = "bhs_hopper"
 lef = "$hopper_views/bhs_hopper.lef"
-gds = "build/hopper/final.gds"
+gds = "$hopper_build/final.gds"
 lib = { slow = "$hopper_views/bhs_hopper_ss.lib", typical = "$hopper_views/bhs_hopper_tt.lib", fast = "$hopper_views/bhs_hopper_ff.lib" }
-report = "build/hopper/so_full/report.json"
+report = "$hopper_build/so_full/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -65,7 +67,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[rebuilt]]
 committed = "signoff/bhs_top.bumps.toml"
-built = "build/top/bumps.toml"
+built = "$top_build/bumps.toml"
 
 # register port crossing: four-phase levels through two-stage synchronizers
 [[crossing]]
