@@ -121,24 +121,47 @@ slvt-share-fault:
 # flat timing of the routed levels, both modes at SS and FF
 FLAT_TOP_NETLIST ?= $(call newest,$(TOP_BUILD),v)
 FLAT_HOPPER_NETLIST ?= $(call newest,$(HOPPER_BUILD),v)
-TOP_SPEF ?= $(TOP_BUILD)/final.spef $(TOP_BUILD)/so_full/parasitics/CORNER.spef $(TOP_BUILD)/signoff/parasitics/CORNER.spef build/signoff/bhs_top/parasitics/CORNER.spef
-HOPPER_SPEF ?= $(HOPPER_BUILD)/final.spef $(HOPPER_BUILD)/so_full/parasitics/CORNER.spef $(HOPPER_BUILD)/signoff/parasitics/CORNER.spef \
-  build/signoff/bhs_hopper/parasitics/CORNER.spef
+FLAT_CORNERS ?= SS FF
+
+# The extraction of each level's whole sign-off run comes first, so that flat
+# timing and the top's sign-off read the same wires. The router's own SPEF is
+# the last resort.
+TOP_SPEF ?= $(TOP_BUILD)/so_full/parasitics/CORNER.spef $(TOP_BUILD)/signoff/parasitics/CORNER.spef \
+  build/signoff/bhs_top/parasitics/CORNER.spef $(TOP_BUILD)/final.spef
+HOPPER_SPEF ?= $(HOPPER_BUILD)/so_full/parasitics/CORNER.spef $(HOPPER_BUILD)/signoff/parasitics/CORNER.spef \
+  build/signoff/bhs_hopper/parasitics/CORNER.spef $(HOPPER_BUILD)/final.spef
 
 flat_env = THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   HOPPER_NETLIST=$(FLAT_HOPPER_NETLIST) TOP_SPEF="$(TOP_SPEF)" HOPPER_SPEF="$(HOPPER_SPEF)"
 
-# $(call flat_timing,report folder,more settings)
-flat_timing = $(call tool_check,flat-timing,$(flat_env) $(2) CORNERS="SS FF" SDC_FUNC=constraints/bhs_top_func.sdc \
-  SDC_SHIFT=constraints/bhs_top_shift.sdc REPORTS=$(1) $(CHECK_STA) scripts/flat_timing.tcl,$(1)/timing.log)
+# One session a corner, as in sign-off, because each corner's port budgets
+# count from that corner's own mean arrival. The verdict reads every
+# corner's result line from the log.
+# $(call flat_timing,report folder,more settings,corners if not FLAT_CORNERS)
+flat_timing = $(call tool_check,flat-timing,( $(foreach corner,$(or $(3),$(FLAT_CORNERS)),$(flat_env) $(2) CORNERS=$(corner) \
+  SDC_FUNC=constraints/bhs_top_func.sdc SDC_SHIFT=constraints/bhs_top_shift.sdc REPORTS=$(1) \
+  $(CHECK_STA) scripts/flat_timing.tcl;) python3 scripts/flat_verdict.py $(1)/timing.log $(or $(3),$(FLAT_CORNERS)) ),$(1)/timing.log)
 
 flat-timing:
 	@$(call flat_timing,$(CHECKS_BUILD)/flat_timing)
 
-# The routed levels with no parasitics at all must be refused.
+# Two damaged inputs must be refused: the routed levels with no parasitics at
+# all, and a hopper SPEF that lacks one loaded net (the QN net of a copy
+# descriptor flop), at SS alone.
+FAULT_NET := _00839_
+FAULT_SPEF := $(CHECKS_BUILD)/fault/hopper_SS.spef
+
 flat-timing-fault:
 	$(call expect_failure,$(call flat_timing,$(CHECKS_BUILD)/fault/flat_timing,TOP_SPEF=none HOPPER_SPEF=none),\
 	  $(CHECKS_BUILD)/fault/flat_timing.log)
+	@mkdir -p $(CHECKS_BUILD)/fault
+	awk -v net='$(FAULT_NET)' '$$2 == net && /^\*[0-9]+ / { index_name = $$1 } \
+	  index_name != "" && $$1 == "*D_NET" && $$2 == index_name { skipping = 1; removed = 1 } \
+	  !skipping { print } skipping && $$1 == "*END" { skipping = 0 } \
+	  END { if (!removed) { print "no net " net " to remove" > "/dev/stderr"; exit 1 } }' \
+	  $(firstword $(wildcard $(subst CORNER,SS,$(HOPPER_SPEF)))) > $(FAULT_SPEF)
+	$(call expect_failure,$(call flat_timing,$(CHECKS_BUILD)/fault/flat_timing_net,\
+	  HOPPER_SPEF=$(FAULT_SPEF:_SS.spef=_CORNER.spef),SS),$(CHECKS_BUILD)/fault/flat_timing_net.log)
 
 # clock insertion and skew of the routed levels at SS, and clock-gate levels inside the hoppers
 # $(call clock_tree,report folder,more settings)

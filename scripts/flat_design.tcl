@@ -87,6 +87,100 @@ proc link_flat {} {
   return $hoppers
 }
 
+# Port budgets count from the mean clock arrival of the registers, and the
+# top's sign-off, which sees each hopper as a block, takes that mean over the
+# top's own registers. The hoppers' flops are hidden from all_registers while
+# the SDC is read, so the flat session picks the same reference pin. Returns
+# the mean arrival and the reference pin of each clock named.
+proc read_top_sdc {file hoppers {clocks {}}} {
+  set ::flat_hoppers [lmap hopper $hoppers { string cat [get_full_name $hopper] / }]
+  set ::flat_hidden 0
+  rename ::all_registers ::all_die_registers
+  proc ::all_registers {args} {
+    set kept {}
+    foreach pin [::all_die_registers {*}$args] {
+      set name [get_full_name $pin]
+      set inside 0
+      foreach prefix $::flat_hoppers {
+        if {[string equal -length [string length $prefix] $prefix $name]} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        incr ::flat_hidden
+      } else {
+        lappend kept $pin
+      }
+    }
+    return $kept
+  }
+  set failed [catch {
+    read_sdc $file
+    set means {}
+    foreach clock $clocks {
+      set pin [lindex [at_mean_arrival $clock] end]
+      dict set means $clock [list [mean_clock_arrival $clock] [get_full_name $pin]]
+    }
+  } message options]
+  rename ::all_registers {}
+  rename ::all_die_registers ::all_registers
+  if {$failed} {
+    return -options $options $message
+  }
+  if {$::flat_hidden == 0} {
+    error "no hopper flop was left out of the mean clock arrival while $file was read"
+  }
+  return $means
+}
+
+# Drivers without parasitics, from the timer's annotation report. A driver
+# whose net reaches no other pin (an unread SRAM output bit, an adder's spare
+# carry) has nothing to annotate. Returns the loaded ones and the count of the
+# others, and fails on a line it can't read.
+proc unannotated_drivers {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set total ""
+  set partial ""
+  set loaded {}
+  set idle 0
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[regexp {^Found (\d+) unannotated drivers} $name -> total]} {
+      continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "annotation report: can't read the line '$name'"
+    }
+    set others [expr {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] - 1}]
+    if {$others > 0} {
+      lappend loaded [get_full_name $pin]
+    } else {
+      incr idle
+    }
+  }
+  if {$total eq "" || $partial eq ""} {
+    error "annotation report: no count of unannotated drivers in $file"
+  }
+  if {$total != [llength $loaded] + $idle} {
+    error "annotation report: $total unannotated drivers counted, [expr {[llength $loaded] + $idle}] listed"
+  }
+  return [list $loaded $idle $partial]
+}
+
 # The SRAMs have typical views only, so they get the hopper's 10% derate,
 # which the top's SDC has no macro to name.
 proc derate_macros {} {
