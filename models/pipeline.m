@@ -92,7 +92,6 @@ var
   -- checker state
   pending: array [Slot] of Mask;
   shadow: array [Footprint] of ShadowList;
-  starved: 0..1;
 
 -- addressing
 
@@ -395,7 +394,6 @@ begin
   undefine wb_slot;
   undefine wb_footprint;
   undefine wb_data;
-  starved := 0;
 end;
 
 -- One firing is one clock cycle. The rule parameters are the inputs of the
@@ -424,7 +422,8 @@ var
   allocate_valid: boolean;
   allocate_bank: Bank;
   allocate_slot: Slot;
-  blocked: boolean;
+  port_busy: array [Bank] of boolean;
+  usable: array [Bank] of boolean;
 
   -- copy
   issue: boolean;
@@ -478,43 +477,39 @@ begin
     enq_done := MaskEmpty(remaining);
   end;
 
-  -- allocate picks a bank and may lose the cycle to the copy write-back
+  -- allocate needs a bank with a free slot and a free write port, or waits
   -- The port counts as busy for any copy in the bitmap stage, even one that
-  -- empties, so the empty test stays out of allocate and the copy hold.
+  -- empties, so the empty test stays out of allocate.
+  for b: Bank do
+    port_busy[b] := false;
+  end;
+  if wb_valid then
+    port_busy[SlotBank(wb_slot)] := true;
+  end;
   allocate_valid := false;
-  blocked := false;
   if in_valid & (!enq_valid | enq_done) then
     for b: Bank do
       free_slots[b] := FreeSlots(b);
+      usable[b] := free_slots[b] > 0 & !port_busy[b];
     end;
-    if free_slots[0] + free_slots[1] > 0 then
-      if wb_valid then
-        if free_slots[1 - SlotBank(wb_slot)] > 0 then
-          allocate_bank := 1 - SlotBank(wb_slot);
-          allocate_valid := true;
-        else
-          blocked := true;
-        end;
+    if usable[0] & usable[1] then
+      if free_slots[1] > free_slots[0] then
+        allocate_bank := 1;
       else
-        if free_slots[1] > free_slots[0] then
-          allocate_bank := 1;
-        else
-          allocate_bank := 0;
-        end;
-        allocate_valid := true;
+        allocate_bank := 0;
       end;
+      allocate_valid := true;
+    elsif usable[0] | usable[1] then
+      if usable[1] then
+        allocate_bank := 1;
+      else
+        allocate_bank := 0;
+      end;
+      allocate_valid := true;
     end;
   end;
   if allocate_valid then
     allocate_slot := LowestFreeSlot(allocate_bank);
-  end;
-  if blocked then
-    if starved = 1 then
-      error "allocate starved for two cycles by the copy write-back";
-    end;
-    starved := 1;
-  else
-    starved := 0;
   end;
 
   -- dwell change
@@ -523,9 +518,9 @@ begin
     dwell_gap := DWELL_GAP;
   end;
 
-  -- copy issue holds for one cycle while allocate waits for the port
+  -- copy issue
   f := dwell_footprint;
-  issue := dwell_gap = 0 & issue_enable & footprint[f].depth > 0 & !blocked;
+  issue := dwell_gap = 0 & issue_enable & footprint[f].depth > 0;
   if issue then
     if isundefined(footprint[f].head.bank) | isundefined(footprint[f].head_slot) then
       error "pop of a footprint whose head is not known";
@@ -544,6 +539,9 @@ begin
   -- bitmap stage check, clear and write-back
   if wb_valid then
     s := wb_slot;
+    if allocate_valid & allocate_bank = SlotBank(s) then
+      error "allocate took the bitmap write port of a copy in its bitmap stage";
+    end;
     if isundefined(wb_data[0]) then
       error "bitmap read of a half that was not written since the slot was freed";
     end;
@@ -560,9 +558,6 @@ begin
       undefine pending[s];
       undefine bitmap[SlotBank(s)][SlotWord(s)][SlotHalf(s)];
     else
-      if allocate_valid & allocate_bank = SlotBank(s) then
-        error "allocate and copy write one bitmap bank in the same cycle";
-      end;
       bitmap[SlotBank(s)][SlotWord(s)][SlotHalf(s)] := cleared;
       pending[s] := cleared;
     end;
