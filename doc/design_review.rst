@@ -48,14 +48,19 @@ architecture are reviewed the same way and follow from DR-11 on.
        Allocate waited for the bitmap write port for the whole dwell, 60 to
        120 cycles, and the space flag, and with it ``bm_ready`` for all hoppers,
        stayed low.
-     - A copy that empties a bitmap writes nothing back. Allocate prefers the
-       bank whose port is free, then the bank with more free slots, and after
-       one lost cycle takes the port while the copy holds one cycle. Worst case
-       one descriptor and one copy every two cycles.
-     - ``make model`` (hopper pipeline model), ``test=bank_stress`` (also a
-       round of descriptors that each empty their bitmap, and allocate into a
-       freed slot while the partner slot's copy reads the word), and
-       ``FIGURE ingress_pct`` and ``FIGURE copy_pct`` of ``test=workload``.
+     - A copy that empties a bitmap writes nothing back. Allocate takes a bank
+       whose port is free, the bank with more free slots when both are, and
+       otherwise waits. The copy's write-back always has the port, because the
+       requirement is one copy per cycle. In the failing case the copies go on
+       at one a cycle, and allocate still waits until the dwell stops copying
+       that bank. The first fix, in which the copy held one cycle for
+       allocate, halved the copy rate in this case, which a later review case
+       showed.
+     - ``make model`` (hopper pipeline model), ``test=bank_stress`` with its
+       copy rate ``FIGURE contention_copy_pct`` (at least 99) while one bank
+       is full, also allocate into a freed slot while the partner slot's copy
+       reads the word, and ``FIGURE ingress_pct`` and ``FIGURE copy_pct`` of
+       ``test=workload``.
    * - DR-4
      - medium
      - With ``rel_ready`` low for 20 cycles the copy loop kept issuing, and

@@ -375,8 +375,9 @@ regfiles, with the 10% derate that sign-off applies to them, the budget is
 so we keep these paths at about 800 ps of logic and wire at SS. These
 figures are estimates, because the regfile views are typical-only.
 
-A hold never stalls a copy in flight. It only delays the next pop, so the
-two-cycle pipeline holds and copy windows never overlap.
+A missing credit or a full release queue never stalls a copy in flight. It
+only delays the next pop, so the two-cycle pipeline holds and copy windows never
+overlap.
 
 When the dwell's list runs dry and then refills while the dwell is open, the
 copy engine reads the new head node in the cycle after its write, so the copy
@@ -465,25 +466,37 @@ Port schedule
    * - Bitmaps, read
      - Copy, in *X*
    * - Bitmaps, write
-     - Copy's write-back in *X* + 1, masked to the slot's half, or allocate's
-       initial mask, masked to its half. See the bank rule below
+     - Copy's write-back in *X* + 1, masked to the slot's half, or in a cycle
+       without a copy in that bank's bitmap stage, allocate's initial mask,
+       masked to its half. See the bank rule below
    * - Nodes, write
      - Enqueue, one node per bank per cycle, masked to the node's half
    * - Nodes, read
      - Copy's successor chase, in *X*
 
-Bank rule for the bitmap write port. Allocate takes its slot from the bank
+Bank rule for the bitmap write port. Allocate takes its slot from a bank
 whose write port the copy leaves free in that cycle. When both ports are free
-it takes the bank with more free slots, bank 0 on a tie. When only the bank
-that the copy writes has a free slot, allocate waits one cycle. In the cycle
-that it loses, the copy unit issues no pop, and allocate takes the port in the
-next cycle, so no write-back falls on it. The worst case is one descriptor and
-one copy every two cycles in that hopper, and only while one bank is full and every copy of the other
-bank is in its bitmap stage. A copy that empties a bitmap writes nothing,
-because the slot is rewritten by allocate before any reuse, but it still holds
-the port for allocate's choice. We keep the empty test out of allocate's path
-that way, so unicast traffic can meet the one lost cycle too. This is the fix
-of DR-3.
+it takes the bank with more free slots, bank 0 on a tie. When the only bank
+with a free slot is the one that the copy writes back, allocate waits and the
+copy goes on. A copy that empties a bitmap writes nothing, because the slot is
+rewritten by allocate before any reuse, but it still counts as using the port
+for allocate's choice. We keep the empty test out of allocate's path that way,
+so allocate can also wait behind unicast copies. This is the fix of DR-3.
+
+The write-back always wins because the requirement is one copy per cycle. Our
+first fix of DR-3 held the copy for one cycle so that allocate could take the
+port, and that halved the copy rate to one every two cycles for as long as one
+bank was full and the dwell copied the other.
+
+The cost now falls on ingress. While one bank is full and the dwell copies
+descriptors of the other bank in every cycle, the held descriptor waits until
+that port has a free cycle. That comes at the latest when the dwell stops
+copying that bank, which is at its next slot start, its copy limit, the end of
+its list, or a cycle without a credit or release room. Meanwhile the FIFO fills,
+``bc_space`` falls and ``bm_ready`` can be low for the whole die. For example,
+with bank 1 full, bank 0 not full and 100 bank-0 descriptors queued on the
+dwell's footprint, the 100 copies leave in 100 cycles and the next descriptor
+is stored in the cycle after the last write-back.
 
 The masked halves make back-to-back copies of the two descriptors of one
 bitmap word safe. A read of the word being written in the same cycle returns
@@ -982,5 +995,5 @@ that bind the RTL are these:
 * The earliest release token for a handle leaves three cycles after its count,
   so the buffer manager never sees a token before or with its count.
 * Allocate treats the bitmap write port as busy for any copy in the bitmap
-  stage, even one that empties the bitmap, so unicast traffic can also meet the
-  one lost cycle of allocate.
+  stage, even one that empties the bitmap, so allocate can also wait behind
+  unicast copies. The copy never waits for allocate.
