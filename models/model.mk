@@ -16,7 +16,7 @@ MODEL_ALLOCATE_SIZE := -e 's/^  FOOTPRINTS: 2;/  FOOTPRINTS: 1;/' \
 
 # deliberately broken copies, each with the error rumur must report
 MODEL_BAD_LATENCY := -e 's/^  TOKEN_LATENCY: 8;/  TOKEN_LATENCY: 5;/'
-MODEL_BAD_HOLD := -e 's/ & !blocked;$$/;/'
+MODEL_BAD_PORT := -e 's/ & !port_busy\[b\];$$/;/'
 MODEL_BAD_LANE := -e 's/^          lane := 1;$$/          lane := 0;/'
 MODEL_BAD_GAP := -e 's/^  DWELL_GAP: 1;/  DWELL_GAP: 0;/'
 MODEL_BAD_HEAD := -e 's/(pre_depth = 1 & !(issue & g = f))/(pre_depth = 1)/'
@@ -65,7 +65,7 @@ model-bad:
 	$(call model_fail,pipeline_bad_lane,pipeline,$(MODEL_BAD_LANE),fewer than two pushes with nodes free in both banks)
 	$(call model_fail,pipeline_bad_gap,pipeline,$(MODEL_BAD_GAP),bitmap read returned stale data)
 	$(call model_fail,pipeline_bad_mask,pipeline,$(MODEL_BAD_MASK),bitmap read of a half that was not written since the slot was freed)
-	$(call model_fail,pipeline_allocate_bad_hold,pipeline,$(MODEL_ALLOCATE_SIZE) $(MODEL_BAD_HOLD),allocate starved for two cycles by the copy write-back)
+	$(call model_fail,pipeline_allocate_bad_port,pipeline,$(MODEL_ALLOCATE_SIZE) $(MODEL_BAD_PORT),allocate took the bitmap write port of a copy in its bitmap stage)
 
 # an including Makefile keeps its own default goal
 .DEFAULT_GOAL := $(MODEL_PREVIOUS_GOAL)

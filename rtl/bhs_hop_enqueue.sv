@@ -15,7 +15,6 @@ module bhs_hop_enqueue
   input  logic [31:0]                 load_mask,
   input  logic [5:0]                  load_count,
   output logic                        ready,
-  output logic                        ready_soon,
 
   input  logic [1:0]                  bank_ready,
   input  logic                        prefer_one,
@@ -78,7 +77,6 @@ module bhs_hop_enqueue
   assign step = two ? 6'd2 : 6'(one);
   assign finish = pending_valid && step != '0 && pending_left == step;
   assign ready = !pending_valid || finish;
-  assign ready_soon = !pending_valid || pending_left <= 6'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

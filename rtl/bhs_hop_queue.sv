@@ -201,7 +201,6 @@ module bhs_hop_queue
     .load_mask      (granted_mask),
     .load_count     (granted_count),
     .ready          (enqueue_ready),
-    .ready_soon     (),
     .bank_ready     (bank_ready),
     .prefer_one     (prefer_one),
     .push_valid     (push_valid),
