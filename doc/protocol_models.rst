@@ -150,9 +150,8 @@ The model runs at two sizes:
 
 The second size exists because DR-3 cannot occur at two slots per bank. A
 blocked allocate needs a full bank plus, in the other bank, two slots copied
-back to back and one free slot. We removed the one-cycle hold at the first size
-to confirm this, and the model still passed (73,464 states). The second size
-is made by ``make`` from the same source.
+back to back and one free slot. The second size is made by ``make`` from the
+same source.
 
 Checks in every cycle:
 
@@ -163,7 +162,8 @@ Checks in every cycle:
 * allocate and a write-back never use one bitmap write port in the same cycle,
 * two pushes happen whenever the enqueue stage has two members left and both
   banks have a free node (DR-2),
-* allocate never waits two cycles in a row for the bitmap port (DR-3).
+* a copy in its bitmap stage always gets its bank's write port, so allocate
+  waits while the only bank with a free slot is being written back (DR-3).
 
 Invariants in every state: every node has exactly one owner (free, a
 footprint's candidate, or one list), every footprint owns an unwritten
@@ -201,14 +201,14 @@ Runs of ``make model`` on the 15-core build machine with four threads:
      - 12 s
      - No error, liveness holds
    * - ``pipeline``
-     - 73,032
-     - 530,880
+     - 71,376
+     - 524,256
      - 11 s
      - No error, liveness holds
    * - ``pipeline_allocate``
-     - 230,140
-     - 1,057,080
-     - 17 s
+     - 221,716
+     - 1,031,808
+     - 16 s
      - No error, liveness holds
 
 The whole target, with generation and compilation, takes about a minute.
@@ -237,9 +237,9 @@ error given:
    * - ``pipeline_bad_mask``
      - Write-back of the whole bitmap word
      - bitmap read of a half that was not written since the slot was freed
-   * - ``pipeline_allocate_bad_hold``
-     - No copy hold when allocate loses a cycle
-     - allocate starved for two cycles by the copy write-back
+   * - ``pipeline_allocate_bad_port``
+     - Allocate ignores the copy's write-back
+     - allocate took the bitmap write port of a copy in its bitmap stage
 
 We also ran token latencies of 6 and 7, which pass. The order of count and
 token therefore holds with two cycles to spare.
@@ -262,12 +262,12 @@ follow them or the models must change with it.
   lane 1. A single push goes to the bank with more free nodes, bank 0 on a tie.
 * Allocate counts a bank's write port as busy whenever the bitmap stage holds a
   copy of that bank, even a copy that will empty. The empty test then stays out
-  of allocate's choice and out of the copy hold, which would otherwise join the
-  bitmap recurrence to the pop's read enables. As a result unicast traffic can
-  meet the lost cycle too, with the same worst case of one descriptor and one
-  copy every two cycles while one bank is full.
-* The copy hold applies in the cycle that allocate loses, and to any pop, so
-  the write port is free in the next cycle.
+  of allocate's choice, which would otherwise join the bitmap recurrence to
+  allocate's grant. As a result unicast traffic can make allocate wait too.
+* Copies never wait for allocate. While one bank is full and the dwell copies
+  the other bank in every cycle, allocate waits until the dwell stops copying
+  that bank. The first models held the copy for a cycle instead, which halved
+  the copy rate in that case.
 * A slot freed in the bitmap stage and a node freed by a pop can be taken
   again from the next cycle. Allocate takes the lowest free slot of its bank.
 * Allocate moves a descriptor into the enqueue stage when that stage is empty
@@ -321,12 +321,13 @@ RTL must not lose.
        that word is in flight. Check every copy and token of both descriptors
        once.
      - ``test=bank_stress`` (cover ``partner_half``)
-   * - Copy never holds and allocate starves
-     - The case of DR-3 (``test=bank_stress``), with an assertion bound into
-       ``bhs_hop_queue`` that a FIFO head with a free slot never waits two
-       cycles in a row for the bitmap port.
-     - ``test=bank_stress`` by its copy and ingress rates only, because the
-       bench does not reach inside the design
+   * - Allocate takes a port that a write-back needs
+     - The case of DR-3 (``test=bank_stress``), with an assertion in
+       ``bhs_hop_queue`` that allocate and a write-back never use one bank's
+       port in the same cycle, and one that the copy pops whenever it has a
+       head, a credit and release room.
+     - ``test=bank_stress`` by its copy rate, because the bench does not reach
+       inside the design
    * - Pushes tied to one bank
      - The cases of DR-2 (``test=broadcast``), measuring ceil(*m* / 2) enqueue
        cycles per descriptor of *m* members.
