@@ -5,7 +5,11 @@ The first architecture plan was reviewed against the requirements before any
 design work, and every finding below was shown with a failing case. The
 Gossau-BHS specification carries each fix. The last column names the testbench
 run, model or flow check that covers the finding. Later changes of the plan's
-architecture are reviewed the same way and follow from DR-11 on.
+architecture are reviewed the same way and follow from DR-11 on. DR-12 to DR-16
+come from a second review of the plan against the requirements, in which each
+case was worked through by hand. Each case of a built part was then run as a
+directed testbench case or a timing check on the design as it stood, and the
+aging case went into the test plan of its revision.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +58,7 @@ architecture are reviewed the same way and follow from DR-11 on.
        requirement is one copy per cycle. In the failing case the copies go on
        at one a cycle, and allocate still waits until the dwell stops copying
        that bank. The first fix, in which the copy held one cycle for
-       allocate, halved the copy rate in this case, which a later review case
-       showed.
+       allocate, halved the copy rate in this case (DR-13).
      - ``make model`` (hopper pipeline model), ``test=bank_stress`` with its
        copy rate ``FIGURE contention_copy_pct`` (at least 99) while one bank
        is full, also allocate into a freed slot while the partner slot's copy
@@ -149,3 +152,63 @@ architecture are reviewed the same way and follow from DR-11 on.
      - ``FIGURE first_copy_cycles`` of ``test=workload``, and
        ``test=slot_restart`` (restart in mid-superframe with a swap, and one
        descriptor as the last copy of one dwell and the first of the next).
+   * - DR-12
+     - medium
+     - Aging revision. With a threshold of 100, a head that had waited 300
+       slots saturated its footprint's age at 255. The plan kept 255 after its
+       pop, so the next head, pushed 2 slots before, was also boosted, and so
+       was every later one until the list emptied. Under steady traffic the
+       footprint kept its boost and inflated ``BOOSTED_PICKS``.
+     - After each copy the age is reloaded with the new head's true wait. Two
+       per-footprint counts of the pointers pushed before the last two wraps of
+       the slot count tell a wait of 256 slots or more from a wrapped stamp
+       difference (Gossau-BHS interface, Aging revision).
+     - Not built yet. The aging testbench case copies a head that waited past
+       255 slots with a second head pushed 2 slots before it, and checks an age
+       of 2 and no further boosted picks.
+   * - DR-13
+     - high
+     - The DR-3 fix halved the copy rate. With bank 1 full, 40 free slots in
+       bank 0, the dwell copying bank-0 descriptors that stay pending, and a
+       descriptor arriving every second cycle, allocate lost a cycle, the copy
+       held for one, and 80 cycles carried 40 copies against the goal of 99%.
+     - Copies are never held. Allocate waits until a bank with a free slot also
+       has a free bitmap write port, so ingress waits instead (DR-3 now
+       describes this rule).
+     - ``test=bank_stress`` (``FIGURE contention_copy_pct``, at least 99), the
+       hopper pipeline model and an assertion that the copy pops whenever it
+       has a head, a credit and release room.
+   * - DR-14
+     - medium
+     - The plan gave port delays without a clock reference. Taken from the
+       ``clk`` pin, the copy outputs need 593 + 680 + 40 = 1,313 ps of the
+       1,250 ps period before any clock-to-output delay, and a neighbour whose
+       tree differs from ours fails on the chip after both blocks pass.
+     - Port budgets count from the mean clock arrival at the port registers at
+       each corner, as the sign-off's timing does. The interface states that
+       latency at SS and FF as a condition on the neighbours' port registers.
+     - Sign-off timing (port budgets and the skew of the port registers) and
+       the flat timing check.
+   * - DR-15
+     - medium
+     - A framer that grants its four buffer places as four credit pulses right
+       after ``rst_n`` rises sends them while the hoppers are still in reset
+       behind the synchronizer and the reset tree, so all four are lost and the
+       hopper never copies.
+     - A hopper holds no credit when the core domain leaves reset. A framer
+       sends no credit pulse in the 32 cycles after ``rst_n`` rises, then one
+       for each free buffer place. Framers and the buffer manager drop all in
+       flight while ``rst_n`` is low (Gossau-BHS interface, Resets).
+     - ``test=core_reset`` (initial credits from cycle 32 after a mid-traffic
+       reset).
+   * - DR-16
+     - high
+     - With 100 descriptors waiting and nothing allocated or freed, a coarse
+       clock gate that is closed would keep a synchronous reset from the
+       free-slot pools. The slots would stay taken with no pointer to them, and
+       repeated resets would exhaust the pool.
+     - Already handled. Every coarse gate whose registers have a reset is open
+       while the hopper is in reset (the queue's gates take the reset itself,
+       ingress and the dwell unit a registered copy of it).
+     - ``test=core_reset`` (three shortest resets over 100 idle descriptors,
+       then all 256 slots filled and served).
