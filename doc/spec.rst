@@ -858,10 +858,20 @@ floorplan with the same outline, pins, macro placement and power grid.
 * The dwell unit keeps a head age per footprint, counted in slots. It is 0 for
   an empty list, grows by one at each slot start while the list is not empty
   and saturates at 255. At each pop that leaves the list non-empty it is
-  reloaded from the slot count less the new head's stamp, modulo 256, but an
-  age of 255 stays at 255. The first plan used the stamp difference alone, which
-  wraps after 256 slots, so a head that had waited 266 slots read as 10 and
-  lost its boost (DR-9).
+  reloaded with the new head's wait, which is the slot count less the head's
+  stamp, modulo 256, or 255 when the head was pushed 256 or more slot starts
+  ago. The first plan used the stamp difference alone, which wraps after 256
+  slots, so a head that had waited 266 slots read as 10 and lost its boost
+  (DR-9). The second kept a saturated age through the pop, so every later head
+  of a busy footprint inherited the boost (DR-12).
+* To tell a long wait from a wrapped stamp, the dwell unit keeps two 9-bit
+  counts per footprint: the queued pointers pushed before the slot count last
+  wrapped to 0, and those pushed before the wrap ahead of that. At a wrap the
+  second count takes the first's value and the first takes the list's depth,
+  and each pop lowers every non-zero count by one. After a pop the head has
+  waited 256 slots or more when the second count is non-zero, or when only the
+  first is and the slot count is not below the head's stamp. The counts cost
+  about 430 flops at 24 footprints.
 * A footprint whose age exceeds ``AGE_THRESHOLD`` has ``AGE_BOOST`` added to
   its weight, and ``BOOSTED_PICKS`` counts the picks won by a footprint that
   received a non-zero boost.
