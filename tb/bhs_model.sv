@@ -78,6 +78,7 @@ module bhs_model
   longint window_opportunities;
   int first_copy_worst;
   int first_copy_dwells;
+  longint window_first_miss;
 
   longint cycle;
 
@@ -279,6 +280,7 @@ module bhs_model
       end
     end
     outstanding = 0;
+    rel_valid_held = 1'b0;
     count_read = 0;
     count_write = 0;
     token_read = 0;
@@ -367,6 +369,7 @@ module bhs_model
     window_opportunities = 0;
     first_copy_worst = -1;
     first_copy_dwells = 0;
+    window_first_miss = -1;
     copies_total = 0;
     next_record = 0;
     sample_write = 0;
@@ -909,8 +912,8 @@ module bhs_model
           core_state = 0;
         else if (cycle > reset_rise + READY_AFTER_RESET)
           mismatch("bm_ready has not risen 32 cycles after rst_n rose");
-        if (copy_credit !== '0)
-          bench_fault("credit pulse before the core left reset");
+        if (core_state == 3 && copy_credit !== '0)
+          bench_fault("credit pulse before R, which the hopper may lose");
       end
     end
 
@@ -1047,8 +1050,11 @@ module bhs_model
           end
           else if (dwell_exists[h] && !dwell_idle[h] && (dwell_limit[h] == 0 || dwell_copies[h] < dwell_limit[h])
                    && accepted_late[h][dwell_footprint[h]] > popped[h][dwell_footprint[h]]
-                   && pulse_delay[h][slot(cycle - CREDIT_DELAY) % 8] > hopper_copies[h])
+                   && pulse_delay[h][slot(cycle - CREDIT_DELAY) % 8] > hopper_copies[h]) begin
             window_opportunities++;
+            if (window_first_miss < 0)
+              window_first_miss = cycle;
+          end
         end
 
       // slot unit: a counted start, then slot_sync for the next cycle
