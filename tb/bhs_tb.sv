@@ -75,6 +75,7 @@ module bhs_tb;
   localparam int PLAN_POINTER = 5;
   localparam int PLAN_GAP = 6;
   localparam int PLAN_PARTNER = 7;
+  localparam int PLAN_CONTENTION = 8;
 
   // footprints of hopper 0 in the protocol-model cases
   localparam int FP_SINGLE = 3;
@@ -295,6 +296,16 @@ module bhs_tb;
         else
           return (e == 0) ? (bit_of(FP_FREED) | bit_of(FP_PARTNER) | bit_of(FP_PARTNER_LAST) | bit_of(FP_REFILL))
                           : bit_of(FP_FILLER);
+      PLAN_CONTENTION:
+        if (h != 0)
+          return ALL_FOOTPRINTS;
+        else
+          case (e)
+            0: return bit_of(0);
+            1: return bit_of(4);
+            2: return ALL_FOOTPRINTS;
+            default: return '0;
+          endcase
       default: return ALL_FOOTPRINTS;
     endcase
   endfunction
@@ -401,6 +412,8 @@ module bhs_tb;
   // ------------------------------------------------------------------
   // framers: one credit back a fixed delay after each copy
 
+  localparam int FRAMER_QUIET = 32;
+
   bit credit_on [HOPPERS];
   int credit_percent;
   int credit_delay;
@@ -408,34 +421,65 @@ module bhs_tb;
   int credit_due [HOPPERS][64];
   int credit_outstanding [HOPPERS];
   int credit_kick [HOPPERS];
-  bit framer_live;
+  int framer_places;
+  int framer_initial [HOPPERS];
+  int framer_sent [HOPPERS];
+  int framer_received [HOPPERS];
+  int rise_cycles;
 
-  // pulses start in R, the first cycle with bm_ready high after rst_n rose
+  // A framer drops everything while rst_n is low and stays silent for the
+  // first 32 cycles after it rises, counted from the pin because it can't see
+  // R. Credits granted in that time wait in credit_owed.
   always @(posedge clk) begin
-    if (rst_n !== 1'b1 || (!framer_live && bm_ready !== 1'b1)) begin
-      framer_live = 1'b0;
+    if (rst_n !== 1'b1) begin
+      rise_cycles = 0;
       for (int h = 0; h < HOPPERS; h++) begin
         credit_owed[h] = 0;
         credit_outstanding[h] = 0;
         credit_kick[h] = 0;
+        framer_initial[h] = 0;
+        framer_sent[h] = 0;
+        framer_received[h] = 0;
         for (int i = 0; i < 64; i++)
           credit_due[h][i] = 0;
       end
       copy_credit <= '0;
     end
+    else if (rise_cycles < FRAMER_QUIET - 1) begin
+      rise_cycles++;
+      copy_credit <= '0;
+    end
     else begin
-      framer_live = 1'b1;
+      // the value driven here is the pulse of the next cycle, rise + 32 the first time
+      if (rise_cycles == FRAMER_QUIET - 1)
+        for (int h = 0; h < HOPPERS; h++)
+          framer_initial[h] = framer_places;
+      rise_cycles = FRAMER_QUIET;
       for (int h = 0; h < HOPPERS; h++) begin
         bit pulse;
+
+        // overrun: a copy with no credit returned for it
         if (copy_valid[h] === 1'b1) begin
+          framer_received[h]++;
+          if (framer_received[h] > framer_sent[h])
+            bench_error($sformatf("framer %0d overrun: copy %0d with %0d credits returned", h, framer_received[h],
+                                  framer_sent[h]));
           credit_due[h][(tb_cycle + credit_delay) % 64]++;
           credit_outstanding[h]--;
         end
+        if (copy_credit[h] === 1'b1)
+          framer_sent[h]++;
+
         credit_owed[h] += credit_due[h][tb_cycle % 64];
         credit_due[h][tb_cycle % 64] = 0;
         pulse = credit_on[h] && credit_owed[h] > 0 && credit_outstanding[h] < 63 && chance(1, credit_percent);
         // a kick is one pulse at a chosen cycle, outside the owed credits
-        if (credit_kick[h] > 0) begin
+        if (framer_initial[h] > 0) begin
+          framer_initial[h]--;
+          credit_outstanding[h]++;
+          pulse = 1'b1;
+        end
+        else if (credit_kick[h] > 0) begin
           credit_kick[h]--;
           credit_outstanding[h]++;
           pulse = 1'b1;
@@ -631,15 +675,21 @@ module bhs_tb;
   localparam int COVER_PUSH_POP = 0;
   localparam int COVER_DWELL_GAP = 1;
   localparam int COVER_PARTNER = 2;
-  localparam int COVER_LOST_CYCLE = 3;
+  localparam int COVER_CONTENTION = 3;
   localparam int COVER_TOKEN = 4;
-  localparam int COVERS = 5;
+  localparam int COVER_RESET_CREDITS = 5;
+  localparam int COVER_CREDITS_DROPPED = 6;
+  localparam int COVER_GATED_RESET = 7;
+  localparam int COVER_LOST_CYCLE = 8;
+  localparam int COVERS = 9;
   // shortest gap seen, a unicast pointer pushed onto the open dwell's empty list with a credit held
   localparam int TOKEN_GAP_CLOSE = 6;
 
-  string  cover_name [COVERS] = '{"push_pop", "dwell_gap", "partner_half", "lost_cycle", "token_gap"};
+  string  cover_name [COVERS] = '{"push_pop", "dwell_gap", "partner_half", "bank_contention", "token_gap",
+                                   "reset_credits", "credits_dropped", "gated_reset", "lost_cycle"};
   int     cover_hits [COVERS];
   bit     cover_wanted [COVERS];
+  int     contention_cover;
   int     token_gap_least;
   bit     rel_taken_last;
   bit     rel_valid_last;
@@ -739,6 +789,48 @@ module bhs_tb;
     rel_valid_last = rel_valid === 1'b1;
     rel_taken_last = rel_valid === 1'b1 && rel_ready === 1'b1;
   end
+
+  // Hopper 0's bank choice is read here for counting only. A cycle counts when
+  // a stored descriptor waits, one bank alone has a free slot, and a copy in
+  // the bitmap stage holds that bank's write port.
+  int ready_low_copying;
+
+  always @(negedge clk) begin
+    logic [1:0] free_bank;
+    logic [1:0] busy_port;
+    if (model.core_up() && contention_cover >= 0) begin
+      free_bank = dut.g_hopper[0].u_hopper.u_queue.u_alloc.pick_valid;
+      busy_port = dut.g_hopper[0].u_hopper.u_queue.port_busy;
+      if (dut.g_hopper[0].u_hopper.u_queue.u_alloc.held_valid === 1'b1
+          && (free_bank === 2'b01 || free_bank === 2'b10) && (free_bank & busy_port) != 2'b00)
+        cover_hits[contention_cover]++;
+      if (bm_ready === 1'b0 && copy_valid[0] === 1'b1)
+        ready_low_copying++;
+    end
+  end
+
+  // first credit pulse of each framer since rst_n last rose
+  longint first_pulse [HOPPERS];
+
+  always @(negedge clk) begin
+    for (int h = 0; h < HOPPERS; h++)
+      if (rst_n !== 1'b1)
+        first_pulse[h] = -1;
+      else if (copy_credit[h] === 1'b1 && first_pulse[h] < 0)
+        first_pulse[h] = model.cycle;
+  end
+
+  // every coarse clock gate of hopper 0's queue core closed
+  function automatic bit queue_gates_closed();
+    return dut.g_hopper[0].u_hopper.u_queue.alloc_busy !== 1'b1
+           && dut.g_hopper[0].u_hopper.u_queue.alloc_waiting !== 1'b1
+           && dut.g_hopper[0].u_hopper.u_queue.enqueue_busy !== 1'b1
+           && dut.g_hopper[0].u_hopper.u_queue.push_valid === 2'b00
+           && dut.g_hopper[0].u_hopper.u_queue.pop_pending !== 1'b1
+           && dut.g_hopper[0].u_hopper.u_queue.pool_busy !== 1'b1
+           && dut.g_hopper[0].u_hopper.u_queue.copy_busy !== 1'b1
+           && dut.g_hopper[0].u_hopper.u_queue.release_busy !== 1'b1;
+  endfunction
 
   task automatic report_covers();
     for (int i = 0; i < COVERS; i++) begin
@@ -848,13 +940,61 @@ module bhs_tb;
     read_counters();
   endtask
 
+  int held_at_reset [HOPPERS];
+
   // rst_n alone, with descriptors offered in every cycle through it and after it
   task automatic core_reset_pulse(input int length);
     @(negedge clk);
+    for (int h = 0; h < HOPPERS; h++)
+      held_at_reset[h] = model.credit_pulses[h] - model.hopper_copies[h];
     rst_n = 1'b0;
     offer_percent = 100;
     cycles(length);
     rst_n = 1'b1;
+  endtask
+
+  // The framers' initial credits go out from rise + 32, one a cycle. With
+  // returns held back, every hopper must send exactly that many copies, and
+  // CREDITS must read the initial credits alone before the slot unit runs.
+  task automatic reset_credit_case();
+    logic [31:0] value;
+    longint started;
+    bit missing;
+    while (model.cycle < model.reset_rise + FRAMER_QUIET + framer_places + 2)
+      @(negedge clk);
+    for (int h = 0; h < HOPPERS; h++) begin
+      if (first_pulse[h] != model.reset_rise + FRAMER_QUIET)
+        bench_error($sformatf("framer %0d sent its first credit %0d cycles after rst_n rose", h,
+                              first_pulse[h] - model.reset_rise));
+      credit_on[h] = 1'b0;
+      reg_read_word(hopper_addr(h, CREDITS), value);
+      if (value != 32'(framer_places))
+        bench_error($sformatf("hopper %0d holds %0d credits after the reset, its framer returned %0d", h, value,
+                              framer_places));
+      else if (held_at_reset[h] > 0)
+        cover_hits[COVER_CREDITS_DROPPED]++;
+    end
+    reg_write_word(SUPERFRAME_SLOTS, 32'd4);
+    reg_write_word(SLOT_CYCLES, 32'd64);
+    reg_write_word(SLOT_CTRL, 32'd1);
+    pulse_sync();
+    started = model.cycle;
+    do begin
+      @(negedge clk);
+      missing = 1'b0;
+      for (int h = 0; h < HOPPERS; h++)
+        if (model.hopper_copies[h] < framer_places)
+          missing = 1'b1;
+    end while (missing && model.cycle < started + 600);
+    cycles(20);
+    for (int h = 0; h < HOPPERS; h++) begin
+      if (model.hopper_copies[h] == framer_places)
+        cover_hits[COVER_RESET_CREDITS]++;
+      else
+        bench_error($sformatf("hopper %0d sent %0d copies on the %0d credits returned after the reset", h,
+                              model.hopper_copies[h], framer_places));
+      credit_on[h] = 1'b1;
+    end
   endtask
 
   task automatic run_core_reset();
@@ -864,25 +1004,37 @@ module bhs_tb;
     credit_delay = 5;
     credit_percent = 70;
     rel_percent = 80;
-    bring_up(TABLE_MIXED, PLAN_MIXED, 64, 4, 24, 1'b1);
+    framer_places = 4;
+    cover_wanted[COVER_RESET_CREDITS] = 1'b1;
+    cover_wanted[COVER_CREDITS_DROPPED] = 1'b1;
+    bring_up(TABLE_MIXED, PLAN_MIXED, 64, 4, 0, 1'b1);
     traffic_on = 1'b1;
     for (int round = 0; round < 3; round++) begin
       cycles(1500 + below(3, 300));
 
-      // first round: a descriptor and a register access in the first cycle after the reset
+      // First round: a descriptor and a CREDITS read in the first cycle after
+      // the reset. The bench can insist on a read of 0 only when the
+      // acknowledge comes before the framers' first pulse.
       if (round == 0) begin
         core_reset_pulse(20 + below(3, 10));
         fork
           begin
-            reg_access(1'b1, SLOT_CYCLES, 32'd80, value, 1'b1);
+            reg_access(1'b0, hopper_addr(0, CREDITS), '0, value, 1'b1);
+            if (model.access_ack < model.reset_rise + FRAMER_QUIET) begin
+              if (value != 0)
+                bench_error($sformatf("hopper 0 reads %0d credits in R, expected none", value));
+              else if (held_at_reset[0] > 0)
+                cover_hits[COVER_CREDITS_DROPPED]++;
+            end
+            else
+              $display("CREDITS read after R acknowledged %0d cycles after rst_n rose, value %0d checked against the model only",
+                       model.access_ack - model.reset_rise, value);
+            reg_write_word(SLOT_CYCLES, 32'd80);
             reg_read_word(SLOT_CYCLES, value);
             if (value != 32'd80)
-              bench_error($sformatf("SLOT_CYCLES reads %0d after the write in the first cycle after reset", value));
+              bench_error($sformatf("SLOT_CYCLES reads %0d after the write after reset", value));
           end
-          begin
-            wait_ready();
-            grant_credits(24);
-          end
+          wait_ready();
         join
       end
 
@@ -897,7 +1049,6 @@ module bhs_tb;
             cycles(3);
             core_reset_pulse((round == 2) ? 16 : 20 + below(3, 10));
             wait_ready();
-            grant_credits(24);
           end
         join
         reg_read_only(hopper_addr(3, 12'd20));
@@ -905,10 +1056,7 @@ module bhs_tb;
       offer_percent = 14;
       reg_read_only(SLOT_CTRL);
       reg_read_only(hopper_addr(0, PLAN_CTRL));
-      reg_write_word(SUPERFRAME_SLOTS, 32'd4);
-      reg_write_word(SLOT_CYCLES, 32'd64);
-      reg_write_word(SLOT_CTRL, 32'd1);
-      pulse_sync();
+      reset_credit_case();
     end
     cycles(1500);
     drain(8000);
@@ -1161,6 +1309,60 @@ module bhs_tb;
       bench_error("no descriptor went through");
   endtask
 
+  // With the slot unit off nothing serves the queues, so once about 100
+  // unicast descriptors are stored every coarse clock gate of the queue core
+  // closes. Each of three shortest core resets then has to reach the gated
+  // units, and the slot capacity is checked in full afterwards.
+  task automatic gated_reset_case();
+    logic [31:0] value;
+    int taken_before;
+    cover_wanted[COVER_GATED_RESET] = 1'b1;
+    wait_slot_start(2);
+    reg_write_word(SLOT_CTRL, 32'd0);
+    for (int round = 0; round < 3; round++) begin
+      stream_kind = STREAM_FIXED;
+      fixed_group = 0;
+      offer_percent = 100;
+      taken_before = taken;
+      traffic_on = 1'b1;
+      while (taken - taken_before < 100)
+        @(negedge clk);
+      traffic_on = 1'b0;
+      cycles(200);
+      reg_read_word(hopper_addr(0, DESC_FREE), value);
+      if (value > 32'd156)
+        bench_error($sformatf("hopper 0 reports %0d free slots with %0d descriptors stored", value,
+                              taken - taken_before));
+      cycles(20);
+      if (queue_gates_closed() && model.held_descriptors[0] >= 100)
+        cover_hits[COVER_GATED_RESET]++;
+      else
+        $display("gated reset %0d: queue core of hopper 0 not idle, %0d descriptors held", round,
+                 model.held_descriptors[0]);
+      @(negedge clk);
+      rst_n = 1'b0;
+      cycles(16);
+      rst_n = 1'b1;
+      wait_ready();
+    end
+
+    // every slot and node free again, then the slot unit
+    cycles(40);
+    for (int h = 0; h < HOPPERS; h++) begin
+      reg_read_word(hopper_addr(h, DESC_FREE), value);
+      if (value != 32'd256)
+        bench_error($sformatf("hopper %0d reports %0d free slots after the resets", h, value));
+      reg_read_word(hopper_addr(h, NODE_FREE), value);
+      if (value != 32'(USABLE_NODES))
+        bench_error($sformatf("hopper %0d reports %0d free nodes after the resets", h, value));
+    end
+    reg_write_word(SLOT_CYCLES, 32'd64);
+    reg_write_word(SUPERFRAME_SLOTS, 32'd4);
+    arm_swap();
+    reg_write_word(SLOT_CTRL, 32'd1);
+    pulse_sync();
+  endtask
+
   task automatic run_exhaust();
     logic [31:0] value;
     int taken_before;
@@ -1169,6 +1371,7 @@ module bhs_tb;
     credit_percent = 100;
     rel_percent = 100;
     bring_up(TABLE_EXHAUST, PLAN_ALL, 64, 4, 0, 1'b0);
+    gated_reset_case();
 
     // descriptor slots, then pointer nodes, run out with credits withheld
     for (int phase = 0; phase < 2; phase++) begin
@@ -1370,9 +1573,9 @@ module bhs_tb;
   // Descriptors alternate between the two slot banks when neither is short,
   // so the even ones (groups 0 and 1) fill one bank and the odd ones (group 2)
   // the other. The dwell on footprint 0 then copies one bank while the other
-  // is full, and new descriptors can only go into the bank being copied. In the
-  // last round every copy empties its bitmap, and allocate still loses a cycle
-  // to each copy in the bitmap stage.
+  // is full, and new descriptors can only go into the bank being copied. They
+  // wait for its bitmap port while the copies go on. In the last round every
+  // copy empties its bitmap.
   task automatic run_bank_stress();
     longint first;
     int copies;
@@ -1381,6 +1584,7 @@ module bhs_tb;
     credit_percent = 100;
     rel_percent = 100;
     bring_up(TABLE_BANKS, PLAN_ONE, 512, 2, 0, 1'b0);
+    cover_wanted[COVER_CONTENTION] = 1'b1;
     cover_wanted[COVER_LOST_CYCLE] = 1'b1;
     for (int round = 0; round < 3; round++) begin
       credit_on[0] = 1'b0;
@@ -1392,6 +1596,7 @@ module bhs_tb;
         @(negedge clk);
       alternate_groups = '{3, 3, 3, 3};
       wait_frame_start(0);
+      contention_cover = (round == 2) ? COVER_LOST_CYCLE : -1;
       credit_owed[0] += 300;
       credit_on[0] = 1'b1;
       copies = model.hopper_copies[0];
@@ -1405,13 +1610,12 @@ module bhs_tb;
                taken - taken_before);
       if (model.cycle - first > 200)
         bench_error($sformatf("100 copies took %0d cycles with one bank full", model.cycle - first));
-      if (taken - taken_before < 25)
-        bench_error($sformatf("only %0d descriptors taken during 100 copies with one bank full", taken - taken_before));
-      if (round == 2 && model.cycle - first > 99)
-        cover_hits[COVER_LOST_CYCLE]++;
+      contention_cover = -1;
       traffic_on = 1'b0;
       drain(12000);
     end
+    read_counters();
+    contention_case();
     read_counters();
     partner_case();
     read_counters();
@@ -1631,6 +1835,80 @@ module bhs_tb;
     drain(4000);
   endtask
 
+  // Bank 1 full, bank 0 with 40 free slots, and the dwell on footprint 0
+  // copying bank-0 descriptors that stay pending on footprint 1, so every copy
+  // writes its bitmap back to bank 0. Descriptor i of the empty hopper goes to
+  // bank i % 2: the odd ones hold footprint 2, the first 40 even ones
+  // footprint 4 and the other 88 footprints 0 and 1. Entry 1 serves footprint
+  // 4 alone, which frees 40 slots of bank 0, and entry 3 allows nothing, so
+  // credits build up before entry 0. A member descriptor is then offered every
+  // second cycle while footprint 0 is copied.
+  int contention_copies;
+  int contention_opportunities;
+
+  task automatic contention_case();
+    longint accepted;
+    logic [63:0] desc;
+    int copies;
+    int taken_before;
+    longint first;
+    longint window_copies;
+    longint window_opportunities;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b0;
+    bring_up(TABLE_BANKS, PLAN_CONTENTION, 512, 4, 0, 1'b0);
+    for (int i = 0; i < 256; i++)
+      offer_group((i % 2 == 1) ? 2 : ((i < 80) ? 3 : 1), accepted, desc);
+    cycles(40);
+    expect_free(DESC_FREE, 0);
+
+    wait_slot_index(1, 8);
+    copies = model.hopper_copies[0];
+    credit_kick[0] += 40;
+    while (model.hopper_copies[0] < copies + 40 && model.cycle < model.last_slot_start + 400)
+      @(negedge clk);
+    cycles(30);
+    expect_free(DESC_FREE, 40);
+
+    wait_slot_index(3, 8);
+    credit_kick[0] += 60;
+    wait_slot_index(0, 0);
+    credit_on[0] = 1'b1;
+    copies = model.hopper_copies[0];
+    taken_before = taken;
+    window_copies = model.window_copies;
+    window_opportunities = model.window_opportunities;
+    ready_low_copying = 0;
+    first = model.last_slot_start;
+    model.window_first_miss = -1;
+    contention_cover = COVER_CONTENTION;
+    model.measuring = 1'b1;
+    fork
+      for (int i = 0; i < 40; i++) begin
+        offer_group(3, accepted, desc);
+        cycles(1);
+      end
+      begin
+        while (model.hopper_copies[0] < copies + 88 && model.cycle < first + 600)
+          @(negedge clk);
+        model.measuring = 1'b0;
+        contention_cover = -1;
+        contention_copies = int'(model.window_copies - window_copies);
+        contention_opportunities = int'(model.window_opportunities - window_opportunities);
+        $display("contention: slot start %0d, %0d copies of footprint 0 by S + %0d, %0d descriptors taken, bm_ready low in %0d cycles with a copy",
+                 first, model.hopper_copies[0] - copies, model.cycle - first, taken - taken_before, ready_low_copying);
+        if (model.window_first_miss >= 0)
+          $display("contention: first cycle with a pointer and a credit but no copy %0d (S + %0d)",
+                   model.window_first_miss, model.window_first_miss - first);
+      end
+    join
+    if (model.hopper_copies[0] < copies + 88)
+      bench_error($sformatf("only %0d of 88 copies of footprint 0 in the contention dwell", model.hopper_copies[0] - copies));
+    drain(12000);
+    expect_free(DESC_FREE, 256);
+    expect_free(NODE_FREE, USABLE_NODES);
+  endtask
+
   // After reset descriptor i of an idle hopper goes to slot i / 2 of bank i % 2,
   // so descriptors 40 and 42 share bitmap word 10 of bank 0. With every slot
   // taken, the copy of descriptor 40 frees slot 20, and a new descriptor is sent
@@ -1798,6 +2076,7 @@ module bhs_tb;
     credit_delay = 8;
     rel_percent = 100;
     watchdog_limit = 0;
+    contention_cover = -1;
     for (int i = 0; i < WORKLOAD_GROUPS; i++)
       workload_order[i] = i;
     for (int h = 0; h < HOPPERS; h++)
@@ -1846,6 +2125,14 @@ module bhs_tb;
       $display("FIGURE first_copy_cycles %0d", model.first_copy_worst);
       if (model.first_copy_dwells == 0)
         bench_error("no dwell qualified for the first-copy figure");
+    end
+    if (test == "bank_stress") begin
+      real copy;
+      copy = (contention_opportunities == 0) ? 0.0 : 100.0 * real'(contention_copies) / real'(contention_opportunities);
+      $display("contention window: %0d copies of %0d opportunities", contention_copies, contention_opportunities);
+      $display("FIGURE contention_copy_pct %0.2f", copy);
+      if (copy < 99.0)
+        bench_error($sformatf("copy rate %0.2f%% with allocate waiting for the copied bank, goal 99%%", copy));
     end
     if (model.errors == 0 && model.bench_faults == 0 && bench_errors == 0)
       $display("BENCH PASS");
