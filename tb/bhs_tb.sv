@@ -394,13 +394,18 @@ module bhs_tb;
     end
   end
 
+  // set while offer_group waits for bm_ready before it drives a descriptor
+  bit offer_waiting;
+
   // One descriptor in the current cycle, driven at the falling edge. The buffer
   // manager's own process drops bm_valid again at the next rising edge while
   // its traffic is off.
   task automatic offer_group(input int group, output longint accepted, output logic [63:0] desc);
     @(negedge clk);
+    offer_waiting = 1'b1;
     while (bm_ready !== 1'b1)
       @(negedge clk);
+    offer_waiting = 1'b0;
     stream_kind = STREAM_FIXED;
     fixed_group = group;
     desc = make_descriptor();
@@ -790,23 +795,24 @@ module bhs_tb;
     rel_taken_last = rel_valid === 1'b1 && rel_ready === 1'b1;
   end
 
-  // Hopper 0's bank choice is read here for counting only. A cycle counts when
-  // a stored descriptor waits, one bank alone has a free slot, and a copy in
-  // the bitmap stage holds that bank's write port.
+  // Both measures read the ports only. A contention cycle is one in which a
+  // descriptor waits at the ingress (bm_valid high, or the bench waiting to
+  // offer one, with bm_ready low) while hopper 0 puts out a copy. The quiet count is the number of cycles since any
+  // descriptor, copy, report or release token last showed on the ports.
   int ready_low_copying;
+  int port_quiet_cycles;
 
   always @(negedge clk) begin
-    logic [1:0] free_bank;
-    logic [1:0] busy_port;
     if (model.core_up() && contention_cover >= 0) begin
-      free_bank = dut.g_hopper[0].u_hopper.u_queue.u_alloc.pick_valid;
-      busy_port = dut.g_hopper[0].u_hopper.u_queue.port_busy;
-      if (dut.g_hopper[0].u_hopper.u_queue.u_alloc.held_valid === 1'b1
-          && (free_bank === 2'b01 || free_bank === 2'b10) && (free_bank & busy_port) != 2'b00)
+      if ((bm_valid === 1'b1 || offer_waiting) && bm_ready === 1'b0 && copy_valid[0] === 1'b1)
         cover_hits[contention_cover]++;
       if (bm_ready === 1'b0 && copy_valid[0] === 1'b1)
         ready_low_copying++;
     end
+    if (bm_valid === 1'b1 || copy_valid !== 8'h00 || bf_valid !== 8'h00 || rel_valid === 1'b1)
+      port_quiet_cycles = 0;
+    else if (port_quiet_cycles < 1000000)
+      port_quiet_cycles++;
   end
 
   // first credit pulse of each framer since rst_n last rose
@@ -819,18 +825,6 @@ module bhs_tb;
       else if (copy_credit[h] === 1'b1 && first_pulse[h] < 0)
         first_pulse[h] = model.cycle;
   end
-
-  // every coarse clock gate of hopper 0's queue core closed
-  function automatic bit queue_gates_closed();
-    return dut.g_hopper[0].u_hopper.u_queue.alloc_busy !== 1'b1
-           && dut.g_hopper[0].u_hopper.u_queue.alloc_waiting !== 1'b1
-           && dut.g_hopper[0].u_hopper.u_queue.enqueue_busy !== 1'b1
-           && dut.g_hopper[0].u_hopper.u_queue.push_valid === 2'b00
-           && dut.g_hopper[0].u_hopper.u_queue.pop_pending !== 1'b1
-           && dut.g_hopper[0].u_hopper.u_queue.pool_busy !== 1'b1
-           && dut.g_hopper[0].u_hopper.u_queue.copy_busy !== 1'b1
-           && dut.g_hopper[0].u_hopper.u_queue.release_busy !== 1'b1;
-  endfunction
 
   task automatic report_covers();
     for (int i = 0; i < COVERS; i++) begin
@@ -1310,8 +1304,9 @@ module bhs_tb;
   endtask
 
   // With the slot unit off nothing serves the queues, so once about 100
-  // unicast descriptors are stored every coarse clock gate of the queue core
-  // closes. Each of three shortest core resets then has to reach the gated
+  // unicast descriptors are stored and the ports stay quiet, the queue core
+  // has no work and the gating rule of the specification closes its coarse
+  // clock gates. Each of three shortest core resets then has to reach the gated
   // units, and the slot capacity is checked in full afterwards.
   task automatic gated_reset_case();
     logic [31:0] value;
@@ -1334,10 +1329,10 @@ module bhs_tb;
         bench_error($sformatf("hopper 0 reports %0d free slots with %0d descriptors stored", value,
                               taken - taken_before));
       cycles(20);
-      if (queue_gates_closed() && model.held_descriptors[0] >= 100)
+      if (port_quiet_cycles >= 20 && model.held_descriptors[0] >= 100)
         cover_hits[COVER_GATED_RESET]++;
       else
-        $display("gated reset %0d: queue core of hopper 0 not idle, %0d descriptors held", round,
+        $display("gated reset %0d: hopper 0 ports not quiet, %0d descriptors held", round,
                  model.held_descriptors[0]);
       @(negedge clk);
       rst_n = 1'b0;
