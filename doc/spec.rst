@@ -846,6 +846,37 @@ the RTL with outputs tied low until stitching. In shift mode ``scan_en`` opens
 every clock gate.
 
 
+RTL freeze
+----------
+
+The RTL of the base revision is ready to freeze. Its last changes came from the
+second review of the plan (DR-13, copies never wait for allocate) and removed
+the copy hold. The outline that 50% hopper utilization gives is frozen with it,
+so that it joins the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+   * - Hopper die
+     - 116.64 x 116.64
+     - 13,604.9
+   * - Hopper core
+     - 114.48 x 114.48
+     - 13,105.7
+   * - Top die (2:1)
+     - 531.072 x 265.536
+     - 141,018.7
+
+The scan-inserted netlist of the frozen RTL fills the hopper core to 50.0%
+(4,307 um2 of cells over the 8,620 um2 outside macros and halos, from the
+floorplan check). From here on every RTL change needs a reason from a report,
+a review or a failing test, and its commit message gives that reason.
+
+
 Aging revision
 --------------
 
