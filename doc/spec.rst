@@ -940,7 +940,11 @@ document by someone other than the RTL's author. Its runs are:
    * - ``test=core_reset``
      - ``rst_n`` alone in mid-traffic, then a descriptor and a register access
        in the first cycle after it. The last reset lasts the shortest allowed
-       16 cycles, so the core side leaves it while the request is still up
+       16 cycles, so the core side leaves it while the request is still up.
+       The framers keep the reset rule of the interface: silent for 32 cycles
+       after ``rst_n`` rises, then one credit a cycle for each of four buffer
+       places. ``CREDITS`` must read 4 in every hopper before the slot unit
+       runs, and each hopper must send exactly four copies on them (DR-15)
    * - ``test=reg_reset``
      - ``reg_rst_n`` alone during a slow hopper access and during a group-table
        write, then an access in the first cycle after it. Also ``reg_rst_n``
@@ -950,7 +954,11 @@ document by someone other than the RTL's author. Its runs are:
      - Every register, plan writes and swaps, group-table writes against
        traffic, and ``reg_req`` held past the acknowledge
    * - ``test=exhaust``
-     - Descriptor slots and nodes run out and recover
+     - Three shortest core resets, each given while hopper 0 holds about 100
+       descriptors with the slot unit off and its ports quiet, so that its
+       queue core's clock gates are closed; every hopper must then report 256
+       free slots and every node free (DR-16). Then descriptor slots and nodes
+       run out and recover
    * - ``test=broadcast``
      - Groups with every footprint, and repeated 16-member groups, with the
        enqueue rate checked. Plan reads in 17-cycle slots, which meet the
@@ -961,9 +969,13 @@ document by someone other than the RTL's author. Its runs are:
        ``TOKEN_COUNT`` into their upper halves
    * - ``test=bank_stress``
      - One descriptor bank full while the dwell copies the other, in the last
-       round with descriptors that each empty their bitmap. Then allocate
-       refills a freed slot in the cycle in which the copy of its partner slot
-       reads the shared bitmap word
+       round with descriptors that each empty their bitmap. Then bank 1 full
+       and bank 0 with 40 free slots while the dwell copies 88 bank-0
+       descriptors that stay pending on another footprint and a member
+       descriptor comes every second cycle: it prints the figure
+       ``contention_copy_pct``, which must be at least 99 (DR-13). Then
+       allocate refills a freed slot in the cycle in which the copy of its
+       partner slot reads the shared bitmap word
    * - ``test=late_credit``
      - Credits returned after the queues emptied, then more traffic. Then a
        push onto a one-pointer list swept over the cycle of its pop, and
@@ -1007,17 +1019,40 @@ holds was never hit:
      - ``test=bank_stress``
      - The copy of the partner slot's descriptor leaves in *a* + 9, where *a*
        is the acceptance of the descriptor that refills the freed slot
+   * - ``bank_contention``
+     - ``test=bank_stress``
+     - In the 88-copy dwell, a descriptor waits at the ingress (``bm_valid``
+       high or about to be, ``bm_ready`` low) while hopper 0 puts out a copy
    * - ``lost_cycle``
      - ``test=bank_stress``
-     - 100 copies of descriptors that each empty their bitmap take more than
-       100 cycles while one bank is full
+     - In the last round, whose copies each empty their bitmap, a descriptor
+       waits at the ingress while hopper 0 puts out a copy
+   * - ``reset_credits``
+     - ``test=core_reset``
+     - A hopper sends exactly as many copies as its framer returned credits
+       after the reset
+   * - ``credits_dropped``
+     - ``test=core_reset``
+     - A hopper that held credits when ``rst_n`` fell reads only the credits
+       returned since
+   * - ``gated_reset``
+     - ``test=exhaust``
+     - A core reset comes after 20 quiet port cycles with at least 100
+       descriptors held in hopper 0
 
 Every run also checks that no token shows on ``rel_`` in or before the cycle of
 its count.
 
 The aging revision runs the same bench, and its ``test=registers`` adds a
 footprint starved for more than 256 slots, checking the boost and
-``BOOSTED_PICKS``.
+``BOOSTED_PICKS``. It also holds the case of DR-12: with ``AGE_THRESHOLD`` at
+100 slots, footprint F's head waits 300 slots with a second pointer pushed 2
+slots before the head's pop. After the pop, F's age must read 2 and F must get
+no boost, and again after further pops under steady traffic, while
+``BOOSTED_PICKS`` counts only the pick of the overdue head. A second case pushes
+pointers across two stamp wraps, so that the new head after a pop waited 256
+slots or more while its stamp difference reads small, and F must keep the
+boost.
 
 Two Murphi models are checked with ``make model`` outside CI, at the smallest
 size at which requests collide: one of the release messages (two handles, two
