@@ -148,7 +148,47 @@ that stock ASAP7 blocks break too.
      - \-
      - \-
      - \-
+   * - 022
+     - Hopper grid over the bitmap SRAMs (sign-off ir on the trial layout)
+     - sign-off, ir only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 023
+     - Cause of the flat-timing misses (check fixed)
+     - own checks
+     - +36.9
+     - 0
+     - +12.8
+     - \-
+     - \-
+     - \-
+   * - 024
+     - Whole sign-off of the frozen hopper (SIGNOFF PASS)
+     - sign-off
+     - +148.7
+     - 0
+     - +11.8
+     - 0
+     - 0 in 36 of 144 windows
+     - 4,537 (cells)
+   * - 025
+     - Whole sign-off of the frozen top (SIGNOFF PASS), flat timing and clock tree
+     - sign-off, own checks
+     - +81.6 (flat +88.5)
+     - 0
+     - +10.3 (flat +10.3)
+     - 0
+     - 0 in 292 of 1,458 windows
+     - 1,742 (cells)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
 README's table of targets.
+
+``signoff.csv`` holds the figures of the last whole sign-off run at each
+level. The sign-off command writes it (``--record``, in ``make hopper-signoff``
+and ``make top-signoff``), and it is committed as written.

@@ -1,0 +1,34 @@
+name,figure,value
+bhs_hopper-base,bench_contention_copy_pct,100
+bhs_hopper-base,bench_copy_pct,100
+bhs_hopper-base,bench_first_copy_cycles,7
+bhs_hopper-base,bench_ingress_pct,100
+bhs_hopper-base,cell_area_um2,4537.38
+bhs_hopper-base,core_area_um2,13105.7
+bhs_hopper-base,die_area_um2,13604.9
+bhs_hopper-base,excepted_endpoints,0
+bhs_hopper-base,exceptions,2
+bhs_hopper-base,hold_slack_ns,0.011799
+bhs_hopper-base,period_ns,1.25
+bhs_hopper-base,power_mw,54.1772
+bhs_hopper-base,setup_slack_ns,0.148657
+bhs_hopper-base,synth_cells,28482
+bhs_hopper-base,timed_endpoints,24612
+bhs_hopper-base,wire_length_um,182744
+bhs_top-base,bench_contention_copy_pct,100
+bhs_top-base,bench_copy_pct,100
+bhs_top-base,bench_first_copy_cycles,7
+bhs_top-base,bench_ingress_pct,100
+bhs_top-base,cell_area_um2,1742.31
+bhs_top-base,core_area_um2,139227
+bhs_top-base,die_area_um2,141019
+bhs_top-base,excepted_endpoints,344
+bhs_top-base,exceptions,14
+bhs_top-base,hold_slack_ns,0.010327
+bhs_top-base,max_delays_ns,11.25
+bhs_top-base,period_ns,1.25
+bhs_top-base,power_mw,436.322
+bhs_top-base,setup_slack_ns,0.081631
+bhs_top-base,synth_cells,5484
+bhs_top-base,timed_endpoints,9646
+bhs_top-base,wire_length_um,346464
