@@ -31,6 +31,35 @@ the register port, which runs on ``reg_clk`` at 100 MHz (10 ns). The two clocks
 are asynchronous to each other. In shift mode (``scan_en`` = 1) both clocks run
 at 10 ns and the functional behaviour below does not apply.
 
+The outside delay that each port group may use (Gossau-BHS design
+specification, Port budgets) counts from the mean clock arrival at the block's
+own port registers, not from the ``clk`` and ``reg_clk`` pins. The block
+keeps its registers on port paths within 5% of the period of that mean (62 ps
+on ``clk``) at every corner, and its own top-level port registers lie within
+13 ps of it. The neighbours must clock their registers on these ports at the
+same latency from a common clock source, within 30 ps, so that those budgets
+hold on the chip. The latency of the frozen layout, from the whole sign-off
+and the flat timing of run 025:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Latency at SS (ps)
+     - Latency at FF (ps)
+   * - ``clk``
+     - 408
+     - 262
+   * - ``reg_clk``
+     - 123
+     - 83
+
+A neighbour whose port registers are clocked earlier or later than this moves
+its own budget by the difference. Taken from the ``clk`` pin instead, the
+copy outputs could not close, because the tree's latency alone takes a third
+of the period (DR-14).
+
 
 Ports
 -----
