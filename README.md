@@ -15,88 +15,92 @@ SRAMs each, 72 in all) and the top logic `bhs_top`, in ASAP7 at 800 MHz (SS,
 
 ![Routed top: eight hoppers in two rows of four](doc/images/top_layout.png)
 
-**Status: not signed off.** Both levels are routed and streamed to GDS at full
-size. The whole sign-off run of the top did not reach its verdict, and the
-open items are listed below and in `signoff/pending`.
+**Status: signed off at full size in the base revision.** Both levels were
+rebuilt from a clean build folder to GDS, and the sign-off command's whole
+runs ended in `SIGNOFF PASS` at `bhs_hopper` (run 024) and at `bhs_top`
+(run 025). The project's own checks all pass on the same layouts. The aging
+revision is not built yet, and the open items are listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`), made
-on RTL of commit `a4c9103`, the last change that reached a netlist. Later
-commits changed assertions, checks, configurations and documents. The bench
-figures are those of the landing checks of this commit. SRAM timing and
-power rest on typical-only views, so figures through the SRAMs are estimates.
+Figures come from the runs named in the last column (records in `runs/`),
+built and judged on commit `460f571`. The RTL last changed in `ed18bf0`, and
+later commits changed documents and records only. SRAM timing and power rest
+on typical-only views, so figures through the SRAMs are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +160.2 ps | 015, Hopper final layout and whole sign-off |
-| Hold at FF, hopper | slack >= 0 (10 ps uncertainty) | +10.2 ps | 015 |
-| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +43.5 ps | 017, Whole sign-off of the routed top |
-| Hold at FF, top | slack >= 0 | +13.2 ps | 017 |
-| Flat timing across both levels, SS and FF | slack >= 0 | setup -31.0 ps, hold -18.9 ps (miss) | 021, Flat timing and clock tree of the routed die |
-| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | as the limits give | held by the SDC, sign-off sdc passes | 017 |
-| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 453.9 ps | 021 |
-| Clock skew, die / inside a hopper | <= 100 / 80 ps | 84.9 / 27.1 ps | 021 |
-| Idle standard-cell power against full load | <= 15% | 4.8% (synthesized netlists, no clock tree; estimate) | 018, Idle power after coarse gating |
-| SLVT share of cells | <= 35% | 2.0% of the die (hopper 1.5%, top 10.8%) | 021 |
-| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 49.9% | 005, Hopper at FOOTPRINTS 24 |
-| Static IR drop, hopper share | <= 0.5% | 0.58% on VDD (miss) | 015 |
-| Static IR drop, top share | <= 2.5% | 0.32% VDD, 0.40% VSS | 017 |
-| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | landing checks |
-| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | landing checks |
-| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | landing checks |
-| Mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 17 | 019, Mutants of the top against the bench |
-| Line and branch coverage | >= 90% | 100% / 100% (two exclusions with reasons) | 020, Line and branch coverage of the top |
-| Hopper cells at synthesis | estimate 24,000 (limits plan 48,000) | 28,405 at 24 footprints | 005 |
-| Top cells at synthesis | estimate 14,000 (limits plan 28,000) | 5,452 | 006, Top placed on the hopper's views |
-| DRC and LVS, hopper | clean | DRC 0, LVS pass | 015 |
-| DRC, top | clean | 2,598 markers in the top grid above M7 in 81 of 292 windows (miss, run stopped) | 017 |
-| Hopper / die outline | 2:1 die, channels <= 12 um | hopper 116.64 x 116.64 um, die 531.072 x 265.536 um, channels 10.08 um | 016, Top routed on the resized hopper |
+| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +148.7 ps | 024, Whole sign-off of the frozen hopper |
+| Hold at FF, hopper | slack >= 0 | +11.8 ps | 024 |
+| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +81.6 ps | 025, Whole sign-off of the frozen top |
+| Hold at FF, top | slack >= 0 | +10.3 ps | 025 |
+| Flat timing across both levels, both modes, SS and FF | slack >= 0 | setup +88.5 ps, hold +10.3 ps | 025 |
+| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | from the mean arrival at the port registers | held by the SDC; top port registers within 11.9 ps of their mean at SS | 025 |
+| Port register latency stated to the neighbours (interface, Clocks) | within 30 ps on both sides | clk 408 / 262 ps, reg_clk 123 / 83 ps at SS / FF | 025 |
+| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 463.7 ps | 025 |
+| Clock skew, die / inside a hopper | <= 100 / 80 ps | 86.1 / 39.8 ps | 025 |
+| Clock-gate levels inside a hopper | <= 1 | 1 | 025 |
+| Idle standard-cell power against full load | <= 15% | 13.1% (routed netlists, TT) | 025 |
+| SLVT share of cells | <= 35% | 1.8% of the die (hopper 1.4%, top 8.4%) | 025 |
+| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 50.0% | 024 (floorplan check of its build) |
+| Static IR drop, hopper share | <= 0.5% | 0.40% VDD, 0.40% VSS | 024 |
+| Static IR drop, top share | <= 2.5% | 2.18% VDD, 2.37% VSS | 025 |
+| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | 024, 025 |
+| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 024, 025 |
+| Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 024, 025 |
+| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 024, 025 |
+| Mutants caught, all / control, hopper | 85% / 70% | 27 of 30 / 16 of 20 | 024 |
+| Mutants caught, all / control, top | 85% / 70% | 28 of 30 / 17 of 20 | 025 |
+| Line and branch coverage, hopper / top | >= 90% | 100% / 100% at both (two exclusions at the top, with reasons) | 024, 025 |
+| Hopper cells at synthesis | estimate 24,000 (limits plan 48,000) | 28,482 at 24 footprints | 024 |
+| Top cells at synthesis | estimate 14,000 (limits plan 28,000) | 5,484 | 025 |
+| DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 024 |
+| DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 025 |
+| Hopper / die outline (frozen with the RTL) | 2:1 die, channels <= 12 um | hopper 116.64 x 116.64 um, die 531.072 x 265.536 um, channels 10.08 um | 016, Top routed on the resized hopper |
 
 ## Done and open
 
 Done:
 
-* Specification (`doc/spec.rst`), interface (`doc/interface.rst`), design
-  review (`doc/design_review.rst`, DR-1 to DR-11) and the Murphi models of the
-  release messages and of the hopper pipeline (`doc/protocol_models.rst`). The
-  models were written at the same time as the first RTL, not ahead of it.
-* RTL of both levels at full size (24 footprints per hopper, 72 SRAMs), the
-  reference model and the twelve-run self-checking testbench, with mutants and
-  coverage over the bars.
-* Constraints of both levels by mode, and the flow of both levels from
-  synthesis to GDS, with scan, clock trees, routing, fill and a scripted ECO
-  stage. Layout pictures: `doc/images/top_layout.png`,
+* Specification (`doc/spec.rst`, with the RTL freeze and its outline),
+  interface (`doc/interface.rst`), design review (`doc/design_review.rst`,
+  DR-1 to DR-16) and the Murphi models of the release messages and of the
+  hopper pipeline (`doc/protocol_models.rst`).
+* RTL of both levels at full size (24 footprints per hopper, 72 SRAMs), frozen
+  for the base revision. Every later RTL change needs a reason from a report,
+  a review or a failing test, given in its commit.
+* The reference model and the twelve-run self-checking testbench, with the
+  cases of the second review: the copy rate while allocate waits for the
+  copied bank (DR-13), credits across a core reset (DR-15) and resets behind
+  closed clock gates (DR-16).
+* Constraints of both levels by mode and the flow of both levels from
+  synthesis to GDS, with scan, clock trees, routing, fill, a scripted ECO
+  stage and the hand-off views. Layout pictures: `doc/images/top_layout.png`,
   `doc/images/hopper_layout.png` (made by `make top-final-picture` and
   `make hopper-final-picture PICTURE_WIDTH=360`).
-* The landing checks (`make check`) and the own checks
-  (`make -f scripts/checks.mk own-checks`).
-* One whole sign-off run at the hopper (SIGNOFF FAIL) and one at the top,
-  stopped in DRC before its verdict.
+* Whole sign-off runs at both levels with `SIGNOFF PASS` (runs 024 and 025),
+  and the own checks (flat timing, clock tree, idle power, SLVT share, scan
+  shift, four-state reset, hopper utilization), all run by `make signoff`.
+* Coverage and mutants in the landing checks (`make check`).
 
 Open:
 
-* Sign-off misses in `signoff/pending`: the hopper's static drop at the bitmap
-  macros, the top grid's M7 to M8 vias (DRC), the levels and record checks,
-  and flat timing.
-* The hopper's whole run also failed gatesim (an assertion that fired before
-  the hopper's synchronous reset arrived), mutants (the hopper was tested by
-  the workload run alone) and structure (unread `rb_wdata[31:24]`). Each has
-  been answered since (assertions wait for the first reset, all twelve runs,
-  an `[[allow]]` entry with its reason). A separate `--only gatesim` run on
-  the same hopper layout passed after the assertion change. The next whole run
-  must confirm the rest. The top's whole run also failed crossings (entries added, and the check
-  now passes on its own) and gatesim (the same assertion).
-* The idle-power figure must be measured again on the routed netlists.
-* RTL freeze is not declared yet. The outline that the 50% utilization gives is
-  a hopper die of 116.64 x 116.64 um and a top die of 531.072 x 265.536 um.
-* The aging revision (patch in `eco/`, rebuilt in the frozen floorplan with its
-  own sign-off configuration) is not started.
-* A make target that collects the hand-off views (GDS, LEF, Liberty, netlist,
-  SPEF, SDC) of both levels in one folder is not written yet. The views are
-  built by the flow targets.
-* The planned sizes in the specification's limits are twice the cell estimates
-  of the requirements (see `planned-cells` in `signoff/pending`).
+* Mutants that survived the whole runs: seven at the hopper and five at the
+  top (runs 024 and 025 list them). Each needs a better test or a written
+  reason why no port can see it. The bars are met.
+* The aging revision (patch in `eco/`, rebuilt in the frozen floorplan with
+  its own sign-off configuration) is not started. Its rules, with the fix of
+  DR-12, and its test cases stand in the specification.
+* The port latency in the interface is a condition on the neighbours' clock
+  trees (DR-14). Chip integration still has to accept it.
+* The planned sizes in the specification's limits are twice the cell
+  estimates of the requirements (see `planned-cells` in `signoff/pending`).
+* What the whole runs left out: DRC ran on the windows that the sign-off
+  command draws (36 of 144 at the hopper, 292 of 1,458 at the top); 5 of
+  18,155 equivalence compare points of the hopper rest on random cycles; the
+  SRAMs' timing and power come from typical-only views. The top's drop is
+  0.13 points inside its limit.
 
 ## Building and testing
 
@@ -118,7 +122,8 @@ Other targets:
 | `make bench`, `make bench-sim` | the twelve testbench runs in the fast and in the four-state simulator |
 | `make model` | the Murphi models of the release messages and the hopper pipeline (needs rumur) |
 | `make hopper-gds`, `make top-gds` | each level from synthesis to GDS, restarting from the stage whose inputs changed |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at the hopper and the top, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at the hopper and the top, the project's own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF, netlist and constraints of both levels in `build/handoff`, with checksums |
 | `make -f scripts/checks.mk own-checks` | the own checks alone (scan shift, four-state reset, SLVT share, flat timing, clock tree, idle power) |
 
 Build outputs go to `build/`, which can be a link to a folder elsewhere.
