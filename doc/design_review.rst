@@ -6,10 +6,10 @@ design work, and every finding below was shown with a failing case. The
 Gossau-BHS specification carries each fix. The last column names the testbench
 run, model or flow check that covers the finding. Later changes of the plan's
 architecture are reviewed the same way and follow from DR-11 on. DR-12 to DR-16
-come from a second review of the plan against the requirements, in which each
-case was worked through by hand. Each case of a built part was then run as a
-directed testbench case or a timing check on the design as it stood, and the
-aging case went into the test plan of its revision.
+come from a second review of the plan against the requirements, whose cases
+were found by reading the plan, without a run. Each case of a built part was
+then run as a directed testbench case or a timing check on the design as it
+stood, and the aging case went into the test plan of its revision.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,8 @@ aging case went into the test plan of its revision.
        each corner, as the sign-off's timing does. The interface states that
        latency at SS and FF as a condition on the neighbours' port registers.
      - Sign-off timing (port budgets and the skew of the port registers) and
-       the flat timing check.
+       the flat timing check. The latency stands in the interface (Clocks):
+       408 ps at SS and 262 ps at FF on ``clk`` for the frozen layout.
    * - DR-15
      - medium
      - A framer that grants its four buffer places as four credit pulses right
@@ -210,5 +211,6 @@ aging case went into the test plan of its revision.
      - Already handled. Every coarse gate whose registers have a reset is open
        while the hopper is in reset (the queue's gates take the reset itself,
        ingress and the dwell unit a registered copy of it).
-     - ``test=core_reset`` (three shortest resets over 100 idle descriptors,
-       then all 256 slots filled and served).
+     - ``test=exhaust`` (three shortest resets over 100 idle descriptors with
+       quiet ports, then 256 free slots and every node free in each hopper,
+       and all slots filled and served).
