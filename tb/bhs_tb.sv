@@ -65,6 +65,7 @@ module bhs_tb;
   localparam int TABLE_PROTOCOL = 6;
   localparam int TABLE_SPREAD = 7;
   localparam int TABLE_SINGLES = 8;
+  localparam int TABLE_HALVING = 9;
 
   // plans
   localparam int PLAN_ALL = 0;
@@ -89,6 +90,8 @@ module bhs_tb;
   localparam int GAP_LIMIT = 12;
   localparam int FP_DEEP = 20;
   localparam int FP_RISING = 22;
+  localparam int HALVING_ROUNDS = 3;
+  localparam int HALVING_SLOT = 320;
 
   // descriptor streams
   localparam int STREAM_WORKLOAD = 0;
@@ -174,6 +177,12 @@ module bhs_tb;
     return x;
   endfunction
 
+  // footprint A of a halving round, 19 to 21 in hopper 0, so that the three
+  // rounds give every footprint to one of the hoppers
+  function automatic int halving_footprint(input int round, input int h);
+    return footprint(19 + round + 3 * h);
+  endfunction
+
   function automatic int table_groups(input int kind);
     case (kind)
       TABLE_WORKLOAD: return 17;
@@ -185,6 +194,7 @@ module bhs_tb;
       TABLE_PROTOCOL: return 7;
       TABLE_SPREAD: return 4;
       TABLE_SINGLES: return FOOTPRINTS;
+      TABLE_HALVING: return 2 * HALVING_ROUNDS;
       default: return 0;
     endcase
   endfunction
@@ -257,6 +267,8 @@ module bhs_tb;
       // group g has one footprint in hopper g alone
       TABLE_SPREAD: mask = (h == g) ? bit_of(FP_SINGLE) : '0;
       TABLE_SINGLES: mask = bit_of(g);
+      // group 2r holds footprint A of round r, and group 2r + 1 footprint B across from it
+      TABLE_HALVING: mask = bit_of(halving_footprint(g / 2, h) + (g % 2) * FOOTPRINTS / 2);
       default: mask = '0;
     endcase
     return mask;
@@ -1731,6 +1743,7 @@ module bhs_tb;
     read_counters();
     dwell_gap_case();
     estimate_case();
+    halving_case();
     read_counters();
   endtask
 
@@ -2002,6 +2015,50 @@ module bhs_tb;
       if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(FP_DEEP))
         bench_error($sformatf("hopper %0d picked footprint %0d in slot 0 of plan 0, expected %0d", h,
                               bf_footprint[5*h +: 5], FP_DEEP));
+    grant_credits(32);
+    drain(8000);
+  endtask
+
+  // Footprint B holds 80 pointers whose estimate has decayed over seven
+  // halvings, and footprint A then takes 64 pushes in one slot. After the next
+  // halving A's estimate is 32, so A must win the pick after that by 96 to 80.
+  // The slots are long enough for the bound on every push of A to fall before
+  // the halving, so the model checks that pick exactly. A core reset between
+  // rounds drops the pointers and the credits.
+  task automatic halving_case();
+    longint accepted;
+    logic [63:0] desc;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b0;
+    bring_up(TABLE_HALVING, PLAN_ALL, HALVING_SLOT, 4, 0, 1'b0);
+    for (int round = 0; round < HALVING_ROUNDS; round++) begin
+      if (round > 0) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        cycles(20);
+        rst_n = 1'b1;
+        wait_ready();
+        reg_write_word(SLOT_CYCLES, 32'(HALVING_SLOT));
+        reg_write_word(SUPERFRAME_SLOTS, 32'd4);
+        arm_swap();
+        reg_write_word(SLOT_CTRL, 32'd1);
+        pulse_sync();
+      end
+
+      for (int i = 0; i < 80; i++)
+        offer_group(2 * round + 1, accepted, desc);
+      repeat (7)
+        wait_slot_start(0);
+      wait_slot_start(4);
+      for (int i = 0; i < 64; i++)
+        offer_group(2 * round, accepted, desc);
+      wait_slot_start(0);
+      wait_slot_start(8);
+      for (int h = 0; h < HOPPERS; h++)
+        if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(halving_footprint(round, h)))
+          bench_error($sformatf("hopper %0d picked footprint %0d, expected %0d with its estimate halved to 32", h,
+                                bf_footprint[5*h +: 5], halving_footprint(round, h)));
+    end
     grant_credits(32);
     drain(8000);
   endtask
