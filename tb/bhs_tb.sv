@@ -66,6 +66,7 @@ module bhs_tb;
   localparam int TABLE_SPREAD = 7;
   localparam int TABLE_SINGLES = 8;
   localparam int TABLE_HALVING = 9;
+  localparam int TABLE_HIGH = 10;
 
   // plans
   localparam int PLAN_ALL = 0;
@@ -77,6 +78,7 @@ module bhs_tb;
   localparam int PLAN_GAP = 6;
   localparam int PLAN_PARTNER = 7;
   localparam int PLAN_CONTENTION = 8;
+  localparam int PLAN_HIGH = 9;
 
   // footprints of hopper 0 in the protocol-model cases
   localparam int FP_SINGLE = 3;
@@ -177,6 +179,11 @@ module bhs_tb;
     return x;
   endfunction
 
+  // one footprint of 16 to 23 in each hopper, 22 in hopper 0
+  function automatic int high_footprint(input int h);
+    return 16 + (h + 6) % 8;
+  endfunction
+
   // footprint A of a halving round, 19 to 21 in hopper 0, so that the three
   // rounds give every footprint to one of the hoppers
   function automatic int halving_footprint(input int round, input int h);
@@ -194,6 +201,7 @@ module bhs_tb;
       TABLE_PROTOCOL: return 7;
       TABLE_SPREAD: return 4;
       TABLE_SINGLES: return FOOTPRINTS;
+      TABLE_HIGH: return 1;
       TABLE_HALVING: return 2 * HALVING_ROUNDS;
       default: return 0;
     endcase
@@ -267,6 +275,7 @@ module bhs_tb;
       // group g has one footprint in hopper g alone
       TABLE_SPREAD: mask = (h == g) ? bit_of(FP_SINGLE) : '0;
       TABLE_SINGLES: mask = bit_of(g);
+      TABLE_HIGH: mask = (g == 0) ? bit_of(high_footprint(h)) : '0;
       // group 2r holds footprint A of round r, and group 2r + 1 footprint B across from it
       TABLE_HALVING: mask = bit_of(halving_footprint(g / 2, h) + (g % 2) * FOOTPRINTS / 2);
       default: mask = '0;
@@ -318,6 +327,7 @@ module bhs_tb;
             2: return ALL_FOOTPRINTS;
             default: return '0;
           endcase
+      PLAN_HIGH: return bit_of(high_footprint(h));
       default: return ALL_FOOTPRINTS;
     endcase
   endfunction
@@ -646,16 +656,23 @@ module bhs_tb;
       bench_error($sformatf("hopper %0d sent no copy after a credit with a pointer queued", h));
   endtask
 
+  // hopper 0 alone, or every hopper
+  task automatic kick_hoppers(input bit every);
+    for (int h = 0; h < (every ? HOPPERS : 1); h++)
+      credit_kick[h]++;
+  endtask
+
   // a descriptor in cycle a and a credit kick in cycle a + after, either order
-  task automatic offer_then_kick(input int group, input int after, output longint accepted, output logic [63:0] desc);
+  task automatic offer_then_kick(input int group, input int after, output longint accepted, output logic [63:0] desc,
+                                 input bit every = 1'b0);
     if (after >= 0) begin
       offer_group(group, accepted, desc);
       cycles(after);
-      credit_kick[0]++;
+      kick_hoppers(every);
     end
     else begin
       @(negedge clk);
-      credit_kick[0]++;
+      kick_hoppers(every);
       repeat (-after - 1)
         @(negedge clk);
       offer_group(group, accepted, desc);
@@ -1678,6 +1695,7 @@ module bhs_tb;
     drain(8000);
     read_counters();
     pointer_cases();
+    high_pointer_case();
     read_counters();
   endtask
 
@@ -1807,6 +1825,37 @@ module bhs_tb;
     end
     credit_kick[0] += 1;
     cycles(40);
+    grant_credits(32);
+    drain(8000);
+    expect_free(NODE_FREE, USABLE_NODES);
+    expect_free(DESC_FREE, 256);
+  endtask
+
+  // The same sweep on footprints 16 to 23, one in each hopper, with every
+  // hopper kicked together. Each offset is taken twice. A single push goes to
+  // the bank with more free nodes, and the popped node is freed only after the
+  // push has chosen, so where push and pop meet the two pushes of an offset
+  // take different banks.
+  task automatic high_pointer_case();
+    longint accepted;
+    logic [63:0] desc;
+    int delay;
+    for (int h = 0; h < HOPPERS; h++)
+      credit_on[h] = 1'b0;
+    bring_up(TABLE_HIGH, PLAN_HIGH, 2048, 1, 0, 1'b0);
+    offer_group(0, accepted, desc);
+    wait_slot_start(8);
+    for (int h = 1; h < HOPPERS; h++)
+      credit_kick[h]++;
+    kick_delay(0, delay);
+    offer_group(0, accepted, desc);
+    cycles(40);
+
+    for (int offset = -3; offset <= 3; offset++)
+      repeat (2) begin
+        offer_then_kick(0, 11 - delay + offset, accepted, desc, 1'b1);
+        cycles(40);
+      end
     grant_credits(32);
     drain(8000);
     expect_free(NODE_FREE, USABLE_NODES);
