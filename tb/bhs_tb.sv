@@ -1792,7 +1792,10 @@ module bhs_tb;
 
   // Footprint 3 of hopper 0 holds one pointer in a long dwell with no credit.
   // Each trial sends a descriptor for it and kicks one credit so that the pop
-  // of the old pointer falls a few cycles around the new pointer's push.
+  // of the old pointer falls a few cycles around the new pointer's push. A
+  // single push goes to the bank with more free nodes, and the popped node is
+  // freed only after the push has chosen, so where push and pop meet the two
+  // trials of an offset push into different banks.
   task automatic pointer_cases();
     longint accepted;
     logic [63:0] desc;
@@ -1810,11 +1813,12 @@ module bhs_tb;
     offer_group(0, accepted, desc);
     cycles(40);
 
-    // push in a + 8 meets the pop in a + 8 + offset
-    for (int offset = -3; offset <= 3; offset++) begin
-      offer_then_kick(0, 11 - delay + offset, accepted, desc);
-      cycles(40);
-    end
+    // push in a + 8 meets the pop in a + 8 + offset, twice for the two banks
+    for (int offset = -3; offset <= 3; offset++)
+      repeat (2) begin
+        offer_then_kick(0, 11 - delay + offset, accepted, desc);
+        cycles(40);
+      end
 
     // a credit held and an empty list, so a new pointer is copied at once
     for (int round = 0; round < 3; round++) begin
@@ -1832,10 +1836,7 @@ module bhs_tb;
   endtask
 
   // The same sweep on footprints 16 to 23, one in each hopper, with every
-  // hopper kicked together. Each offset is taken twice. A single push goes to
-  // the bank with more free nodes, and the popped node is freed only after the
-  // push has chosen, so where push and pop meet the two pushes of an offset
-  // take different banks.
+  // hopper kicked together.
   task automatic high_pointer_case();
     longint accepted;
     logic [63:0] desc;
