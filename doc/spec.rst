@@ -978,14 +978,19 @@ document by someone other than the RTL's author. Its runs are:
        partner slot reads the shared bitmap word
    * - ``test=late_credit``
      - Credits returned after the queues emptied, then more traffic. Then a
-       push onto a one-pointer list swept over the cycle of its pop, and
+       push onto a one-pointer list swept over the cycle of its pop, every
+       offset twice so that the push meets the pop in each node bank, on
+       footprint 3 and again on footprints 16 to 23 (one in each hopper), and
        unicast descriptors copied at once from an empty dwell list
    * - ``test=slot_restart``
      - ``slot_sync`` mid-superframe, with a swap at that boundary. Then one
        descriptor as the last copy of a limited dwell and the first copy of
        the next, in 16-cycle slots, picks that only the estimate decides, for
        every footprint in turn, and a write to entry 0 of the shadow plan that
-       must leave the active plan's entry 0 alone
+       must leave the active plan's entry 0 alone. Then, in 320-cycle slots, a
+       footprint with 64 pushes in one slot must win 96 to 80 after one
+       halving of its estimate against 80 settled pointers of another, for
+       every footprint over three rounds
    * - ``test=footprint_mask``
      - All-ones member and plan masks at the chosen ``FOOTPRINTS``
 

@@ -184,6 +184,15 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in 292 of 1,458 windows
      - 1,742 (cells)
+   * - 026
+     - Hopper mutants against the bench (two survivors caught, five argued)
+     - sign-off, mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
