@@ -686,6 +686,19 @@ module bhs_tb;
       bench_error($sformatf("hopper 0 register %h reads %0d, expected %0d", offset, value, expected));
   endtask
 
+  // every hopper, once its queues are empty
+  task automatic expect_all_free();
+    logic [31:0] value;
+    for (int h = 0; h < HOPPERS; h++) begin
+      reg_read_word(hopper_addr(h, DESC_FREE), value);
+      if (value != 32'd256)
+        bench_error($sformatf("hopper %0d reports %0d free slots with its queues empty", h, value));
+      reg_read_word(hopper_addr(h, NODE_FREE), value);
+      if (value != 32'(USABLE_NODES))
+        bench_error($sformatf("hopper %0d reports %0d free nodes with its queues empty", h, value));
+    end
+  endtask
+
   task automatic drain(input int limit);
     int waited = 0;
     traffic_on = 1'b0;
@@ -2207,6 +2220,11 @@ module bhs_tb;
       "footprint_mask": begin watchdog_limit = 60000; run_footprint_mask(); end
       default: bench_error($sformatf("unknown run %s", test));
     endcase
+
+    // Every run ends drained. The model bounds a counter read only when the
+    // next access starts more than a reg_clk cycle after its acknowledge, which
+    // back-to-back reads never do, so the free counts are checked here exactly.
+    expect_all_free();
 
     cycles(16);
     model.final_check();
