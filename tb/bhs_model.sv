@@ -1154,19 +1154,22 @@ module bhs_model
       return;
     if (t >= access_req - 2 && (!access_acked || t <= access_ack + 2))
       bound_at(t);
-    if (access_acked && t > access_ack + 2) begin
-      access_tracking = 1'b0;
-      if (access_value_count > 0) begin
-        bit found = 1'b0;
-        for (int i = 0; i < access_value_count; i++)
-          if (access_values[i] == access_rdata)
-            found = 1'b1;
-        if (!found)
-          mismatch($sformatf("read of %h returned %h, held values include %h", access_addr, access_rdata, access_values[0]));
-      end
-      else if (longint'(access_rdata) < access_low || longint'(access_rdata) > access_high)
-        mismatch($sformatf("read of %h returned %0d, expected %0d to %0d", access_addr, access_rdata, access_low, access_high));
+    if (access_acked && t > access_ack + 2)
+      finish_tracking();
+  endfunction
+
+  function automatic void finish_tracking();
+    access_tracking = 1'b0;
+    if (access_value_count > 0) begin
+      bit found = 1'b0;
+      for (int i = 0; i < access_value_count; i++)
+        if (access_values[i] == access_rdata)
+          found = 1'b1;
+      if (!found)
+        mismatch($sformatf("read of %h returned %h, held values include %h", access_addr, access_rdata, access_values[0]));
     end
+    else if (longint'(access_rdata) < access_low || longint'(access_rdata) > access_high)
+      mismatch($sformatf("read of %h returned %0d, expected %0d to %0d", access_addr, access_rdata, access_low, access_high));
   endfunction
 
   // value of a register that does not move with traffic; 0 when it does
@@ -1364,8 +1367,13 @@ module bhs_model
         access_active = 1'b0;
       end
 
-      // a new request
+      // A new request. The bench raises it at the reg_clk edge after the one
+      // at which this side saw the last acknowledge, a core cycle before the
+      // bound of that read is complete, so the read is judged on the bound
+      // gathered so far.
       if (reg_req === 1'b1 && !req_seen) begin
+        if (access_tracking && access_acked)
+          finish_tracking();
         if (access_active)
           bench_fault("register request raised before the last one finished");
         access_active = 1'b1;
