@@ -193,6 +193,15 @@ that stock ASAP7 blocks break too.
      - \-
      - \-
      - \-
+   * - 027
+     - Top mutants against the bench (one survivor caught, four argued)
+     - sign-off, mutants only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
