@@ -2221,9 +2221,8 @@ module bhs_tb;
       default: bench_error($sformatf("unknown run %s", test));
     endcase
 
-    // Every run ends drained. The model bounds a counter read only when the
-    // next access starts more than a reg_clk cycle after its acknowledge, which
-    // back-to-back reads never do, so the free counts are checked here exactly.
+    // Every run ends drained, so each hopper must show all its slots and nodes
+    // free, whatever the model's bounds allow.
     expect_all_free();
 
     cycles(16);
