@@ -1046,7 +1046,8 @@ holds was never hit:
        descriptors held in hopper 0
 
 Every run also checks that no token shows on ``rel_`` in or before the cycle of
-its count.
+its count, and ends drained by reading ``DESC_FREE`` and ``NODE_FREE`` of every
+hopper, which must show all 256 slots and all usable nodes free.
 
 The aging revision runs the same bench, and its ``test=registers`` adds a
 footprint starved for more than 256 slots, checking the boost and

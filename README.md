@@ -51,7 +51,7 @@ on typical-only views, so figures through the SRAMs are estimates.
 | Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 024, 025 |
 | Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 024, 025 |
 | Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 (27 / 16 in the whole run) | 026, Hopper mutants against the bench |
-| Mutants caught, all / control, top | 85% / 70% | 28 of 30 / 17 of 20 | 025 |
+| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 (28 / 17 in the whole run) | 027, Top mutants against the bench |
 | Line and branch coverage, hopper / top | >= 90% | 100% / 100% at both (two exclusions at the top, with reasons) | 024, 025 |
 | Hopper cells at synthesis | estimate 24,000 (limits plan 48,000) | 28,482 at 24 footprints | 024 |
 | Top cells at synthesis | estimate 14,000 (limits plan 28,000) | 5,484 | 025 |
@@ -86,10 +86,11 @@ Done:
 
 Open:
 
-* Mutants that survived: of the hopper's seven (run 024), two are now caught
-  by new bench cases and five change no port, with the reason for each from
-  the RTL but no proof (run 026). The top's five survivors (run 025) still
-  need a better test or a reason. The bars are met.
+* Mutants that survived the whole runs: of the hopper's seven (run 024), two
+  are now caught by new bench cases (run 026), and of the top's five (run 025)
+  one is caught by reading every hopper's free counts at the end of each run
+  (run 027). For the other nine the records give a reason from the RTL why no
+  port can change, but no tool has proved it. The bars are met.
 * The aging revision (patch in `eco/`, rebuilt in the frozen floorplan with
   its own sign-off configuration) is not started. Its rules, with the fix of
   DR-12, and its test cases stand in the specification.
