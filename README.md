@@ -24,9 +24,10 @@ revision is not built yet, and the open items are listed below and in
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`),
-built and judged on commit `460f571`. The RTL last changed in `ed18bf0`, and
-later commits changed documents and records only. SRAM timing and power rest
+Figures come from the runs named in the last column (records in `runs/`).
+Runs 024 and 025 were built and judged on commit `460f571`, and runs 026 and
+027 on the bench of their own commits. The RTL last changed in `ed18bf0`;
+later commits changed the bench, the reference model, documents and records. SRAM timing and power rest
 on typical-only views, so figures through the SRAMs are estimates.
 
 | Target | Limit | Measured | Run |
