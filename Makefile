@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/route.mk
 include flow/top.mk
 include tb/bench.mk
+include eco/aging.mk
 include scripts/checks.mk
 include models/model.mk
 
