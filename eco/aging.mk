@@ -1,9 +1,14 @@
 # Aging revision: the base RTL and testbench copied into build/aging and patched from eco/
 
 AGING_DIR ?= build/aging
-AGING_PATCHES := eco/rtl.diff
+AGING_BENCH_DIR := $(AGING_DIR)/bench
+AGING_PATCHES := eco/rtl.diff eco/model.diff eco/bench.diff
 
-.PHONY: aging-rtl
+# the age unit is added ahead of the dwell unit, which instantiates it
+AGING_RTL := $(patsubst rtl/%,$(AGING_DIR)/rtl/%,$(subst rtl/bhs_hop_dwell.sv,rtl/bhs_hop_age.sv rtl/bhs_hop_dwell.sv,$(BENCH_RTL)))
+AGING_FILES := $(patsubst tb/%,$(AGING_DIR)/tb/%,$(BENCH_FILES))
+
+.PHONY: aging-rtl aging-bench
 
 # The patches go onto a fresh copy with no fuzz. Files whose content changed
 # are copied on, and only then is the revision stamp touched, so an unchanged
@@ -22,3 +27,17 @@ $(AGING_DIR)/revision: $(wildcard rtl/*.sv tb/*.sv) $(AGING_PATCHES)
 	@rm -rf $(AGING_DIR)/stage
 
 aging-rtl: $(AGING_DIR)/revision
+
+$(AGING_BENCH_DIR)/verilator/V$(BENCH_TOP): $(AGING_DIR)/revision
+	@mkdir -p $(AGING_BENCH_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	  -Mdir $(AGING_BENCH_DIR)/verilator -j $(BENCH_THREADS) $(AGING_RTL) $(AGING_FILES) > $(AGING_BENCH_DIR)/verilator.log 2>&1 \
+	  || { tail -20 $(AGING_BENCH_DIR)/verilator.log; exit 1; }
+
+aging-bench: $(AGING_BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(AGING_BENCH_DIR)/$$run.log 2>&1 || fail=1; \
+	  $(call bench_verdict,$(AGING_BENCH_DIR)/$$run.log,$$run); \
+	done; \
+	exit $$fail
