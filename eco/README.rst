@@ -63,13 +63,16 @@ slot start. The boost joins the weight ranges of the pick check, and
 and possibly boosted. With the reset values no footprint is boosted, so the
 other runs check exactly what they did on the base.
 
-``test=registers`` starts with the aging cases, at a threshold of 100 and a
-boost of 100 in every hopper. Footprint 4 waits 300 slots without credits and
-must win against footprint 10's five younger pointers from 101 slots on and
-past 256. Its second pointer comes 2 slots before its head is copied, and the
-next pick must then go to footprint 10. With the threshold lowered to 50, the
-pick must turn back to footprint 4 exactly 49 slots later, which shows the
-reloaded age of 2. ``BOOSTED_PICKS`` must not move under steady traffic
-afterwards. Last, three heads are pushed across two wraps of the slot count,
-and the heads left after the first two copies, whose stamp differences read
-24 and 13, must keep the boost.
+``test=registers`` starts with the aging cases, at a threshold of 100 in every
+hopper. Footprint 4 waits 300 slots without credits, is boosted from 101 slots
+on and must still win against footprint 10's five younger pointers past 256
+slots. ``AGE_BOOST`` is 0 until slot 150 and 100 after it, and
+``BOOSTED_PICKS`` must count only the picks after the change. Footprint 4's
+second pointer comes 2 slots before its head is copied, and the next pick must
+then go to footprint 10. With the threshold lowered to 50, the pick must turn
+back to footprint 4 exactly 49 slots later, which shows the reloaded age of 2.
+``BOOSTED_PICKS`` must not move under steady traffic afterwards. Last, with
+the largest boost of 1,023, three heads are pushed across two wraps of the
+slot count, and the heads left after the first two copies, whose stamp
+differences read 24 and 13, must keep the boost. Their weights of 1,024 to
+1,026 would wrap in the base's 10 bits.

@@ -1,6 +1,6 @@
 --- a/tb/bhs_tb.sv
 +++ b/tb/bhs_tb.sv
-@@ -937,6 +937,174 @@
+@@ -937,6 +937,179 @@
    // ------------------------------------------------------------------
    // runs
  
@@ -13,8 +13,8 @@
 +  localparam int FP_YOUNG = 10;
 +  localparam int AGE_LIMIT = 100;
 +
-+  // Only groups FP_AGED and FP_YOUNG, one-entry superframes, threshold 100 and boost 100 in every hopper
-+  task automatic aging_bring_up(input int slot_length);
++  // Only groups FP_AGED and FP_YOUNG, one-entry superframes, threshold 100 in every hopper
++  task automatic aging_bring_up(input int slot_length, input int boost);
 +    reset_both();
 +    reg_write_word(SLOT_CYCLES, 32'(slot_length));
 +    reg_write_word(SUPERFRAME_SLOTS, 32'd1);
@@ -24,7 +24,7 @@
 +      reg_write_word(plan_addr(h, 1, 0, 0), ALL_FOOTPRINTS);
 +      reg_write_word(plan_addr(h, 1, 0, 1), 32'd0);
 +      reg_write_word(hopper_addr(h, AGE_THRESHOLD), 32'(AGE_LIMIT));
-+      reg_write_word(hopper_addr(h, AGE_BOOST), 32'd100);
++      reg_write_word(hopper_addr(h, AGE_BOOST), 32'(boost));
 +      reg_read_only(hopper_addr(h, AGE_THRESHOLD));
 +    end
 +    arm_swap();
@@ -68,16 +68,18 @@
 +                              h, model.hopper_copies[h] - sent[h], copy_last_footprint[h], f));
 +  endtask
 +
-+  // Footprint FP_AGED holds one pointer for 300 slots with no credits, so it
-+  // is boosted from 101 slots on and keeps the boost past 256. FP_YOUNG's five
-+  // pointers, pushed at slot 232, outweigh it unboosted. A second pointer is
-+  // pushed 2 slots before the head is copied, and the age must then be 2: the
-+  // next pick goes to FP_YOUNG, and with the threshold at 50 and FP_YOUNG
-+  // refilled, the pick turns to FP_AGED exactly 49 slots later. BOOSTED_PICKS
-+  // must then stay put under steady traffic. Last come three heads across two
-+  // wraps of the slot count: the heads after the first two copies have waited
-+  // more than 256 slots while their stamps differ from the count by 24 and 13,
-+  // and must keep the boost.
++  // Footprint FP_AGED holds one pointer for 300 slots with no credits, so it is
++  // boosted from 101 slots on and keeps the boost past 256, although
++  // BOOSTED_PICKS must not count its picks before AGE_BOOST turns from 0 to 100
++  // at slot 150. FP_YOUNG's five pointers, pushed at slot 232, outweigh it
++  // unboosted. A second pointer is pushed 2 slots before the head is copied, and
++  // the age must then be 2: the next pick goes to FP_YOUNG, and with the
++  // threshold at 50 and FP_YOUNG refilled, the pick turns to FP_AGED exactly 49
++  // slots later. BOOSTED_PICKS must then stay put under steady traffic. Last
++  // come three heads across two wraps of the slot count: the heads after the
++  // first two copies have waited more than 256 slots while their stamps differ
++  // from the count by 24 and 13, and must keep the boost, now the largest, which
++  // takes weights past 1,023.
 +  task automatic aging_cases();
 +    longint accepted;
 +    logic [63:0] desc;
@@ -87,9 +89,12 @@
 +    for (int h = 0; h < HOPPERS; h++)
 +      credit_on[h] = 1'b0;
 +
-+    aging_bring_up(32);
++    aging_bring_up(32, 0);
 +    wait_starts(2, 4);
 +    offer_group(FP_AGED, accepted, desc);
++    wait_starts(150, 4);
++    for (int h = 0; h < HOPPERS; h++)
++      reg_write_word(hopper_addr(h, AGE_BOOST), 32'd100);
 +    wait_starts(232, 4);
 +    for (int i = 0; i < 5; i++)
 +      offer_group(FP_YOUNG, accepted, desc);
@@ -99,8 +104,8 @@
 +    expect_pick(FP_AGED, "by its boost beyond 256 slots");
 +    read_boosted(boosted_before);
 +    for (int h = 0; h < HOPPERS; h++)
-+      if (boosted_before[h] < 150)
-+        bench_error($sformatf("hopper %0d BOOSTED_PICKS %0d after about 180 boosted picks", h, boosted_before[h]));
++      if (boosted_before[h] < 100 || boosted_before[h] > 150)
++        bench_error($sformatf("hopper %0d BOOSTED_PICKS %0d after about 130 boosted picks", h, boosted_before[h]));
 +    wait_starts(300, 4);
 +    offer_group(FP_AGED, accepted, desc);
 +    wait_starts(302, 6);
@@ -145,7 +150,7 @@
 +
 +    for (int h = 0; h < HOPPERS; h++)
 +      credit_on[h] = 1'b0;
-+    aging_bring_up(16);
++    aging_bring_up(16, 1023);
 +    wait_starts(100, 4);
 +    offer_group(FP_AGED, accepted, desc);
 +    wait_starts(250, 4);
@@ -175,7 +180,7 @@
    task automatic run_workload();
      stream_kind = STREAM_WORKLOAD;
      offer_percent = 100;
-@@ -1172,6 +1340,7 @@
+@@ -1172,6 +1345,7 @@
  
    task automatic run_registers();
      logic [31:0] value;
