@@ -64,15 +64,38 @@ and possibly boosted. With the reset values no footprint is boosted, so the
 other runs check exactly what they did on the base.
 
 ``test=registers`` starts with the aging cases, at a threshold of 100 in every
-hopper. Footprint 4 waits 300 slots without credits, is boosted from 101 slots
-on and must still win against footprint 10's five younger pointers past 256
-slots. ``AGE_BOOST`` is 0 until slot 150 and 100 after it, and
-``BOOSTED_PICKS`` must count only the picks after the change. Footprint 4's
-second pointer comes 2 slots before its head is copied, and the next pick must
-then go to footprint 10. With the threshold lowered to 50, the pick must turn
-back to footprint 4 exactly 49 slots later, which shows the reloaded age of 2.
-``BOOSTED_PICKS`` must not move under steady traffic afterwards. Last, with
-the largest boost of 1,023, three heads are pushed across two wraps of the
-slot count, and the heads left after the first two copies, whose stamp
-differences read 24 and 13, must keep the boost. Their weights of 1,024 to
-1,026 would wrap in the base's 10 bits.
+hopper. The first runs in 32-cycle slots without credits. Footprint 4 holds
+two pointers for 300 slots, is boosted from 101 slots on and must still win
+against footprint 10's five younger pointers past 256 slots. ``AGE_BOOST`` is
+0 until slot 110, 1 until slot 150 and 100 after it. ``BOOSTED_PICKS`` must
+not count the picks before the first change, nor those that footprint 6, in
+the same group of four, wins by five pointers against footprint 4 boosted by
+1. A third pointer of footprint 4, paired with footprint 10 so that it takes
+bank 0, comes 2 slots before both heads are copied, and the next pick must go
+to footprint 10. With the threshold lowered to 50 and footprint 10 refilled,
+the pick must turn back to footprint 4 exactly 49 slots later, which shows the
+reloaded age of 2. ``BOOSTED_PICKS`` must not move under steady traffic
+afterwards.
+
+The second case runs in 16-cycle slots at the largest boost of 1,023, which
+takes weights to 1,024 and more, where the base's 10 bits would wrap. One
+pointer per hopper goes onto footprint 16 in consecutive cycles around a slot
+start, so that hopper 2 pushes in the very cycle of its strobe, and the
+hoppers that pushed by the strobe must pick footprint 16 one slot earlier than
+the others. Once copied, footprint 16 takes two new pointers, whose picks must
+not count as boosted. Then five pointers go onto footprint 4 across two wraps
+of the slot count, one of them pushed the same way around the wrap. The heads
+left after the first three copies have waited more than 256 slots while their
+stamps differ little from the count, and must keep the boost. The last, in
+bank 1, has waited 64 slots across the last wrap while one count is still
+non-zero, and must lose it.
+
+Twenty-two changed copies of the revision's RTL were each run against
+``test=registers``, and every one failed: the age kept through the pop
+(DR-12), the stamp difference alone (DR-9), either count left out or never
+lowered, the wait off by one, ``>=`` for ``>``, an age that wraps past 255, a
+stamp of 0 in either bank, 10-bit weights, a push in the strobe cycle that
+does not grow the age or is left out of the wrap count, a wrap one slot early,
+an age kept or reloaded through an emptying pop, the boost left out of the
+weight, a lost threshold write, and ``BOOSTED_PICKS`` counting boosts of 0,
+losers in the winner's group or nothing.

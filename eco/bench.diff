@@ -1,6 +1,6 @@
 --- a/tb/bhs_tb.sv
 +++ b/tb/bhs_tb.sv
-@@ -937,6 +937,179 @@
+@@ -937,6 +937,267 @@
    // ------------------------------------------------------------------
    // runs
  
@@ -11,21 +11,38 @@
 +  localparam logic [11:0] BOOSTED_PICKS = 12'h608;
 +  localparam int FP_AGED = 4;
 +  localparam int FP_YOUNG = 10;
++  localparam int FP_PROBE = 16;
++  localparam int FP_LOW = 0;
++  localparam int FP_SIDE = 6;
 +  localparam int AGE_LIMIT = 100;
++  // group GROUP_ONE_AGED + h holds FP_AGED in hopper h alone, GROUP_ONE_PROBE + h FP_PROBE
++  localparam int GROUP_ONE_AGED = 32;
++  localparam int GROUP_ONE_PROBE = 40;
++  // FP_AGED with FP_YOUNG, whose lanes put FP_AGED's node into bank 0, and with FP_LOW, into bank 1
++  localparam int GROUP_PAIR = 48;
++  localparam int GROUP_LOW_PAIR = 49;
 +
-+  // Only groups FP_AGED and FP_YOUNG, one-entry superframes, threshold 100 in every hopper
-+  task automatic aging_bring_up(input int slot_length, input int boost);
++  // Only the groups of the aging cases, one-entry superframes, threshold 100 in every hopper
++  task automatic aging_bring_up(input int slot_length, input int boost, input bit staggered);
 +    reset_both();
 +    reg_write_word(SLOT_CYCLES, 32'(slot_length));
 +    reg_write_word(SUPERFRAME_SLOTS, 32'd1);
 +    for (int h = 0; h < HOPPERS; h++) begin
 +      reg_write_word(hopper_addr(h, 12'(FP_AGED)), bit_of(FP_AGED));
 +      reg_write_word(hopper_addr(h, 12'(FP_YOUNG)), bit_of(FP_YOUNG));
++      reg_write_word(hopper_addr(h, 12'(FP_SIDE)), bit_of(FP_SIDE));
++      reg_write_word(hopper_addr(h, 12'(GROUP_PAIR)), bit_of(FP_AGED) | bit_of(FP_YOUNG));
++      reg_write_word(hopper_addr(h, 12'(GROUP_LOW_PAIR)), bit_of(FP_LOW) | bit_of(FP_AGED));
 +      reg_write_word(plan_addr(h, 1, 0, 0), ALL_FOOTPRINTS);
 +      reg_write_word(plan_addr(h, 1, 0, 1), 32'd0);
 +      reg_write_word(hopper_addr(h, AGE_THRESHOLD), 32'(AGE_LIMIT));
 +      reg_write_word(hopper_addr(h, AGE_BOOST), 32'(boost));
 +      reg_read_only(hopper_addr(h, AGE_THRESHOLD));
++      for (int k = 0; k < HOPPERS; k++)
++        if (staggered) begin
++          reg_write_word(hopper_addr(h, 12'(GROUP_ONE_AGED + k)), (h == k) ? bit_of(FP_AGED) : '0);
++          reg_write_word(hopper_addr(h, 12'(GROUP_ONE_PROBE + k)), (h == k) ? bit_of(FP_PROBE) : '0);
++        end
 +    end
 +    arm_swap();
 +    reg_write_word(SLOT_CTRL, 32'd1);
@@ -47,6 +64,36 @@
 +                              bf_footprint[5*h +: 5], model.starts_total, f, why));
 +  endtask
 +
++  // One pointer into each hopper, accepted in consecutive cycles around the
++  // slot start given by its count, so that hopper 2's push falls into the cycle
++  // of the hopper's strobe (an idle hopper pushes 9 cycles after acceptance).
++  // Such a push still carries the old slot count, so the pointer has one slot
++  // more of age in every hopper whose push came no later.
++  task automatic stagger(input int group, input int count, output bit early [HOPPERS]);
++    longint accepted;
++    logic [63:0] desc;
++    longint start;
++    wait_starts(count - 1, 0);
++    start = model.next_start;
++    while (model.cycle < start - 11)
++      @(negedge clk);
++    for (int h = 0; h < HOPPERS; h++) begin
++      offer_group(group + h, accepted, desc);
++      early[h] = accepted + 9 <= start + 1;
++    end
++    if (early[2] == early[3] || early[1] != early[2])
++      bench_error($sformatf("pushes around slot start %0d do not straddle its strobe", count));
++  endtask
++
++  task automatic expect_split(input bit early [HOPPERS], input int f_early, input int f_late, input string why);
++    for (int h = 0; h < HOPPERS; h++) begin
++      int f = early[h] ? f_early : f_late;
++      if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(f))
++        bench_error($sformatf("hopper %0d picked footprint %0d after slot start %0d, expected %0d %s", h,
++                              bf_footprint[5*h +: 5], model.starts_total, f, why));
++    end
++  endtask
++
 +  task automatic read_boosted(output int picks [HOPPERS]);
 +    logic [31:0] value;
 +    for (int h = 0; h < HOPPERS; h++) begin
@@ -55,43 +102,63 @@
 +    end
 +  endtask
 +
-+  // one credit kick per hopper, and exactly one copy from each
-+  task automatic pop_one(input int f);
++  // credit kicks for each hopper, and exactly as many copies from each
++  task automatic pop_some(input int f, input int count);
 +    int sent [HOPPERS];
 +    for (int h = 0; h < HOPPERS; h++)
 +      sent[h] = model.hopper_copies[h];
-+    kick_hoppers(1'b1);
-+    cycles(8);
++    repeat (count)
++      kick_hoppers(1'b1);
++    cycles(8 + count);
 +    for (int h = 0; h < HOPPERS; h++)
-+      if (model.hopper_copies[h] != sent[h] + 1 || copy_last_footprint[h] != f)
-+        bench_error($sformatf("hopper %0d sent %0d copies on one credit, last of footprint %0d, expected one of %0d",
-+                              h, model.hopper_copies[h] - sent[h], copy_last_footprint[h], f));
++      if (model.hopper_copies[h] != sent[h] + count || copy_last_footprint[h] != f)
++        bench_error($sformatf("hopper %0d sent %0d copies on %0d credits, last of footprint %0d, expected footprint %0d",
++                              h, model.hopper_copies[h] - sent[h], count, copy_last_footprint[h], f));
 +  endtask
 +
-+  // Footprint FP_AGED holds one pointer for 300 slots with no credits, so it is
++  // Footprint FP_AGED holds two pointers for 300 slots with no credits, so it is
 +  // boosted from 101 slots on and keeps the boost past 256, although
-+  // BOOSTED_PICKS must not count its picks before AGE_BOOST turns from 0 to 100
-+  // at slot 150. FP_YOUNG's five pointers, pushed at slot 232, outweigh it
-+  // unboosted. A second pointer is pushed 2 slots before the head is copied, and
-+  // the age must then be 2: the next pick goes to FP_YOUNG, and with the
-+  // threshold at 50 and FP_YOUNG refilled, the pick turns to FP_AGED exactly 49
-+  // slots later. BOOSTED_PICKS must then stay put under steady traffic. Last
-+  // come three heads across two wraps of the slot count: the heads after the
-+  // first two copies have waited more than 256 slots while their stamps differ
-+  // from the count by 24 and 13, and must keep the boost, now the largest, which
-+  // takes weights past 1,023.
++  // BOOSTED_PICKS must not count its picks before AGE_BOOST turns from 0 to 1 at
++  // slot 110, nor those that FP_SIDE, in its group of four, wins against it by
++  // five pointers. AGE_BOOST is 100 from slot 150. FP_YOUNG's five pointers,
++  // pushed at slot 232, outweigh it unboosted. A third pointer, paired with
++  // FP_YOUNG so that it takes bank 0, is pushed 2 slots before both heads are
++  // copied, and the age must then be 2: the next pick goes to FP_YOUNG, and with
++  // the threshold at 50 and FP_YOUNG refilled, the pick turns to FP_AGED exactly
++  // 49 slots later. BOOSTED_PICKS must then stay put under steady traffic. The
++  // second case runs at the largest boost, which takes weights past 1,023.
++  // FP_PROBE's pointers, pushed around the strobe of slot 20, must win one slot
++  // earlier in the hoppers that pushed by the strobe. Once copied, FP_PROBE
++  // takes two new pointers, whose picks BOOSTED_PICKS must not count. Then five
++  // pointers go onto FP_AGED across two wraps of the slot count, one of them
++  // pushed around the strobe of the wrap. The heads after the first three copies
++  // have waited more than 256 slots while their stamps differ from the count by
++  // small amounts, and must keep the boost. The last, in bank 1, has waited 64
++  // slots across the last wrap, although one count is still non-zero, and must
++  // lose it.
 +  task automatic aging_cases();
 +    longint accepted;
 +    logic [63:0] desc;
 +    int boosted_before [HOPPERS];
 +    int boosted_after [HOPPERS];
++    bit early [HOPPERS];
 +    watchdog_limit += 60000;
 +    for (int h = 0; h < HOPPERS; h++)
 +      credit_on[h] = 1'b0;
 +
-+    aging_bring_up(32, 0);
++    aging_bring_up(32, 0, 1'b0);
 +    wait_starts(2, 4);
 +    offer_group(FP_AGED, accepted, desc);
++    offer_group(FP_AGED, accepted, desc);
++    wait_starts(110, 4);
++    for (int h = 0; h < HOPPERS; h++)
++      reg_write_word(hopper_addr(h, AGE_BOOST), 32'd1);
++    wait_starts(125, 4);
++    for (int i = 0; i < 5; i++)
++      offer_group(FP_SIDE, accepted, desc);
++    wait_starts(128, 6);
++    expect_pick(FP_SIDE, "over FP_AGED boosted by 1");
++    pop_some(FP_SIDE, 5);
 +    wait_starts(150, 4);
 +    for (int h = 0; h < HOPPERS; h++)
 +      reg_write_word(hopper_addr(h, AGE_BOOST), 32'd100);
@@ -104,12 +171,12 @@
 +    expect_pick(FP_AGED, "by its boost beyond 256 slots");
 +    read_boosted(boosted_before);
 +    for (int h = 0; h < HOPPERS; h++)
-+      if (boosted_before[h] < 100 || boosted_before[h] > 150)
-+        bench_error($sformatf("hopper %0d BOOSTED_PICKS %0d after about 130 boosted picks", h, boosted_before[h]));
++      if (boosted_before[h] < 150)
++        bench_error($sformatf("hopper %0d BOOSTED_PICKS %0d after about 165 boosted picks", h, boosted_before[h]));
 +    wait_starts(300, 4);
-+    offer_group(FP_AGED, accepted, desc);
++    offer_group(GROUP_PAIR, accepted, desc);
 +    wait_starts(302, 6);
-+    pop_one(FP_AGED);
++    pop_some(FP_AGED, 2);
 +    wait_starts(303, 8);
 +    expect_pick(FP_YOUNG, "with the new head 2 slots old");
 +    read_boosted(boosted_before);
@@ -117,7 +184,7 @@
 +
 +    // age probe: FP_YOUNG emptied and refilled, threshold 50
 +    wait_starts(318, 6);
-+    repeat (5)
++    repeat (6)
 +      kick_hoppers(1'b1);
 +    for (int h = 0; h < HOPPERS; h++)
 +      reg_write_word(hopper_addr(h, AGE_THRESHOLD), 32'd50);
@@ -150,28 +217,49 @@
 +
 +    for (int h = 0; h < HOPPERS; h++)
 +      credit_on[h] = 1'b0;
-+    aging_bring_up(16, 1023);
++    aging_bring_up(16, 1023, 1'b1);
++    stagger(GROUP_ONE_PROBE, 20, early);
 +    wait_starts(100, 4);
 +    offer_group(FP_AGED, accepted, desc);
++    wait_starts(120, 6);
++    expect_pick(FP_AGED, "on a tie, FP_PROBE 100 slots old");
++    wait_starts(121, 6);
++    expect_split(early, FP_PROBE, FP_AGED, "with FP_PROBE 101 slots old where pushed by the strobe");
++    wait_starts(122, 6);
++    expect_pick(FP_PROBE, "by its boost");
++    pop_some(FP_PROBE, 1);
++    wait_starts(124, 4);
++    for (int h = 0; h < HOPPERS; h++)
++      repeat (2)
++        offer_group(GROUP_ONE_PROBE + h, accepted, desc);
++    wait_starts(126, 6);
++    expect_pick(FP_PROBE, "by its two new pointers");
++    pop_some(FP_PROBE, 2);
 +    wait_starts(250, 4);
 +    offer_group(FP_AGED, accepted, desc);
++    stagger(GROUP_ONE_AGED, 256, early);
 +    wait_starts(262, 4);
 +    offer_group(FP_AGED, accepted, desc);
++    wait_starts(470, 4);
++    offer_group(GROUP_LOW_PAIR, accepted, desc);
 +    wait_starts(500, 4);
 +    for (int i = 0; i < 5; i++)
 +      offer_group(FP_YOUNG, accepted, desc);
 +    wait_starts(520, 6);
 +    expect_pick(FP_AGED, "by its boost");
 +    wait_starts(530, 6);
-+    pop_one(FP_AGED);
++    pop_some(FP_AGED, 1);
 +    wait_starts(531, 6);
 +    expect_pick(FP_AGED, "by its boost, the new head pushed two wraps ago");
-+    pop_one(FP_AGED);
++    pop_some(FP_AGED, 1);
 +    wait_starts(532, 6);
-+    expect_pick(FP_AGED, "by its boost, the new head pushed one wrap ago");
-+    pop_one(FP_AGED);
++    expect_pick(FP_AGED, "by its boost, the new head pushed at the wrap");
++    pop_some(FP_AGED, 1);
 +    wait_starts(533, 6);
-+    expect_pick(FP_YOUNG, "with FP_AGED empty");
++    expect_pick(FP_AGED, "by its boost, the new head pushed one wrap ago");
++    pop_some(FP_AGED, 1);
++    wait_starts(534, 6);
++    expect_pick(FP_YOUNG, "with the head of FP_AGED 64 slots old across the wrap");
 +    read_boosted(boosted_after);
 +    grant_credits(32);
 +    drain(8000);
@@ -180,7 +268,7 @@
    task automatic run_workload();
      stream_kind = STREAM_WORKLOAD;
      offer_percent = 100;
-@@ -1172,6 +1345,7 @@
+@@ -1172,6 +1433,7 @@
  
    task automatic run_registers();
      logic [31:0] value;
