@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/rtl/bhs_hop_age.sv
-@@ -0,0 +1,152 @@
+@@ -0,0 +1,163 @@
 +// Head-of-line age of every footprint, for the aging revision.
 +// We count slot starts since reset, and each push stamps its node with that count. A footprint's age grows at every
 +// slot start while its list holds a pointer, and a pop that leaves the list non-empty reloads it in the next cycle
@@ -35,12 +35,15 @@
 +  logic [FOOTPRINT_W-1:0]             popped_footprint;
 +  logic                               popped_more;
 +  logic                               wrap;
++  logic                               wrap_seen;
 +
 +  logic [FOOTPRINTS-1:0][7:0]         age;
 +  logic [FOOTPRINTS-1:0][8:0]         before_last;
 +  logic [FOOTPRINTS-1:0][8:0]         before_previous;
 +  logic [8:0]                         popped_last;
 +  logic [8:0]                         popped_previous;
++  logic [8:0]                         popped_last_left;
++  logic [8:0]                         popped_previous_left;
 +  logic                               long_wait;
 +  logic [7:0]                         head_wait;
 +  logic [FOOTPRINTS-1:0]              boost_flag;
@@ -68,7 +71,7 @@
 +  // Clock gate
 +  bhs_clock_gate u_age_gate (
 +    .clk         (clk),
-+    .enable      (resetting || strobe || pop_seen),
++    .enable      (resetting || strobe || pop_seen || wrap_seen),
 +    .test_enable (scan_en),
 +    .gated_clk   (age_clk)
 +  );
@@ -84,6 +87,17 @@
 +
 +  assign wrap = strobe && slot_count == 8'hff;
 +
++  // The counts move in the cycle after the wrap, when the depth also holds a
++  // push of the wrap cycle, whose stamp still carries the old count. No pop is
++  // issued in a strobe cycle, so no late pop meets the move.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      wrap_seen <= 1'b0;
++    end else begin
++      wrap_seen <= wrap;
++    end
++  end
++
 +  // Wait of the new head
 +  //
 +  // The popped pointer was the oldest, so it leaves both counts. A pointer
@@ -94,6 +108,8 @@
 +  assign popped_previous = before_previous[popped_footprint];
 +  assign long_wait = popped_previous > 9'd1 || (popped_last > 9'd1 && slot_count >= head_stamp);
 +  assign head_wait = long_wait ? 8'hff : slot_count - head_stamp;
++  assign popped_last_left = popped_last - 9'(popped_last != 9'd0);
++  assign popped_previous_left = popped_previous - 9'(popped_previous != 9'd0);
 +
 +  // Age and counts
 +  for (genvar f = 0; f < FOOTPRINTS; f++) begin : g_footprint
@@ -101,14 +117,10 @@
 +    logic       popped;
 +    logic       listed;
 +    logic [7:0] base;
-+    logic [8:0] last_left;
-+    logic [8:0] previous_left;
 +
 +    assign depth = fp_depth[10 * f +: 10];
 +    assign popped = pop_seen && popped_footprint == FOOTPRINT_W'(f);
 +    assign listed = depth != 10'd0 || push_mask[f];
-+    assign last_left = before_last[f] - 9'(popped && before_last[f] != 9'd0);
-+    assign previous_left = before_previous[f] - 9'(popped && before_previous[f] != 9'd0);
 +
 +    always_comb begin
 +      if (!popped) begin
@@ -120,7 +132,6 @@
 +      end
 +    end
 +
-+    // A push in the wrap cycle carries the old count in its stamp, so it counts as pushed before the wrap.
 +    always_ff @(posedge age_clk) begin
 +      if (!rst_n) begin
 +        age[f] <= 8'd0;
@@ -128,12 +139,12 @@
 +        before_previous[f] <= 9'd0;
 +      end else begin
 +        age[f] <= base + 8'(strobe && listed && base != 8'hff);
-+        if (wrap) begin
-+          before_previous[f] <= last_left;
-+          before_last[f] <= 9'(depth) + 9'(push_mask[f]);
-+        end else begin
-+          before_previous[f] <= previous_left;
-+          before_last[f] <= last_left;
++        if (wrap_seen) begin
++          before_previous[f] <= before_last[f];
++          before_last[f] <= 9'(depth);
++        end else if (popped) begin
++          before_previous[f] <= popped_previous_left;
++          before_last[f] <= popped_last_left;
 +        end
 +      end
 +    end
