@@ -25,8 +25,12 @@ The copy engine already reads the next head's node in the pop cycle. The age
 unit takes the pop one cycle later, together with that node's stamp, and
 reloads the age with the new head's wait. A wait of 256 slots or more is told
 from a wrapped stamp difference by the two counts, which is the fix of DR-12
-in the Gossau-BHS design review. The flag lags the age by one cycle, so a pop
-in *S* - 1 reaches the pick of the next slot start and not this one.
+in the Gossau-BHS design review. The counts move in the cycle after a wrap,
+when the depth already holds a push of the wrap cycle, so no adder is needed
+per footprint, and only the popped footprint's counts are lowered, from one
+shared decrement. The boost flag lags the age by one cycle, so a pop in either
+of the two cycles before the hopper's strobe reaches only the pick of the
+next slot start.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +56,44 @@ in *S* - 1 reaches the pick of the next slot start and not this one.
        stamp reads 0
    * - ``bhs_hop_queue.sv``, ``bhs_hopper.sv``
      - Wiring. The hopper's ports are unchanged
+
+Synthesis
+---------
+
+The hopper was synthesized at SS with the flow's own script and constraints,
+for both revisions. Layout, scan insertion and sign-off of the revision have
+not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Hopper at synthesis
+     - Base
+     - Aging
+     - Change
+   * - Cells
+     - 28,491
+     - 32,449
+     - +3,958
+   * - Registers
+     - 5,622
+     - 6,400
+     - +778
+   * - Standard-cell area (um2)
+     - 3,836
+     - 4,385
+     - +14.3%
+   * - Slack by the layout estimate (ps)
+     - 6
+     - 4
+     -
+
+The age unit alone takes 3,319 cells (664 registers, 456 um2) and the pick
+grows by about 940 cells. Scaled by the same overhead, the scan-inserted
+revision would fill about 57% of the hopper core, above the 56% allowed for
+the frozen outline, so the floorplan check must be run before the revision is
+taken further.
 
 What the bench gains
 --------------------
