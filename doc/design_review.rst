@@ -163,9 +163,11 @@ stood, and the aging case went into the test plan of its revision.
        per-footprint counts of the pointers pushed before the last two wraps of
        the slot count tell a wait of 256 slots or more from a wrapped stamp
        difference (Gossau-BHS interface, Aging revision).
-     - Not built yet. The aging testbench case copies a head that waited past
-       255 slots with a second head pushed 2 slots before it, and checks an age
-       of 2 and no further boosted picks.
+     - ``test=registers`` of the aging revision (``make aging-bench``) copies
+       a head that waited past 255 slots with a second head pushed 2 slots
+       before it, and checks from the next picks that the age was reloaded as
+       2 and that ``BOOSTED_PICKS`` stays still. Heads that waited over 256
+       slots across two wraps keep the boost.
    * - DR-13
      - high
      - The DR-3 fix halved the copy rate. With bank 1 full, 40 free slots in

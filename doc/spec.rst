@@ -909,7 +909,18 @@ floorplan with the same outline, pins, macro placement and power grid.
 
 The boost condition is kept in a register per footprint, updated every cycle,
 so the weight becomes a three-input sum in the first pick stage and the pick
-still reports in *S* + 4. The base RTL reserves the stamp field (written as 0)
+still reports in *S* + 4. The weight grows to 11 bits, because depth, estimate
+and a boost of up to 1,023 can reach 1,790. A new unit in the dwell unit,
+``bhs_hop_age``, holds the slot count, the head ages, the wrap counts and the
+boost flags (664 flops at 24 footprints). It reloads an age one cycle after
+the pop, from the stamp of the node that the copy engine read in the pop
+cycle, so a pop in either of the two cycles before the hopper's strobe reaches
+only the pick of the next slot start.
+
+At synthesis the revision's hopper has 32,449 cells against 28,491 of the base
+(+14.3% of standard-cell area). Scaled by the base's scan overhead it would
+fill about 57% of the frozen core, above the 56% allowed, so the floorplan
+check decides whether the revision fits before it is laid out. The base RTL reserves the stamp field (written as 0)
 and the three register addresses (read as 0). The revision is a patch in
 ``eco/`` that make applies to a copy of the RTL and testbench, rebuilt in the
 frozen floorplan of the base and signed off with the same limits plus a
@@ -1049,9 +1060,9 @@ Every run also checks that no token shows on ``rel_`` in or before the cycle of
 its count, and ends drained by reading ``DESC_FREE`` and ``NODE_FREE`` of every
 hopper, which must show all 256 slots and all usable nodes free.
 
-The aging revision runs the same bench, and its ``test=registers`` adds a
-footprint starved for more than 256 slots, checking the boost and
-``BOOSTED_PICKS``. It also holds the case of DR-12: with ``AGE_THRESHOLD`` at
+The aging revision runs the same bench on the patched copy (``make
+aging-bench``), and its ``test=registers`` adds a footprint starved for more
+than 256 slots, checking the boost and ``BOOSTED_PICKS``. It also holds the case of DR-12: with ``AGE_THRESHOLD`` at
 100 slots, footprint F's head waits 300 slots with a second pointer pushed 2
 slots before the head's pop. After the pop, F's age must read 2 and F must get
 no boost, and again after further pops under steady traffic, while

@@ -19,8 +19,8 @@ SRAMs each, 72 in all) and the top logic `bhs_top`, in ASAP7 at 800 MHz (SS,
 rebuilt from a clean build folder to GDS, and the sign-off command's whole
 runs ended in `SIGNOFF PASS` at `bhs_hopper` (run 024) and at `bhs_top`
 (run 025). The project's own checks all pass on the same layouts. The aging
-revision is not built yet, and the open items are listed below and in
-`signoff/pending`.
+revision stands only as RTL, model and bench patches, and the open items are
+listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -92,9 +92,12 @@ Open:
   one is caught by reading every hopper's free counts at the end of each run
   (run 027). For the other nine the records give a reason from the RTL why no
   port can change, but no tool has proved it. The bars are met.
-* The aging revision (patch in `eco/`, rebuilt in the frozen floorplan with
-  its own sign-off configuration) is not started. Its rules, with the fix of
-  DR-12, and its test cases stand in the specification.
+* The aging revision: its RTL, reference model and bench stand as patches in
+  `eco/` (`make aging-rtl`, `make aging-bench`, all twelve runs pass, with the
+  DR-12 cases in `test=registers`). It has not been laid out, scanned or
+  signed off, and it has no sign-off configuration yet. At synthesis it
+  projects to about 57% of the frozen hopper core, above the 56% allowed
+  (`eco/README.rst`).
 * The port latency in the interface is a condition on the neighbours' clock
   trees (DR-14). Chip integration still has to accept it.
 * The planned sizes in the specification's limits are twice the cell
@@ -123,6 +126,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench`, `make bench-sim` | the twelve testbench runs in the fast and in the four-state simulator |
+| `make aging-rtl`, `make aging-bench` | the aging revision's patched copy of the RTL and bench in `build/aging`, and its twelve bench runs |
 | `make model` | the Murphi models of the release messages and the hopper pipeline (needs rumur) |
 | `make hopper-gds`, `make top-gds` | each level from synthesis to GDS, restarting from the stage whose inputs changed |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at the hopper and the top, the project's own checks and the hand-off views |
