@@ -202,6 +202,15 @@ that stock ASAP7 blocks break too.
      - \-
      - \-
      - \-
+   * - 028
+     - Whole sign-off of the hopper on the final bench (SIGNOFF PASS)
+     - sign-off
+     - +148.7
+     - 0
+     - +11.8
+     - 0
+     - 0 in 36 of 144 windows
+     - 4,537 (cells)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the

@@ -10,7 +10,7 @@ bhs_hopper-base,excepted_endpoints,0
 bhs_hopper-base,exceptions,2
 bhs_hopper-base,hold_slack_ns,0.011799
 bhs_hopper-base,period_ns,1.25
-bhs_hopper-base,power_mw,54.1772
+bhs_hopper-base,power_mw,54.0953
 bhs_hopper-base,setup_slack_ns,0.148657
 bhs_hopper-base,synth_cells,28482
 bhs_hopper-base,timed_endpoints,24612
