@@ -27,7 +27,7 @@ bhs_top-base,exceptions,14
 bhs_top-base,hold_slack_ns,0.010327
 bhs_top-base,max_delays_ns,11.25
 bhs_top-base,period_ns,1.25
-bhs_top-base,power_mw,436.322
+bhs_top-base,power_mw,435.64
 bhs_top-base,setup_slack_ns,0.081631
 bhs_top-base,synth_cells,5484
 bhs_top-base,timed_endpoints,9646

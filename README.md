@@ -17,17 +17,19 @@ SRAMs each, 72 in all) and the top logic `bhs_top`, in ASAP7 at 800 MHz (SS,
 
 **Status: signed off at full size in the base revision.** Both levels were
 rebuilt from a clean build folder to GDS, and the sign-off command's whole
-runs ended in `SIGNOFF PASS` at `bhs_hopper` (run 024) and at `bhs_top`
-(run 025). The project's own checks all pass on the same layouts. The aging
+runs ended in `SIGNOFF PASS` at `bhs_hopper` (runs 024 and 028) and at
+`bhs_top` (runs 025 and 029). The project's own checks all pass on the same layouts. The aging
 revision stands only as RTL, model and bench patches, and the open items are
 listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`).
-Runs 024 and 025 were built and judged on commit `460f571`, and runs 026 and
-027 on the bench of their own commits. The RTL last changed in `ed18bf0`;
-later commits changed the bench, the reference model, documents and records. SRAM timing and power rest
+Runs 024 and 025 built both levels and judged them on commit `460f571`. Runs
+028 and 029 judged the same layouts again on commits `ac5aec2` and `dfa5f96`,
+with the final bench and reference model, and runs 026 and 027 are their
+mutants checks alone. The RTL last changed in `ed18bf0`; later commits changed
+the bench, the reference model, the aging patches, documents and records. SRAM timing and power rest
 on typical-only views, so figures through the SRAMs are estimates.
 
 | Target | Limit | Measured | Run |
@@ -51,8 +53,8 @@ on typical-only views, so figures through the SRAMs are estimates.
 | Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 024, 025 |
 | Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 024, 025 |
 | Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 024, 025 |
-| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 (27 / 16 in the whole run) | 026, Hopper mutants against the bench |
-| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 (28 / 17 in the whole run) | 027, Top mutants against the bench |
+| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 028, Whole sign-off of the hopper on the final bench (survivors in 026) |
+| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 029, Whole sign-off of the top on the final bench (survivors in 027) |
 | Line and branch coverage, hopper / top | >= 90% | 100% / 100% at both (two exclusions at the top, with reasons) | 024, 025 |
 | Hopper cells at synthesis | estimate 24,000 (limits plan 48,000) | 28,482 at 24 footprints | 024 |
 | Top cells at synthesis | estimate 14,000 (limits plan 28,000) | 5,484 | 025 |
@@ -80,7 +82,8 @@ Done:
   stage and the hand-off views. Layout pictures: `doc/images/top_layout.png`,
   `doc/images/hopper_layout.png` (made by `make top-final-picture` and
   `make hopper-final-picture PICTURE_WIDTH=360`).
-* Whole sign-off runs at both levels with `SIGNOFF PASS` (runs 024 and 025),
+* Whole sign-off runs at both levels with `SIGNOFF PASS` (runs 024 and 025,
+  and again on the final bench in runs 028 and 029),
   and the own checks (flat timing, clock tree, idle power, SLVT share, scan
   shift, four-state reset, hopper utilization), all run by `make signoff`.
 * Coverage and mutants in the landing checks (`make check`).
