@@ -2,7 +2,7 @@
 =====================================
 
 ``signoff run signoff/bhs_hopper.toml --only mutants -D
-hopper_build=/var/cache/bhs-build/hopper -j 4`` draws 30 mutants over all
+hopper_build=build/hopper -j 4`` draws 30 mutants over all
 modules of the hopper and 20 more in its control logic, and runs the twelve
 bench runs against each. The bars are 26 of 30 and 14 of 20. The bench as it
 stood passed them with seven survivors, the same seven as in the whole run of

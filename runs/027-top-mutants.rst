@@ -2,9 +2,9 @@
 ==================================
 
 ``signoff run signoff/bhs_top.toml --only mutants -D
-hopper_build=/var/cache/bhs-build/hopper -D
-hopper_views=/var/cache/bhs-build/hopper/views_final -D
-top_build=/var/cache/bhs-build/top -j 6`` draws 30 mutants over all modules of
+hopper_build=build/hopper -D
+hopper_views=build/hopper/views_final -D
+top_build=build/top -j 6`` draws 30 mutants over all modules of
 the top, the eight hoppers included, and 20 more in its control logic, and runs
 the twelve bench runs against each. The bars are 26 of 30 and 14 of 20. The
 whole sign-off of run 025 passed them with five survivors, all inside hoppers.
