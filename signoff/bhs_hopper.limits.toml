@@ -27,3 +27,8 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_128x64 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0
+
+# outline frozen with the RTL: 116.64 x 116.64 um at 50% hopper utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13605

@@ -74,3 +74,8 @@ min = 99
 [[goal]]
 figure = "bench_first_copy_cycles"
 max = 10
+
+# outline frozen with the RTL: 531.072 x 265.536 um (2:1) around two rows of four hoppers
+[[goal]]
+figure = "die_area_um2"
+max = 141019
