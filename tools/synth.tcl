@@ -51,7 +51,13 @@ set_keep_registers
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# SYNTH_EFFORT, where a revision sets it, is gatesyn's effort (low, medium,
+# high, max); without it the default (medium) builds the base revision.
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+} else {
+  synthesize -stages $out/stages
+}
 
 # reports
 report_results > $out/reports/synth_results.txt
