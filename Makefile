@@ -7,6 +7,7 @@ include flow/route.mk
 include flow/top.mk
 include tb/bench.mk
 include eco/aging.mk
+include eco/flow.mk
 include scripts/checks.mk
 include models/model.mk
 
