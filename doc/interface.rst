@@ -8,8 +8,8 @@ descriptor's multicast group. At each dwell a hopper picks one footprint, report
 it to the beamformer and sends copies of that footprint's descriptors to its
 framer, one per cycle against credits. A descriptor is stored once per hopper
 with a bitmap of the footprints still to be served, and when the bitmap empties
-the hopper returns a release token carrying the packet handle (NASA CR-190758,
-ISP Contention Analysis and Control, sections 4.2 and 4.5). The buffer manager
+the hopper returns a release token carrying the packet handle (*ISP Contention
+Analysis and Control*, sections 4.2 and 4.5). The buffer manager
 frees the packet once it has received as many tokens as the count that the block
 returned for the descriptor.
 
