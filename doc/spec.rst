@@ -12,8 +12,8 @@ to the descriptor's multicast group.
 At each dwell a hopper picks one footprint, reports it to the beamformer and
 streams the queued descriptors to its framer.
 
-We follow the release rule of NASA CR-190758, ISP Contention Analysis and
-Control, sections 4.2 and 4.5 (shared memory per beam). A descriptor is stored
+We follow the release rule of the report *ISP Contention Analysis and
+Control*, sections 4.2 and 4.5 (shared memory per beam). A descriptor is stored
 once in each hopper that queues it, together with a bitmap of the footprints
 that still owe a copy. Each copy clears one bit, and when the bitmap is empty
 the hopper frees the descriptor and returns a release token. The buffer manager
@@ -917,10 +917,12 @@ the pop, from the stamp of the node that the copy engine read in the pop
 cycle, so a pop in either of the two cycles before the hopper's strobe reaches
 only the pick of the next slot start.
 
-At synthesis the revision's hopper has 32,449 cells against 28,491 of the base
-(+14.3% of standard-cell area). Scaled by the base's scan overhead it would
-fill about 57% of the frozen core, above the 56% allowed, so the floorplan
-check decides whether the revision fits before it is laid out. The base RTL reserves the stamp field (written as 0)
+With the base's synthesis settings the revision's hopper has 32,449 cells
+against 28,491 of the base and fills 57.0% of the frozen core, above the 56%
+allowed (run 030). Synthesized at high effort, with the same RTL, it has
+30,821 cells and fills 55.9%. That synthesis also rebuilt the counter behind
+``tok_ready`` more slowly, within the hopper's own budget, and the top's ECO
+stage mends the top's side of that path (run 030). The base RTL reserves the stamp field (written as 0)
 and the three register addresses (read as 0). The revision is a patch in
 ``eco/`` that make applies to a copy of the RTL and testbench, rebuilt in the
 frozen floorplan of the base and signed off with the same limits plus a

@@ -61,8 +61,7 @@ Synthesis
 ---------
 
 The hopper was synthesized at SS with the flow's own script and constraints,
-for both revisions. Layout, scan insertion and sign-off of the revision have
-not been run.
+for both revisions. The table gives the revision with the base's settings.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +89,28 @@ not been run.
      -
 
 The age unit alone takes 3,319 cells (664 registers, 456 um2) and the pick
-grows by about 940 cells. Scaled by the same overhead, the scan-inserted
-revision would fill about 57% of the hopper core, above the 56% allowed for
-the frozen outline, so the floorplan check must be run before the revision is
-taken further.
+grows by about 940 cells. Placed so, the scan-inserted revision filled 57.0%
+of the frozen core, above the 56% allowed. The revision is therefore
+synthesized at high effort, which gives 30,821 cells and 55.9% with the same
+RTL (run 030).
+
+Layout
+------
+
+``make aging-gds aging-final-views`` lays the revision out as an ECO in the
+base's frozen floorplan, in ``build/aging/hopper``. ``eco/frozen.tcl`` writes
+the base's tap stage to a DEF that keeps only the outline, rows, tracks, pins,
+macros with their halos, the power grid and the taps. ``eco/start.tcl`` reads
+the revision's netlist into that DEF, and the base's own stage scripts run
+from the scan swap to the ECO stage. ``make aging-top-gds aging-top-views``
+builds the top in ``build/aging/top`` from the base top's filled layout,
+which its ECO stage times with the aging hoppers' views, and merges the aging
+hopper's GDS into it. The sign-off configurations are
+``signoff/bhs_hopper_aging.toml`` and ``signoff/bhs_top_aging.toml``. Their
+frozen tables keep the base's pins, pin order and outline, and the macros and
+taps in place at the hopper and the logic at the top. ``make
+aging-frozen-grid`` compares the power grid, supply pins, macros and taps of
+both revisions' final hopper layouts.
 
 What the bench gains
 --------------------

@@ -1,6 +1,6 @@
 --- a/tb/bhs_tb.sv
 +++ b/tb/bhs_tb.sv
-@@ -937,6 +937,267 @@
+@@ -950,6 +950,283 @@
    // ------------------------------------------------------------------
    // runs
  
@@ -141,6 +141,7 @@
 +    logic [63:0] desc;
 +    int boosted_before [HOPPERS];
 +    int boosted_after [HOPPERS];
++    int boost_lag;
 +    bit early [HOPPERS];
 +    watchdog_limit += 60000;
 +    for (int h = 0; h < HOPPERS; h++)
@@ -195,6 +196,21 @@
 +    expect_pick(FP_YOUNG, "with the head of FP_AGED 50 slots old");
 +    wait_starts(352, 8);
 +    expect_pick(FP_AGED, "with its head 51 slots old");
++
++    // Slot start 352 is the first at which the head's age (51) is past the
++    // threshold. The figure is the number of later slot starts that every hopper
++    // needed before it picked FP_AGED, so 0 means the boost came at the first.
++    boost_lag = 0;
++    for (int h = 0; h < HOPPERS; h++)
++      if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(FP_AGED))
++        boost_lag = 1;
++    if (boost_lag != 0) begin
++      wait_starts(353, 8);
++      for (int h = 0; h < HOPPERS; h++)
++        if (bf_idle[h] !== 1'b0 || bf_footprint[5*h +: 5] !== 5'(FP_AGED))
++          boost_lag = 2;
++    end
++    $display("FIGURE boost_lag_slots %0d", boost_lag);
 +
 +    for (int h = 0; h < HOPPERS; h++)
 +      reg_write_word(hopper_addr(h, AGE_THRESHOLD), 32'(AGE_LIMIT));
@@ -268,7 +284,7 @@
    task automatic run_workload();
      stream_kind = STREAM_WORKLOAD;
      offer_percent = 100;
-@@ -1172,6 +1433,7 @@
+@@ -1185,6 +1462,7 @@
  
    task automatic run_registers();
      logic [31:0] value;

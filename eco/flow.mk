@@ -126,3 +126,21 @@ aging-final-picture: $(AGING_HOPPER_BUILD)/final.def
 aging-check: $(AGING_HOPPER_BUILD)/8_scan_stitch.odb
 	CHECK_DEF=$(AGING_HOPPER_BUILD)/8_scan_stitch.def $(aging_env) openroad -threads $(THREADS) -no_init -no_splash \
 	  -exit scripts/check_floorplan.tcl
+
+# The power grid, supply pins, macros and taps of the revision's final layout
+# against the base's, and the same check on a copy with one macro moved by a
+# site, which it must refuse.
+frozen_grid = python3 scripts/frozen_grid.py $(HOPPER_BUILD)/final.def
+
+.PHONY: aging-frozen-grid aging-frozen-grid-fault
+
+aging-frozen-grid: $(HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/final.def
+	@$(frozen_grid) $(AGING_HOPPER_BUILD)/final.def
+
+aging-frozen-grid-fault: $(HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/final.def
+	@mkdir -p $(AGING_HOPPER_BUILD)/fault
+	awk '!moved && $$1 == "-" && $$3 ~ /^fake/ && match($$0, /\( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3) + 54; $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1); \
+	  moved = 1 } { print } END { if (!moved) { print "no macro to move" > "/dev/stderr"; exit 1 } }' \
+	  $(AGING_HOPPER_BUILD)/final.def > $(AGING_HOPPER_BUILD)/fault/moved_macro.def
+	$(call expect_failure,$(frozen_grid) $(AGING_HOPPER_BUILD)/fault/moved_macro.def,$(AGING_HOPPER_BUILD)/fault/frozen_grid.log)

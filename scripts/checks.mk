@@ -19,6 +19,8 @@ HOPPER_LAYOUT ?= $(call newest,$(HOPPER_BUILD),def)
 TOP_LAYOUT ?= $(call newest,$(TOP_BUILD),def)
 
 CHECK_RTL := rtl/bhs_pkg.sv $(filter-out rtl/bhs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the testbench folder of the revision under check
+CHECK_BENCH ?= tb
 MACRO_MODELS := tb/icg_model.sv tb/fakeram_256x128.sv tb/fakeram7_128x64.sv \
   tb/fakeregfile_128x64.sv tb/fakeregfile_64x64.sv
 
@@ -179,8 +181,8 @@ clock-tree-fault:
 # $(call idle_power,output folder,hopper netlist)
 idle_power = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_STA="$(CHECK_STA)" $(flat_env) \
   HOPPER_NETLIST=$(2) CORNERS=TT SDC_FUNC=constraints/bhs_top_func.sdc python3 scripts/idle_power.py \
-  --models $(CELL_MODELS) $(addprefix --macros ,$(MACRO_MODELS)) --bench rtl/bhs_pkg.sv --bench tb/bhs_model.sv \
-  --bench tb/bhs_tb.sv --bench tests/cases/power_dump.sv --netlist $(2) --netlist $(FLAT_TOP_NETLIST) \
+  --models $(CELL_MODELS) $(addprefix --macros ,$(MACRO_MODELS)) --bench rtl/bhs_pkg.sv --bench $(CHECK_BENCH)/bhs_model.sv \
+  --bench $(CHECK_BENCH)/bhs_tb.sv --bench tests/cases/power_dump.sv --netlist $(2) --netlist $(FLAT_TOP_NETLIST) \
   --power-script scripts/idle_power.tcl --out $(1)
 
 idle-power: $(CELL_MODELS)
