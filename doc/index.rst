@@ -18,3 +18,6 @@ in ASAP7 at 800 MHz.
 * `Top clock tree and routing <clock_route_top.rst>`_ describes the top's clock
   trunk and spines, how its registers are balanced against the hoppers, and the
   routing and ECO stages.
+* `Gossau-BHS integration notes <integration.rst>`_ give the outline and pins,
+  port budgets and clock latency, reset and credit rules, power hookup, scan,
+  revisions and hand-off views for the chip that takes the block.

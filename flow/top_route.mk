@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 TOP_ROUTE_SETTINGS := $(TOP_SETTINGS) flow/common/clocked.tcl flow/top/clocked.tcl
 TOP_KLAYOUT_ID := $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
 
-.PHONY: top-cts top-route top-final top-gds top-final-picture top-timing top-signoff top-views handoff
+.PHONY: top-cts top-route top-final top-gds top-final-picture top-timing top-signoff top-views
 
 # layout stages: database and the database it starts from
 TOP_ROUTE_STAGES := 9_cts:8_place 10_route:9_cts 11_fill:10_route 12_eco:11_fill
@@ -95,23 +95,3 @@ $(TOP_BUILD)/views/bhs_top.lef: $(TOP_BUILD)/views.key
 	done
 
 top-views: $(TOP_BUILD)/views/bhs_top.lef
-
-# Hand-off views of both levels for chip integration: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF,
-# the final netlist and the functional constraints
-HANDOFF := build/handoff
-
-handoff: $(TOP_BUILD)/views/bhs_top.lef $(TOP_BUILD)/final.gds $(HOPPER_FINAL)/final.gds \
-  $(HOPPER_VIEWS)/bhs_hopper.lef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bhs_top $(HANDOFF)/bhs_hopper
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/bhs_top/bhs_top.gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/bhs_top/bhs_top.v
-	cp $(TOP_SDC) $(HANDOFF)/bhs_top/bhs_top.sdc
-	cp $(TOP_BUILD)/views/bhs_top.lef $(TOP_BUILD)/views/bhs_top_*.lib $(TOP_BUILD)/views/bhs_top_*.spef \
-	  $(HANDOFF)/bhs_top/
-	cp $(HOPPER_FINAL)/final.gds $(HANDOFF)/bhs_hopper/bhs_hopper.gds
-	cp $(HOPPER_FINAL)/final.v $(HANDOFF)/bhs_hopper/bhs_hopper.v
-	cp $(HOPPER_SDC) $(HANDOFF)/bhs_hopper/bhs_hopper.sdc
-	cp $(HOPPER_VIEWS)/bhs_hopper.lef $(HOPPER_VIEWS)/bhs_hopper_*.lib $(HOPPER_VIEWS)/bhs_hopper_*.spef \
-	  $(HANDOFF)/bhs_hopper/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-	@ls -l $(HANDOFF)/*

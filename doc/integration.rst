@@ -1,0 +1,720 @@
+Gossau-BHS integration notes
+============================
+
+Gossau-BHS reaches the chip as one hard block, ``bhs_top``, built in ASAP7 for
+800 MHz at SS (0.63 V, 100 C). It holds eight hardened ``bhs_hopper``
+partitions in two rows of four, hoppers 0 to 3 in the north row and 4 to 7 in
+the south row, west to east and all in R0, with the top logic in the channels
+and strips between them. The buffer manager sits at the north edge, the
+framers and beamformer at the south edge, and the register port, clocks,
+resets and scan at the west edge. The cycle behaviour at the ports and the
+register map are given in the Gossau-BHS interface. This page gives what the
+chip needs to place, clock, reset, power and test the block.
+
+The base revision is signed off at both levels (runs 028 and 029, on the
+layouts of runs 024 and 025). The aging revision has the same outline and pins
+and is described under `Revisions`_.
+
+
+Outline and pins
+----------------
+
+``bhs_top`` measures 531.072 x 265.536 um (0.1410 mm2) with its origin at the
+lower left corner. It routes signals on M1 to M7 and its supplies on M8 and M9,
+and its abstract obstructs M1 to M9 over the whole outline, so the chip routes
+nothing across it. Signal pins sit on the north and south edges on M5 and on
+the west edge on M4. The east edge carries no pin. The hopper origins are given
+in Top floorplan and power grid (Hopper placement).
+
+The spans below are the pin centres along each edge, in um from the lower left
+corner. The script ``scripts/pin_map.py`` prints them from any abstract LEF,
+one line a pin with its direction, layer, edge and centre, sorted by edge and
+then by position:
+
+::
+
+    python3 scripts/pin_map.py build/top/views/bhs_top.lef
+    python3 scripts/pin_map.py --buses build/top/views/bhs_top.lef
+
+With ``--buses`` each bus takes one line per edge with its bit count and span,
+and ``--supplies`` adds the supply pins. The script stops with an error when
+the LEF is missing or a line of it can't be read. The hand-off LEF gives the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 18 18
+
+   * - Edge
+     - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - north
+     - ``bm_*`` (71 pins), around the die centre at x = 265.536
+     - M5
+     - x 269.484
+     - x 280.812
+   * - north
+     - ``rel_*`` (18 pins), east of ``bm_``
+     - M5
+     - x 283.596
+     - x 285.228
+   * - south
+     - ``copy_*`` and ``bf_*`` of hoppers 0 and 4 (156 pins), under column 0
+     - M5
+     - x 92.076
+     - x 128.364
+   * - south
+     - The same of hoppers 1 and 5, under column 1
+     - M5
+     - x 218.796
+     - x 255.084
+   * - south
+     - The same of hoppers 2 and 6, under column 2
+     - M5
+     - x 345.516
+     - x 381.804
+   * - south
+     - The same of hoppers 3 and 7, under column 3
+     - M5
+     - x 472.236
+     - x 508.524
+   * - west
+     - ``scan_in[9]``
+     - M4
+     - y 7.788
+     -
+   * - west
+     - ``scan_out[7:4]``
+     - M4
+     - y 17.772
+     - y 18.060
+   * - west
+     - ``scan_in[7:4]``
+     - M4
+     - y 34.764
+     - y 35.052
+   * - west
+     - ``scan_en``
+     - M4
+     - y 48.492
+     -
+   * - west
+     - ``rst_n``, ``scan_out[9]``, ``slot_sync``
+     - M4
+     - y 120.012
+     - y 120.396
+   * - west
+     - ``clk``, in the middle of the channel between the rows
+     - M4
+     - y 127.452
+     -
+   * - west
+     - ``reg_wdata`` (32), with ``scan_out[10]``, ``scan_out[8]``,
+       ``scan_out[3:0]`` and ``reg_write`` among its bits
+     - M4
+     - y 134.508
+     - y 159.564
+   * - west
+     - ``scan_in[3:0]``
+     - M4
+     - y 161.484
+     - y 161.772
+   * - west
+     - ``reg_addr`` (16)
+     - M4
+     - y 161.868
+     - y 172.716
+   * - west
+     - ``reg_req``, ``reg_ack``, ``reg_rst_n``
+     - M4
+     - y 173.676
+     - y 173.868
+   * - west
+     - ``reg_rdata`` (32), with ``reg_clk`` at y 180.684 among its bits
+     - M4
+     - y 176.940
+     - y 187.308
+   * - west
+     - ``scan_in[8]``, ``scan_in[10]``
+     - M4
+     - y 246.828
+     - y 246.924
+
+The pins beside the south row serve the core reset, the slot
+strobe and the south chains, and those beside the north row serve the register
+port and the north and top chains. The supply pins are described under `Power
+hookup`_.
+
+For reference, the hopper measures 116.64 x 116.64 um and routes on M1 to M6.
+Its pins, relative to its own origin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 18 18
+
+   * - Edge
+     - Ports
+     - Layer
+     - From (um)
+     - To (um)
+   * - north
+     - ``bc_*`` (68 pins)
+     - M5
+     - x 32.940
+     - x 39.372
+   * - north
+     - ``ss_*`` (15)
+     - M5
+     - x 46.956
+     - x 48.300
+   * - north
+     - ``rb_*`` (79)
+     - M5
+     - x 53.676
+     - x 61.164
+   * - north
+     - ``tok_*`` (18)
+     - M5
+     - x 89.292
+     - x 90.924
+   * - south
+     - ``bf_*`` (7)
+     - M5
+     - x 64.812
+     - x 65.388
+   * - south
+     - ``copy_*`` and ``copy_credit`` (71)
+     - M5
+     - x 90.636
+     - x 97.356
+   * - west
+     - ``rst_n``, ``scan_en``, ``scan_in[3:0]``
+     - M4
+     - y 28.812
+     - y 29.292
+   * - west
+     - ``clk``, at mid-height, entering over the group table
+     - M6
+     - y 58.320
+     -
+   * - east
+     - ``scan_out[3:0]``
+     - M4
+     - y 12.012
+     - y 12.300
+
+
+Port timing
+-----------
+
+Every port path starts or ends at a register, and every budget counts from
+the mean clock arrival at the block's own port registers, not from the clock
+pins. The outside figure is the share of the period that the neighbour may use
+on its side. The inside figure is what the block keeps, which is the period
+less the outside delay and the 40 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 14 14 26
+
+   * - Ports
+     - Outside (ps)
+     - Share of period
+     - Inside (ps)
+     - Clock
+   * - ``bm_*``
+     - 500
+     - 40%
+     - 710
+     - ``clk``, 1,250 ps
+   * - ``rel_*``
+     - 560
+     - 44.8%
+     - 650
+     - ``clk``
+   * - ``copy_*``, ``copy_credit``
+     - 680
+     - 54.4%
+     - 530
+     - ``clk``
+   * - ``bf_*``, ``slot_sync``
+     - 625
+     - 50%
+     - 585
+     - ``clk``
+   * - ``reg_*``
+     - 4,000
+     - 40%
+     - 5,960
+     - ``reg_clk``, 10,000 ps
+   * - ``scan_in``, ``scan_out`` bits 0 to 9
+     - 125
+     - 10%
+     -
+     - ``clk``
+   * - ``scan_in``, ``scan_out`` bit 10
+     - 1,000
+     - 10%
+     -
+     - ``reg_clk``
+   * - Every data port, shift mode
+     - 2,500
+     - 25%
+     -
+     - both, 10,000 ps
+
+The minimum outside delay is 0 on every port, so hold at the ports is closed
+inside the block. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driving them and
+outputs with 4 fF of load. Timing uses 5% on-chip variation, 40 ps of setup
+and 10 ps of hold uncertainty. ``rst_n`` and ``reg_rst_n`` are asynchronous at
+the pins. Their path from the pin to the first synchronizer stage is bounded to
+1,250 ps (10 ns in shift) and has no hold check. The two clocks are
+asynchronous to each other, and the register bridge crosses them by itself.
+
+On the frozen layout the worst setup slack at SS is +81.6 ps, on
+``copy_credit[2]`` into hopper 2, and the worst hold slack at FF is +10.3 ps
+(run 025, Whole sign-off of the frozen top). Flat timing across both levels
+gives +88.5 ps and +10.3 ps in both modes (run 025), and run 029 repeats the
+sign-off figures. The aging revision's slack has not been measured yet (aging
+figures: see the README's targets table).
+
+Port register latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The budgets hold on the chip only when the neighbours' registers on these ports
+are clocked at the same latency as the block's own. The block keeps its
+registers on port paths within 62 ps (5% of the period) of their mean arrival
+at every corner, and its top-level port registers lie within 11.9 ps of it at
+SS and 13.2 ps at FF (run 025). The mean arrival from the clock pins, which the
+Gossau-BHS interface (Clocks) publishes as the condition of DR-14, is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - At SS (ps)
+     - At FF (ps)
+   * - ``clk``
+     - 408
+     - 262
+   * - ``reg_clk``
+     - 123
+     - 83
+
+These are the sign-off and flat-timing figures of run 025 (408.0 and 261.8 ps
+on ``clk``, 122.6 and 83.1 ps on ``reg_clk``). Taken from the ``clk`` pin
+instead, the copy outputs could not close, because the tree alone takes a third
+of the period.
+
+Chip integration has not yet confirmed this condition. At SS and at FF it must
+confirm that
+
+1. the registers of the buffer manager, the framers, the beamformer and the
+   slot source that face these ports are clocked, from the clock source they
+   share with the block, within 30 ps of the block's port registers, that is
+   at the ``clk`` pin's arrival plus the figure above,
+2. the register requester's registers meet the same condition on ``reg_clk``,
+   and
+3. each neighbour's own delay on every port fits the outside figure of the
+   table. A neighbour clocked earlier or later than the block moves its own
+   budget by the difference.
+
+The delivered constraints take their clock reference from a procedure of the
+installed sign-off command (``at_mean_arrival``), which refers each budget to a
+port register at the mean arrival. The top's Liberty views state the latency
+as clock-tree-path arcs on ``clk`` and ``reg_clk``, as the hopper's do on its
+``clk``, so a chip timer that reads the views sees it without that procedure.
+
+
+Clock entry
+-----------
+
+``clk`` enters on the west edge in the middle of the channel between the hopper
+rows. The top's trunk runs east along that channel, and a spine in each
+column's west channel carries the clock up to the north hopper and down to the
+south hopper, whose clock pins sit at mid-height of their west edges. The top's
+own registers are delayed to meet the hoppers' internal latency, which the
+hopper's views state, so paths across the hopper boundary keep their whole
+cycle. ``reg_clk`` enters on the west edge beside the north row and has a small
+tree of its own to the 91 registers of the register bridge's front end. The
+document Top clock tree and routing describes the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - Insertion, ``clk`` pin to any flop, SS with late derate
+     - 463.7 ps
+     - 600 ps
+     - 025
+   * - Skew over the die
+     - 86.1 ps
+     - 100 ps
+     - 025
+   * - Skew inside a hopper
+     - 39.8 ps
+     - 80 ps
+     - 025
+   * - Clock-gate levels between a hopper's pin and any flop
+     - 1
+     - 1
+     - 025
+   * - Mean arrival at the top's port registers, ``clk``, SS / FF
+     - 408.0 / 261.8 ps
+     -
+     - 025
+   * - Mean arrival at the top's port registers, ``reg_clk``, SS / FF
+     - 122.6 / 83.1 ps
+     -
+     - 025
+   * - Spread of the top's port registers about their mean, SS / FF
+     - 11.9 / 13.2 ps
+     -
+     - 025
+   * - Clock slew, TT
+     - 26.7 ps
+     -
+     - 025
+   * - Hopper port registers, mean arrival from the hopper's pin, SS / FF
+     - 175.6 / 102.8 ps
+     -
+     - 024
+   * - Hopper port registers, spread about their mean, SS
+     - 34.8 ps
+     -
+     - 024
+
+The neighbours see the block's clock only through the latency of its port
+registers, given above. The aging revision's clock figures do not exist yet
+(aging figures: see the README's targets table).
+
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain by a two-stage ``bhs_sync``,
+so both the assertion and the release take effect a few cycles after the pin.
+The clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 20 30
+
+   * - Pin
+     - Domain
+     - Place
+     - Shortest low time
+     - Behind the synchronizer
+   * - ``rst_n``
+     - ``clk``
+     - West edge, beside the south row
+     - 16 ``clk`` cycles
+     - The same number of register stages to every hopper, so all eight enter
+       and leave reset in the same cycle
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - West edge, beside the north row
+     - 4 ``reg_clk`` cycles
+     - The front end of the register port only
+
+When ``rst_n`` is sampled low at the end of cycle *t*, the top and every hopper
+are in reset from *t* + 5. The core domain may still complete transfers in the
+12 cycles after ``rst_n`` falls, and their outcome is unknown. While it is in
+reset, ``bm_ready``, ``bm_count_valid``, ``rel_valid``, ``copy_valid`` and
+``bf_valid`` are low, and ``copy_credit``, ``rel_ready`` and ``slot_sync`` are
+ignored. After ``rst_n`` rises, ``bm_ready`` rises within 32 cycles, and the
+first cycle with ``bm_ready`` high (*R*) is the first in which the whole core
+domain is out of reset.
+
+The two resets need no order. A reset of one domain alone leaves the other
+running, and a register request raised in the first ``reg_clk`` cycle after
+either reset is performed once and acknowledged once both domains are out of
+reset. After power-up the group tables and plans hold unknown contents until
+software writes them, and every reset keeps them. A core reset returns
+``SLOT_CTRL`` to 0, so software enables the slot unit again and the slot
+source pulses ``slot_sync`` before dwells resume.
+
+Credits and releases after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset drops every queued pointer, stored descriptor, token and credit
+without any further count, copy or token. A hopper holds no credit at *R*, and
+a credit pulse sent before *R* may be lost. A framer can't see *R*, so the
+rules of DR-15 count from the pin:
+
+1. While ``rst_n`` is low, each framer drops every copy in flight and frees all
+   its buffer places.
+2. A framer sends no ``copy_credit`` pulse in the 32 cycles after ``rst_n``
+   rises.
+3. It then returns one credit for each free buffer place, and after that one
+   for each copy it receives. It never holds back more than 63 credits beyond
+   the copies received, because further pulses are lost.
+4. The buffer manager treats every descriptor offered before the reset as
+   dropped and expects no release token for it.
+
+A register access that the core side completed just before the reset may still
+be acknowledged up to three ``reg_clk`` cycles after ``rst_n`` falls. Any other
+access not yet acknowledged is performed after the reset and acknowledged then.
+A reset of ``reg_rst_n`` alone leaves traffic, registers, tables and plans
+alone, and an access that was open when it fell is performed once or not at
+all and never acknowledged.
+
+
+Power hookup
+------------
+
+Inside a hopper, M1 and M2 rails run along the rows with M5 and M6 straps
+above. The hopper's supply pins are its M6 straps, 0.288 um wide, in pairs
+(VSS below VDD, 0.384 um apart) every 5.4 um. The top adds its own rails and
+M5 straps in the channels and strips, M8 straps in the channels and over each
+hopper between its pin pairs, and M9 straps over the whole die. Via stacks join
+the M9 straps to the hopper's M6 pins at every crossing of the same net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - Layer
+     - Width (um)
+     - Pitch
+     - Where
+   * - M8
+     - 1.8
+     - 5.6 um for each net
+     - Channels and strips
+   * - M8
+     - 1.8
+     - 5.4 um, nets alternating
+     - Over each hopper, between its pin pairs
+   * - M9
+     - 1.8
+     - 5.6 um for each net
+     - Whole die. These straps are the supply pins of ``bhs_top``, and their
+       ends and those of the M8 straps also show at the die edge in the LEF
+
+The block is fed from a flip-chip bump array on M9. The array has 16 columns
+and 8 rows, 128 bumps with 64 for each net, at a pitch of 31.68 um (a quarter
+of the hopper column pitch) with 16 um pads. VDD and VSS alternate like a
+checkerboard. The columns are anchored on the channels between hopper columns,
+so one more column falls over the east quarter of every hopper, above its
+1R1W macros, and the rows are centred on the die. The bumps themselves are not
+drawn, because no supply shape may lie above M9, so the chip's bump layout
+places them. The power-grid stage writes each bump's name, net and centre to
+``build/top/bumps.csv``, and the top's sign-off configuration holds the feed
+points along the M9 straps under each pad (1,728 for VDD and 1,548 for VSS).
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. Sign-off computes the drop at TT (0.70 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 18 16
+
+   * - Level
+     - Share of the limit
+     - VDD
+     - VSS
+     - Run
+   * - Hopper, from its M6 pins
+     - 0.5% (3.2 mV at 0.63 V)
+     - 0.403%
+     - 0.397%
+     - 024
+   * - Top, from the bump feed points to the hopper pins
+     - 2.5% (15.8 mV at 0.63 V)
+     - 2.18% (at hopper 4)
+     - 2.37% (at hopper 5)
+     - 025
+
+The top's drop lies 0.13 points inside its share. These figures count from the
+bumps, so the package and the chip's feed to the bumps come on top of them,
+and they hold only for bumps at the places above. The die draws 436.3 mW at TT
+on ``test=workload`` (run 025, 435.6 mW in run 029). The aging revision's drop
+and power have not been measured yet (aging figures: see the README's targets
+table).
+
+
+Scan
+----
+
+The design is full scan with muxed-D ``SDFH`` flops. There are 11 chains, and
+each holds one clock domain. The top joins chain *k* of the four hoppers of a
+row into top chain ``r*4+k`` (row *r* is 0 for the north row and 1 for the
+south row) and adds three chains of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Bit
+     - Members
+     - Clock
+     - Flops
+   * - 0 to 3
+     - Chain *k* of hoppers 0, 1, 2 and 3, west to east
+     - ``clk``
+     - 5,620 (bits 0, 2) or 5,624 (bits 1, 3)
+   * - 4 to 7
+     - Chain *k* of hoppers 4, 5, 6 and 7, west to east
+     - ``clk``
+     - 5,620 (bits 4, 6) or 5,624 (bits 5, 7)
+   * - 8
+     - North half of the top's ``clk`` flops
+     - ``clk``
+     - 736
+   * - 9
+     - South half of the top's ``clk`` flops
+     - ``clk``
+     - 736
+   * - 10
+     - The top's ``reg_clk`` flops
+     - ``reg_clk``
+     - 91
+
+Each hopper's 5,622 scan flops are stitched in placement order into four
+chains of 1,405 or 1,406 flops, as the stitch report of the base build gives
+them (``build/hopper/reports/8_scan_chains.txt``). All 11 chains shifted, with
+46,539 of 46,539 scan flops, in the scan-shift check of run 025. ``SDFH`` drives
+only ``QN``, so every flop inverts the shifted data, and chain 10, the only
+chain of odd length, inverts from ``scan_in[10]`` to ``scan_out[10]`` (run 007,
+Scan shift through every chain).
+
+Both clocks shift at 100 MHz (10 ns), as the specification's limits give the
+shift mode. In shift every data port has 2.5 ns outside, and in functional mode
+the scan ports have a tenth of their clock's period. ``scan_en`` high selects
+the scan input of every scan flop and opens every clock gate, because it is
+also the gates' test enable. The constraints hold ``scan_en`` constant in each
+mode (0 in ``func``, 1 in ``shift``), so no path from the ``scan_en`` pin is
+timed at either level. Chip integration must therefore time its transitions
+at the chip level or change it only while both clocks are stopped. Capture and
+shift at speed have not been simulated (run 007). The aging revision's chains
+have not been checked yet (aging figures: see the README's targets table).
+
+
+Revisions
+---------
+
+Two revisions ship, because the aging revision awaits the operator's approval
+of its traffic policy. The aging revision adds head-of-line aging to each
+hopper's pick. Both are built in one floorplan with the same outline, pins,
+macro placement and power grid, so the LEF abstracts are interchangeable and
+the chip floorplan does not change between them. ``make abstracts-compare``
+checks that the two revisions' abstracts of each level have the same outline
+and the same pins and port shapes. It has not run yet, because the aging views
+do not exist. Each revision has its own GDS, netlists, Liberty and SPEF, and the
+chip takes the whole set of one revision.
+
+The ports and every cycle number of the interface are the same in both. The
+register map differs in three hopper registers, which the base reserves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 26 44
+
+   * - Offset
+     - Name
+     - Base
+     - Aging
+   * - 0x606
+     - ``AGE_THRESHOLD``
+     - Reads 0, ignores writes
+     - rw, ``[7:0]``, reset 255. Head age in slots beyond which a footprint is
+       boosted
+   * - 0x607
+     - ``AGE_BOOST``
+     - Reads 0, ignores writes
+     - rw, ``[9:0]``, reset 0. Weight added to a boosted footprint
+   * - 0x608
+     - ``BOOSTED_PICKS``
+     - Reads 0
+     - ro, reset 0. Picks won by a boosted footprint (wrapping)
+
+With the reset values no footprint is boosted, so the aging revision then
+behaves as the base. Software can tell the revisions apart by reading
+``AGE_THRESHOLD`` of any hopper after reset, which reads 255 in the aging
+revision and 0 in the base.
+
+The base revision is signed off (runs 028 and 029). The aging revision's RTL and
+bench pass all twelve bench runs, and its hopper is being laid out in the
+frozen floorplan of the base. It has not been signed off. At synthesis its
+hopper has 32,449 cells against 28,491 for the base (+14.3% of standard-cell
+area), which projects to about 57% of the frozen core against the 56% allowed,
+so the floorplan check decides whether it fits. Its layout and sign-off
+figures do not exist yet (aging figures: see the README's targets table).
+
+
+Views and corners
+-----------------
+
+``make handoff`` copies the views of both levels of each revision into
+``build/handoff/<revision>/<design>``, with ``base`` and ``aging`` as the
+revisions and ``bhs_top`` and ``bhs_hopper`` as the designs. It builds nothing
+and stops before copying anything when a file is missing. ``make
+handoff-base`` and ``make handoff-aging`` hand off one revision, and ``make
+signoff`` ends with the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File (in each design's folder)
+     - Contents
+   * - ``<design>.gds``
+     - Final layout. The top's GDS holds one copy of the hopper's layout for
+       each hopper instance
+   * - ``<design>.lef``
+     - Abstract with outline, pins, supply pins and obstructions
+   * - ``<design>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), with the clock latency as clock-tree-path arcs
+   * - ``<design>_ss.spef``, ``_ff.spef``
+     - Parasitics of the routed layout at SS and FF, and at TT where the views
+       have them (``_tt.spef``)
+   * - ``<design>.v``
+     - Final netlist. The top's netlist instantiates ``bhs_hopper``
+   * - ``<design>_func.sdc``, ``<design>_shift.sdc``
+     - Constraints of the functional and the shift mode
+   * - ``<design>.signoff.json``, ``<design>.signoff.txt``
+     - The whole sign-off report of the level, and an excerpt of it with the
+       verdict line and the main figures
+
+Each revision's folder holds a ``MANIFEST.tsv`` with every file's SHA-256
+checksum, size, source in the build, commit and the verdict line of its
+level, and ``build/handoff/MANIFEST.tsv`` joins both. The verdict lines of the
+base revision's last whole runs (028 and 029) read::
+
+    SIGNOFF PASS bhs_hopper-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS bhs_top-base: 30 passed; not applicable: frozen, antenna, faults, record
+
+The aging revision's folder can only be written once its layouts and sign-off
+reports exist (aging figures: see the README's targets table). The SRAM macros
+have no layout in the kit, so their cells are empty in both GDS files and the
+chip must bring the memories' own layouts. DRC ran on the windows that the
+sign-off command draws, 36 of 144 at the hopper and 292 of 1,458 at the top,
+and found no marker outside the rules that stock ASAP7 blocks break too
+(22,171 markers in 11 such rules at the hopper, 135,853 in 16 at the top). LVS
+passed at both levels (runs 024 and 025). A full DRC of the merged chip has
+not been run.
+
+Estimates from the SRAM views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM Liberty of the kit is typical-only and serves every corner, with a
+derate of 10% instead of the cells' 5%. Every figure through the SRAMs is
+therefore an estimate:
+
+* the setup and hold slack of every path that starts or ends at an SRAM pin, at
+  SS and at FF, among them the copy loop's two one-cycle recurrences, which the
+  specification budgets at 835 ps,
+* the hopper's power of 54.18 mW at TT, 52.16 mW of it in the SRAMs (run 024),
+  and the die's 436.3 mW (run 025),
+* the static drop at both levels, which takes the SRAM power from the
+  specification's rule of 4 mW for each 256x128 macro and 2 mW for each other
+  macro.
