@@ -8,12 +8,14 @@ include flow/top.mk
 include tb/bench.mk
 include eco/aging.mk
 include eco/flow.mk
+include eco/top.mk
 include scripts/checks.mk
 include models/model.mk
+include flow/handoff.mk
 
 CI_OUT := build/ci
 
-.PHONY: signoff signoff-bumps help check check-list function-top function-hopper mutants coverage early-hopper early-top
+.PHONY: signoff signoff-bumps help check check-list function-top function-hopper function-hopper-aging function-top-aging mutants coverage early-hopper early-top
 
 help:
 	@echo "make check         the checks that run on every landing (.ci/run)"
@@ -23,7 +25,9 @@ help:
 	@echo "make hopper-place  hopper from synthesis to detailed placement"
 	@echo "make top-place     top from synthesis to detailed placement"
 	@echo "make signoff       both levels from a clean checkout to GDS, the sign-off command at each, and the own checks"
-	@echo "make handoff       GDS, LEF, Liberty, SPEF, netlist and constraints of both levels in build/handoff"
+	@echo "make handoff       GDS, LEF, Liberty, SPEF, netlist, SDC and sign-off report of both levels and both"
+	@echo "                   revisions in build/handoff, with a manifest (handoff-base, handoff-aging: one revision)"
+	@echo "make abstracts-compare  base and aging abstracts of each level: the same outline and pins"
 
 # RTL and bench, as the sign-off command judges them
 function-top:
@@ -31,6 +35,13 @@ function-top:
 
 function-hopper:
 	signoff run signoff/bhs_hopper.toml --only lock,design,bench --out $(CI_OUT)/hopper_function
+
+# the aging revision's copies must exist before the command reads them
+function-hopper-aging: $(AGING_DIR)/revision
+	signoff run signoff/bhs_hopper_aging.toml --only lock,design,bench --out $(CI_OUT)/hopper_aging_function
+
+function-top-aging: $(AGING_DIR)/revision
+	signoff run signoff/bhs_top_aging.toml --only lock,design,bench --out $(CI_OUT)/top_aging_function
 
 mutants:
 	signoff run signoff/bhs_top.toml --only mutants --out $(CI_OUT)/top_mutants
@@ -46,8 +57,13 @@ early-top: $(TOP_BUILD)/7_scan_stitch.odb
 	signoff run signoff/bhs_top.toml -D hopper_views=$(HOPPER_VIEWS) --early $(TOP_BUILD)/7_scan_stitch.def \
 	  --out $(CI_OUT)/top_early
 
-CHECKS := function-top function-hopper mutants coverage hopper-gpl hopper-check hopper-check-fault \
-  hopper-equiv early-hopper top-gpl early-top scan-shift xprop
+# Chains of checks that run side by side, each in order: the flow through
+# global placement with its checks and the two simulations that share one
+# simulator cache, the mutants, coverage, and the benches of both revisions
+# under the sign-off command.
+CHECK_CHAINS := hopper-gpl+hopper-check+hopper-check-fault+hopper-equiv+early-hopper+top-gpl+early-top+scan-shift+xprop \
+  mutants coverage function-hopper+function-top+aging-bench+function-hopper-aging+function-top-aging
+CHECKS := $(subst +, ,$(CHECK_CHAINS))
 
 # the top grid's bump feed points, committed for sign-off's power sources
 signoff-bumps: $(TOP_BUILD)/3_pdn.odb
@@ -57,10 +73,10 @@ check-list:
 	@echo $(CHECKS)
 
 check:
-	@scripts/run_checks.sh $(CHECKS)
+	@scripts/run_checks.sh $(CHECK_CHAINS)
 
 # Every level to GDS, the sign-off command on the hopper and then the top, whose
 # levels check reads the hopper's report, the project's own checks (the hopper's
 # utilization among the floorplan checks) and the hand-off views.
 signoff:
-	@scripts/run_checks.sh hopper-signoff top-signoff hopper-check own-checks handoff
+	@scripts/run_checks.sh hopper-signoff top-signoff hopper-check own-checks top-views handoff-base
