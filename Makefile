@@ -75,8 +75,18 @@ check-list:
 check:
 	@scripts/run_checks.sh $(CHECK_CHAINS)
 
-# Every level to GDS, the sign-off command on the hopper and then the top, whose
-# levels check reads the hopper's report, the project's own checks (the hopper's
-# utilization among the floorplan checks) and the hand-off views.
+# Every level of both revisions to GDS, then the sign-off command at all four
+# configurations with each revision's own checks, and last the hand-off views.
+# The layouts are built in one chain, since the aging revision starts from the
+# base's floorplan and top. The revisions are then judged side by side, each
+# hopper ahead of its top, whose levels check reads the hopper's report, at
+# thread counts that keep both within the machine.
+SIGNOFF_BUILD := hopper-gds+hopper-final-views+top-gds+top-views+aging-gds+aging-final-views+aging-top-gds+aging-top-views
+SIGNOFF_CHAINS := hopper-signoff+top-signoff+hopper-check+own-checks+own-checks-fault \
+  aging-hopper-signoff+aging-top-signoff+aging-check+aging-own-checks+aging-frozen-grid+aging-frozen-grid-fault
+SIGNOFF_HANDOFF := abstracts-compare+abstracts-compare-fault+handoff
+
 signoff:
-	@scripts/run_checks.sh hopper-signoff top-signoff hopper-check own-checks top-views handoff-base
+	@scripts/run_checks.sh $(SIGNOFF_BUILD)
+	@SIGNOFF_NO_BUILD=1 HOPPER_SIGNOFF_THREADS=6 TOP_SIGNOFF_THREADS=8 scripts/run_checks.sh $(SIGNOFF_CHAINS)
+	@scripts/run_checks.sh $(SIGNOFF_HANDOFF)

@@ -123,7 +123,7 @@ aging-final-picture: $(AGING_HOPPER_BUILD)/final.def
 	  openroad -threads $(ROUTE_THREADS) -gui -no_splash -exit flow/common/picture.tcl > $(AGING_HOPPER_BUILD)/logs/final_picture.log 2>&1
 
 # the floorplan and scan targets on the placed revision, utilization among them
-aging-check: $(AGING_HOPPER_BUILD)/8_scan_stitch.odb
+aging-check: $(call built,$(AGING_HOPPER_BUILD)/8_scan_stitch.odb)
 	CHECK_DEF=$(AGING_HOPPER_BUILD)/8_scan_stitch.def $(aging_env) openroad -threads $(THREADS) -no_init -no_splash \
 	  -exit scripts/check_floorplan.tcl
 
@@ -134,10 +134,10 @@ frozen_grid = python3 scripts/frozen_grid.py $(HOPPER_BUILD)/final.def
 
 .PHONY: aging-frozen-grid aging-frozen-grid-fault
 
-aging-frozen-grid: $(HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/final.def
+aging-frozen-grid: $(call built,$(HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/final.def)
 	@$(frozen_grid) $(AGING_HOPPER_BUILD)/final.def
 
-aging-frozen-grid-fault: $(HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/final.def
+aging-frozen-grid-fault: $(call built,$(HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/final.def)
 	@mkdir -p $(AGING_HOPPER_BUILD)/fault
 	awk '!moved && $$1 == "-" && $$3 ~ /^fake/ && match($$0, /\( [0-9]+ /) { \
 	  x = substr($$0, RSTART + 2, RLENGTH - 3) + 54; $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1); \

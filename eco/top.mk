@@ -90,11 +90,11 @@ aging-top-gds: $(AGING_TOP_BUILD)/bumps.toml
 # check reads the aging hopper's report
 .PHONY: aging-hopper-signoff aging-top-signoff aging-own-checks aging-own-checks-fault
 
-aging-hopper-signoff: $(AGING_HOPPER_BUILD)/final.gds $(AGING_HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/synth.v
+aging-hopper-signoff: $(call built,$(AGING_HOPPER_BUILD)/final.gds $(AGING_HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/synth.v)
 	signoff run signoff/bhs_hopper_aging.toml -j $(HOPPER_SIGNOFF_THREADS) --record --out $(AGING_HOPPER_BUILD)/so_full \
 	  > $(AGING_HOPPER_BUILD)/so_full.log
 
-aging-top-signoff: $(AGING_TOP_BUILD)/final.gds $(AGING_TOP_BUILD)/final.def $(AGING_TOP_BUILD)/bumps.toml
+aging-top-signoff: $(call built,$(AGING_TOP_BUILD)/final.gds $(AGING_TOP_BUILD)/final.def $(AGING_TOP_BUILD)/bumps.toml)
 	signoff run signoff/bhs_top_aging.toml -j $(TOP_SIGNOFF_THREADS) --record --out $(AGING_TOP_BUILD)/so_full \
 	  > $(AGING_TOP_BUILD)/so_full.log
 
@@ -105,8 +105,8 @@ AGING_CHECKS = $(MAKE) --no-print-directory -f scripts/checks.mk HOPPER_BUILD=$(
   CHECK_RTL="$(patsubst rtl/%,$(AGING_DIR)/rtl/%,$(CHECK_RTL)) $(AGING_DIR)/rtl/bhs_hop_age.sv" \
   CHECK_BENCH=$(AGING_DIR)/tb
 
-aging-own-checks: $(AGING_DIR)/revision $(AGING_HOPPER_BUILD)/final.def $(AGING_TOP_BUILD)/final.def
+aging-own-checks: $(AGING_DIR)/revision $(call built,$(AGING_HOPPER_BUILD)/final.def $(AGING_TOP_BUILD)/final.def)
 	@$(AGING_CHECKS) own-checks
 
-aging-own-checks-fault: $(AGING_DIR)/revision $(AGING_HOPPER_BUILD)/final.def $(AGING_TOP_BUILD)/final.def
+aging-own-checks-fault: $(AGING_DIR)/revision $(call built,$(AGING_HOPPER_BUILD)/final.def $(AGING_TOP_BUILD)/final.def)
 	@$(AGING_CHECKS) own-checks-fault

@@ -21,6 +21,10 @@ define content_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
+# Prerequisites that build a layout, left out when SIGNOFF_NO_BUILD is set, so
+# that checks run side by side on built layouts never rebuild one together.
+built = $(if $(SIGNOFF_NO_BUILD),,$(1))
+
 .PHONY: FORCE hopper-synth hopper-gpl hopper-place hopper-views hopper-equiv \
   hopper-check hopper-check-fault hopper-picture hopper-early hopper-ir
 
@@ -86,10 +90,10 @@ hopper-equiv: $(HOPPER_BUILD)/8_scan_stitch.odb
 # floorplan and scan targets, and the same check on a damaged copy
 HOPPER_CHECK = $(hopper_env) openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-hopper-check: $(HOPPER_BUILD)/8_scan_stitch.odb
+hopper-check: $(call built,$(HOPPER_BUILD)/8_scan_stitch.odb)
 	CHECK_DEF=$(HOPPER_BUILD)/8_scan_stitch.def $(HOPPER_CHECK)
 
-hopper-check-fault: $(HOPPER_BUILD)/8_scan_stitch.odb
+hopper-check-fault: $(call built,$(HOPPER_BUILD)/8_scan_stitch.odb)
 	@mkdir -p $(HOPPER_BUILD)/fault
 	python3 scripts/check_floorplan_damage.py $(HOPPER_BUILD)/8_scan_stitch.def $(HOPPER_BUILD)/fault
 	@for damaged in $(HOPPER_BUILD)/fault/*.def; do \

@@ -94,6 +94,6 @@ hopper-final-picture: $(HOPPER_BUILD)/final.def
 # 36 GB, so it runs alone.
 HOPPER_SIGNOFF_THREADS ?= 8
 
-hopper-signoff: $(HOPPER_BUILD)/final.gds $(HOPPER_BUILD)/final.def $(HOPPER_BUILD)/synth.v
+hopper-signoff: $(call built,$(HOPPER_BUILD)/final.gds $(HOPPER_BUILD)/final.def $(HOPPER_BUILD)/synth.v)
 	signoff run signoff/bhs_hopper.toml -j $(HOPPER_SIGNOFF_THREADS) --record --out $(HOPPER_BUILD)/so_full \
 	  > $(HOPPER_BUILD)/so_full.log

@@ -75,7 +75,7 @@ top-timing: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
 # its figures in runs/signoff.csv.
 TOP_SIGNOFF_THREADS ?= 12
 
-top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
+top-signoff: $(call built,$(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v)
 	signoff run signoff/bhs_top.toml -j $(TOP_SIGNOFF_THREADS) --record --out $(TOP_BUILD)/so_full \
 	  > $(TOP_BUILD)/so_full.log
 
