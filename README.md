@@ -133,7 +133,8 @@ Other targets:
 | `make model` | the Murphi models of the release messages and the hopper pipeline (needs rumur) |
 | `make hopper-gds`, `make top-gds` | each level from synthesis to GDS, restarting from the stage whose inputs changed |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at the hopper and the top, the project's own checks and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF, netlist and constraints of both levels in `build/handoff`, with checksums |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF at SS and FF (and TT), netlist, the SDC of each mode and the sign-off report of both levels and both revisions in `build/handoff/REVISION/DESIGN`, with `build/handoff/MANIFEST.tsv`; it builds nothing and fails on a missing file (`handoff-base`, `handoff-aging`: one revision) |
+| `make abstracts-compare` | the base and aging abstract LEFs of each level: the same outline and the same pins and port shapes (`abstracts-compare-fault`: a moved pin must fail it) |
 | `make -f scripts/checks.mk own-checks` | the own checks alone (scan shift, four-state reset, SLVT share, flat timing, clock tree, idle power) |
 
 Build outputs go to `build/`, which can be a link to a folder elsewhere.
