@@ -51,13 +51,17 @@ set_keep_registers
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# SYNTH_EFFORT, where a revision sets it, is gatesyn's effort (low, medium,
-# high, max); without it the default (medium) builds the base revision.
+# SYNTH_EFFORT and SYNTH_TRIES, where a revision sets them, are gatesyn's
+# effort (low, medium, high, max) and the number of seeded builds it keeps the
+# best of; without them the defaults (medium, one build) make the base revision.
+set options {}
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
-  synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
-} else {
-  synthesize -stages $out/stages
+  lappend options -effort $::env(SYNTH_EFFORT)
 }
+if {[info exists ::env(SYNTH_TRIES)] && $::env(SYNTH_TRIES) ne ""} {
+  lappend options -tries $::env(SYNTH_TRIES)
+}
+synthesize {*}$options -stages $out/stages
 
 # reports
 report_results > $out/reports/synth_results.txt
