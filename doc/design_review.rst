@@ -9,7 +9,10 @@ architecture are reviewed the same way and follow from DR-11 on. DR-12 to DR-16
 come from a second review of the plan against the requirements, whose cases
 were found by reading the plan, without a run. Each case of a built part was
 then run as a directed testbench case or a timing check on the design as it
-stood, and the aging case went into the test plan of its revision.
+stood, and the aging case went into the test plan of its revision. DR-17 comes
+from a review of the aging revision's clock gating for idle power, by cases
+worked cycle by cycle and a random comparison of the gated and ungated units
+over 200,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +219,19 @@ stood, and the aging case went into the test plan of its revision.
      - ``test=exhaust`` (three shortest resets over 100 idle descriptors with
        quiet ports, then 256 free slots and every node free in each hopper,
        and all slots filled and served).
+   * - DR-17
+     - low
+     - The aging revision's boost flags moved to a gate that opens in the cycle
+       after the age gate was open or the threshold was written, to save idle
+       power. At the first cycle of a reset that follows a quiet cycle the
+       gate stays closed, so the flags clear one cycle later than flags on the
+       free-running clock. No port shows it, because ``AGE_BOOST`` clears in
+       that same first cycle and no boost is added while it is 0, but the
+       flags no longer equal the ungated ones in every cycle.
+     - The flag gate also opens while ``rst_n`` is low. The thresholds'
+       own gate already did. The review found no other difference in reset
+       entry and exit, writes in strobe or pop cycles, back-to-back and
+       unchanged writes, and power-up in four states.
+     - ``make aging-bench`` (all twelve runs), the aging revision's whole
+       sign-off (gate simulation from random starts) and the idle-power
+       check on the aging layouts.

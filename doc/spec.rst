@@ -907,12 +907,16 @@ floorplan with the same outline, pins, macro placement and power grid.
   its weight, and ``BOOSTED_PICKS`` counts the picks won by a footprint that
   received a non-zero boost.
 
-The boost condition is kept in a register per footprint, updated every cycle,
-so the weight becomes a three-input sum in the first pick stage and the pick
+The boost condition is kept in a register per footprint. It is clocked in
+reset and in the cycle after an age or the threshold changed, which gives the
+values of a register clocked every cycle without clocking 24 flops in an idle
+hopper (DR-17), and the weight becomes a three-input sum in the first pick stage and the pick
 still reports in *S* + 4. The weight grows to 11 bits, because depth, estimate
 and a boost of up to 1,023 can reach 1,790. A new unit in the dwell unit,
 ``bhs_hop_age``, holds the slot count, the head ages, the wrap counts and the
-boost flags (664 flops at 24 footprints). It reloads an age one cycle after
+boost flags (665 flops at 24 footprints). ``AGE_THRESHOLD`` and
+``AGE_BOOST`` have a clock gate of their own that opens in reset and for their
+writes. It reloads an age one cycle after
 the pop, from the stamp of the node that the copy engine read in the pop
 cycle, so a pop in either of the two cycles before the hopper's strobe reaches
 only the pick of the next slot start.

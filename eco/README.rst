@@ -15,8 +15,10 @@ What the RTL gains
 Each push writes the slot count (slot starts since reset, modulo 256) into the
 spare byte of its pointer node. A new unit in the dwell unit, ``bhs_hop_age``,
 keeps per footprint an 8-bit head age, the two 9-bit counts of pointers pushed
-before the last two wraps of the slot count, and a boost flag that is
-registered every cycle from ``age > AGE_THRESHOLD``. The pick adds
+before the last two wraps of the slot count, and a boost flag that holds
+``age > AGE_THRESHOLD`` as of the last cycle. The flags, like the two new
+controls in the register unit, sit behind a clock gate that opens only when
+they can change, so an idle hopper does not clock them (DR-17). The pick adds
 ``AGE_BOOST`` to the weight of a flagged footprint in its first stage, so the
 weight is a three-input sum and 11 bits wide (at most 512 + 255 + 1,023), and
 the report still leaves in *S* + 4.

@@ -16,14 +16,16 @@ aging_env = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(AGING_HOPPER_BUILD) DESIGN=bhs_ho
 # the patched sources exist once the revision stamp does
 $(AGING_HOPPER_RTL): $(AGING_DIR)/revision ;
 
-# Synthesis of the revision, with the base's script and constraints at high
-# effort: the revision must fit the frozen core at 56%, and the default effort
-# left it at 57.0% (runs/030).
+# Synthesis of the revision, with the base's script and constraints, at high
+# effort and the best of four seeded builds: the revision must fit the frozen
+# core at 56%, and the default settings left it at 57.0% (runs/030).
 AGING_SYNTH_EFFORT := high
+AGING_SYNTH_TRIES := 4
 $(AGING_HOPPER_BUILD)/synth.key $(AGING_HOPPER_BUILD)/synth.v: private SYNTH_EFFORT := $(AGING_SYNTH_EFFORT)
+$(AGING_HOPPER_BUILD)/synth.key $(AGING_HOPPER_BUILD)/synth.v: private SYNTH_TRIES := $(AGING_SYNTH_TRIES)
 
 $(AGING_HOPPER_BUILD)/synth.key: $(AGING_HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl FORCE
-	$(call content_key,$(AGING_HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl,$(SYNTH_ID) effort $(SYNTH_EFFORT))
+	$(call content_key,$(AGING_HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl,$(SYNTH_ID) effort $(SYNTH_EFFORT) tries $(SYNTH_TRIES))
 
 $(AGING_HOPPER_BUILD)/synth.v: $(AGING_HOPPER_BUILD)/synth.key
 	@mkdir -p $(AGING_HOPPER_BUILD)/logs

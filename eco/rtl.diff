@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/rtl/bhs_hop_age.sv
-@@ -0,0 +1,163 @@
+@@ -0,0 +1,185 @@
 +// Head-of-line age of every footprint, for the aging revision.
 +// We count slot starts since reset, and each push stamps its node with that count. A footprint's age grows at every
 +// slot start while its list holds a pointer, and a pop that leaves the list non-empty reloads it in the next cycle
@@ -25,12 +25,16 @@
 +  input  logic                   pop_more,
 +  input  logic [7:0]             head_stamp,
 +  input  logic [7:0]             threshold,
++  input  logic                   threshold_write,
 +
 +  output logic [7:0]             slot_count,
 +  output logic [31:0]            boosted
 +);
 +
 +  logic                               age_clk;
++  logic                               age_enable;
++  logic                               flag_update;
++  logic                               flag_clk;
 +  logic                               pop_seen;
 +  logic [FOOTPRINT_W-1:0]             popped_footprint;
 +  logic                               popped_more;
@@ -69,9 +73,11 @@
 +  end
 +
 +  // Clock gate
++  assign age_enable = resetting || strobe || pop_seen || wrap_seen;
++
 +  bhs_clock_gate u_age_gate (
 +    .clk         (clk),
-+    .enable      (resetting || strobe || pop_seen || wrap_seen),
++    .enable      (age_enable),
 +    .test_enable (scan_en),
 +    .gated_clk   (age_clk)
 +  );
@@ -150,8 +156,24 @@
 +    end
 +  end
 +
-+  // Boost flags, one compare per footprint every cycle
++  // Boost flags
++  //
++  // A flag is the compare of the last edge's age and threshold. Both move only
++  // at an edge where the age gate was open or the threshold was written, so
++  // the flags are clocked only at the edge after such an edge, and in reset,
++  // and hold the same values as flags clocked every cycle.
 +  always_ff @(posedge clk) begin
++    flag_update <= !rst_n || age_enable || threshold_write;
++  end
++
++  bhs_clock_gate u_flag_gate (
++    .clk         (clk),
++    .enable      (flag_update || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (flag_clk)
++  );
++
++  always_ff @(posedge flag_clk) begin
 +    if (!rst_n) begin
 +      boost_flag <= '0;
 +    end else begin
@@ -209,7 +231,7 @@
    output logic                      dwell_start,
    output logic                      dwell_idle,
    output logic [FOOTPRINT_W-1:0]    dwell_footprint,
-@@ -39,7 +44,11 @@
+@@ -39,7 +44,12 @@
    input  logic                      arm_write,
    input  logic                      arm_value,
    output logic                      swap_armed,
@@ -217,12 +239,13 @@
 +  output logic                      active_plan,
 +
 +  input  logic [7:0]                age_threshold,
++  input  logic                      age_threshold_write,
 +  input  logic [9:0]                age_boost,
 +  output logic [31:0]               boosted_picks
  );
  
    // plan entry: [31:0] allowed footprints, [41:32] copy limit
-@@ -56,6 +65,8 @@
+@@ -56,6 +66,8 @@
    logic                            pick_third;
    logic [FOOTPRINT_W-1:0]          pick_footprint;
    logic                            pick_idle;
@@ -231,7 +254,7 @@
  
    logic                            arm_now;
    logic                            swap;
-@@ -156,19 +167,40 @@
+@@ -156,19 +168,41 @@
    // always follows the strobe that announced it, so next_entry has been read by then.
    assign slot_entry = (ss_index == '0) ? zero_entry[active_next] : next_entry;
  
@@ -249,6 +272,7 @@
 +    .pop_more      (pop_more),
 +    .head_stamp    (head_stamp),
 +    .threshold     (age_threshold),
++    .threshold_write (age_threshold_write),
 +    .slot_count    (slot_count),
 +    .boosted       (boosted)
 +  );
@@ -283,7 +307,7 @@
    );
  
    // Report
-@@ -195,6 +227,15 @@
+@@ -195,6 +229,15 @@
      end
    end
  
@@ -478,7 +502,7 @@
    logic [1:0][5:0] bitmap_write_addr;
 --- a/rtl/bhs_hop_regs.sv
 +++ b/rtl/bhs_hop_regs.sv
-@@ -38,7 +38,11 @@
+@@ -38,10 +38,17 @@
    input  logic [9:0]  node_free,
    input  logic [5:0]  credits,
    input  logic [31:0] copy_count,
@@ -486,12 +510,18 @@
 +  input  logic [31:0] release_count,
 +
 +  output logic [7:0]  age_threshold,
++  output logic        age_threshold_write,
 +  output logic [9:0]  age_boost,
 +  input  logic [31:0] boosted_picks
  );
  
    logic        gated_clk;
-@@ -119,9 +123,14 @@
++  logic        control_clk;
++  logic        age_boost_write;
+   logic        busy;
+   logic        start;
+   logic [11:0] offset;
+@@ -119,9 +126,14 @@
        HOP_RELEASE_COUNT: begin
          local_rdata = release_count;
        end
@@ -509,23 +539,34 @@
        end
        default: begin
          local_rdata = 32'd0;
-@@ -129,6 +138,24 @@
+@@ -129,6 +141,35 @@
      endcase
    end
  
 +  // Aging controls
 +  //
-+  // They sit on the free-running clock, because they need a reset value and
-+  // the access flops run on a gate without reset.
-+  always_ff @(posedge clk) begin
++  // They need a reset value, which the access gate does not give, so they have
++  // a gate of their own that opens for reset and for their writes. An idle
++  // hopper then clocks none of them.
++  assign age_threshold_write = local_done && access_write && offset == HOP_AGE_THRESHOLD;
++  assign age_boost_write = local_done && access_write && offset == HOP_AGE_BOOST;
++
++  bhs_clock_gate u_control_gate (
++    .clk         (clk),
++    .enable      (!rst_n || age_threshold_write || age_boost_write),
++    .test_enable (scan_en),
++    .gated_clk   (control_clk)
++  );
++
++  always_ff @(posedge control_clk) begin
 +    if (!rst_n) begin
 +      age_threshold <= 8'hff;
 +      age_boost <= 10'd0;
-+    end else if (local_done && access_write) begin
-+      if (offset == HOP_AGE_THRESHOLD) begin
++    end else begin
++      if (age_threshold_write) begin
 +        age_threshold <= access_wdata[7:0];
 +      end
-+      if (offset == HOP_AGE_BOOST) begin
++      if (age_boost_write) begin
 +        age_boost <= access_wdata[9:0];
 +      end
 +    end
@@ -548,17 +589,18 @@
  
    logic                      access_write;
    logic [9:0]                access_addr;
-@@ -74,6 +79,9 @@
+@@ -74,6 +79,10 @@
    logic [5:0]                credits;
    logic [31:0]               copy_count;
    logic [31:0]               release_count;
 +  logic [7:0]                age_threshold;
++  logic                      age_threshold_write;
 +  logic [9:0]                age_boost;
 +  logic [31:0]               boosted_picks;
  
    // Scan outputs are driven once the chains are stitched.
    assign scan_out = 4'b0000;
-@@ -111,6 +119,11 @@
+@@ -111,6 +120,11 @@
      .bf_idle         (bf_idle),
      .fp_depth        (fp_depth),
      .push_mask       (push_mask),
@@ -570,31 +612,33 @@
      .dwell_start     (dwell_start),
      .dwell_idle      (dwell_idle),
      .dwell_footprint (dwell_footprint),
-@@ -125,7 +138,10 @@
+@@ -125,7 +139,11 @@
      .arm_write       (arm_write),
      .arm_value       (arm_value),
      .swap_armed      (swap_armed),
 -    .active_plan     (active_plan)
 +    .active_plan     (active_plan),
 +    .age_threshold   (age_threshold),
++    .age_threshold_write (age_threshold_write),
 +    .age_boost       (age_boost),
 +    .boosted_picks   (boosted_picks)
    );
  
    bhs_hop_regs u_regs (
-@@ -155,7 +171,10 @@
+@@ -155,7 +173,11 @@
      .node_free     (node_free),
      .credits       (credits),
      .copy_count    (copy_count),
 -    .release_count (release_count)
 +    .release_count (release_count),
 +    .age_threshold (age_threshold),
++    .age_threshold_write (age_threshold_write),
 +    .age_boost     (age_boost),
 +    .boosted_picks (boosted_picks)
    );
  
    bhs_hop_queue u_queue (
-@@ -173,6 +192,11 @@
+@@ -173,6 +195,11 @@
      .dwell_stop      (dwell_stop),
      .fp_depth        (fp_depth),
      .push_mask       (push_mask),
