@@ -923,10 +923,11 @@ only the pick of the next slot start.
 
 With the base's synthesis settings the revision's hopper has 32,449 cells
 against 28,491 of the base and fills 57.0% of the frozen core, above the 56%
-allowed (run 030). Synthesized at high effort, with the same RTL, it has
-30,821 cells and fills 55.9%. That synthesis also rebuilt the counter behind
-``tok_ready`` more slowly, within the hopper's own budget, and the top's ECO
-stage mends the top's side of that path (run 030). The base RTL reserves the stamp field (written as 0)
+allowed (run 030). Synthesized at high effort, with the same RTL, it fills
+55.9%. With the clock gates of DR-17 the revision keeps the best of
+four seeded builds at high effort, 31,166 cells that fill 55.8% (run 030).
+The aging top is the base top's layout, unchanged, over eight aging hoppers.
+The base RTL reserves the stamp field (written as 0)
 and the three register addresses (read as 0). The revision is a patch in
 ``eco/`` that make applies to a copy of the RTL and testbench, rebuilt in the
 frozen floorplan of the base and signed off with the same limits plus a

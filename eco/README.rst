@@ -107,10 +107,12 @@ the revision's netlist into that DEF, and the base's own stage scripts run
 from the scan swap to the ECO stage. ``make aging-top-gds aging-top-views``
 builds the top in ``build/aging/top`` from the base top's filled layout,
 which its ECO stage times with the aging hoppers' views, and merges the aging
-hopper's GDS into it. The sign-off configurations are
-``signoff/bhs_hopper_aging.toml`` and ``signoff/bhs_top_aging.toml``. Their
-frozen tables keep the base's pins, pin order and outline, and the macros and
-taps in place at the hopper and the logic at the top. ``make
+hopper's GDS into it. The stage finds nothing to repair (run 030), so the
+aging top is the base top's layout over different hoppers. The sign-off
+configurations are ``signoff/bhs_hopper_aging.toml`` and
+``signoff/bhs_top_aging.toml``. Their frozen tables keep the base's pins, pin
+order and outline, the macros and taps in place at the hopper, and the logic
+and placement at the top. ``make
 aging-frozen-grid`` compares the power grid, supply pins, macros and taps of
 both revisions' final hopper layouts.
 

@@ -15,10 +15,10 @@ def = "$top_build/final.def"
 gds = "$top_build/final.gds"
 
 # The start is the base top's final layout. Its ECO stage, timed with the aging
-# hoppers' views, resized and buffered a few cells, so placement is not kept.
+# hoppers' views, finds nothing to repair, so the top keeps its cells and places.
 [frozen]
 start = "build/top/final.def"
-keep = ["pins", "pin_order", "outline", "logic"]
+keep = ["pins", "pin_order", "outline", "logic", "placement"]
 reason = "the aging top is the base top's layout over eight aging hoppers, with the same pins and outline"
 
 # the revision's own target: an overdue head is boosted at the first slot start past its threshold
