@@ -59,10 +59,11 @@ early-top: $(TOP_BUILD)/7_scan_stitch.odb
 
 # Chains of checks that run side by side, each in order: the flow through
 # global placement with its checks and the two simulations that share one
-# simulator cache, the mutants, coverage, and the benches of both revisions
-# under the sign-off command.
+# simulator cache, the mutants, coverage, the benches of both revisions under
+# the sign-off command, and the aging bench on its own, whose compile takes
+# about ten minutes.
 CHECK_CHAINS := hopper-gpl+hopper-check+hopper-check-fault+hopper-equiv+early-hopper+top-gpl+early-top+scan-shift+xprop \
-  mutants coverage function-hopper+function-top+aging-bench+function-hopper-aging+function-top-aging
+  mutants coverage function-hopper+function-top+function-hopper-aging+function-top-aging aging-bench
 CHECKS := $(subst +, ,$(CHECK_CHAINS))
 
 # the top grid's bump feed points, committed for sign-off's power sources
