@@ -194,7 +194,7 @@ a hopper the grid is not uniform, so we check the choice on the placed top with
 the flow's drop analysis (``make top-ir``, hopper powers as above, the top's
 cells at default activity, 287 mW in all). A third of a column gives 1.29% on
 VDD and 0.98% on VSS. A quarter gives 0.67% and 0.46%. We take a quarter of the
-column pitch, 32.688 um, because it leaves room for the hot spot, which the
+column pitch, 31.68 um with the hopper of the frozen outline, because it leaves room for the hot spot, which the
 analysis spreads over the whole hopper, and for a logic power above our
 estimate. Both figures are estimates until sign-off's ``ir`` check runs on the
 routed top with the hoppers' own power.
