@@ -1,6 +1,6 @@
 --- a/tb/bhs_tb.sv
 +++ b/tb/bhs_tb.sv
-@@ -950,6 +950,283 @@
+@@ -950,6 +950,288 @@
    // ------------------------------------------------------------------
    // runs
  
@@ -14,6 +14,7 @@
 +  localparam int FP_PROBE = 16;
 +  localparam int FP_LOW = 0;
 +  localparam int FP_SIDE = 6;
++  localparam int FP_STEADY = 11;
 +  localparam int AGE_LIMIT = 100;
 +  // group GROUP_ONE_AGED + h holds FP_AGED in hopper h alone, GROUP_ONE_PROBE + h FP_PROBE
 +  localparam int GROUP_ONE_AGED = 32;
@@ -31,6 +32,7 @@
 +      reg_write_word(hopper_addr(h, 12'(FP_AGED)), bit_of(FP_AGED));
 +      reg_write_word(hopper_addr(h, 12'(FP_YOUNG)), bit_of(FP_YOUNG));
 +      reg_write_word(hopper_addr(h, 12'(FP_SIDE)), bit_of(FP_SIDE));
++      reg_write_word(hopper_addr(h, 12'(FP_STEADY)), bit_of(FP_STEADY));
 +      reg_write_word(hopper_addr(h, 12'(GROUP_PAIR)), bit_of(FP_AGED) | bit_of(FP_YOUNG));
 +      reg_write_word(hopper_addr(h, 12'(GROUP_LOW_PAIR)), bit_of(FP_LOW) | bit_of(FP_AGED));
 +      reg_write_word(plan_addr(h, 1, 0, 0), ALL_FOOTPRINTS);
@@ -125,7 +127,9 @@
 +  // FP_YOUNG so that it takes bank 0, is pushed 2 slots before both heads are
 +  // copied, and the age must then be 2: the next pick goes to FP_YOUNG, and with
 +  // the threshold at 50 and FP_YOUNG refilled, the pick turns to FP_AGED exactly
-+  // 49 slots later. BOOSTED_PICKS must then stay put under steady traffic. The
++  // 49 slots later. BOOSTED_PICKS must then stay put under steady traffic on
++  // three footprints, none of which waits long enough for a boost, so a boost
++  // that reaches a young head shows in the pick check or the count. The
 +  // second case runs at the largest boost, which takes weights past 1,023.
 +  // FP_PROBE's pointers, pushed around the strobe of slot 20, must win one slot
 +  // earlier in the hoppers that pushed by the strobe. Once copied, FP_PROBE
@@ -222,6 +226,7 @@
 +      wait_slot_start(4);
 +      offer_group(FP_AGED, accepted, desc);
 +      offer_group(FP_YOUNG, accepted, desc);
++      offer_group(FP_STEADY, accepted, desc);
 +    end
 +    wait_slot_start(8);
 +    read_boosted(boosted_after);
@@ -284,7 +289,7 @@
    task automatic run_workload();
      stream_kind = STREAM_WORKLOAD;
      offer_percent = 100;
-@@ -1185,6 +1462,7 @@
+@@ -1185,6 +1467,7 @@
  
    task automatic run_registers();
      logic [31:0] value;
