@@ -277,8 +277,9 @@ On the frozen layout the worst setup slack at SS is +81.6 ps, on
 ``copy_credit[2]`` into hopper 2, and the worst hold slack at FF is +10.3 ps
 (run 025, Whole sign-off of the frozen top). Flat timing across both levels
 gives +88.5 ps and +10.3 ps in both modes (run 025), and run 029 repeats the
-sign-off figures. The aging revision's slack has not been measured yet (aging
-figures: see the README's targets table).
+sign-off figures. Over the aging hoppers flat timing gives +71.8 ps and
++10.3 ps (run 033), and the aging top's sign-off figures are in the README's
+targets table (run 037).
 
 Port register latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +393,10 @@ document Top clock tree and routing describes the tree.
      - 024
 
 The neighbours see the block's clock only through the latency of its port
-registers, given above. The aging revision's clock figures do not exist yet
-(aging figures: see the README's targets table).
+registers, given above. The aging revision's top is the base top's layout,
+cell for cell, so its clock trees are the same. Over the aging hoppers the
+insertion is 463.7 ps and the skew 87.7 ps over the die and 37.2 ps inside a
+hopper, with one clock-gate level (run 033, own checks of the aging layouts).
 
 
 Resets
@@ -536,9 +539,8 @@ their drops add. Sign-off computes the drop at TT (0.70 V).
 The top's drop lies 0.13 points inside its share. These figures count from the
 bumps, so the package and the chip's feed to the bumps come on top of them,
 and they hold only for bumps at the places above. The die draws 436.3 mW at TT
-on ``test=workload`` (run 025, 435.6 mW in run 029). The aging revision's drop
-and power have not been measured yet (aging figures: see the README's targets
-table).
+on ``test=workload`` (run 025, 435.6 mW in run 029). The aging revision's
+figures are in the README's targets table (runs 036 and 037).
 
 
 Scan
@@ -594,8 +596,10 @@ also the gates' test enable. The constraints hold ``scan_en`` constant in each
 mode (0 in ``func``, 1 in ``shift``), so no path from the ``scan_en`` pin is
 timed at either level. Chip integration must therefore time its transitions
 at the chip level or change it only while both clocks are stopped. Capture and
-shift at speed have not been simulated (run 007). The aging revision's chains
-have not been checked yet (aging figures: see the README's targets table).
+shift at speed have not been simulated (run 007). In the aging revision each
+hopper has 6,401 scan flops in chains of 1,600 and 1,601, and the top's eleven
+chains hold 52,771 flops (6,400 or 6,404 in the eight hopper chains). All of
+them shift (run 033).
 
 
 Revisions
@@ -607,8 +611,8 @@ hopper's pick. Both are built in one floorplan with the same outline, pins,
 macro placement and power grid, so the LEF abstracts are interchangeable and
 the chip floorplan does not change between them. ``make abstracts-compare``
 checks that the two revisions' abstracts of each level have the same outline
-and the same pins and port shapes. It has not run yet, because the aging views
-do not exist. Each revision has its own GDS, netlists, Liberty and SPEF, and the
+and the same pins and port shapes, and ``make aging-frozen-grid`` that the
+two hoppers have the same power grid, macros and taps. Each revision has its own GDS, netlists, Liberty and SPEF, and the
 chip takes the whole set of one revision.
 
 The ports and every cycle number of the interface are the same in both. The
@@ -641,13 +645,10 @@ behaves as the base. Software can tell the revisions apart by reading
 ``AGE_THRESHOLD`` of any hopper after reset, which reads 255 in the aging
 revision and 0 in the base.
 
-The base revision is signed off (runs 028 and 029). The aging revision's RTL and
-bench pass all twelve bench runs, and its hopper is being laid out in the
-frozen floorplan of the base. It has not been signed off. At synthesis its
-hopper has 32,449 cells against 28,491 for the base (+14.3% of standard-cell
-area), which projects to about 57% of the frozen core against the 56% allowed,
-so the floorplan check decides whether it fits. Its layout and sign-off
-figures do not exist yet (aging figures: see the README's targets table).
+The aging hopper is laid out as an ECO in the base's frozen floorplan, and
+the aging top is the base top's layout over eight aging hoppers. The aging
+hopper fills 55.8% of the frozen core against the 56% allowed (run 030). Its
+sign-off figures stand beside the base's in the README's targets table.
 
 
 Views and corners
@@ -693,8 +694,8 @@ base revision's last whole runs (028 and 029) read::
     SIGNOFF PASS bhs_hopper-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS bhs_top-base: 30 passed; not applicable: frozen, antenna, faults, record
 
-The aging revision's folder can only be written once its layouts and sign-off
-reports exist (aging figures: see the README's targets table). The SRAM macros
+The aging revision's folder holds the same files, from its own layouts and
+whole runs (036 and 037). The SRAM macros
 have no layout in the kit, so their cells are empty in both GDS files and the
 chip must bring the memories' own layouts. DRC ran on the windows that the
 sign-off command draws, 36 of 144 at the hopper and 292 of 1,458 at the top,
