@@ -9,15 +9,17 @@ hopper_build = "build/aging/hopper"
 hopper_views = "build/aging/hopper/views_final"
 top_build = "build/aging/top"
 
+# The aging top is not synthesized again: its netlist is the base top's.
 [files]
-synth = "$top_build/synth.v"
+synth = "build/top/synth.v"
 def = "$top_build/final.def"
 gds = "$top_build/final.gds"
 
-# The start is the base top's final layout. Its ECO stage, timed with the aging
-# hoppers' views, finds nothing to repair, so the top keeps its cells and places.
+# The aging top's ECO stage, timed with the aging hoppers' views, finds nothing
+# to repair, so its final layout is the base top's. A start may not be the final
+# layout itself, so it is the base top's routed layout before fill.
 [frozen]
-start = "build/top/final.def"
+start = "build/top/10_route.def"
 keep = ["pins", "pin_order", "outline", "logic", "placement"]
 reason = "the aging top is the base top's layout over eight aging hoppers, with the same pins and outline"
 
