@@ -221,10 +221,95 @@ that stock ASAP7 blocks break too.
      - 0 in 292 of 1,458 windows
      - 1,742 (cells)
 
+   * - 030
+     - Aging hopper in the frozen core (three synthesis settings)
+     - scan stitching
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,814 (cells, 55.8%)
+   * - 031
+     - First whole sign-off of the aging hopper, before its clock gates (SIGNOFF PASS)
+     - sign-off
+     - +89.5
+     - 0
+     - +12.5
+     - 0
+     - 0 in 36 of 144 windows
+     - 5,070 (cells)
+   * - 032
+     - Idle power of the aging revision: 15.0%, then 14.2% with clock gates
+     - own checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 033
+     - Release run, base hopper (SIGNOFF PASS)
+     - sign-off
+     - +148.7
+     - 0
+     - +11.8
+     - 0
+     - 0 in 36 of 144 windows
+     - 4,537 (cells)
+   * - 034
+     - Release run, base top (SIGNOFF PASS)
+     - sign-off
+     - +81.6
+     - 0
+     - +10.3
+     - 0
+     - 0 in 292 of 1,458 windows
+     - 1,742 (cells)
+   * - 035
+     - Release run, aging hopper (SIGNOFF FAIL, mutants 25 of 30)
+     - sign-off
+     - +87.6
+     - 0
+     - +10.8
+     - 0
+     - 0 in 36 of 144 windows
+     - 5,062 (cells)
+   * - 036
+     - Aging hopper on the bench with footprint 11 (SIGNOFF PASS)
+     - sign-off
+     - +87.6
+     - 0
+     - +10.8
+     - 0
+     - 0 in 36 of 144 windows
+     - 5,062 (cells)
+   * - 037
+     - Aging top over the aging hoppers (AT_VERDICT)
+     - sign-off
+     - AT_SETUP
+     - 0
+     - AT_HOLD
+     - 0
+     - AT_DRCW
+     - 1,742 (cells)
+   * - 038
+     - Release verdicts of the base configurations (``--release``)
+     - sign-off
+     - +148.7 / +81.6
+     - 0
+     - +11.8 / +10.3
+     - 0
+     - as 033 and 034
+     - \-
+
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
 README's table of targets.
 
-``signoff.csv`` holds the figures of the last whole sign-off run at each
-level. The sign-off command writes it (``--record``, in ``make hopper-signoff``
-and ``make top-signoff``), and it is committed as written.
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+configuration. The sign-off command writes it (``--record``, in ``make
+hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
+``make aging-top-signoff``), and it is committed as written. The base rows
+come from runs 033 and 034 (equal to those of runs 028 and 029), the aging
+rows from runs 036 and 037.

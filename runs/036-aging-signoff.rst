@@ -1,0 +1,56 @@
+036 and 037 Whole sign-off of the aging revision
+================================================
+
+After run 035 the aging bench gained footprint 11 in its steady-traffic case
+(commit ``1234ae5``). The bench change touches no layout input, so both aging
+levels were judged again on the layouts of the release run's build, rebuilt
+bit for bit in the working checkout (the aging hopper's ECO stage again ended
+at +82.6 ps and +13.4 ps, and the aging top's DEF is the base top's).
+
+Run 036, aging hopper, ``signoff run signoff/bhs_hopper_aging.toml -j 6
+--record``, in 72 minutes beside three other whole runs::
+
+    SIGNOFF PASS bhs_hopper-aging: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+===========  ====================================================================
+Check        Figure
+===========  ====================================================================
+slack        setup +87.6 ps at SS, hold +10.8 ps at FF
+clocks       port registers within 28.1 ps of their mean of 178.7 ps at SS,
+             clock slew 25.9 ps
+ir           0.403% on VDD and 0.379% on VSS at ``u_queue.u_bits0`` (limit 0.5%)
+drc, lvs     0 markers in 36 of 144 windows outside the rules that stock blocks
+             break too, LVS pass
+frozen       pins, pin order, outline and placement: 0 changes from the base's
+             frozen floorplan
+goals        die 13,604.9 um2 (at most 13,605), ``bench_boost_lag_slots`` 0
+mutants      26 of 30 (all) and 16 of 20 (control) caught, bars 85% and 70%
+coverage     lines 652 of 652, branches 305 of 305
+equiv, rtl   pass; 5 of 6,402 registers' next states rest on random cycles, as
+             in the base
+size         31,157 cells at synthesis
+power        54.23 mW at TT on ``test=workload``
+===========  ====================================================================
+
+Survivors and open points
+-------------------------
+
+Of the draw's eight survivors, five have a counterpart in the base whose
+reason runs 026 and 027 give: 13 (plan 1's chip enable, base 12), 29 (bit 9 of
+footprint 9's weight, base 27), 90 (the enqueue lanes' ``one`` ignoring
+``two``), 104 (every new dwell's list taken as non-empty, base 103) and 107
+(the copy unit reading on after the dwell stopped, base 105). Three are the
+revision's own and have neither a test nor a written reason yet:
+
+* 3: footprint 3 never sees its own pops in the age unit, so its age is not
+  reloaded and its wrap counts are not lowered. Only a footprint 3 list that
+  is popped while its new head is young and the kept age is past the
+  threshold shows it.
+* 28: ``flag_update`` inverted, which delays a flag by one more cycle after an
+  age or threshold change. Only a pop exactly three cycles before a strobe,
+  whose reload moves the head across the threshold, shows it in a pick.
+* 106: footprint 3's ``popped`` inverted in the update of its older wrap
+  count, which only a footprint 3 list held across two wraps of the slot
+  count shows.
+
+AGING_TOP
