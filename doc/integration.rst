@@ -11,8 +11,9 @@ resets and scan at the west edge. The cycle behaviour at the ports and the
 register map are given in the Gossau-BHS interface. This page gives what the
 chip needs to place, clock, reset, power and test the block.
 
-The base revision is signed off at both levels (runs 028 and 029, on the
-layouts of runs 024 and 025). The aging revision has the same outline and pins
+Both revisions are signed off at both levels: the base in the release run
+(runs 033 and 034, on the layouts of runs 024 and 025 again) and the aging
+revision in runs 036 and 037. The aging revision has the same outline and pins
 and is described under `Revisions`_.
 
 
@@ -689,10 +690,10 @@ signoff`` ends with the base's.
 Each revision's folder holds a ``MANIFEST.tsv`` with every file's SHA-256
 checksum, size, source in the build, commit and the verdict line of its
 level, and ``build/handoff/MANIFEST.tsv`` joins both. The verdict lines of the
-base revision's last whole runs (028 and 029) read::
+base revision's whole runs in the release run (033 and 034) read::
 
-    SIGNOFF PASS bhs_hopper-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-    SIGNOFF PASS bhs_top-base: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS bhs_hopper-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bhs_top-base: 29 passed; not applicable: lock, frozen, antenna, faults, record
 
 The aging revision's folder holds the same files, from its own layouts and
 whole runs (036 and 037). The SRAM macros

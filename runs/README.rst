@@ -294,13 +294,13 @@ that stock ASAP7 blocks break too.
      - AT_DRCW
      - 1,742 (cells)
    * - 038
-     - Release verdicts of the base configurations (``--release``)
+     - Release bars: base hopper SIGNOFF PASS, base top stopped in DRC
      - sign-off
      - +148.7 / +81.6
      - 0
      - +11.8 / +10.3
      - 0
-     - as 033 and 034
+     - 0 in 36 of 144 / stopped
      - \-
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
