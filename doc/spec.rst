@@ -710,8 +710,9 @@ the idle figure, and ``test=workload`` the one for full load. Before the gates
 on the register blocks, dwell unit and ingress stages were added, idle power
 came to 15.1% of full load. With them it is 4.8% (run 018, Idle power after
 coarse gating of the register and slot blocks). That figure is from synthesized
-netlists without the clock tree, and has not yet been measured on the routed
-design.
+netlists without the clock tree. On the routed layouts, with the clock trees
+and extracted wires, it is 13.1% in the base revision and 14.3% in the aging
+revision, whose new flops have gates of their own (run 033, DR-17).
 
 
 Floorplan

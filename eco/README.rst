@@ -114,7 +114,9 @@ configurations are ``signoff/bhs_hopper_aging.toml`` and
 order and outline, the macros and taps in place at the hopper, and the logic
 and placement at the top. ``make
 aging-frozen-grid`` compares the power grid, supply pins, macros and taps of
-both revisions' final hopper layouts.
+both revisions' final hopper layouts, and ``make aging-own-checks`` runs the
+project's own checks on the revision. The whole sign-off runs of the revision
+are runs 036 (hopper) and 037 (top).
 
 What the bench gains
 --------------------
