@@ -53,4 +53,38 @@ revision's own and have neither a test nor a written reason yet:
   count, which only a footprint 3 list held across two wraps of the slot
   count shows.
 
-AGING_TOP
+Run 037, aging top
+------------------
+
+``signoff run signoff/bhs_top_aging.toml -j 12 --record`` judged the base
+top's layout over the aging hoppers, with the aging hopper's views, GDS and
+run 036's report. A first start stopped at once on two faults of the
+configuration (no synthesized netlist in the aging top's folder, and a frozen
+start equal to the final layout, see run 033) and was restarted after the fix
+in commit ``910567b``. The run ended::
+
+    SIGNOFF PASS bhs_top-aging: 31 passed; not applicable: antenna, faults, record
+
+===========  ====================================================================
+Check        Figure
+===========  ====================================================================
+slack        setup +59.4 ps at SS, hold +10.3 ps at FF, timed with the aging
+             hoppers' views
+ir           2.19% VDD, 2.37% VSS (limit 2.5%)
+drc, lvs     0 markers in 292 of 1,458 windows, LVS pass
+frozen       pins, pin order, outline, logic and placement of the base top's
+             routed layout: 0 changes
+levels       the aging hopper's run 036 passes on the same GDS and RTL
+mutants      27 of 30 / 15 of 20 caught (all / control), bars 85% and 70%
+power        436.7 mW for the die at TT on ``test=workload``
+===========  ====================================================================
+
+Eight mutants of the draw survived, within the bars. Four have a counterpart
+among the base top's survivors, whose reasons run 027 gives: 23 (a clock
+gate's clock inverted, base 22), 101 (``reset_seen`` of hopper 2's ingress,
+base 99), and 106 and 109 (the enqueue lanes' ``one || two``, base 104 and
+107). Four are the revision's own and have neither a test nor a written
+reason: 3 (bit 5 of ``AGE_BOOST`` left out of the test for a non-zero boost,
+which only ``AGE_BOOST`` = 32 shows), 13 (the age's saturation test
+inverted in hopper 0), and 94 and 96 (a footprint's ``popped`` stuck in the
+update of its older wrap count).

@@ -285,13 +285,13 @@ that stock ASAP7 blocks break too.
      - 0 in 36 of 144 windows
      - 5,062 (cells)
    * - 037
-     - Aging top over the aging hoppers (AT_VERDICT)
+     - Aging top over the aging hoppers (SIGNOFF PASS)
      - sign-off
-     - AT_SETUP
+     - +59.4
      - 0
-     - AT_HOLD
+     - +10.3
      - 0
-     - AT_DRCW
+     - 0 markers in 292 of 1,458 windows
      - 1,742 (cells)
    * - 038
      - Release bars: base hopper SIGNOFF PASS, base top stopped in DRC

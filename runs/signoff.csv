@@ -32,6 +32,24 @@ bhs_hopper-base,setup_slack_ns,0.148657
 bhs_hopper-base,synth_cells,28482
 bhs_hopper-base,timed_endpoints,24612
 bhs_hopper-base,wire_length_um,182744
+bhs_top-aging,bench_boost_lag_slots,0
+bhs_top-aging,bench_contention_copy_pct,100
+bhs_top-aging,bench_copy_pct,100
+bhs_top-aging,bench_first_copy_cycles,7
+bhs_top-aging,bench_ingress_pct,100
+bhs_top-aging,cell_area_um2,1742.31
+bhs_top-aging,core_area_um2,139227
+bhs_top-aging,die_area_um2,141019
+bhs_top-aging,excepted_endpoints,344
+bhs_top-aging,exceptions,14
+bhs_top-aging,hold_slack_ns,0.010327
+bhs_top-aging,max_delays_ns,11.25
+bhs_top-aging,period_ns,1.25
+bhs_top-aging,power_mw,436.716
+bhs_top-aging,setup_slack_ns,0.059377
+bhs_top-aging,synth_cells,5484
+bhs_top-aging,timed_endpoints,9646
+bhs_top-aging,wire_length_um,346464
 bhs_top-base,bench_contention_copy_pct,100
 bhs_top-base,bench_copy_pct,100
 bhs_top-base,bench_first_copy_cycles,7

@@ -11,105 +11,157 @@ released, with a token to the buffer manager, when the bitmap empties.
 
 The block is eight hardened `bhs_hopper` partitions (24 footprints each, nine
 SRAMs each, 72 in all) and the top logic `bhs_top`, in ASAP7 at 800 MHz (SS,
-0.63 V, 100 C).
+0.63 V, 100 C). It ships in two revisions built in one floorplan with the same
+outline and pins: the base, and the aging revision, which adds head-of-line
+aging to each hopper's pick (`eco/README.rst`).
 
 ![Routed top: eight hoppers in two rows of four](doc/images/top_layout.png)
 
-**Status: signed off at full size in the base revision.** Both levels were
-rebuilt from a clean build folder to GDS, and the sign-off command's whole
-runs ended in `SIGNOFF PASS` at `bhs_hopper` (runs 024 and 028) and at
-`bhs_top` (runs 025 and 029). The project's own checks all pass on the same layouts. The aging
-revision stands only as RTL, model and bench patches, and the open items are
-listed below and in `signoff/pending`.
+**Status: release 1.0. Both revisions are signed off at both levels.** The
+sign-off command's whole runs end in `SIGNOFF PASS` at `bhs_hopper-base` and
+`bhs_top-base` (release run from a clean checkout, runs 033 and 034, and the
+base hopper again with the release bars in run 038) and at
+`bhs_hopper-aging` and `bhs_top-aging` (runs 036 and 037). The project's own
+checks pass on both revisions' layouts, and nothing stands in
+`signoff/pending`. What stays open is listed below.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`).
-Runs 024 and 025 built both levels and judged them on commit `460f571`. Runs
-028 and 029 judged the same layouts again on commits `ac5aec2` and `dfa5f96`,
-with the final bench and reference model, and runs 026 and 027 are their
-mutants checks alone. The RTL last changed in `ed18bf0`; later commits changed
-the bench, the reference model, the aging patches, documents and records. SRAM timing and power rest
-on typical-only views, so figures through the SRAMs are estimates.
+Each figure names the run that made it (records in `runs/`). The release run
+(033 to 035) built every level of both revisions from a clean checkout of
+commit `b1d6f14`, and the base figures come from it. The aging hopper failed
+its mutants check there, the bench gained a case (commit `1234ae5`), and both
+aging levels were judged again on the same layouts in runs 036 and 037 (commits
+`1234ae5` and `910567b`). The own checks of the aging revision ran in the
+release run (033). SRAM timing and power rest on typical-only views, so
+figures through the SRAMs are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +148.7 ps | 024, Whole sign-off of the frozen hopper |
-| Hold at FF, hopper | slack >= 0 | +11.8 ps | 024 |
-| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +81.6 ps | 025, Whole sign-off of the frozen top |
-| Hold at FF, top | slack >= 0 | +10.3 ps | 025 |
-| Flat timing across both levels, both modes, SS and FF | slack >= 0 | setup +88.5 ps, hold +10.3 ps | 025 |
-| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | from the mean arrival at the port registers | held by the SDC; top port registers within 11.9 ps of their mean at SS | 025 |
-| Port register latency stated to the neighbours (interface, Clocks) | within 30 ps on both sides | clk 408 / 262 ps, reg_clk 123 / 83 ps at SS / FF | 025 |
-| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 463.7 ps | 025 |
-| Clock skew, die / inside a hopper | <= 100 / 80 ps | 86.1 / 39.8 ps | 025 |
-| Clock-gate levels inside a hopper | <= 1 | 1 | 025 |
-| Idle standard-cell power against full load | <= 15% | 13.1% (routed netlists, TT) | 025 |
-| SLVT share of cells | <= 35% | 1.8% of the die (hopper 1.4%, top 8.4%) | 025 |
-| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 50.0% | 024 (floorplan check of its build) |
-| Static IR drop, hopper share | <= 0.5% | 0.40% VDD, 0.40% VSS | 024 |
-| Static IR drop, top share | <= 2.5% | 2.18% VDD, 2.37% VSS | 025 |
-| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | 024, 025 |
-| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 024, 025 |
-| Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 024, 025 |
-| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 024, 025 |
-| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 028, Whole sign-off of the hopper on the final bench (survivors in 026) |
-| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 029, Whole sign-off of the top on the final bench (survivors in 027) |
-| Line and branch coverage, hopper / top | >= 90% | 100% / 100% at both (two exclusions at the top, with reasons) | 024, 025 |
-| Hopper cells at synthesis | estimate 24,000 (limits plan 48,000) | 28,482 at 24 footprints | 024 |
-| Top cells at synthesis | estimate 14,000 (limits plan 28,000) | 5,484 | 025 |
-| DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 024 |
-| DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 025 |
-| Hopper / die outline (frozen with the RTL) | 2:1 die, channels <= 12 um | hopper 116.64 x 116.64 um, die 531.072 x 265.536 um, channels 10.08 um | 016, Top routed on the resized hopper |
+| Target | Limit | Base | Run | Aging | Run |
+|---|---|---|---|---|---|
+| Sign-off verdict, hopper | `SIGNOFF PASS` | PASS | 033 | PASS | 036 |
+| Sign-off verdict, top | `SIGNOFF PASS` | PASS | 034 | PASS | 037 |
+| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +148.7 ps | 033 | +87.6 ps | 036 |
+| Hold at FF, hopper | slack >= 0 | +11.8 ps | 033 | +10.8 ps | 036 |
+| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +81.6 ps | 034 | +59.4 ps | 037 |
+| Hold at FF, top | slack >= 0 | +10.3 ps | 034 | +10.3 ps | 037 |
+| Flat timing across both levels, both modes, SS and FF | slack >= 0 | setup +88.5 ps, hold +10.3 ps | 033 | setup +71.8 ps, hold +10.3 ps | 033 |
+| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | from the mean arrival at the port registers | top port registers within 11.9 ps of their mean at SS | 034 | the same | 037 |
+| Port register latency stated to the neighbours (interface, Clocks) | within 30 ps on both sides | clk 408 / 262 ps, reg_clk 123 / 83 ps at SS / FF | 025 | the same top layout | 037 |
+| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 463.7 ps | 033 | 463.7 ps | 033 |
+| Clock skew, die / inside a hopper | <= 100 / 80 ps | 86.1 / 39.8 ps | 033 | 87.7 / 37.2 ps | 033 |
+| Clock-gate levels inside a hopper | <= 1 | 1 | 033 | 1 | 033 |
+| Idle standard-cell power against full load | <= 15% | 13.1% | 033 | 14.3% | 033 |
+| SLVT share of cells | <= 35% | 1.8% of the die (hopper 1.4%, top 8.4%) | 033 | 1.7% of the die (hopper 1.3%, top 8.4%) | 033 |
+| Scan shift through every chain | every flop | 11 chains, 46,539 flops | 033 | 11 chains, 52,771 flops | 033 |
+| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 50.0% | 033 | 55.8% | 033, 030 |
+| Die area, hopper / top (specification's goal, frozen outline) | <= 13,605 / 141,019 um2 | 13,604.9 / 141,018.7 um2 | 033, 034 | the same outline | 036, 037 |
+| Static IR drop, hopper share | <= 0.5% | 0.40% VDD, 0.40% VSS | 033 | 0.40% VDD, 0.38% VSS | 036 |
+| Static IR drop, top share | <= 2.5% | 2.18% VDD, 2.37% VSS | 034 | 2.19% VDD, 2.37% VSS | 037 |
+| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | 033, 034 | 100 | 036, 037 |
+| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 033, 034 | 100 | 036, 037 |
+| Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 033, 034 | 100 | 036, 037 |
+| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 033, 034 | 7 | 036, 037 |
+| Overdue head boosted at the first slot start past its threshold (bench `boost_lag_slots`) | 0 slots | - | - | 0 | 036 |
+| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 033 | 26 of 30 / 16 of 20 | 036 |
+| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 034 | 27 of 30 / 15 of 20 | 037 |
+| Line and branch coverage, hopper / top | >= 90% | 100% / 100% (two exclusions at the top, with reasons) | 033, 034 | 100% / 100% | 036, 037 |
+| Hopper cells at synthesis (size check limit 72,000, planned 48,000, estimate 24,000) | <= 72,000 | 28,482 | 033 | 31,157 | 036 |
+| Top cells at synthesis (planned 28,000, estimate 14,000) | within the size check | 5,484 | 034 | the same netlist | 037 |
+| Power at TT on `test=workload`, hopper / die | estimate | 54.1 / 435.6 mW | 033, 034 | 54.2 / 436.7 mW | 036, 037 |
+| DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 033 | 0 markers in 36 of 144 windows, LVS pass | 036 |
+| DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 034 | 0 markers in 292 of 1,458 windows, LVS pass | 037 |
+| Frozen floorplan (sign-off: pins, pin order, outline, placement; own check: grid, macros, taps) | unchanged | - | - | 0 changes at hopper and top, grid, macros and taps equal | 036, 037, 033 |
+
+## Release 1.0
+
+Release 1.0 is commit `5e9e121` for the design, scripts and configurations;
+the commits after it add only records and this README. Its layouts are those
+of the release run (033 to 035), built by `make signoff` from a clean checkout
+of `b1d6f14`. The commits between change the aging bench (`1234ae5`), the
+aging top's sign-off configuration (`910567b`), documents and records, and no
+layout input.
+
+`make handoff` collects, for each revision and level, in
+`build/handoff/REVISION/DESIGN/`:
+
+* the GDS (the top with its hoppers merged), the abstract LEF and the final
+  netlist;
+* Liberty at SS, TT and FF, each written in a session of its own from the SDC
+  without driving cells, and SPEF at SS, TT and FF;
+* the SDC of the `func` and `shift` modes;
+* the whole sign-off run's `report.json` with a short text excerpt;
+* and `MANIFEST.tsv` with each file's checksum, size, source, the commit and
+  the sign-off run that judged it.
+
+The hand-off of release 1.0 was collected with `make handoff` from the release
+run's build for the base revision (`HANDOFF_BASE_HOPPER`, `HANDOFF_BASE_TOP`)
+and from the working checkout's build for the aging revision, whose layouts
+are the same as the release build's: 26 files a revision. `make
+abstracts-compare` found the same outline and pins (271 at the hopper, 826 at
+the top) in both revisions' views, and refused a copy with one pin moved by a
+track.
+
+With nothing pending, the release bars (`--release`) were run at the base
+hopper, which ended in `SIGNOFF PASS` with its record compared. The base top's
+release run was stopped in its DRC to give the aging top's whole run the
+machine, and the aging configurations were not run with the release bars
+(run 038).
+
+The integration notes (`doc/integration.rst`) give the outline and pin map,
+port budgets and the latency condition, clocks, resets, power hookup, scan,
+the register map of each revision and the hand-off views.
 
 ## Done and open
 
 Done:
 
-* Specification (`doc/spec.rst`, with the RTL freeze and its outline),
-  interface (`doc/interface.rst`), design review (`doc/design_review.rst`,
-  DR-1 to DR-16) and the Murphi models of the release messages and of the
-  hopper pipeline (`doc/protocol_models.rst`).
-* RTL of both levels at full size (24 footprints per hopper, 72 SRAMs), frozen
-  for the base revision. Every later RTL change needs a reason from a report,
-  a review or a failing test, given in its commit.
-* The reference model and the twelve-run self-checking testbench, with the
-  cases of the second review: the copy rate while allocate waits for the
-  copied bank (DR-13), credits across a core reset (DR-15) and resets behind
-  closed clock gates (DR-16).
-* Constraints of both levels by mode and the flow of both levels from
-  synthesis to GDS, with scan, clock trees, routing, fill, a scripted ECO
-  stage and the hand-off views. Layout pictures: `doc/images/top_layout.png`,
-  `doc/images/hopper_layout.png` (made by `make top-final-picture` and
-  `make hopper-final-picture PICTURE_WIDTH=360`).
-* Whole sign-off runs at both levels with `SIGNOFF PASS` (runs 024 and 025,
-  and again on the final bench in runs 028 and 029),
-  and the own checks (flat timing, clock tree, idle power, SLVT share, scan
-  shift, four-state reset, hopper utilization), all run by `make signoff`.
-* Coverage and mutants in the landing checks (`make check`).
+* Specification (`doc/spec.rst`, with the RTL freeze, its outline and the
+  aging revision), interface (`doc/interface.rst`), design review
+  (`doc/design_review.rst`, DR-1 to DR-17), the Murphi models
+  (`doc/protocol_models.rst`) and the integration notes
+  (`doc/integration.rst`).
+* RTL of both levels at full size, frozen for the base revision, and the aging
+  revision as RTL, model and bench patches in `eco/`.
+* The reference model and the twelve-run self-checking testbench of each
+  revision.
+* Constraints by mode, the flow of both levels from synthesis to GDS with scan,
+  clock trees, routing, fill and a scripted ECO stage; the aging hopper as an
+  ECO in the base's frozen floorplan (outline, rows, tracks, pins, macros with
+  halos, power grid and taps from the base's database), and the aging top as
+  the base top's layout over the aging hoppers. Layout pictures:
+  `doc/images/top_layout.png`, `doc/images/hopper_layout.png`,
+  `doc/images/hopper_aging_layout.png`.
+* Whole sign-off runs with `SIGNOFF PASS` at all four configurations, the own
+  checks of both revisions, the comparison of the two revisions' grids,
+  macros, taps and abstracts, and the hand-off of both revisions.
 
 Open:
 
-* Mutants that survived the whole runs: of the hopper's seven (run 024), two
-  are now caught by new bench cases (run 026), and of the top's five (run 025)
-  one is caught by reading every hopper's free counts at the end of each run
-  (run 027). For the other nine the records give a reason from the RTL why no
-  port can change, but no tool has proved it. The bars are met.
-* The aging revision: its RTL, reference model and bench stand as patches in
-  `eco/` (`make aging-rtl`, `make aging-bench`, all twelve runs pass, with the
-  DR-12 cases in `test=registers`). It has not been laid out, scanned or
-  signed off, and it has no sign-off configuration yet. At synthesis it
-  projects to about 57% of the frozen hopper core, above the 56% allowed
-  (`eco/README.rst`).
+* Mutants that survive the bars' draw. The base's nine survivors (hopper 12,
+  27, 90, 103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs
+  026 and 027, and no tool has proved them. Five of the aging hopper's eight
+  survivors and four of the aging top's eight have such a base counterpart.
+  The revision's own (hopper 3, 28 and 106; top 3, 13, 94 and 96, in the age
+  unit and the pick's boost test) have neither a test nor a written reason
+  (runs 036 and 037). Every bar is met.
+* The release run from a clean checkout (033 to 035) signed off the base
+  revision. The aging hopper failed its mutants check there (25 of 30), so the
+  aging levels were signed off on the same layouts in the working checkout
+  after the bench gained a case (036 and 037), not in a second clean run.
+* The release bars (`--release`) passed at the base hopper only. The base
+  top's release run was stopped before its end, and the aging configurations
+  were not run with them (run 038).
 * The port latency in the interface is a condition on the neighbours' clock
   trees (DR-14). Chip integration still has to accept it.
-* The planned sizes in the specification's limits are twice the cell
-  estimates of the requirements (see `planned-cells` in `signoff/pending`).
 * What the whole runs left out: DRC ran on the windows that the sign-off
-  command draws (36 of 144 at the hopper, 292 of 1,458 at the top); 5 of
-  18,155 equivalence compare points of the hopper rest on random cycles; the
-  SRAMs' timing and power come from typical-only views. The top's drop is
-  0.13 points inside its limit.
+  command draws (36 of 144 at each hopper, 292 of 1,458 at each top); 5
+  registers of each hopper rest on random cycles in the RTL comparison; the
+  SRAMs' timing and power come from typical-only views. In the clean clone the
+  lock check had no specification lock beside it and was not applicable; the
+  runs in the working checkout passed it.
+* Small margins: the aging hopper fills 55.8% of its core against 56% (13 um2
+  of cells), its idle power is 14.3% against 15%, and the top's drop is 2.37%
+  against 2.5% in both revisions.
 
 ## Building and testing
 
@@ -117,12 +169,19 @@ The test command, which `.ci/run` calls on every landing, is
 
     make check
 
-It runs the bench under the sign-off command at both levels, the mutants, the
-coverage, the hopper flow through global placement with its floorplan and scan
-check (and that check on damaged layouts), equivalence of the stitched hopper
-netlist with the RTL, early sign-off of both placed levels, the scan shift
-through every chain and the four-state reset check, and ends with a line
-`N passed, N failed`. It takes about 30 minutes on this machine.
+It runs five chains of checks side by side: the bench of both revisions under
+the sign-off command (`--only lock,design,bench` of all four configurations),
+the aging bench on its own, the mutants, the coverage, and the hopper flow
+through global placement with its floorplan and scan check (and that check on
+damaged layouts), equivalence of the stitched hopper netlist with the RTL,
+early sign-off of both placed levels, the scan shift through every chain and
+the four-state reset check. It ends with a line `N passed, N failed`. The last run on a clean clone with an empty `HOME` (commit `5e9e121`) passed
+16 of 16 targets in 23 minutes while a whole sign-off run of the top shared
+the machine, and the one before (commit `7e0791d`) in 21 minutes beside two.
+The aging bench's compile, about ten minutes alone, took 21 minutes under that
+load and was the longest chain. On a quieter machine the chains took up to
+12 minutes each (727 s for the four benches under the sign-off command, on
+commit `34b7c4b`); CI on an idle machine has not been timed.
 
 Other targets:
 
@@ -131,11 +190,13 @@ Other targets:
 | `make bench`, `make bench-sim` | the twelve testbench runs in the fast and in the four-state simulator |
 | `make aging-rtl`, `make aging-bench` | the aging revision's patched copy of the RTL and bench in `build/aging`, and its twelve bench runs |
 | `make model` | the Murphi models of the release messages and the hopper pipeline (needs rumur) |
-| `make hopper-gds`, `make top-gds` | each level from synthesis to GDS, restarting from the stage whose inputs changed |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at the hopper and the top, the project's own checks and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF at SS and FF (and TT), netlist, the SDC of each mode and the sign-off report of both levels and both revisions in `build/handoff/REVISION/DESIGN`, with `build/handoff/MANIFEST.tsv`; it builds nothing and fails on a missing file (`handoff-base`, `handoff-aging`: one revision) |
+| `make hopper-gds`, `make top-gds` | each base level from synthesis to GDS, restarting from the stage whose inputs changed |
+| `make aging-gds`, `make aging-top-gds` | the aging hopper as an ECO in the base's frozen floorplan, and the aging top, to GDS |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at all four configurations, the own checks of both revisions, the abstract comparison and the hand-off |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF at SS, TT and FF, netlist, the SDC of each mode and the sign-off report of both levels and both revisions in `build/handoff/REVISION/DESIGN`, with `build/handoff/MANIFEST.tsv`; it builds nothing and fails on a missing file |
 | `make abstracts-compare` | the base and aging abstract LEFs of each level: the same outline and the same pins and port shapes (`abstracts-compare-fault`: a moved pin must fail it) |
-| `make -f scripts/checks.mk own-checks` | the own checks alone (scan shift, four-state reset, SLVT share, flat timing, clock tree, idle power) |
+| `make aging-frozen-grid` | the power grid, supply pins, macros and taps of both revisions' final hopper layouts (`aging-frozen-grid-fault`: a moved macro must fail it) |
+| `make -f scripts/checks.mk own-checks`, `make aging-own-checks` | the own checks of each revision (scan shift, four-state reset, SLVT share, flat timing, clock tree, idle power) |
 
 Build outputs go to `build/`, which can be a link to a folder elsewhere.
 
@@ -152,15 +213,16 @@ for `make model`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
+| `rtl/` | SystemVerilog RTL of the base revision, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/` | self-checking testbench, reference model and the SRAM simulation models |
+| `eco/` | the aging revision: RTL, model and bench patches, its start from the frozen floorplan and its make rules |
 | `tests/cases/` | benches and inputs of the own checks |
 | `models/` | Murphi models |
 | `constraints/` | SDC of both levels by mode (`func`, `shift`) |
-| `flow/` | layout scripts, one per stage, and their make rules |
+| `flow/` | layout scripts, one per stage, and their make rules, with the hand-off |
 | `tools/` | synthesis script, tool commands, hooks and log excerpts |
 | `scripts/` | own checks and the landing-check runner |
-| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits and the open items |
 | `designs/` | design descriptions for the sign-off command |
-| `doc/` | specification, interface, design review, protocol models, floorplan and clock documents |
+| `doc/` | specification, interface, design review, protocol models, floorplan, clock and integration notes |
 | `runs/` | the run table (`runs/README.rst`) and a record of each run that decided something |
