@@ -25,6 +25,7 @@ help:
 	@echo "make hopper-place  hopper from synthesis to detailed placement"
 	@echo "make top-place     top from synthesis to detailed placement"
 	@echo "make signoff       both levels from a clean checkout to GDS, the sign-off command at each, and the own checks"
+	@echo "                   (SIGNOFF_FLAGS=--release: with the release bars, against the recorded figures)"
 	@echo "make handoff       GDS, LEF, Liberty, SPEF, netlist, SDC and sign-off report of both levels and both"
 	@echo "                   revisions in build/handoff, with a manifest (handoff-base, handoff-aging: one revision)"
 	@echo "make abstracts-compare  base and aging abstracts of each level: the same outline and pins"

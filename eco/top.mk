@@ -91,11 +91,11 @@ aging-top-gds: $(AGING_TOP_BUILD)/bumps.toml
 .PHONY: aging-hopper-signoff aging-top-signoff aging-own-checks aging-own-checks-fault
 
 aging-hopper-signoff: $(call built,$(AGING_HOPPER_BUILD)/final.gds $(AGING_HOPPER_BUILD)/final.def $(AGING_HOPPER_BUILD)/synth.v)
-	signoff run signoff/bhs_hopper_aging.toml -j $(HOPPER_SIGNOFF_THREADS) --record --out $(AGING_HOPPER_BUILD)/so_full \
+	signoff run signoff/bhs_hopper_aging.toml -j $(HOPPER_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(AGING_HOPPER_BUILD)/so_full \
 	  > $(AGING_HOPPER_BUILD)/so_full.log
 
 aging-top-signoff: $(call built,$(AGING_TOP_BUILD)/final.gds $(AGING_TOP_BUILD)/final.def $(AGING_TOP_BUILD)/bumps.toml)
-	signoff run signoff/bhs_top_aging.toml -j $(TOP_SIGNOFF_THREADS) --record --out $(AGING_TOP_BUILD)/so_full \
+	signoff run signoff/bhs_top_aging.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(AGING_TOP_BUILD)/so_full \
 	  > $(AGING_TOP_BUILD)/so_full.log
 
 # The project's own checks on the aging layouts, with the revision's RTL and

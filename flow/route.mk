@@ -94,6 +94,11 @@ hopper-final-picture: $(HOPPER_BUILD)/final.def
 # 36 GB, so it runs alone.
 HOPPER_SIGNOFF_THREADS ?= 8
 
+# Each whole run records its figures in runs/signoff.csv. With
+# SIGNOFF_FLAGS=--release it applies the release bars instead, which compare
+# the figures with that record.
+SIGNOFF_FLAGS ?= --record
+
 hopper-signoff: $(call built,$(HOPPER_BUILD)/final.gds $(HOPPER_BUILD)/final.def $(HOPPER_BUILD)/synth.v)
-	signoff run signoff/bhs_hopper.toml -j $(HOPPER_SIGNOFF_THREADS) --record --out $(HOPPER_BUILD)/so_full \
+	signoff run signoff/bhs_hopper.toml -j $(HOPPER_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(HOPPER_BUILD)/so_full \
 	  > $(HOPPER_BUILD)/so_full.log

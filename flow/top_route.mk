@@ -72,11 +72,11 @@ top-timing: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
 	  --out $(TOP_BUILD)/so_timing > $(TOP_BUILD)/so_timing.log
 
 # The whole run's DRC windows take one core each, so it gets every core that the machine can spare, and records
-# its figures in runs/signoff.csv.
+# its figures in runs/signoff.csv (SIGNOFF_FLAGS in the hopper's rules).
 TOP_SIGNOFF_THREADS ?= 12
 
 top-signoff: $(call built,$(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v)
-	signoff run signoff/bhs_top.toml -j $(TOP_SIGNOFF_THREADS) --record --out $(TOP_BUILD)/so_full \
+	signoff run signoff/bhs_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(TOP_BUILD)/so_full \
 	  > $(TOP_BUILD)/so_full.log
 
 # Abstract LEF and Liberty of the routed top, one corner a session, from the SDC without driving cells
