@@ -1077,7 +1077,11 @@ no boost, and again after further pops under steady traffic, while
 ``BOOSTED_PICKS`` counts only the pick of the overdue head. A second case pushes
 pointers across two stamp wraps, so that the new head after a pop waited 256
 slots or more while its stamp difference reads small, and F must keep the
-boost.
+boost. A third case puts three pointers on every footprint
+at once, two of them across two wraps, and copies one of each footprint in
+two passes. The older new heads must keep the boost from the counts alone and
+the young ones must lose it. The last copy, in the cycle of the next slot
+start, must still reach that pick.
 
 Two Murphi models are checked with ``make model`` outside CI, at the smallest
 size at which requests collide: one of the release messages (two handles, two

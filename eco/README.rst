@@ -155,6 +155,19 @@ stamps differ little from the count, and must keep the boost. The last, in
 bank 1, has waited 64 slots across the last wrap while one count is still
 non-zero, and must lose it.
 
+The third case sweeps every footprint at once, in 32-cycle slots at an
+``AGE_BOOST`` of 32 (bit 5 alone) and a threshold of 200. A group that holds
+all 24 footprints puts two pointers on each at slot 128 and a third, young
+one just after the second wrap. In the first pass each footprint in index
+order must win at depth 3 and loses one pointer. Its new head has waited past
+two wraps while its stamp still lies ahead of the slot count, so only the
+counts keep the boost. In the second pass each footprint must win again at
+depth 2, and its new head is young and unboosted. The last copy is timed to
+leave in the cycle of the next slot start, the latest copy whose pop still
+reaches that pick, and the pick must turn to footprint 0. ``BOOSTED_PICKS``
+must count both passes in every hopper. The bench measures the delay from
+each credit to its copy on the copy port and fails if the last one drifts.
+
 Twenty-two changed copies of the revision's RTL were each run against
 ``test=registers``, and every one failed: the age kept through the pop
 (DR-12), the stamp difference alone (DR-9), either count left out or never
@@ -164,3 +177,16 @@ does not grow the age or is left out of the wrap count, a wrap one slot early,
 an age kept or reloaded through an emptying pop, the boost left out of the
 weight, a lost threshold write, and ``BOOSTED_PICKS`` counting boosts of 0,
 losers in the winner's group or nothing.
+
+The sign-off command's mutation check left seven of the revision's own
+mutants alive on the first two cases (runs 036 and 037): footprint 3 never
+seen as popped, the flag gate's enable inverted, footprint 3's older count
+lowered on every other edge (hopper 3, 28 and 106), the boost test blind to
+bit 5, an age that stops growing in one footprint of hopper 0, and the counts
+of footprints 6 and 15 kept or overwritten through a pop (top 3, 13, 94 and
+96). The third case was written for them. Each was applied by hand to a copy
+of the RTL, at the named hopper and footprint (at every footprint for top 13),
+and each copy fails ``test=registers``, while the unchanged revision passes
+all twelve runs. The flag gate's mutant is caught only by the timed last copy,
+since the reference model leaves out picks with a copy close to the slot
+start, and a copy one cycle earlier lets it pass.

@@ -1,6 +1,6 @@
 --- a/tb/bhs_tb.sv
 +++ b/tb/bhs_tb.sv
-@@ -950,6 +950,288 @@
+@@ -950,6 +950,404 @@
    // ------------------------------------------------------------------
    // runs
  
@@ -22,6 +22,12 @@
 +  // FP_AGED with FP_YOUNG, whose lanes put FP_AGED's node into bank 0, and with FP_LOW, into bank 1
 +  localparam int GROUP_PAIR = 48;
 +  localparam int GROUP_LOW_PAIR = 49;
++  // every footprint in every hopper
++  localparam int GROUP_EVERY = 56;
++  localparam int SWEEP_LIMIT = 200;
++  localparam int SWEEP_BOOST = 32;
++  localparam int SWEEP_STAMP = 128;
++  localparam int SWEEP_FIRST = 518;
 +
 +  // Only the groups of the aging cases, one-entry superframes, threshold 100 in every hopper
 +  task automatic aging_bring_up(input int slot_length, input int boost, input bit staggered);
@@ -118,6 +124,44 @@
 +                              h, model.hopper_copies[h] - sent[h], count, copy_last_footprint[h], f));
 +  endtask
 +
++  // One credit kick for every hopper at this falling edge, and one copy of
++  // footprint f from each. All copies must leave in the same cycle, and delay
++  // is the cycles from the kick to that cycle, as kick_delay counts them.
++  task automatic pop_timed(input int f, output int delay);
++    int sent [HOPPERS];
++    int seen [HOPPERS];
++    int waited;
++    bit pending;
++    longint kicked = model.cycle;
++    for (int h = 0; h < HOPPERS; h++) begin
++      sent[h] = model.hopper_copies[h];
++      seen[h] = -1;
++    end
++    kick_hoppers(1'b1);
++
++    pending = 1'b1;
++    waited = 0;
++    while (pending && waited < 16) begin
++      @(negedge clk);
++      waited++;
++      pending = 1'b0;
++      for (int h = 0; h < HOPPERS; h++) begin
++        if (seen[h] < 0 && model.hopper_copies[h] != sent[h])
++          seen[h] = int'(model.cycle - 1 - kicked);
++        if (seen[h] < 0)
++          pending = 1'b1;
++      end
++    end
++
++    cycles(2);
++    delay = seen[0];
++    for (int h = 0; h < HOPPERS; h++)
++      if (model.hopper_copies[h] != sent[h] + 1 || copy_last_footprint[h] != f || seen[h] != delay)
++        bench_error($sformatf("hopper %0d sent %0d copies on one credit after %0d cycles (hopper 0: %0d), %s",
++                              h, model.hopper_copies[h] - sent[h], seen[h], delay,
++                              $sformatf("last of footprint %0d, expected %0d", copy_last_footprint[h], f)));
++  endtask
++
 +  // Footprint FP_AGED holds two pointers for 300 slots with no credits, so it is
 +  // boosted from 101 slots on and keeps the boost past 256, although
 +  // BOOSTED_PICKS must not count its picks before AGE_BOOST turns from 0 to 1 at
@@ -139,7 +183,18 @@
 +  // have waited more than 256 slots while their stamps differ from the count by
 +  // small amounts, and must keep the boost. The last, in bank 1, has waited 64
 +  // slots across the last wrap, although one count is still non-zero, and must
-+  // lose it.
++  // lose it. The third case sweeps all footprints at once: GROUP_EVERY puts
++  // two pointers on each at slot 128 and a third after the second wrap, at an
++  // AGE_BOOST of 32 and a threshold of 200. The first pass copies one pointer
++  // of each footprint in index order just after the wrap. Each new head has
++  // waited past two wraps while its stamp still lies ahead of the slot count,
++  // so only the counts keep its boost, and each footprint must win at depth 3
++  // in turn. A head aged by its wrapped stamp difference would read 137 to 173
++  // slots up to the second pass, below the threshold. In the second pass each
++  // footprint must win once more, and its new head is young and unboosted. The
++  // last copy leaves in the cycle of the next slot start, the latest copy whose
++  // pop reaches that pick, and the pick must turn to footprint 0. BOOSTED_PICKS
++  // must count both passes in every hopper.
 +  task automatic aging_cases();
 +    longint accepted;
 +    logic [63:0] desc;
@@ -147,7 +202,10 @@
 +    int boosted_after [HOPPERS];
 +    int boost_lag;
 +    bit early [HOPPERS];
-+    watchdog_limit += 60000;
++    int pop_delay;
++    int last_delay;
++    longint target;
++    watchdog_limit += 90000;
 +    for (int h = 0; h < HOPPERS; h++)
 +      credit_on[h] = 1'b0;
 +
@@ -284,12 +342,70 @@
 +    read_boosted(boosted_after);
 +    grant_credits(32);
 +    drain(8000);
++
++    // footprint sweep across two wraps
++    for (int h = 0; h < HOPPERS; h++)
++      credit_on[h] = 1'b0;
++    aging_bring_up(32, SWEEP_BOOST, 1'b0);
++    for (int h = 0; h < HOPPERS; h++) begin
++      reg_write_word(hopper_addr(h, 12'(GROUP_EVERY)), ALL_FOOTPRINTS);
++      reg_write_word(hopper_addr(h, AGE_THRESHOLD), 32'(SWEEP_LIMIT));
++    end
++    wait_starts(SWEEP_STAMP, 4);
++    repeat (2)
++      offer_group(GROUP_EVERY, accepted, desc);
++    wait_starts(480, 8);
++    read_boosted(boosted_before);
++    wait_starts(514, 4);
++    offer_group(GROUP_EVERY, accepted, desc);
++    wait_starts(517, 8);
++    expect_pick(0, "with every head boosted on a tie");
++
++    // pass 1: heads pushed two wraps ago
++    for (int f = 0; f < FOOTPRINTS; f++) begin
++      wait_starts(SWEEP_FIRST + f, 8);
++      expect_pick(f, "by its boost at depth 3, the new heads two wraps old");
++      pop_timed(f, pop_delay);
++    end
++
++    // pass 2: young heads
++    for (int f = 0; f < FOOTPRINTS; f++) begin
++      wait_starts(SWEEP_FIRST + FOOTPRINTS + f, 8);
++      expect_pick(f, "by its boost at depth 2, the new heads young");
++      if (f < FOOTPRINTS - 1) begin
++        pop_timed(f, pop_delay);
++        continue;
++      end
++
++      // The last pop is kicked so that its copy leaves in the cycle of the
++      // next slot start, the latest copy whose pop still reaches that pick.
++      // The boost flag follows the reloaded age by one cycle, so a flag one
++      // cycle later keeps the last footprint boosted for one more pick.
++      target = model.next_start - pop_delay;
++      while (model.cycle < target)
++        @(negedge clk);
++      pop_timed(f, last_delay);
++      if (last_delay != pop_delay)
++        bench_error($sformatf("last copy of the sweep left %0d cycles after its kick, %0d before", last_delay,
++                              pop_delay));
++    end
++    wait_starts(SWEEP_FIRST + 2 * FOOTPRINTS, 8);
++    expect_pick(0, "with the last boost dropped by a copy in the slot start cycle");
++    wait_starts(SWEEP_FIRST + 2 * FOOTPRINTS + 2, 8);
++    expect_pick(0, "with every head young");
++    read_boosted(boosted_after);
++    for (int h = 0; h < HOPPERS; h++)
++      if (boosted_after[h] - boosted_before[h] < 2 * FOOTPRINTS)
++        bench_error($sformatf("hopper %0d BOOSTED_PICKS went from %0d to %0d across %0d boosted picks", h,
++                              boosted_before[h], boosted_after[h], 2 * FOOTPRINTS));
++    grant_credits(32);
++    drain(8000);
 +  endtask
 +
    task automatic run_workload();
      stream_kind = STREAM_WORKLOAD;
      offer_percent = 100;
-@@ -1185,6 +1467,7 @@
+@@ -1185,6 +1583,7 @@
  
    task automatic run_registers();
      logic [31:0] value;
