@@ -302,6 +302,24 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in 36 of 144 / stopped
      - \-
+   * - 039
+     - Aging bench: sweep of every footprint; seven hand-applied mutants of the age unit and boost test fail it
+     - bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 040
+     - Release bars: base top SIGNOFF PASS
+     - sign-off
+     - +81.6
+     - 0
+     - +10.3
+     - 0
+     - 0 markers in 292 of 1,458 windows
+     - 1,742 (cells)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
