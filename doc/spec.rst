@@ -1081,7 +1081,8 @@ boost. A third case puts three pointers on every footprint
 at once, two of them across two wraps, and copies one of each footprint in
 two passes. The older new heads must keep the boost from the counts alone and
 the young ones must lose it. The last copy, in the cycle of the next slot
-start, must still reach that pick.
+start, must still reach that pick. A last case boosts every queued
+footprint by 512, so that bit 9 of each weight decides the picks.
 
 Two Murphi models are checked with ``make model`` outside CI, at the smallest
 size at which requests collide: one of the release messages (two handles, two

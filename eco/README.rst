@@ -168,6 +168,11 @@ reaches that pick, and the pick must turn to footprint 0. ``BOOSTED_PICKS``
 must count both passes in every hopper. The bench measures the delay from
 each credit to its copy on the copy port and fails if the last one drifts.
 
+The last case sets ``AGE_BOOST`` to 512 and the threshold to 0, so every
+queued footprint is boosted one slot after its push and every weight has bit
+9 set. One pointer goes onto each footprint, and each must win in turn as the
+ones below it are emptied.
+
 Twenty-two changed copies of the revision's RTL were each run against
 ``test=registers``, and every one failed: the age kept through the pop
 (DR-12), the stamp difference alone (DR-9), either count left out or never
@@ -190,3 +195,10 @@ and each copy fails ``test=registers``, while the unchanged revision passes
 all twelve runs. The flag gate's mutant is caught only by the timed last copy,
 since the reference model leaves out picks with a copy close to the slot
 start, and a copy one cycle earlier lets it pass.
+
+The release run (041) caught all seven and showed one more that the base's
+argument had covered wrongly: bit 9 of footprint 9's weight stuck at 0
+(hopper 29). In the base a weight is at most 511, so bit 9 never changes, but
+the boost takes it to 1,790, and no earlier case had a weight between 512 and
+1,023. The last case was written for it, and a copy with the bit stuck fails
+``test=registers``.

@@ -1,6 +1,6 @@
 --- a/tb/bhs_tb.sv
 +++ b/tb/bhs_tb.sv
-@@ -950,6 +950,404 @@
+@@ -950,6 +950,426 @@
    // ------------------------------------------------------------------
    // runs
  
@@ -28,6 +28,7 @@
 +  localparam int SWEEP_BOOST = 32;
 +  localparam int SWEEP_STAMP = 128;
 +  localparam int SWEEP_FIRST = 518;
++  localparam int HIGH_BOOST = 512;
 +
 +  // Only the groups of the aging cases, one-entry superframes, threshold 100 in every hopper
 +  task automatic aging_bring_up(input int slot_length, input int boost, input bit staggered);
@@ -194,7 +195,9 @@
 +  // footprint must win once more, and its new head is young and unboosted. The
 +  // last copy leaves in the cycle of the next slot start, the latest copy whose
 +  // pop reaches that pick, and the pick must turn to footprint 0. BOOSTED_PICKS
-+  // must count both passes in every hopper.
++  // must count both passes in every hopper. The last case boosts by 512 from a
++  // threshold of 0, so that every weight has bit 9 set, puts one pointer on
++  // each footprint, and each must win in turn as those below it empty.
 +  task automatic aging_cases();
 +    longint accepted;
 +    logic [63:0] desc;
@@ -205,6 +208,7 @@
 +    int pop_delay;
 +    int last_delay;
 +    longint target;
++    int first_pick;
 +    watchdog_limit += 90000;
 +    for (int h = 0; h < HOPPERS; h++)
 +      credit_on[h] = 1'b0;
@@ -400,12 +404,30 @@
 +                              boosted_before[h], boosted_after[h], 2 * FOOTPRINTS));
 +    grant_credits(32);
 +    drain(8000);
++
++    // bit 9 of every weight
++    for (int h = 0; h < HOPPERS; h++)
++      credit_on[h] = 1'b0;
++    aging_bring_up(32, HIGH_BOOST, 1'b0);
++    for (int h = 0; h < HOPPERS; h++) begin
++      reg_write_word(hopper_addr(h, 12'(GROUP_EVERY)), ALL_FOOTPRINTS);
++      reg_write_word(hopper_addr(h, AGE_THRESHOLD), 32'd0);
++    end
++    offer_group(GROUP_EVERY, accepted, desc);
++    first_pick = model.starts_total + 3;
++    for (int f = 0; f < FOOTPRINTS; f++) begin
++      wait_starts(first_pick + f, 8);
++      expect_pick(f, "boosted by 512, the footprints below it emptied");
++      pop_some(f, 1);
++    end
++    grant_credits(32);
++    drain(8000);
 +  endtask
 +
    task automatic run_workload();
      stream_kind = STREAM_WORKLOAD;
      offer_percent = 100;
-@@ -1185,6 +1583,7 @@
+@@ -1185,6 +1605,7 @@
  
    task automatic run_registers();
      logic [31:0] value;
