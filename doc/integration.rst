@@ -11,10 +11,11 @@ resets and scan at the west edge. The cycle behaviour at the ports and the
 register map are given in the Gossau-BHS interface. This page gives what the
 chip needs to place, clock, reset, power and test the block.
 
-Both revisions are signed off at both levels: the base in the release run
-(runs 033 and 034, on the layouts of runs 024 and 025 again) and the aging
-revision in runs 036 and 037. The aging revision has the same outline and pins
-and is described under `Revisions`_.
+Both revisions are signed off at both levels with the sign-off command's
+release bars, in a release run from a clean checkout (run 041), and the aging
+revision again on its final bench (run 042). The layouts are those of runs 024
+and 025 (base) and 036 and 037 (aging). The aging revision has the same
+outline and pins and is described under `Revisions`_.
 
 
 Outline and pins
@@ -279,8 +280,8 @@ On the frozen layout the worst setup slack at SS is +81.6 ps, on
 (run 025, Whole sign-off of the frozen top). Flat timing across both levels
 gives +88.5 ps and +10.3 ps in both modes (run 025), and run 029 repeats the
 sign-off figures. Over the aging hoppers flat timing gives +71.8 ps and
-+10.3 ps (run 033), and the aging top's sign-off figures are in the README's
-targets table (run 037).
++10.3 ps (runs 033 and 041), and the aging top's sign-off figures are in the
+README's targets table (runs 037, 041 and 042).
 
 Port register latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +398,8 @@ The neighbours see the block's clock only through the latency of its port
 registers, given above. The aging revision's top is the base top's layout,
 cell for cell, so its clock trees are the same. Over the aging hoppers the
 insertion is 463.7 ps and the skew 87.7 ps over the die and 37.2 ps inside a
-hopper, with one clock-gate level (run 033, own checks of the aging layouts).
+hopper, with one clock-gate level (runs 033 and 041, own checks of the aging
+layouts).
 
 
 Resets
@@ -541,7 +543,7 @@ The top's drop lies 0.13 points inside its share. These figures count from the
 bumps, so the package and the chip's feed to the bumps come on top of them,
 and they hold only for bumps at the places above. The die draws 436.3 mW at TT
 on ``test=workload`` (run 025, 435.6 mW in run 029). The aging revision's
-figures are in the README's targets table (runs 036 and 037).
+figures are in the README's targets table (runs 036, 037 and 042).
 
 
 Scan
@@ -600,7 +602,7 @@ at the chip level or change it only while both clocks are stopped. Capture and
 shift at speed have not been simulated (run 007). In the aging revision each
 hopper has 6,401 scan flops in chains of 1,600 and 1,601, and the top's eleven
 chains hold 52,771 flops (6,400 or 6,404 in the eight hopper chains). All of
-them shift (run 033).
+them shift (runs 033 and 041).
 
 
 Revisions
@@ -690,13 +692,14 @@ signoff`` ends with the base's.
 Each revision's folder holds a ``MANIFEST.tsv`` with every file's SHA-256
 checksum, size, source in the build, commit and the verdict line of its
 level, and ``build/handoff/MANIFEST.tsv`` joins both. The verdict lines of the
-base revision's whole runs in the release run (033 and 034) read::
+release run's whole runs with the release bars (041) read::
 
-    SIGNOFF PASS bhs_hopper-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS bhs_top-base: 29 passed; not applicable: lock, frozen, antenna, faults, record
+    SIGNOFF PASS bhs_hopper-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhs_top-base: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS bhs_hopper-aging: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhs_top-aging: 32 passed; not applicable: antenna, faults
 
-The aging revision's folder holds the same files, from its own layouts and
-whole runs (036 and 037). The SRAM macros
+The aging revision's folder holds the same files, from its own layouts. The SRAM macros
 have no layout in the kit, so their cells are empty in both GDS files and the
 chip must bring the memories' own layouts. DRC ran on the windows that the
 sign-off command draws, 36 of 144 at the hopper and 292 of 1,458 at the top,

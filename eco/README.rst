@@ -116,7 +116,8 @@ and placement at the top. ``make
 aging-frozen-grid`` compares the power grid, supply pins, macros and taps of
 both revisions' final hopper layouts, and ``make aging-own-checks`` runs the
 project's own checks on the revision. The whole sign-off runs of the revision
-are runs 036 (hopper) and 037 (top).
+are runs 036 (hopper) and 037 (top), and with the release bars runs 041 (from
+a clean checkout) and 042 (on the last bench case).
 
 What the bench gains
 --------------------

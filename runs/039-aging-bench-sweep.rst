@@ -59,8 +59,8 @@ What was not checked
 --------------------
 
 The kills come from hand-written copies of the mutants, not from the sign-off
-command's own mutation check, which judges them in the next whole runs of the
-aging configurations (041). The flag gate's mutant is caught by the bench's
+command's own mutation check, which judged them in the next whole runs of the
+aging configurations (041): none of the seven survived there. The flag gate's mutant is caught by the bench's
 own pick checks alone: the reference model leaves out picks with a copy close
 to the slot start, and a copy one cycle earlier than the timed one lets the
 mutant pass, so the bench measures each credit's delay to its copy and fails

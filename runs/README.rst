@@ -320,6 +320,24 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 markers in 292 of 1,458 windows
      - 1,742 (cells)
+   * - 041
+     - Release run with the release bars from a clean checkout: all four configurations SIGNOFF PASS
+     - GDS, sign-off
+     - +148.7 / +81.6 / +87.6 / +59.4
+     - 0
+     - +11.8 / +10.3 / +10.8 / +10.3
+     - 0
+     - 0 in the drawn windows at all four
+     - \-
+   * - 042
+     - Release bars at the aging hopper and top on the last bench case: SIGNOFF PASS
+     - sign-off
+     - +87.6 / +59.4
+     - 0
+     - +10.8 / +10.3
+     - 0
+     - 0 in the drawn windows
+     - \-
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
@@ -330,4 +348,6 @@ configuration. The sign-off command writes it (``--record``, in ``make
 hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
 ``make aging-top-signoff``), and it is committed as written. The base rows
 come from runs 033 and 034 (equal to those of runs 028 and 029), the aging
-rows from runs 036 and 037.
+rows from runs 036 and 037. With ``SIGNOFF_FLAGS=--release`` the same targets
+run the release bars, which compare every figure with this record instead of
+writing it. Runs 038, 040, 041 and 042 found every figure equal.

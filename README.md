@@ -17,69 +17,73 @@ aging to each hopper's pick (`eco/README.rst`).
 
 ![Routed top: eight hoppers in two rows of four](doc/images/top_layout.png)
 
-**Status: release 1.0. Both revisions are signed off at both levels.** The
-sign-off command's whole runs end in `SIGNOFF PASS` at `bhs_hopper-base` and
-`bhs_top-base` (release run from a clean checkout, runs 033 and 034, and the
-base hopper again with the release bars in run 038) and at
-`bhs_hopper-aging` and `bhs_top-aging` (runs 036 and 037). The project's own
-checks pass on both revisions' layouts, and nothing stands in
-`signoff/pending`. What stays open is listed below.
+**Status: release 1.0. Both revisions are signed off at both levels, with
+the release bars.** `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+of commit `9b235ac` built every level of both revisions to GDS and ended in
+`SIGNOFF PASS` at `bhs_hopper-base`, `bhs_top-base`, `bhs_hopper-aging` and
+`bhs_top-aging`, each with every recorded figure equal to `runs/signoff.csv`
+(run 041). The aging bench then gained one more case, and both aging
+configurations passed the release bars again on it (run 042, commit
+`1e14164`). The project's own checks pass on both revisions' layouts, and
+nothing stands in `signoff/pending`. What stays open is listed below.
 
 ## Targets and measured results
 
-Each figure names the run that made it (records in `runs/`). The release run
-(033 to 035) built every level of both revisions from a clean checkout of
-commit `b1d6f14`, and the base figures come from it. The aging hopper failed
-its mutants check there, the bench gained a case (commit `1234ae5`), and both
-aging levels were judged again on the same layouts in runs 036 and 037 (commits
-`1234ae5` and `910567b`). The own checks of the aging revision ran in the
-release run (033). SRAM timing and power rest on typical-only views, so
-figures through the SRAMs are estimates.
+Each figure names the run that made it (records in `runs/`). Run 041 built
+every level of both revisions from a clean checkout of commit `9b235ac` and
+judged all four configurations with the release bars, with the own checks of
+both revisions, and the base figures and every own check come from it. The
+aging configurations were judged again with the release bars on the release
+commit `1e14164` in run 042, on the same layouts. The layout figures of all
+four repeat runs 033 to 037, whose records the release bars compared. SRAM
+timing and power rest on typical-only views, so figures through the SRAMs are
+estimates.
 
 | Target | Limit | Base | Run | Aging | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict, hopper | `SIGNOFF PASS` | PASS | 033 | PASS | 036 |
-| Sign-off verdict, top | `SIGNOFF PASS` | PASS | 034 | PASS | 037 |
-| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +148.7 ps | 033 | +87.6 ps | 036 |
-| Hold at FF, hopper | slack >= 0 | +11.8 ps | 033 | +10.8 ps | 036 |
-| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +81.6 ps | 034 | +59.4 ps | 037 |
-| Hold at FF, top | slack >= 0 | +10.3 ps | 034 | +10.3 ps | 037 |
-| Flat timing across both levels, both modes, SS and FF | slack >= 0 | setup +88.5 ps, hold +10.3 ps | 033 | setup +71.8 ps, hold +10.3 ps | 033 |
-| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | from the mean arrival at the port registers | top port registers within 11.9 ps of their mean at SS | 034 | the same | 037 |
-| Port register latency stated to the neighbours (interface, Clocks) | within 30 ps on both sides | clk 408 / 262 ps, reg_clk 123 / 83 ps at SS / FF | 025 | the same top layout | 037 |
-| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 463.7 ps | 033 | 463.7 ps | 033 |
-| Clock skew, die / inside a hopper | <= 100 / 80 ps | 86.1 / 39.8 ps | 033 | 87.7 / 37.2 ps | 033 |
-| Clock-gate levels inside a hopper | <= 1 | 1 | 033 | 1 | 033 |
-| Idle standard-cell power against full load | <= 15% | 13.1% | 033 | 14.3% | 033 |
-| SLVT share of cells | <= 35% | 1.8% of the die (hopper 1.4%, top 8.4%) | 033 | 1.7% of the die (hopper 1.3%, top 8.4%) | 033 |
-| Scan shift through every chain | every flop | 11 chains, 46,539 flops | 033 | 11 chains, 52,771 flops | 033 |
-| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 50.0% | 033 | 55.8% | 033, 030 |
-| Die area, hopper / top (specification's goal, frozen outline) | <= 13,605 / 141,019 um2 | 13,604.9 / 141,018.7 um2 | 033, 034 | the same outline | 036, 037 |
-| Static IR drop, hopper share | <= 0.5% | 0.40% VDD, 0.40% VSS | 033 | 0.40% VDD, 0.38% VSS | 036 |
-| Static IR drop, top share | <= 2.5% | 2.18% VDD, 2.37% VSS | 034 | 2.19% VDD, 2.37% VSS | 037 |
-| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | 033, 034 | 100 | 036, 037 |
-| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 033, 034 | 100 | 036, 037 |
-| Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 033, 034 | 100 | 036, 037 |
-| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 033, 034 | 7 | 036, 037 |
-| Overdue head boosted at the first slot start past its threshold (bench `boost_lag_slots`) | 0 slots | - | - | 0 | 036 |
-| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 033 | 26 of 30 / 16 of 20 | 036 |
-| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 034 | 27 of 30 / 15 of 20 | 037 |
-| Line and branch coverage, hopper / top | >= 90% | 100% / 100% (two exclusions at the top, with reasons) | 033, 034 | 100% / 100% | 036, 037 |
-| Hopper cells at synthesis (size check limit 72,000, planned 48,000, estimate 24,000) | <= 72,000 | 28,482 | 033 | 31,157 | 036 |
-| Top cells at synthesis (planned 28,000, estimate 14,000) | within the size check | 5,484 | 034 | the same netlist | 037 |
-| Power at TT on `test=workload`, hopper / die | estimate | 54.1 / 435.6 mW | 033, 034 | 54.2 / 436.7 mW | 036, 037 |
-| DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 033 | 0 markers in 36 of 144 windows, LVS pass | 036 |
-| DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 034 | 0 markers in 292 of 1,458 windows, LVS pass | 037 |
-| Frozen floorplan (sign-off: pins, pin order, outline, placement; own check: grid, macros, taps) | unchanged | - | - | 0 changes at hopper and top, grid, macros and taps equal | 036, 037, 033 |
+| Sign-off verdict, hopper | `SIGNOFF PASS` | PASS | 041 | PASS | 042 |
+| Sign-off verdict, top | `SIGNOFF PASS` | PASS | 041 | PASS | 042 |
+| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +148.7 ps | 041 | +87.6 ps | 042 |
+| Hold at FF, hopper | slack >= 0 | +11.8 ps | 041 | +10.8 ps | 042 |
+| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +81.6 ps | 041 | +59.4 ps | 042 |
+| Hold at FF, top | slack >= 0 | +10.3 ps | 041 | +10.3 ps | 042 |
+| Flat timing across both levels, both modes, SS and FF | slack >= 0 | setup +88.5 ps, hold +10.3 ps | 041 | setup +71.8 ps, hold +10.3 ps | 041 |
+| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | from the mean arrival at the port registers | top port registers within 11.9 ps of their mean at SS | 041 | the same | 042 |
+| Port register latency stated to the neighbours (interface, Clocks) | within 30 ps on both sides | clk 408 / 262 ps, reg_clk 123 / 83 ps at SS / FF | 025 | the same top layout | 042 |
+| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 463.7 ps | 041 | 463.7 ps | 041 |
+| Clock skew, die / inside a hopper | <= 100 / 80 ps | 86.1 / 39.8 ps | 041 | 87.7 / 37.2 ps | 041 |
+| Clock-gate levels inside a hopper | <= 1 | 1 | 041 | 1 | 041 |
+| Idle standard-cell power against full load | <= 15% | 13.1% | 041 | 14.3% | 041 |
+| SLVT share of cells | <= 35% | 1.8% of the die (hopper 1.4%, top 8.4%) | 041 | 1.7% of the die (hopper 1.3%, top 8.4%) | 041 |
+| Scan shift through every chain | every flop | 11 chains, 46,539 flops | 041 | 11 chains, 52,771 flops | 041 |
+| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 50.0% | 041 | 55.8% | 041, 030 |
+| Die area, hopper / top (specification's goal, frozen outline) | <= 13,605 / 141,019 um2 | 13,604.9 / 141,018.7 um2 | 041 | the same outline | 042 |
+| Static IR drop, hopper share | <= 0.5% | 0.40% VDD, 0.40% VSS | 041 | 0.40% VDD, 0.38% VSS | 042 |
+| Static IR drop, top share | <= 2.5% | 2.18% VDD, 2.37% VSS | 041 | 2.19% VDD, 2.37% VSS | 042 |
+| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | 041 | 100 | 042 |
+| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 041 | 100 | 042 |
+| Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 041 | 100 | 042 |
+| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 041 | 7 | 042 |
+| Overdue head boosted at the first slot start past its threshold (bench `boost_lag_slots`) | 0 slots | - | - | 0 | 042 |
+| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 041 | 29 of 30 / 17 of 20 | 042 |
+| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 041 | 29 of 30 / 17 of 20 | 042 |
+| Line and branch coverage, hopper / top | >= 90% | 100% / 100% (two exclusions at the top, with reasons) | 041 | 100% / 100% | 042 |
+| Hopper cells at synthesis (size check limit 72,000, planned 48,000, estimate 24,000) | <= 72,000 | 28,482 | 041 | 31,157 | 042 |
+| Top cells at synthesis (planned 28,000, estimate 14,000) | within the size check | 5,484 | 041 | the same netlist | 042 |
+| Power at TT on `test=workload`, hopper / die | estimate | 54.1 / 435.6 mW | 041 | 54.2 / 436.7 mW | 042 |
+| DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 041 | 0 markers in 36 of 144 windows, LVS pass | 042 |
+| DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 041 | 0 markers in 292 of 1,458 windows, LVS pass | 042 |
+| Frozen floorplan (sign-off: pins, pin order, outline, placement; own check: grid, macros, taps) | unchanged | - | - | 0 changes at hopper and top, grid, macros and taps equal | 042, 041 |
 
 ## Release 1.0
 
-Release 1.0 is commit `5e9e121` for the design, scripts and configurations;
-the commits after it add only records and this README. Its layouts are those
-of the release run (033 to 035), built by `make signoff` from a clean checkout
-of `b1d6f14`. The commits between change the aging bench (`1234ae5`), the
-aging top's sign-off configuration (`910567b`), documents and records, and no
-layout input.
+Release 1.0 is commit `1e14164`. Its layouts, views and base checks are
+those of run 041, built by `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of `9b235ac`. The one commit between them changes only the aging
+bench and its notes, and no layout input, and the aging configurations passed
+the release bars on it (run 042). The layouts are also those of the first
+release run (033 to 035, commit `b1d6f14`): the final DEFs are byte-identical,
+and the GDS files differ only in the write dates of their headers.
 
 `make handoff` collects, for each revision and level, in
 `build/handoff/REVISION/DESIGN/`:
@@ -93,19 +97,20 @@ layout input.
 * and `MANIFEST.tsv` with each file's checksum, size, source, the commit and
   the sign-off run that judged it.
 
-The hand-off of release 1.0 was collected with `make handoff` from the release
-run's build for the base revision (`HANDOFF_BASE_HOPPER`, `HANDOFF_BASE_TOP`)
-and from the working checkout's build for the aging revision, whose layouts
-are the same as the release build's: 26 files a revision. `make
-abstracts-compare` found the same outline and pins (271 at the hopper, 826 at
-the top) in both revisions' views, and refused a copy with one pin moved by a
-track.
+The hand-off of release 1.0 was collected by run 041 from its own build, 26
+files a revision, with the release-run verdicts of all four configurations in
+its manifest. `make abstracts-compare` found the same outline and pins (271 at
+the hopper, 826 at the top) in both revisions' views, and refused a copy with
+one pin moved by a track.
 
-With nothing pending, the release bars (`--release`) were run at the base
-hopper, which ended in `SIGNOFF PASS` with its record compared. The base top's
-release run was stopped in its DRC to give the aging top's whole run the
-machine, and the aging configurations were not run with the release bars
-(run 038).
+Release bars (`--release`, nothing open, every recorded figure compared):
+
+| Configuration | Verdict | Run | Commit |
+|---|---|---|---|
+| `bhs_hopper-base` | `SIGNOFF PASS`, 18 of 18 figures equal | 041 (also 038) | `9b235ac` |
+| `bhs_top-base` | `SIGNOFF PASS`, 19 of 19 figures equal | 041 (also 040) | `9b235ac` |
+| `bhs_hopper-aging` | `SIGNOFF PASS`, 19 of 19 figures equal | 042 (also 041) | `1e14164` |
+| `bhs_top-aging` | `SIGNOFF PASS`, 20 of 20 figures equal | 042 (also 041) | `1e14164` |
 
 The integration notes (`doc/integration.rst`) give the outline and pin map,
 port budgets and the latency condition, clocks, resets, power hookup, scan,
@@ -137,28 +142,22 @@ Done:
 
 Open:
 
-* Mutants that survive the bars' draw. The base's nine survivors (hopper 12,
-  27, 90, 103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs
-  026 and 027, and no tool has proved them. Five of the aging hopper's eight
-  survivors and four of the aging top's eight have such a base counterpart.
-  The revision's own (hopper 3, 28 and 106; top 3, 13, 94 and 96, in the age
-  unit and the pick's boost test) have neither a test nor a written reason
-  (runs 036 and 037). Every bar is met.
-* The release run from a clean checkout (033 to 035) signed off the base
-  revision. The aging hopper failed its mutants check there (25 of 30), so the
-  aging levels were signed off on the same layouts in the working checkout
-  after the bench gained a case (036 and 037), not in a second clean run.
-* The release bars (`--release`) passed at the base hopper only. The base
-  top's release run was stopped before its end, and the aging configurations
-  were not run with them (run 038).
+* Mutants that survive the bars' draw. The base's nine (hopper 12, 27, 90,
+  103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs 026 and
+  027, and no tool has proved them. The aging revision's survivors in run 042
+  are their counterparts (hopper 13, 90, 104, 107; top 23, 101, 106, 109),
+  whose logic the revision does not change. Its own seven survivors of runs
+  036 and 037 and the widened weight's bit 9 (hopper 29, run 041) each got a
+  bench case (runs 039 and 042).
 * The port latency in the interface is a condition on the neighbours' clock
   trees (DR-14). Chip integration still has to accept it.
 * What the whole runs left out: DRC ran on the windows that the sign-off
   command draws (36 of 144 at each hopper, 292 of 1,458 at each top); 5
   registers of each hopper rest on random cycles in the RTL comparison; the
-  SRAMs' timing and power come from typical-only views. In the clean clone the
-  lock check had no specification lock beside it and was not applicable; the
-  runs in the working checkout passed it.
+  SRAMs' timing and power come from typical-only views.
+* The aging top's run 042 read the aging hopper's whole report of run 036
+  for its levels check, on the same hopper layout, since both ran side by
+  side. Run 041 judged the pair in order.
 * Small margins: the aging hopper fills 55.8% of its core against 56% (13 um2
   of cells), its idle power is 14.3% against 15%, and the top's drop is 2.37%
   against 2.5% in both revisions.
@@ -175,13 +174,14 @@ the aging bench on its own, the mutants, the coverage, and the hopper flow
 through global placement with its floorplan and scan check (and that check on
 damaged layouts), equivalence of the stitched hopper netlist with the RTL,
 early sign-off of both placed levels, the scan shift through every chain and
-the four-state reset check. It ends with a line `N passed, N failed`. The last run on a clean clone with an empty `HOME` (commit `5e9e121`) passed
-16 of 16 targets in 23 minutes while a whole sign-off run of the top shared
-the machine, and the one before (commit `7e0791d`) in 21 minutes beside two.
-The aging bench's compile, about ten minutes alone, took 21 minutes under that
-load and was the longest chain. On a quieter machine the chains took up to
-12 minutes each (727 s for the four benches under the sign-off command, on
-commit `34b7c4b`); CI on an idle machine has not been timed.
+the four-state reset check. It ends with a line `N passed, N failed`. The landing check of commit
+`0884102` took 16 minutes (972 s). On this machine, on a clean clone with an
+empty `HOME`, commit `9b235ac` passed 16 of 16 targets in 22 minutes (1,311 s)
+while the release run's layout build and the base top's release run shared the
+machine, and commit `1e14164` in 30 minutes (1,811 s) beside two whole
+sign-off runs. The aging bench's compile, one large compiler process of about
+ten minutes alone, is the longest chain (1,240 s and 1,809 s under that
+load).
 
 Other targets:
 
@@ -192,7 +192,7 @@ Other targets:
 | `make model` | the Murphi models of the release messages and the hopper pipeline (needs rumur) |
 | `make hopper-gds`, `make top-gds` | each base level from synthesis to GDS, restarting from the stage whose inputs changed |
 | `make aging-gds`, `make aging-top-gds` | the aging hopper as an ECO in the base's frozen floorplan, and the aging top, to GDS |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at all four configurations, the own checks of both revisions, the abstract comparison and the hand-off |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at all four configurations (recording their figures, or with `SIGNOFF_FLAGS=--release` the release bars), the own checks of both revisions, the abstract comparison and the hand-off |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF at SS, TT and FF, netlist, the SDC of each mode and the sign-off report of both levels and both revisions in `build/handoff/REVISION/DESIGN`, with `build/handoff/MANIFEST.tsv`; it builds nothing and fails on a missing file |
 | `make abstracts-compare` | the base and aging abstract LEFs of each level: the same outline and the same pins and port shapes (`abstracts-compare-fault`: a moved pin must fail it) |
 | `make aging-frozen-grid` | the power grid, supply pins, macros and taps of both revisions' final hopper layouts (`aging-frozen-grid-fault`: a moved macro must fail it) |
