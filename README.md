@@ -174,14 +174,13 @@ the aging bench on its own, the mutants, the coverage, and the hopper flow
 through global placement with its floorplan and scan check (and that check on
 damaged layouts), equivalence of the stitched hopper netlist with the RTL,
 early sign-off of both placed levels, the scan shift through every chain and
-the four-state reset check. It ends with a line `N passed, N failed`. The landing check of commit
-`0884102` took 16 minutes (972 s). On this machine, on a clean clone with an
-empty `HOME`, commit `9b235ac` passed 16 of 16 targets in 22 minutes (1,311 s)
-while the release run's layout build and the base top's release run shared the
-machine, and commit `1e14164` in 30 minutes (1,811 s) beside two whole
-sign-off runs. The aging bench's compile, one large compiler process of about
-ten minutes alone, is the longest chain (1,240 s and 1,809 s under that
-load).
+the four-state reset check. It ends with a line `N passed, N failed`. On this machine (15 cores), on a
+clean clone with an empty `HOME` and nothing else running, commit `ed8da33`
+passed 16 of 16 targets in 14 minutes (832 s). The aging bench, whose compile
+is one large compiler process, is the longest chain (831 s), ahead of the
+mutants (661 s). Under load the same check took 22 minutes on `9b235ac`
+(1,311 s, beside the release run's layout build and a whole top run) and 30
+minutes on `1e14164` (1,811 s, beside two whole sign-off runs).
 
 Other targets:
 
