@@ -127,3 +127,158 @@ configuration had passed (run 037).
 The clean clone has no copy of the specification's locked limits beside it,
 so its runs give the lock check as not applicable. The runs in the working
 checkout (036 to 038) passed it.
+
+Worst paths
+-----------
+
+Each table gives the worst setup and hold path of every mode and corner, as the
+run's timing reports (``setup.rpt`` and ``hold.rpt``) list them. The clean
+clone's build folder was ``/var/cache/release-build``.
+
+Run 033, ``bhs_hopper-base``, read from ``/var/cache/release-build/hopper/so_full``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup path
+     - Slack (ps)
+     - Hold path
+     - Slack (ps)
+   * - func
+     - SS
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +148.7
+     - ``u_dwell.u_pick.group_index[11]$_DFF_P_`` -> ``u_dwell.u_pick.weight[215]$_DFF_P_``
+     - +41.5
+   * - func
+     - TT
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +241.0
+     - ``u_queue.u_node_pool.g_bank[0].u_pool.vector[50]$_SDFF_PP1_`` -> ``u_queue.u_copy.look_hold[6]$_DFF_P_``
+     - +24.1
+   * - func
+     - FF
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +290.2
+     - ``u_queue.u_node_pool.g_bank[0].u_pool.vector[50]$_SDFF_PP1_`` -> ``u_queue.u_copy.look_hold[6]$_DFF_P_``
+     - +11.8
+   * - shift
+     - SS
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +8,898.7
+     - ``u_dwell.u_pick.group_index[11]$_DFF_P_`` -> ``u_dwell.u_pick.weight[215]$_DFF_P_``
+     - +41.5
+   * - shift
+     - TT
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +8,991.0
+     - ``u_queue.u_node_pool.g_bank[0].u_pool.vector[50]$_SDFF_PP1_`` -> ``u_queue.u_copy.look_hold[6]$_DFF_P_``
+     - +24.1
+   * - shift
+     - FF
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +9,040.2
+     - ``u_queue.u_node_pool.g_bank[0].u_pool.vector[50]$_SDFF_PP1_`` -> ``u_queue.u_copy.look_hold[6]$_DFF_P_``
+     - +11.8
+
+Run 034, ``bhs_top-base``, read from ``/var/cache/release-build/top/so_full``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup path
+     - Slack (ps)
+     - Hold path
+     - Slack (ps)
+   * - func
+     - SS
+     - ``copy_credit[2]`` -> ``g_hopper[2].u_hopper``
+     - +81.6
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +38.7
+   * - func
+     - TT
+     - ``copy_credit[2]`` -> ``g_hopper[2].u_hopper``
+     - +225.6
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +21.5
+   * - func
+     - FF
+     - ``copy_credit[2]`` -> ``g_hopper[2].u_hopper``
+     - +304.3
+     - ``u_release.tok_ready[3]$_DFF_P_`` -> ``u_ingress.column_desc[137]$_DFFE_PP_``
+     - +10.3
+   * - shift
+     - SS
+     - ``g_hopper[3].u_hopper`` -> ``scan_out[0]``
+     - +6,654.8
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +38.7
+   * - shift
+     - TT
+     - ``g_hopper[3].u_hopper`` -> ``scan_out[0]``
+     - +6,897.8
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +21.5
+   * - shift
+     - FF
+     - ``g_hopper[3].u_hopper`` -> ``scan_out[2]``
+     - +7,033.1
+     - ``u_release.tok_ready[3]$_DFF_P_`` -> ``u_ingress.column_desc[137]$_DFFE_PP_``
+     - +10.3
+
+Run 035, ``bhs_hopper-aging``, read from ``/var/cache/release-build/aging/hopper/so_full``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup path
+     - Slack (ps)
+     - Hold path
+     - Slack (ps)
+   * - func
+     - SS
+     - ``ss_valid`` -> ``u_queue.u_copy.look_member[27]$_DFFE_PP_``
+     - +87.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +38.8
+   * - func
+     - TT
+     - ``u_queue.u_copy.copy_valid$_SDFF_PP0_`` -> ``copy_valid``
+     - +261.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +23.4
+   * - func
+     - FF
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +308.6
+     - ``u_queue.u_enqueue.push_slot[2]$_DFFE_PP_`` -> ``u_queue.u_node0.u_macro``
+     - +10.8
+   * - shift
+     - SS
+     - ``ss_valid`` -> ``u_queue.u_copy.look_member[27]$_DFFE_PP_``
+     - +8,837.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +38.8
+   * - shift
+     - TT
+     - ``u_queue.u_copy.copy_valid$_SDFF_PP0_`` -> ``copy_valid``
+     - +9,011.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +23.4
+   * - shift
+     - FF
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +9,058.6
+     - ``u_queue.u_enqueue.push_slot[2]$_DFFE_PP_`` -> ``u_queue.u_node0.u_macro``
+     - +10.8
+
+The aging top's stopped run left timing reports in
+``/var/cache/release-build/aging/top/so_full`` but no ``report.json``, so it has
+no table.

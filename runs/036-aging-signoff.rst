@@ -88,3 +88,105 @@ reason: 3 (bit 5 of ``AGE_BOOST`` left out of the test for a non-zero boost,
 which only ``AGE_BOOST`` = 32 shows), 13 (the age's saturation test
 inverted in hopper 0), and 94 and 96 (a footprint's ``popped`` stuck in the
 update of its older wrap count).
+
+Worst paths
+-----------
+
+Each table gives the worst setup and hold path of every mode and corner, as the
+run's timing reports (``setup.rpt`` and ``hold.rpt``) list them.
+
+Run 036, ``bhs_hopper-aging``, read from ``build/aging/hopper/so_full``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup path
+     - Slack (ps)
+     - Hold path
+     - Slack (ps)
+   * - func
+     - SS
+     - ``ss_valid`` -> ``u_queue.u_copy.look_member[27]$_DFFE_PP_``
+     - +87.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +38.8
+   * - func
+     - TT
+     - ``u_queue.u_copy.copy_valid$_SDFF_PP0_`` -> ``copy_valid``
+     - +261.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +23.4
+   * - func
+     - FF
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +308.6
+     - ``u_queue.u_enqueue.push_slot[2]$_DFFE_PP_`` -> ``u_queue.u_node0.u_macro``
+     - +10.8
+   * - shift
+     - SS
+     - ``ss_valid`` -> ``u_queue.u_copy.look_member[27]$_DFFE_PP_``
+     - +8,837.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +38.8
+   * - shift
+     - TT
+     - ``u_queue.u_copy.copy_valid$_SDFF_PP0_`` -> ``copy_valid``
+     - +9,011.6
+     - ``u_queue.u_alloc.held_mask[26]$_DFFE_PP_`` -> ``u_queue.u_enqueue.push_mask[23]$_SDFF_PP0_``
+     - +23.4
+   * - shift
+     - FF
+     - ``copy_credit`` -> ``u_queue.u_credit.credit_in$_SDFF_PP0_``
+     - +9,058.6
+     - ``u_queue.u_enqueue.push_slot[2]$_DFFE_PP_`` -> ``u_queue.u_node0.u_macro``
+     - +10.8
+
+Run 037, ``bhs_top-aging``, read from ``build/aging/top/so_full``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup path
+     - Slack (ps)
+     - Hold path
+     - Slack (ps)
+   * - func
+     - SS
+     - ``u_ingress.column_valid[2]$_SDFF_PP0_`` -> ``g_hopper[6].u_hopper``
+     - +59.4
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +38.7
+   * - func
+     - TT
+     - ``copy_credit[2]`` -> ``g_hopper[2].u_hopper``
+     - +251.0
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +21.5
+   * - func
+     - FF
+     - ``copy_credit[2]`` -> ``g_hopper[2].u_hopper``
+     - +322.7
+     - ``u_release.tok_ready[3]$_DFF_P_`` -> ``u_ingress.column_desc[137]$_DFFE_PP_``
+     - +10.3
+   * - shift
+     - SS
+     - ``g_hopper[3].u_hopper`` -> ``scan_out[0]``
+     - +6,557.1
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +38.7
+   * - shift
+     - TT
+     - ``g_hopper[3].u_hopper`` -> ``scan_out[0]``
+     - +6,842.4
+     - ``scan_in[10]`` -> ``u_reset.u_front_sync.first_stage$_DFF_P_``
+     - +21.5
+   * - shift
+     - FF
+     - ``g_hopper[3].u_hopper`` -> ``scan_out[2]``
+     - +7,003.6
+     - ``u_release.tok_ready[3]$_DFF_P_`` -> ``u_ingress.column_desc[137]$_DFFE_PP_``
+     - +10.3

@@ -351,3 +351,5 @@ come from runs 033 and 034 (equal to those of runs 028 and 029), the aging
 rows from runs 036 and 037. With ``SIGNOFF_FLAGS=--release`` the same targets
 run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal.
+
+A record's Worst paths section is printed by ``python3 scripts/worst_paths.py --rst FOLDER...``, given the output folders of its whole sign-off runs.
