@@ -325,11 +325,11 @@ confirm that
    table. A neighbour clocked earlier or later than the block moves its own
    budget by the difference.
 
-The delivered constraints take their clock reference from a procedure of the
-installed sign-off command (``at_mean_arrival``), which refers each budget to a
-port register at the mean arrival. The top's Liberty views state the latency
+The delivered constraints refer every port delay to one register of the
+layout whose clock arrival is nearest that mean, named as the reference pin of
+the delay (`Delivered constraints`_). The top's Liberty views state the latency
 as clock-tree-path arcs on ``clk`` and ``reg_clk``, as the hopper's do on its
-``clk``, so a chip timer that reads the views sees it without that procedure.
+``clk``, so a chip timer that reads the views sees it as well.
 
 
 Clock entry
@@ -659,10 +659,11 @@ Views and corners
 
 ``make handoff`` copies the views of both levels of each revision into
 ``build/handoff/<revision>/<design>``, with ``base`` and ``aging`` as the
-revisions and ``bhs_top`` and ``bhs_hopper`` as the designs. It builds nothing
-and stops before copying anything when a file is missing. ``make
-handoff-base`` and ``make handoff-aging`` hand off one revision, and ``make
-signoff`` ends with the base's.
+revisions and ``bhs_top`` and ``bhs_hopper`` as the designs. It builds no
+layout, and stops before copying anything when a file is missing. Its SDCs are
+written from the final layouts and checked on the way, as described under
+`Delivered constraints`_. ``make handoff-base`` and ``make handoff-aging`` hand
+off one revision, and ``make signoff`` ends with the hand-off of both.
 
 .. list-table::
    :header-rows: 1
@@ -683,8 +684,10 @@ signoff`` ends with the base's.
        have them (``_tt.spef``)
    * - ``<design>.v``
      - Final netlist. The top's netlist instantiates ``bhs_hopper``
-   * - ``<design>_func.sdc``, ``<design>_shift.sdc``
-     - Constraints of the functional and the shift mode
+   * - ``<design>_func_ss.sdc``, ``_func_ff.sdc``, ``_shift_ss.sdc``,
+       ``_shift_ff.sdc``
+     - Self-contained constraints of the functional and the shift mode at SS
+       and at FF
    * - ``<design>.signoff.json``, ``<design>.signoff.txt``
      - The whole sign-off report of the level, and an excerpt of it with the
        verdict line and the main figures
@@ -707,6 +710,142 @@ and found no marker outside the rules that stock ASAP7 blocks break too
 (22,171 markers in 11 such rules at the hopper, 135,853 in 16 at the top). LVS
 passed at both levels (runs 024 and 025). A full DRC of the merged chip has
 not been run.
+
+Delivered constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level of each revision is delivered with one SDC for each mode and
+corner. It holds the clocks with propagated latency and their uncertainty,
+``scan_en`` held by case analysis, the derates, the driving cell and load of
+every port, the port delays of `Port timing`_, the bounds on the reset pins and
+the exceptions of the register bridge crossing. Every port delay names its
+reference pin explicitly, for example::
+
+    set_input_delay 500.0000 -clock [get_clocks {clk}] -max -add_delay \
+      -reference_pin [get_pins {u_ingress.edge_desc[9]$_DFFE_PP_/CLK}] [get_ports {bm_valid}]
+
+The timer then counts the 500 ps from the propagated clock at that register,
+which it computes from the netlist and SPEF it reads. Times are in ps and
+capacitances in fF. The file reads no other file and no environment variable,
+so any timer that reads Tcl SDC can take it with the netlist, Liberty and SPEF
+of the same corner from the same hand-off. Its header names the layout,
+parasitics, committed constraints and commit it was written from. The file is
+generated and must not be edited.
+
+``make handoff-sdc`` writes the files into ``build/handoff/sdc/<revision>``.
+For each level, mode and corner it opens the final layout with the hand-off's
+SPEF of that corner, reads the committed constraints of the mode with the tree
+marked as built, and writes back the constraints that the timer then holds,
+under a header of its own. The committed constraints choose as reference the
+register whose arrival is nearest the mean over the level's registers, with
+the SRAMs and, at the top, the hoppers left out. That register differs between
+SS and FF, so each corner has its own file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 12 54
+
+   * - Level
+     - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Reference pin
+   * - Hopper, base
+     - ``clk``
+     - SS
+     - 175.5
+     - ``u_queue.u_footprints.successor_bank[493]$_DFFE_PP_/CLK``
+   * - Hopper, base
+     - ``clk``
+     - FF
+     - 102.8
+     - ``u_queue.u_alloc.g_bank[1].u_pool.vector[26]$_SDFF_PP1_/CLK``
+   * - Hopper, aging
+     - ``clk``
+     - SS
+     - 179.2
+     - ``u_queue.u_footprints.successor_bank[109]$_DFFE_PP_/CLK``
+   * - Hopper, aging
+     - ``clk``
+     - FF
+     - 105.2
+     - ``u_ingress.store_desc[679]$_DFFE_PP_/CLK``
+   * - Top, both revisions
+     - ``clk``
+     - SS
+     - 399.2
+     - ``u_ingress.edge_desc[9]$_DFFE_PP_/CLK``
+   * - Top, both revisions
+     - ``clk``
+     - FF
+     - 254.1
+     - ``u_top_regs.read_data[30]$_DFFE_PP_/CLK``
+   * - Top, both revisions
+     - ``reg_clk``
+     - SS
+     - 116.3
+     - ``u_reg_front.request_wdata[4]$_DFFE_PP_/CLK``
+   * - Top, both revisions
+     - ``reg_clk``
+     - FF
+     - 78.0
+     - ``u_reg_front.request_addr[0]$_DFFE_PP_/CLK``
+
+These means come from the hand-off's SPEF, which the router extracted when it
+wrote the views. The sign-off command extracts the layout again, and on its
+parasitics the top's mean on ``clk`` at SS is 408.0 ps (`Port register
+latency`_). The delivered files follow the delivered SPEF, so the slacks they
+give differ from the sign-off figures in the README's targets table by up to
+6 ps either way (the top's setup at SS is 5 ps above, the hopper's 6 ps below).
+
+``make handoff-sdc-check`` reads every written file in a fresh timer session
+that holds only what the hand-off folder gives for the level. That is the
+final netlist, the kit's Liberty of the corner and the level's SPEF, and at the
+top the hopper as its own Liberty view. The check fails when the file sources
+or opens another file or reads the environment, and when any warning or error
+comes while it is read, because the timer only warns about a name that matches
+nothing and then drops the constraint. It also fails when a clock of the level
+is missing, and when the timer finds a register without a clock or a port or
+endpoint without a constraint. ``rst_n`` and ``reg_rst_n`` at the top have no
+input delay, so they pass only because their path-delay bound still times
+them. ``make handoff-sdc-check-fault`` must see the check refuse the committed
+hopper constraints, which still source the sign-off command's procedure file,
+and two damaged copies of a written file, one with a renamed reference pin and
+one without the input delays of ``bc_valid``.
+
+On the release layouts every file passed. The worst slacks read from the
+delivered files equal those of the committed constraints read on the same
+layout and SPEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Setup, ``func`` at SS (ps)
+     - Hold, ``func`` at FF (ps)
+     - Setup, ``shift`` at SS (ps)
+     - Hold, ``shift`` at FF (ps)
+   * - Hopper, base
+     - +142.9
+     - +12.7
+     - +8,892.9
+     - +12.7
+   * - Hopper, aging
+     - +82.3
+     - +13.3
+     - +8,832.3
+     - +13.3
+   * - Top, base
+     - +86.9
+     - +12.6
+     - +6,617.9
+     - +12.6
+   * - Top, aging
+     - +64.1
+     - +12.6
+     - +6,520.2
+     - +12.6
 
 Estimates from the SRAM views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
