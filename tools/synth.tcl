@@ -31,11 +31,15 @@ read_liberty {*}$cell_libs {*}$macro_libs
 # Every flop must have a scan twin (DFFHQN to SDFH, DFFLQN to SDFL), since the
 # flow swaps them after the floorplan. Scan flops and clock gates appear only
 # where the swap or the RTL puts them, and weak xp cells crowd the M2 pins.
-set_dont_use {
+# SYNTH_WEAK_CELLS = 1, where a revision sets it, frees the xp cells.
+set dont_use {
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
   SDF* ICG*
-  *x1p*_ASAP7* *xp*_ASAP7*
 }
+if {![info exists ::env(SYNTH_WEAK_CELLS)] || $::env(SYNTH_WEAK_CELLS) ne "1"} {
+  lappend dont_use *x1p*_ASAP7* *xp*_ASAP7*
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # wires

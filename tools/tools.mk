@@ -14,9 +14,9 @@ SIM_ID := $(shell poppy --version 2>/dev/null)
 EQUIV_ID := $(shell eqcheck --version 2>/dev/null)
 
 # synthesis (gatesyn): $(call synthesize,top,RTL files,SDC,output folder); a target may set
-# SYNTH_EFFORT (low, medium, high, max) and SYNTH_TRIES (seeded builds, the best
-# kept) for its own netlist
-synthesize = SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TRIES=$(SYNTH_TRIES) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) THREADS=$(THREADS) \
+# SYNTH_EFFORT (low, medium, high, max), SYNTH_TRIES (seeded builds, the best
+# kept) and SYNTH_WEAK_CELLS (1 frees the xp cells) for its own netlist
+synthesize = SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TRIES=$(SYNTH_TRIES) SYNTH_WEAK_CELLS=$(SYNTH_WEAK_CELLS) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) THREADS=$(THREADS) \
   gatesyn --run-record $(4)/synth.run.json tools/synth.tcl
 
 # place and route (laypnr), on scripts of OpenROAD commands
