@@ -146,3 +146,25 @@ aging-frozen-grid-fault: $(call built,$(HOPPER_BUILD)/final.def $(AGING_HOPPER_B
 	  moved = 1 } { print } END { if (!moved) { print "no macro to move" > "/dev/stderr"; exit 1 } }' \
 	  $(AGING_HOPPER_BUILD)/final.def > $(AGING_HOPPER_BUILD)/fault/moved_macro.def
 	$(call expect_failure,$(frozen_grid) $(AGING_HOPPER_BUILD)/fault/moved_macro.def,$(AGING_HOPPER_BUILD)/fault/frozen_grid.log)
+
+# Cells, area and flops of the age unit's parts and of the pick, in the
+# revision's and the base's synthesized netlists: a logic cell counts with the
+# registers that its cone feeds (scripts/unit_area.py).
+UNIT_AREA_LIBS = $(CELL_LIBS) $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(NLDM)/$(macro).lib)
+UNIT_AREA_GROUPS := ages=u_dwell.u_age.age wrap_counts=u_dwell.u_age.before_ \
+  flags=u_dwell.u_age.boost_flag,u_dwell.u_age.flag_update,u_dwell.u_age.u_flag_gate \
+  slot_count=u_dwell.u_age.slot_count,u_dwell.u_age.wrap_seen,u_dwell.u_age.u_slot_gate \
+  age_gate=u_dwell.u_age.u_age_gate,u_dwell.u_age.busy_seen \
+  late_pop=u_dwell.u_age.pop_seen,u_dwell.u_age.popped \
+  pick_weights=u_dwell.u_pick.weight,u_dwell.u_pick.applied pick_groups=u_dwell.u_pick.group_ \
+  pick_estimates=u_dwell.u_pick.estimate,u_dwell.u_pick.u_ \
+  pick_result=u_dwell.dwell_footprint,u_dwell.dwell_idle,u_dwell.bf_,u_dwell.boosted_picks \
+  age_controls=u_regs.age_,u_regs.u_control_gate
+unit_area = python3 scripts/unit_area.py --netlist $(1) --liberty $(UNIT_AREA_LIBS) $(addprefix --group ,$(UNIT_AREA_GROUPS))
+
+.PHONY: aging-unit-area
+aging-unit-area: $(AGING_HOPPER_BUILD)/synth.v $(HOPPER_BUILD)/synth.v
+	@echo "revision ($(AGING_HOPPER_BUILD)/synth.v)"
+	@$(call unit_area,$(AGING_HOPPER_BUILD)/synth.v)
+	@echo "base ($(HOPPER_BUILD)/synth.v)"
+	@$(call unit_area,$(HOPPER_BUILD)/synth.v)
