@@ -12,7 +12,13 @@ then run as a directed testbench case or a timing check on the design as it
 stood, and the aging case went into the test plan of its revision. DR-17 comes
 from a review of the aging revision's clock gating for idle power, by cases
 worked cycle by cycle and a random comparison of the gated and ungated units
-over 200,000 cycles.
+over 200,000 cycles. DR-18 to DR-22 come from two independent reviews of the
+aging revision's change for release 1.1, made before its RTL. Each was given
+only the requirements, the specification, the interface and the proposed
+change, worked the cases cycle by cycle and compared the proposed unit with
+release 1.0's on random and directed inputs in simulation (24 million and
+5.7 million cycles). The first review's proposal was dropped on DR-18 and
+DR-19, and the second's was changed for DR-21 and DR-22.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +241,67 @@ over 200,000 cycles.
      - ``make aging-bench`` (all twelve runs), the aging revision's whole
        sign-off (gate simulation from random starts) and the idle-power
        check on the aging layouts.
+   * - DR-18
+     - medium
+     - Release 1.1's first proposal gave each footprint's age and counts gates
+       of their own behind the age unit's gate, to drop the paths that hold a
+       register. Those 624 flops then sit behind two clock-gate levels, where
+       the specification's clock tree allows one, with 7 ps of the insertion
+       budget left, and the 48 new enables were logic, not registers. The
+       hopper's clock-tree stage refused the layout
+       (``u_dwell.u_age.age[0]/CLK sits behind more than one clock gate``).
+     - The gates per footprint are dropped. Gates per footprint on the
+       free-running clock would be clocked in every cycle, 48 a hopper, which
+       costs more idle power than 624 flops clocked once a slot.
+     - The clock-tree stage's gate-level check and the own clock-tree check
+       (run 044).
+   * - DR-19
+     - low
+     - The same proposal put the late copy of a pop behind a gate enabled by
+       ``pop_valid``, the copy engine's issue decision, which is logic and no
+       register. ``popped_footprint`` and ``popped_more`` then kept the last
+       pop where release 1.0 copies every cycle, and with ``scan_en`` high the
+       per-footprint registers would have loaded other values than release
+       1.0's. No port shows either.
+     - The late pop copy stays on the free-running clock, and the change that
+       was kept leaves every register's input logic as it was, so the two
+       units also agree with every gate open.
+     - ``make aging-compare``, which compares every register of the unit with
+       release 1.0's in every cycle.
+   * - DR-20
+     - low
+     - The proposal argued that the per-footprint state (an 8-bit age and two
+       9-bit counts) cannot shrink while the revision's behaviour stays
+       exactly as it is. The review found that the counts always satisfy
+       ``before_previous <= before_last <= depth <= 256``, so a joint code of
+       16 bits would do for both, at more logic than the 48 flops it saves.
+     - None. The state stays as it is, and the argument stands in the
+       specification.
+     - Release 1.1's bench and ``make aging-compare``.
+   * - DR-21
+     - low
+     - The second proposal kept one age gate and opened it at a strobe only
+       when a list held a pointer: its enable ORed the 24 bits of the push
+       mask with a flop of the lists' state. The specification asks for gate
+       enables from a register placed next to the gate.
+     - One register beside the gate, ``busy_seen``, holds whether a list held
+       a pointer or the enqueue stage was busy in the cycle before. A push
+       shows in the push mask only in a cycle after the enqueue stage was
+       busy, so the gate opens at every strobe that grows an age.
+     - ``make aging-compare`` and its mutants: ``busy_seen`` without the
+       enqueue stage (a push in the strobe cycle after an idle spell) and
+       without the lists each fail.
+   * - DR-22
+     - medium
+     - The narrowed gate rests on the queue's timing: the enqueue stage is
+       busy in the cycle before a push shows, and the depth rises in the cycle
+       after. If the depth reached the age unit one cycle later, a push two
+       cycles before a strobe into an idle hopper would leave that age at 0
+       where release 1.0 counts 1. The port testbench cannot see it: a one-slot
+       age error changes a pick only at a threshold of 0, and the bench
+       allows one slot of uncertainty for pushes near a slot start.
+     - An assertion in the age unit: the gate is open at every strobe at which
+       a list holds a pointer. The side-by-side comparison keeps the queue's
+       timing and has pushes in the strobe cycle after idle spells.
+     - The assertion in all twelve runs of ``make aging-bench``, and ``make
+       aging-compare``.

@@ -903,7 +903,11 @@ floorplan with the same outline, pins, macro placement and power grid.
   and each pop lowers every non-zero count by one. After a pop the head has
   waited 256 slots or more when the second count is non-zero, or when only the
   first is and the slot count is not below the head's stamp. The counts cost
-  about 430 flops at 24 footprints.
+  about 430 flops at 24 footprints. They cannot be narrower while the pick
+  stays exactly as it is: each marks the place of one wrap in a list of up to
+  256 pointers, and the node has no spare bit to mark it instead. Comparing the
+  stamps of successive pointers finds a wrap only where they were pushed less
+  than 256 slots apart (DR-20).
 * A footprint whose age exceeds ``AGE_THRESHOLD`` has ``AGE_BOOST`` added to
   its weight, and ``BOOSTED_PICKS`` counts the picks won by a footprint that
   received a non-zero boost.
@@ -912,10 +916,16 @@ The boost condition is kept in a register per footprint. It is clocked in
 reset and in the cycle after an age or the threshold changed, which gives the
 values of a register clocked every cycle without clocking 24 flops in an idle
 hopper (DR-17), and the weight becomes a three-input sum in the first pick stage and the pick
-still reports in *S* + 4. The weight grows to 11 bits, because depth, estimate
+still reports in *S* + 4. The ages and counts have a clock gate of their own,
+apart from the slot count's. At a slot start it opens only when a list held a
+pointer or the enqueue stage was busy in the cycle before, which one register
+beside the gate holds, so an idle hopper clocks only its slot count at each
+slot start (DR-21, DR-22). Gates per footprint would drop the logic that
+holds each register, but need a second gate level or cost more idle power
+than they save (DR-18). The weight grows to 11 bits, because depth, estimate
 and a boost of up to 1,023 can reach 1,790. A new unit in the dwell unit,
 ``bhs_hop_age``, holds the slot count, the head ages, the wrap counts and the
-boost flags (665 flops at 24 footprints). ``AGE_THRESHOLD`` and
+boost flags (666 flops at 24 footprints). ``AGE_THRESHOLD`` and
 ``AGE_BOOST`` have a clock gate of their own that opens in reset and for their
 writes. It reloads an age one cycle after
 the pop, from the stamp of the node that the copy engine read in the pop
@@ -924,9 +934,12 @@ only the pick of the next slot start.
 
 With the base's synthesis settings the revision's hopper has 32,449 cells
 against 28,491 of the base and fills 57.0% of the frozen core, above the 56%
-allowed (run 030). Synthesized at high effort, with the same RTL, it fills
-55.9%. With the clock gates of DR-17 the revision keeps the best of
-four seeded builds at high effort, 31,166 cells that fill 55.8% (run 030).
+allowed (run 030). Release 1.0 kept the best of four seeded builds at high
+effort, 31,166 cells that fill 55.8%. Release 1.1 is one build at high effort
+in which synthesis may use the kit's weak xp cells, which the base bars
+because they crowd the M2 pins. Synthesis gives them to logic with time to
+spare, so the revision fills 49.4% with 28,845 cells, and its layout routes
+without a violation (run 044).
 The aging top is the base top's layout, unchanged, over eight aging hoppers.
 The base RTL reserves the stamp field (written as 0)
 and the three register addresses (read as 0). The revision is a patch in

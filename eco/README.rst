@@ -18,7 +18,14 @@ keeps per footprint an 8-bit head age, the two 9-bit counts of pointers pushed
 before the last two wraps of the slot count, and a boost flag that holds
 ``age > AGE_THRESHOLD`` as of the last cycle. The flags, like the two new
 controls in the register unit, sit behind a clock gate that opens only when
-they can change, so an idle hopper does not clock them (DR-17). The pick adds
+they can change, so an idle hopper does not clock them (DR-17). The ages and
+counts have a gate of their own, apart from the slot count's. At a slot start
+it opens only if a list held a pointer or the enqueue stage was busy in the
+cycle before, which one register beside the gate holds (DR-21), so the strobes
+of an idle hopper clock the slot count alone. A push shows only in a cycle
+after the enqueue stage was busy, and an assertion checks that the gate is
+open at every strobe that grows an age (DR-22). Both gates open in reset and
+for a late pop or a wrap. The pick adds
 ``AGE_BOOST`` to the weight of a flagged footprint in its first stage, so the
 weight is a three-input sum and 11 bits wide (at most 512 + 255 + 1,023), and
 the report still leaves in *S* + 4.
@@ -62,39 +69,45 @@ next slot start.
 Synthesis
 ---------
 
-The hopper was synthesized at SS with the flow's own script and constraints,
-for both revisions. The table gives the revision with the base's settings.
+The hopper is synthesized at SS with the flow's own script and constraints.
+The base keeps the default effort and bars the weak xp cells. Release 1.0 of
+the revision kept the best of four seeded builds at high effort, because one
+build did not fit the frozen core's 56% (run 030). Release 1.1 is one build at
+high effort with the xp cells free, which synthesis gives to the logic that
+has time to spare (run 044).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Hopper at synthesis
+   * - Hopper
      - Base
-     - Aging
-     - Change
-   * - Cells
+     - Aging, release 1.0
+     - Aging, release 1.1
+   * - Cells at synthesis
      - 28,491
-     - 32,449
-     - +3,958
+     - 31,166
+     - 28,913
    * - Registers
      - 5,622
-     - 6,400
-     - +778
-   * - Standard-cell area (um2)
+     - 6,401
+     - 6,402
+   * - Standard-cell area at synthesis (um2)
      - 3,836
-     - 4,385
-     - +14.3%
-   * - Slack by the layout estimate (ps)
-     - 6
-     - 4
-     -
+     - 4,286
+     - 3,731
+   * - Utilization after scan stitching
+     - 50.0%
+     - 55.8%
+     - 49.4%
 
-The age unit alone takes 3,319 cells (664 registers, 456 um2) and the pick
-grows by about 940 cells. Placed so, the scan-inserted revision filled 57.0%
-of the frozen core, above the 56% allowed. The revision is therefore
-synthesized at high effort, which gives 30,821 cells and 55.9% with the same
-RTL (run 030).
+The age unit takes about 445 um2, half of it in its 624 flops, and the pick
+about 130 um2 more than the base's, most of it the three-input sum of each
+weight (run 043). The per-footprint state cannot shrink without changing
+what the revision does: the two counts mark the last two wraps' places in a
+list of up to 256 pointers, and the node has no spare bit (DR-20). Gates per
+footprint would have saved about 40 um2 of hold logic, but need a second
+gate level or cost more idle power than they save (DR-18).
 
 Layout
 ------

@@ -16,16 +16,19 @@ aging_env = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(AGING_HOPPER_BUILD) DESIGN=bhs_ho
 # the patched sources exist once the revision stamp does
 $(AGING_HOPPER_RTL): $(AGING_DIR)/revision ;
 
-# Synthesis of the revision, with the base's script and constraints, at high
-# effort and the best of four seeded builds: the revision must fit the frozen
-# core at 56%, and the default settings left it at 57.0% (runs/030).
-AGING_SYNTH_EFFORT := high
-AGING_SYNTH_TRIES := 4
+# Synthesis of the revision, with the base's script and constraints, in one
+# build at high effort with the weak xp cells free. Synthesis then gives the
+# logic that has time to spare the smallest cells, which takes the revision
+# from 55.9% of the frozen core to 49.4% (runs/044); the layout routes without
+# a violation in the frozen floorplan.
+AGING_SYNTH_EFFORT ?= high
+AGING_SYNTH_WEAK_CELLS ?= 1
 $(AGING_HOPPER_BUILD)/synth.key $(AGING_HOPPER_BUILD)/synth.v: private SYNTH_EFFORT := $(AGING_SYNTH_EFFORT)
-$(AGING_HOPPER_BUILD)/synth.key $(AGING_HOPPER_BUILD)/synth.v: private SYNTH_TRIES := $(AGING_SYNTH_TRIES)
+$(AGING_HOPPER_BUILD)/synth.key $(AGING_HOPPER_BUILD)/synth.v: private SYNTH_TRIES :=
+$(AGING_HOPPER_BUILD)/synth.key $(AGING_HOPPER_BUILD)/synth.v: private SYNTH_WEAK_CELLS := $(AGING_SYNTH_WEAK_CELLS)
 
 $(AGING_HOPPER_BUILD)/synth.key: $(AGING_HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl FORCE
-	$(call content_key,$(AGING_HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl,$(SYNTH_ID) effort $(SYNTH_EFFORT) tries $(SYNTH_TRIES))
+	$(call content_key,$(AGING_HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl,$(SYNTH_ID) effort $(SYNTH_EFFORT) weak cells $(SYNTH_WEAK_CELLS))
 
 $(AGING_HOPPER_BUILD)/synth.v: $(AGING_HOPPER_BUILD)/synth.key
 	@mkdir -p $(AGING_HOPPER_BUILD)/logs
@@ -125,8 +128,12 @@ aging-final-picture: $(AGING_HOPPER_BUILD)/final.def
 	  openroad -threads $(ROUTE_THREADS) -gui -no_splash -exit flow/common/picture.tcl > $(AGING_HOPPER_BUILD)/logs/final_picture.log 2>&1
 
 # the floorplan and scan targets on the placed revision, utilization among them
+# The revision's own utilization goal is 54.0%, below the specification's 56%,
+# so that about 170 um2 of cells stay in hand for a later fix.
+AGING_UTILIZATION_MAX := 54.0
+
 aging-check: $(call built,$(AGING_HOPPER_BUILD)/8_scan_stitch.odb)
-	CHECK_DEF=$(AGING_HOPPER_BUILD)/8_scan_stitch.def $(aging_env) openroad -threads $(THREADS) -no_init -no_splash \
+	CHECK_DEF=$(AGING_HOPPER_BUILD)/8_scan_stitch.def UTILIZATION_MAX=$(AGING_UTILIZATION_MAX) $(aging_env) openroad -threads $(THREADS) -no_init -no_splash \
 	  -exit scripts/check_floorplan.tcl
 
 # The power grid, supply pins, macros and taps of the revision's final layout

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/rtl/bhs_hop_age.sv
-@@ -0,0 +1,185 @@
+@@ -0,0 +1,229 @@
 +// Head-of-line age of every footprint, for the aging revision.
 +// We count slot starts since reset, and each push stamps its node with that count. A footprint's age grows at every
 +// slot start while its list holds a pointer, and a pop that leaves the list non-empty reloads it in the next cycle
@@ -23,6 +23,7 @@
 +  input  logic                   pop_valid,
 +  input  logic [FOOTPRINT_W-1:0] pop_footprint,
 +  input  logic                   pop_more,
++  input  logic                   enqueue_busy,
 +  input  logic [7:0]             head_stamp,
 +  input  logic [7:0]             threshold,
 +  input  logic                   threshold_write,
@@ -31,8 +32,13 @@
 +  output logic [31:0]            boosted
 +);
 +
++  logic                               slot_clk;
++  logic                               slot_enable;
 +  logic                               age_clk;
 +  logic                               age_enable;
++  logic [FOOTPRINTS-1:0]              listed;
++  logic                               queued;
++  logic                               busy_seen;
 +  logic                               flag_update;
 +  logic                               flag_clk;
 +  logic                               pop_seen;
@@ -72,8 +78,28 @@
 +    end
 +  end
 +
-+  // Clock gate
-+  assign age_enable = resetting || strobe || pop_seen || wrap_seen;
++  // Clock gates
++  //
++  // The slot count moves at every strobe. The ages and counts grow at a strobe
++  // only while some list holds a pointer, so their gate stays shut at the
++  // strobes of an idle hopper. A list that holds a pointer at a strobe held one
++  // or took a push in the cycle before, or takes a push in the strobe cycle,
++  // which the enqueue stage announces by being busy in the cycle before.
++  // busy_seen keeps both in a register beside the gate. In reset both gates
++  // open at every strobe.
++  always_ff @(posedge clk) begin
++    busy_seen <= queued || enqueue_busy;
++  end
++
++  assign slot_enable = resetting || strobe || pop_seen || wrap_seen;
++  assign age_enable = resetting || (strobe && (busy_seen || !rst_n)) || pop_seen || wrap_seen;
++
++  bhs_clock_gate u_slot_gate (
++    .clk         (clk),
++    .enable      (slot_enable),
++    .test_enable (scan_en),
++    .gated_clk   (slot_clk)
++  );
 +
 +  bhs_clock_gate u_age_gate (
 +    .clk         (clk),
@@ -83,7 +109,7 @@
 +  );
 +
 +  // Slot count
-+  always_ff @(posedge age_clk) begin
++  always_ff @(posedge slot_clk) begin
 +    if (!rst_n) begin
 +      slot_count <= 8'd0;
 +    end else if (strobe) begin
@@ -95,8 +121,9 @@
 +
 +  // The counts move in the cycle after the wrap, when the depth also holds a
 +  // push of the wrap cycle, whose stamp still carries the old count. No pop is
-+  // issued in a strobe cycle, so no late pop meets the move.
-+  always_ff @(posedge clk) begin
++  // issued in a strobe cycle, so no late pop meets the move. The slot gate is
++  // open in that cycle, so wrap_seen falls again.
++  always_ff @(posedge slot_clk) begin
 +    if (!rst_n) begin
 +      wrap_seen <= 1'b0;
 +    end else begin
@@ -118,15 +145,16 @@
 +  assign popped_previous_left = popped_previous - 9'(popped_previous != 9'd0);
 +
 +  // Age and counts
++  assign queued = listed != '0;
++
 +  for (genvar f = 0; f < FOOTPRINTS; f++) begin : g_footprint
 +    logic [9:0] depth;
 +    logic       popped;
-+    logic       listed;
 +    logic [7:0] base;
 +
 +    assign depth = fp_depth[10 * f +: 10];
 +    assign popped = pop_seen && popped_footprint == FOOTPRINT_W'(f);
-+    assign listed = depth != 10'd0 || push_mask[f];
++    assign listed[f] = depth != 10'd0 || push_mask[f];
 +
 +    always_comb begin
 +      if (!popped) begin
@@ -144,7 +172,7 @@
 +        before_last[f] <= 9'd0;
 +        before_previous[f] <= 9'd0;
 +      end else begin
-+        age[f] <= base + 8'(strobe && listed && base != 8'hff);
++        age[f] <= base + 8'(strobe && listed[f] && base != 8'hff);
 +        if (wrap_seen) begin
 +          before_previous[f] <= before_last[f];
 +          before_last[f] <= 9'(depth);
@@ -153,6 +181,22 @@
 +          before_last[f] <= popped_last_left;
 +        end
 +      end
++    end
++  end
++
++  // Checks wait for the first reset, because simulation may start from any state.
++  logic checks_armed = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_armed <= 1'b1;
++    end
++  end
++
++  // the age gate is open at every strobe that grows an age
++  always_ff @(posedge clk) begin
++    if (rst_n && checks_armed) begin
++      assert (!(strobe && queued && !age_enable));
 +    end
 +  end
 +
@@ -219,19 +263,20 @@
  
 --- a/rtl/bhs_hop_dwell.sv
 +++ b/rtl/bhs_hop_dwell.sv
-@@ -23,6 +23,11 @@
+@@ -23,6 +23,12 @@
  
    input  logic [32*10-1:0]          fp_depth,
    input  logic [31:0]               push_mask,
 +  input  logic                      pop_valid,
 +  input  logic [FOOTPRINT_W-1:0]    pop_footprint,
 +  input  logic                      pop_more,
++  input  logic                      enqueue_busy,
 +  input  logic [7:0]                head_stamp,
 +  output logic [7:0]                slot_count,
    output logic                      dwell_start,
    output logic                      dwell_idle,
    output logic [FOOTPRINT_W-1:0]    dwell_footprint,
-@@ -39,7 +44,12 @@
+@@ -39,7 +45,12 @@
    input  logic                      arm_write,
    input  logic                      arm_value,
    output logic                      swap_armed,
@@ -245,7 +290,7 @@
  );
  
    // plan entry: [31:0] allowed footprints, [41:32] copy limit
-@@ -56,6 +66,8 @@
+@@ -56,6 +67,8 @@
    logic                            pick_third;
    logic [FOOTPRINT_W-1:0]          pick_footprint;
    logic                            pick_idle;
@@ -254,7 +299,7 @@
  
    logic                            arm_now;
    logic                            swap;
-@@ -156,19 +168,41 @@
+@@ -156,19 +169,42 @@
    // always follows the strobe that announced it, so next_entry has been read by then.
    assign slot_entry = (ss_index == '0) ? zero_entry[active_next] : next_entry;
  
@@ -270,6 +315,7 @@
 +    .pop_valid     (pop_valid),
 +    .pop_footprint (pop_footprint),
 +    .pop_more      (pop_more),
++    .enqueue_busy  (enqueue_busy),
 +    .head_stamp    (head_stamp),
 +    .threshold     (age_threshold),
 +    .threshold_write (age_threshold_write),
@@ -307,7 +353,7 @@
    );
  
    // Report
-@@ -195,6 +229,15 @@
+@@ -195,6 +231,15 @@
      end
    end
  
@@ -454,18 +500,27 @@
  
 --- a/rtl/bhs_hop_queue.sv
 +++ b/rtl/bhs_hop_queue.sv
-@@ -24,6 +24,11 @@
+@@ -24,6 +24,12 @@
  
    output logic [32*10-1:0]       fp_depth,
    output logic [31:0]            push_mask,
 +  output logic                   pop_valid,
 +  output logic [FOOTPRINT_W-1:0] pop_footprint,
 +  output logic                   pop_more,
++  output logic                   enqueue_busy,
 +  output logic [7:0]             head_stamp,
 +  input  logic [7:0]             stamp,
  
    output logic                   copy_valid,
    output logic [FOOTPRINT_W-1:0] copy_footprint,
+@@ -69,7 +75,6 @@
+ 
+   // enqueue and lists
+   logic enqueue_ready;
+-  logic enqueue_busy;
+   logic [1:0] push_valid;
+   logic [1:0][FOOTPRINT_W-1:0] push_footprint;
+   logic [SLOT_W-1:0] push_slot;
 @@ -91,8 +96,6 @@
    logic [15:0] look_group;
    logic [31:0] look_member;
@@ -577,19 +632,20 @@
  
 --- a/rtl/bhs_hopper.sv
 +++ b/rtl/bhs_hopper.sv
-@@ -54,6 +54,11 @@
+@@ -54,6 +54,12 @@
    logic                      dwell_stop;
    logic [32*10-1:0]          fp_depth;
    logic [31:0]               push_mask;
 +  logic                      pop_valid;
 +  logic [FOOTPRINT_W-1:0]    pop_footprint;
 +  logic                      pop_more;
++  logic                      enqueue_busy;
 +  logic [7:0]                head_stamp;
 +  logic [7:0]                slot_count;
  
    logic                      access_write;
    logic [9:0]                access_addr;
-@@ -74,6 +79,10 @@
+@@ -74,6 +80,10 @@
    logic [5:0]                credits;
    logic [31:0]               copy_count;
    logic [31:0]               release_count;
@@ -600,19 +656,20 @@
  
    // Scan outputs are driven once the chains are stitched.
    assign scan_out = 4'b0000;
-@@ -111,6 +120,11 @@
+@@ -111,6 +121,12 @@
      .bf_idle         (bf_idle),
      .fp_depth        (fp_depth),
      .push_mask       (push_mask),
 +    .pop_valid       (pop_valid),
 +    .pop_footprint   (pop_footprint),
 +    .pop_more        (pop_more),
++    .enqueue_busy    (enqueue_busy),
 +    .head_stamp      (head_stamp),
 +    .slot_count      (slot_count),
      .dwell_start     (dwell_start),
      .dwell_idle      (dwell_idle),
      .dwell_footprint (dwell_footprint),
-@@ -125,7 +139,11 @@
+@@ -125,7 +141,11 @@
      .arm_write       (arm_write),
      .arm_value       (arm_value),
      .swap_armed      (swap_armed),
@@ -625,7 +682,7 @@
    );
  
    bhs_hop_regs u_regs (
-@@ -155,7 +173,11 @@
+@@ -155,7 +175,11 @@
      .node_free     (node_free),
      .credits       (credits),
      .copy_count    (copy_count),
@@ -638,13 +695,14 @@
    );
  
    bhs_hop_queue u_queue (
-@@ -173,6 +195,11 @@
+@@ -173,6 +197,12 @@
      .dwell_stop      (dwell_stop),
      .fp_depth        (fp_depth),
      .push_mask       (push_mask),
 +    .pop_valid       (pop_valid),
 +    .pop_footprint   (pop_footprint),
 +    .pop_more        (pop_more),
++    .enqueue_busy    (enqueue_busy),
 +    .head_stamp      (head_stamp),
 +    .stamp           (slot_count),
      .copy_valid      (copy_valid),

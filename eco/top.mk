@@ -100,7 +100,11 @@ aging-top-signoff: $(call built,$(AGING_TOP_BUILD)/final.gds $(AGING_TOP_BUILD)/
 
 # The project's own checks on the aging layouts, with the revision's RTL and
 # testbench. The top's scan netlist is the base's, which the aging top keeps.
+# The revision's own idle-power goal is 14.0% of full load, below the
+# specification's 15%, to keep a margin for a later fix.
+AGING_IDLE_LIMIT_PCT := 14.0
 AGING_CHECKS = $(MAKE) --no-print-directory -f scripts/checks.mk HOPPER_BUILD=$(AGING_HOPPER_BUILD) \
+  IDLE_LIMIT_PCT=$(AGING_IDLE_LIMIT_PCT) \
   TOP_BUILD=$(AGING_TOP_BUILD) CHECKS_BUILD=$(AGING_DIR)/checks TOP_SCAN_NETLIST=$(TOP_BUILD)/7_scan_stitch.v \
   CHECK_RTL="$(patsubst rtl/%,$(AGING_DIR)/rtl/%,$(CHECK_RTL)) $(AGING_DIR)/rtl/bhs_hop_age.sv" \
   CHECK_BENCH=$(AGING_DIR)/tb

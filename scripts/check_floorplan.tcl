@@ -84,6 +84,12 @@ proc union_area {boxes clip} {
   return $area
 }
 
+# A revision may hold itself to a lower bar than the specification's 56%.
+set utilization_max 56.0
+if {[info exists ::env(UTILIZATION_MAX)]} {
+  set utilization_max $::env(UTILIZATION_MAX)
+}
+
 check utilization {
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -95,8 +101,8 @@ check utilization {
   set free [expr {double($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $keepouts $core]}]
   set percent [expr {100.0 * $cell_area / $free}]
   set text [format "%.1f%% (%.0f um2 of cells over %.0f um2 outside macros and halos)" $percent [um [um $cell_area]] [um [um $free]]]
-  if {$percent > 56.0 || $percent < 44.0} {
-    error "$text, outside 44..56%"
+  if {$percent > $::utilization_max || $percent < 44.0} {
+    error "$text, outside 44..[format %g $::utilization_max]%"
   }
   set text
 }

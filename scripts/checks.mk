@@ -180,6 +180,7 @@ clock-tree-fault:
 # idle against full-load standard-cell power at TT, from gate-level runs of the testbench
 # $(call idle_power,output folder,hopper netlist)
 idle_power = CHECK_SIM="$(CHECK_SIM)" CHECK_SIM_TOP="$(CHECK_SIM_TOP)" CHECK_STA="$(CHECK_STA)" $(flat_env) \
+  $(if $(IDLE_LIMIT_PCT),IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT)) \
   HOPPER_NETLIST=$(2) CORNERS=TT SDC_FUNC=constraints/bhs_top_func.sdc python3 scripts/idle_power.py \
   --models $(CELL_MODELS) $(addprefix --macros ,$(MACRO_MODELS)) --bench rtl/bhs_pkg.sv --bench $(CHECK_BENCH)/bhs_model.sv \
   --bench $(CHECK_BENCH)/bhs_tb.sv --bench tests/cases/power_dump.sv --netlist $(2) --netlist $(FLAT_TOP_NETLIST) \

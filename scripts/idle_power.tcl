@@ -2,6 +2,9 @@
 source scripts/flat_design.tcl
 set check idle-power
 set limit_pct 15.0
+if {[info exists ::env(IDLE_LIMIT_PCT)]} {
+  set limit_pct $::env(IDLE_LIMIT_PCT)
+}
 
 foreach file [list $::env(TOP_NETLIST) $::env(HOPPER_NETLIST) $::env(VCD_WORKLOAD) $::env(VCD_IDLE)] {
   if {![file isfile $file]} {
@@ -82,4 +85,4 @@ if {$full <= 0} {
 set share [expr {100.0 * $idle / $full}]
 puts [format "$check  workload %.2f mW, idle %.2f mW of standard cells at TT, %s" [expr {$full * 1e3}] \
   [expr {$idle * 1e3}] $parasitics]
-verdict $check [format "idle at %.1f%% of full load (limit %.0f%%)" $share $limit_pct] [expr {$share <= $limit_pct}]
+verdict $check [format "idle at %.1f%% of full load (limit %g%%)" $share $limit_pct] [expr {$share <= $limit_pct}]

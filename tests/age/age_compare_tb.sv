@@ -1,8 +1,11 @@
 // Release 1.0's age unit and the revision's, side by side on random inputs.
 // Both must hold the same ages, counts, flags, slot count and late pop copy
-// after every clock edge once the first reset is over. The inputs are free:
-// pops may come in any cycle, also in a strobe cycle, which the hopper never
-// does, because the two units must agree on every input.
+// after every clock edge once the first reset is over. The inputs keep the
+// queue's timing: the enqueue stage is busy in the cycle before a push shows
+// in the push mask, and at times without one, the push mask shows a push one
+// cycle before the list's depth rises, and a pop comes one cycle before its
+// depth falls. Pops may also come in a strobe cycle, which the hopper never
+// does.
 module age_compare_tb;
   import bhs_pkg::*;
 
@@ -12,6 +15,9 @@ module age_compare_tb;
   logic                   strobe = 1'b0;
   logic [32*10-1:0]       fp_depth = '0;
   logic [31:0]            push_mask = '0;
+  logic [31:0]            popping = '0;
+  logic [31:0]            planned = '0;
+  logic                   enqueue_busy = 1'b0;
   logic                   pop_valid = 1'b0;
   logic [FOOTPRINT_W-1:0] pop_footprint = '0;
   logic                   pop_more = 1'b0;
@@ -34,6 +40,12 @@ module age_compare_tb;
   int unsigned saturated = 0;
   int unsigned long_waits = 0;
   int unsigned resets = 0;
+  int unsigned quiet_phases = 0;
+  int unsigned first_pushes = 0;
+  logic        quiet = 1'b0;
+  int          idle_left = 0;
+  logic        empty_before = 1'b0;
+  logic        hold_for_strobe = 1'b0;
   int          next_strobe = 20;
   int          reset_left = 20;
   logic        armed = 1'b0;
@@ -67,6 +79,7 @@ module age_compare_tb;
     .pop_valid       (pop_valid),
     .pop_footprint   (pop_footprint),
     .pop_more        (pop_more),
+    .enqueue_busy    (enqueue_busy),
     .head_stamp      (head_stamp),
     .threshold       (threshold),
     .threshold_write (threshold_write),
@@ -119,7 +132,7 @@ module age_compare_tb;
 
   always @(posedge clk) begin
     int unsigned f;
-    int unsigned depth;
+    int depth;
 
     cycle <= cycle + 1;
     resetting <= !rst_n;
@@ -150,35 +163,73 @@ module age_compare_tb;
       next_strobe <= next_strobe - 1;
     end
 
-    // pushes
-    push_mask <= '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      if ($urandom_range(2) == 0) begin
-        f = $urandom_range(FOOTPRINTS - 1);
-        push_mask[f] <= 1'b1;
-        depth = fp_depth[10 * f +: 10];
-        if (depth < 256) begin
-          fp_depth[10 * f +: 10] <= 10'(depth + 1);
-        end
+    // quiet phases: pushes stop, the lists drain, and after some idle cycles
+    // pushes start again, at times in a strobe cycle
+    if (!quiet && $urandom_range(29999) == 0) begin
+      quiet <= 1'b1;
+      idle_left <= $urandom_range(80);
+      quiet_phases <= quiet_phases + 1;
+    end else if (quiet && fp_depth == '0 && push_mask == '0 && planned == '0 && popping == '0) begin
+      if (idle_left == 0) begin
+        quiet <= 1'b0;
+        hold_for_strobe <= $urandom_range(1) == 0;
+      end else begin
+        idle_left <= idle_left - 1;
       end
     end
+    empty_before <= fp_depth == '0 && push_mask == '0;
+    if (strobe && empty_before && fp_depth == '0 && push_mask != '0) begin
+      first_pushes <= first_pushes + 1;
+    end
 
-    // pops, with a random head stamp
+    // pushes: planned a cycle ahead, while the enqueue stage shows busy, then
+    // shown in the push mask a cycle before the depth rises
+    if (hold_for_strobe && next_strobe == 1) begin
+      hold_for_strobe <= 1'b0;
+    end
+    push_mask <= planned;
+    begin
+      logic [31:0] plan;
+      plan = '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!quiet && !(hold_for_strobe && next_strobe != 1) && $urandom_range(2) == 0) begin
+          f = $urandom_range(FOOTPRINTS - 1);
+          if (int'(fp_depth[10 * f +: 10]) + int'(push_mask[f]) + int'(planned[f]) < 256) begin
+            plan[f] = 1'b1;
+          end
+        end
+      end
+      planned <= plan;
+      enqueue_busy <= plan != '0 || planned != '0 || $urandom_range(9) == 0;
+    end
+
+    // pops, with a random head stamp: the depth falls one cycle later
     pop_valid <= 1'b0;
-    if ($urandom_range(3) == 0) begin
+    popping <= '0;
+    if (quiet ? $urandom_range(1) == 0 : $urandom_range(3) == 0) begin
       f = pick_footprint();
-      depth = fp_depth[10 * f +: 10];
+      if (quiet) begin
+        for (int g = FOOTPRINTS - 1; g >= 0; g--) begin
+          if (int'(fp_depth[10 * g +: 10]) - int'(popping[g]) > 0) begin
+            f = g;
+          end
+        end
+      end
+      depth = int'(fp_depth[10 * f +: 10]) + int'(push_mask[f]) - int'(popping[f]);
       if (depth != 0) begin
         pop_valid <= 1'b1;
+        popping[f] <= 1'b1;
         pop_footprint <= FOOTPRINT_W'(f);
         pop_more <= depth > 1;
         head_stamp <= 8'($urandom);
-        fp_depth[10 * f +: 10] <= 10'(depth - 1);
         pops <= pops + 1;
         if (u_reference.before_previous[f] > 9'd1 || u_reference.before_last[f] > 9'd1) begin
           long_waits <= long_waits + 1;
         end
       end
+    end
+    for (int g = 0; g < FOOTPRINTS; g++) begin
+      fp_depth[10 * g +: 10] <= fp_depth[10 * g +: 10] + 10'(push_mask[g]) - 10'(popping[g]);
     end
 
     // threshold writes: the register takes the value one cycle after its write strobe
@@ -198,8 +249,9 @@ module age_compare_tb;
     repeat (cycles) @(posedge clk);
     $display("age-compare  %0d strobes, %0d wraps, %0d pops (%0d with a head pushed before a wrap), %0d resets",
              strobes, wraps, pops, long_waits, resets);
-    $display("age-compare  %0d saturated ages seen in compared cycles", saturated);
-    if (checked == 0 || wraps < 2 || saturated == 0 || long_waits == 0 || resets == 0) begin
+    $display("age-compare  %0d saturated ages seen in compared cycles, %0d quiet phases, %0d first pushes in a strobe cycle",
+             saturated, quiet_phases, first_pushes);
+    if (checked == 0 || wraps < 2 || saturated == 0 || long_waits == 0 || resets == 0 || first_pushes == 0) begin
       $display("age-compare: the random inputs did not reach every case FAIL");
       $fatal(1);
     end
