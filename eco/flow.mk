@@ -11,7 +11,7 @@ AGING_HOPPER_RTL := $(AGING_DIR)/rtl/bhs_pkg.sv $(AGING_DIR)/rtl/bhs_hop_age.sv 
 aging_env = FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(AGING_HOPPER_BUILD) DESIGN=bhs_hopper SDC_FILE=$(HOPPER_SDC) \
   THREADS=$(THREADS) FROZEN_DEF=$(AGING_HOPPER_BUILD)/frozen.def
 
-.PHONY: aging-synth aging-place aging-gds aging-final-views aging-picture aging-final-picture aging-check
+.PHONY: aging-synth aging-place aging-gds aging-final-views aging-picture aging-final-picture aging-doc-picture aging-check
 
 # the patched sources exist once the revision stamp does
 $(AGING_HOPPER_RTL): $(AGING_DIR)/revision ;
@@ -126,6 +126,12 @@ aging-picture: $(AGING_HOPPER_BUILD)/9_place.odb
 aging-final-picture: $(AGING_HOPPER_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(AGING_HOPPER_BUILD)/final.def PICTURE_FILE=$(abspath $(AGING_HOPPER_BUILD))/final.png \
 	  openroad -threads $(ROUTE_THREADS) -gui -no_splash -exit flow/common/picture.tcl > $(AGING_HOPPER_BUILD)/logs/final_picture.log 2>&1
+
+# the small picture of the routed revision in doc/images
+aging-doc-picture: $(AGING_HOPPER_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(AGING_HOPPER_BUILD)/final.def PICTURE_FILE=$(abspath doc/images/hopper_aging_layout.png) \
+	  PICTURE_WIDTH=360 openroad -threads $(ROUTE_THREADS) -gui -no_splash -exit flow/common/picture.tcl \
+	  > $(AGING_HOPPER_BUILD)/logs/doc_picture.log 2>&1
 
 # the floorplan and scan targets on the placed revision, utilization among them
 # The revision's own utilization goal is 54.0%, below the specification's 56%,
