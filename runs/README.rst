@@ -338,6 +338,25 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in the drawn windows
      - \-
+   * - 043
+     - Area of release 1.0's aging hopper by unit, and its worst paths
+     - synthesis, sign-off reports
+     - +87.6
+     - \-
+     - \-
+     - \-
+     - \-
+     - age unit 445, pick +130 over the base
+   * - 044
+     - Release 1.1 attempts: the age unit's gate change at high and highest
+       effort (56.0%), and one build with the xp cells free (49.4%) to GDS
+     - ECO stage, aging top ECO stage
+     - +131.9 / +38.3
+     - 0
+     - +11.8 / +12.9
+     - 0
+     - 0 (router)
+     - 4,256 of 8,620 (49.4%)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
