@@ -4,18 +4,18 @@ bhs_hopper-aging,bench_contention_copy_pct,100
 bhs_hopper-aging,bench_copy_pct,100
 bhs_hopper-aging,bench_first_copy_cycles,7
 bhs_hopper-aging,bench_ingress_pct,100
-bhs_hopper-aging,cell_area_um2,5062.13
+bhs_hopper-aging,cell_area_um2,4673.37
 bhs_hopper-aging,core_area_um2,13105.7
 bhs_hopper-aging,die_area_um2,13604.9
 bhs_hopper-aging,excepted_endpoints,0
 bhs_hopper-aging,exceptions,2
-bhs_hopper-aging,hold_slack_ns,0.010837
+bhs_hopper-aging,hold_slack_ns,0.011264
 bhs_hopper-aging,period_ns,1.25
-bhs_hopper-aging,power_mw,54.2297
-bhs_hopper-aging,setup_slack_ns,0.087595
-bhs_hopper-aging,synth_cells,31157
-bhs_hopper-aging,timed_endpoints,27790
-bhs_hopper-aging,wire_length_um,217836
+bhs_hopper-aging,power_mw,54.1716
+bhs_hopper-aging,setup_slack_ns,0.141264
+bhs_hopper-aging,synth_cells,28836
+bhs_hopper-aging,timed_endpoints,27796
+bhs_hopper-aging,wire_length_um,203033
 bhs_hopper-base,bench_contention_copy_pct,100
 bhs_hopper-base,bench_copy_pct,100
 bhs_hopper-base,bench_first_copy_cycles,7
