@@ -54,7 +54,8 @@ The frozen table found 0 changes of pins, pin order, outline and the placement
 of macros and taps. IR drop is 0.403% on VDD and 0.405% on VSS against 0.5%.
 Coverage is 100% of 661 lines and 309 branches. The gate-level simulation of
 the synthesized and final netlists passed all twelve runs from four starts
-each, so the age unit's new assertion held there as well.
+each. The age unit's assertion lives in the RTL and was checked by the bench
+runs on the RTL, not in the netlists.
 
 Mutants
 -------
