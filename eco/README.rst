@@ -128,9 +128,23 @@ order and outline, the macros and taps in place at the hopper, and the logic
 and placement at the top. ``make
 aging-frozen-grid`` compares the power grid, supply pins, macros and taps of
 both revisions' final hopper layouts, and ``make aging-own-checks`` runs the
-project's own checks on the revision. The whole sign-off runs of the revision
+project's own checks on the revision. The whole sign-off runs of release 1.0
 are runs 036 (hopper) and 037 (top), and with the release bars runs 041 (from
-a clean checkout) and 042 (on the last bench case).
+a clean checkout) and 042 (on the last bench case). Those of release 1.1 are
+runs 045 (hopper) and 046 (top), which wrote its record.
+
+Changing the revision
+---------------------
+
+``make aging-edit`` copies the patched files to ``build/aging/edit``, where
+they are changed, and ``make aging-diffs`` writes ``eco/rtl.diff`` back from
+that copy (``AGING_DIFFS="rtl bench model"`` writes the bench and model
+patches too). Each patch is written whole in one step. ``make aging-compare``
+runs release 1.0's age unit, generated from its patch by ``make
+aging-reference``, beside the revision's on two million random cycles, with
+the queue's timing kept, and fails on the first register that differs; ``make
+aging-compare-fault`` plants a wrap count that forgets the depth and must see
+it fail.
 
 What the bench gains
 --------------------
