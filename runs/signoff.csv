@@ -45,8 +45,8 @@ bhs_top-aging,exceptions,14
 bhs_top-aging,hold_slack_ns,0.010327
 bhs_top-aging,max_delays_ns,11.25
 bhs_top-aging,period_ns,1.25
-bhs_top-aging,power_mw,436.716
-bhs_top-aging,setup_slack_ns,0.059377
+bhs_top-aging,power_mw,436.256
+bhs_top-aging,setup_slack_ns,0.090416
 bhs_top-aging,synth_cells,5484
 bhs_top-aging,timed_endpoints,9646
 bhs_top-aging,wire_length_um,346464
