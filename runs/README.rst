@@ -357,6 +357,25 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 (router)
      - 4,256 of 8,620 (49.4%)
+   * - 045
+     - Release 1.1 aging hopper, whole sign-off with the record written: SIGNOFF PASS
+     - sign-off
+     - +141.3
+     - 0
+     - +11.3
+     - 0
+     - 0 in the drawn windows
+     - 4,673 cells
+   * - 046
+     - Release 1.1 aging top, whole sign-off with the record written: SIGNOFF PASS;
+       own checks of the revision (idle power 13.96%)
+     - sign-off
+     - +90.4
+     - 0
+     - +10.3
+     - 0
+     - 0 in the drawn windows
+     - \-
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
@@ -367,7 +386,8 @@ configuration. The sign-off command writes it (``--record``, in ``make
 hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
 ``make aging-top-signoff``), and it is committed as written. The base rows
 come from runs 033 and 034 (equal to those of runs 028 and 029), the aging
-rows from runs 036 and 037. With ``SIGNOFF_FLAGS=--release`` the same targets
+rows from runs 045 and 046 (release 1.1; release 1.0's were those of runs 036
+and 037). With ``SIGNOFF_FLAGS=--release`` the same targets
 run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal.
 
