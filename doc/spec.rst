@@ -711,8 +711,10 @@ on the register blocks, dwell unit and ingress stages were added, idle power
 came to 15.1% of full load. With them it is 4.8% (run 018, Idle power after
 coarse gating of the register and slot blocks). That figure is from synthesized
 netlists without the clock tree. On the routed layouts, with the clock trees
-and extracted wires, it is 13.1% in the base revision and 14.3% in the aging
-revision, whose new flops have gates of their own (run 033, DR-17).
+and extracted wires, it is 13.1% in the base revision and 13.96% in release
+1.1 of the aging revision (run 046), whose new flops have gates of their own
+(DR-17) and whose ages and counts are not clocked at the slot starts of an
+idle hopper (DR-21). Release 1.0 of the aging revision read 14.3% (run 033).
 
 
 Floorplan
