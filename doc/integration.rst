@@ -11,11 +11,14 @@ resets and scan at the west edge. The cycle behaviour at the ports and the
 register map are given in the Gossau-BHS interface. This page gives what the
 chip needs to place, clock, reset, power and test the block.
 
-Both revisions are signed off at both levels with the sign-off command's
-release bars, in a release run from a clean checkout (run 041), and the aging
-revision again on its final bench (run 042). The layouts are those of runs 024
-and 025 (base) and 036 and 037 (aging). The aging revision has the same
-outline and pins and is described under `Revisions`_.
+Release 1.0 of both revisions is signed off at both levels with the sign-off
+command's release bars, in a release run from a clean checkout (run 041), and
+the aging revision again on its final bench (run 042). Release 1.1 changes the
+aging revision alone: its hopper is smaller and idles at lower power, with the
+same behaviour at every port, and both its levels pass the whole sign-off
+(runs 045 and 046). The base layouts are those of runs 024 and 025, and the
+aging layouts of release 1.1 those of runs 044 to 046. The aging revision has
+the same outline and pins and is described under `Revisions`_.
 
 
 Outline and pins
@@ -279,9 +282,10 @@ On the frozen layout the worst setup slack at SS is +81.6 ps, on
 ``copy_credit[2]`` into hopper 2, and the worst hold slack at FF is +10.3 ps
 (run 025, Whole sign-off of the frozen top). Flat timing across both levels
 gives +88.5 ps and +10.3 ps in both modes (run 025), and run 029 repeats the
-sign-off figures. Over the aging hoppers flat timing gives +71.8 ps and
-+10.3 ps (runs 033 and 041), and the aging top's sign-off figures are in the
-README's targets table (runs 037, 041 and 042).
+sign-off figures. Over the release 1.1 aging hoppers flat timing gives
++55.7 ps and +10.3 ps (run 046; +71.8 ps over release 1.0's, run 041), and the
+aging top's sign-off figures are in the README's targets table (runs 045 and
+046).
 
 Port register latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -396,10 +400,10 @@ document Top clock tree and routing describes the tree.
 
 The neighbours see the block's clock only through the latency of its port
 registers, given above. The aging revision's top is the base top's layout,
-cell for cell, so its clock trees are the same. Over the aging hoppers the
-insertion is 463.7 ps and the skew 87.7 ps over the die and 37.2 ps inside a
-hopper, with one clock-gate level (runs 033 and 041, own checks of the aging
-layouts).
+cell for cell, so its clock trees are the same. Over the release 1.1 aging
+hoppers the insertion is 463.7 ps and the skew 83.9 ps over the die and
+48.7 ps inside a hopper, with one clock-gate level (run 046, own checks of the
+aging layouts).
 
 
 Resets
@@ -543,7 +547,7 @@ The top's drop lies 0.13 points inside its share. These figures count from the
 bumps, so the package and the chip's feed to the bumps come on top of them,
 and they hold only for bumps at the places above. The die draws 436.3 mW at TT
 on ``test=workload`` (run 025, 435.6 mW in run 029). The aging revision's
-figures are in the README's targets table (runs 036, 037 and 042).
+figures are in the README's targets table (runs 045 and 046, 436.3 mW).
 
 
 Scan
@@ -599,10 +603,10 @@ also the gates' test enable. The constraints hold ``scan_en`` constant in each
 mode (0 in ``func``, 1 in ``shift``), so no path from the ``scan_en`` pin is
 timed at either level. Chip integration must therefore time its transitions
 at the chip level or change it only while both clocks are stopped. Capture and
-shift at speed have not been simulated (run 007). In the aging revision each
-hopper has 6,401 scan flops in chains of 1,600 and 1,601, and the top's eleven
-chains hold 52,771 flops (6,400 or 6,404 in the eight hopper chains). All of
-them shift (runs 033 and 041).
+shift at speed have not been simulated (run 007). In release 1.1 of the aging
+revision each hopper has 6,402 scan flops in chains of 1,600 and 1,601, and
+the top's eleven chains hold 52,779 flops (6,400 or 6,404 in the eight hopper
+chains). All of them shift (run 046).
 
 
 Revisions
@@ -649,9 +653,13 @@ behaves as the base. Software can tell the revisions apart by reading
 revision and 0 in the base.
 
 The aging hopper is laid out as an ECO in the base's frozen floorplan, and
-the aging top is the base top's layout over eight aging hoppers. The aging
-hopper fills 55.8% of the frozen core against the 56% allowed (run 030). Its
-sign-off figures stand beside the base's in the README's targets table.
+the aging top is the base top's layout over eight aging hoppers. The release
+1.1 aging hopper fills 49.4% of the frozen core against the 56% allowed
+(release 1.0: 55.8%), synthesized with the kit's weak xp cells free for logic
+that has time to spare (run 044). Its hopper's timing view asks the top for a
+little more setup time at some inputs, and the aging top's ECO stage still
+changes nothing. Its sign-off figures stand beside the base's in the README's
+targets table.
 
 
 Views and corners
@@ -701,6 +709,13 @@ release run's whole runs with the release bars (041) read::
     SIGNOFF PASS bhs_top-base: 31 passed; not applicable: frozen, antenna, faults
     SIGNOFF PASS bhs_hopper-aging: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS bhs_top-aging: 32 passed; not applicable: antenna, faults
+
+Release 1.1's aging levels passed the whole sign-off that wrote their record
+(runs 045 and 046); the release run of release 1.1 from a clean checkout, with
+the release bars and the hand-off, is still to be made::
+
+    SIGNOFF PASS bhs_hopper-aging: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bhs_top-aging: 31 passed; not applicable: antenna, faults, record
 
 The aging revision's folder holds the same files, from its own layouts. The SRAM macros
 have no layout in the kit, so their cells are empty in both GDS files and the
