@@ -17,63 +17,72 @@ aging to each hopper's pick (`eco/README.rst`).
 
 ![Routed top: eight hoppers in two rows of four](doc/images/top_layout.png)
 
-**Status: release 1.0. Both revisions are signed off at both levels, with
-the release bars.** `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-of commit `9b235ac` built every level of both revisions to GDS and ended in
-`SIGNOFF PASS` at `bhs_hopper-base`, `bhs_top-base`, `bhs_hopper-aging` and
-`bhs_top-aging`, each with every recorded figure equal to `runs/signoff.csv`
-(run 041). The aging bench then gained one more case, and both aging
-configurations passed the release bars again on it (run 042, commit
-`1e14164`). The project's own checks pass on both revisions' layouts, and
-nothing stands in `signoff/pending`. What stays open is listed below.
+**Status: release 1.0 is signed off at both levels of both revisions, with
+the release bars; release 1.1 of the aging revision passes the whole sign-off
+at both levels, and its release run from a clean checkout is still to be
+made.** Release 1.0 is commit `1e14164`: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `9b235ac` ended in `SIGNOFF
+PASS` at all four configurations with every recorded figure equal (run 041),
+and the aging configurations passed the bars again on `1e14164` (run 042).
+Release 1.1 changes the aging revision alone. Its age unit no longer clocks
+its ages and counts at the slot starts of an idle hopper, with every register
+equal to release 1.0's in every cycle, and it is synthesized in one build with
+the kit's weak xp cells free for logic with time to spare. Its hopper fills
+49.4% of the frozen core against 55.8%, and its idle power is 13.96% of full
+load against 14.3% (runs 043 to 046). `bhs_hopper-aging` and `bhs_top-aging`
+ended in `SIGNOFF PASS` with their record written (runs 045 and 046, on the
+files of commit `919cb3a`), and the own checks pass. The base revision
+is unchanged: its netlist is byte for byte release 1.0's, so its layouts are
+too. Nothing stands in `signoff/pending`. What stays open is listed below.
 
 ## Targets and measured results
 
 Each figure names the run that made it (records in `runs/`). Run 041 built
 every level of both revisions from a clean checkout of commit `9b235ac` and
 judged all four configurations with the release bars, with the own checks of
-both revisions, and the base figures and every own check come from it. The
-aging configurations were judged again with the release bars on the release
-commit `1e14164` in run 042, on the same layouts. The layout figures of all
-four repeat runs 033 to 037, whose records the release bars compared. SRAM
-timing and power rest on typical-only views, so figures through the SRAMs are
-estimates.
+both revisions, and the base figures and release 1.0's aging own checks come
+from it. Release 1.0's aging configurations were judged again with the release
+bars on its commit `1e14164` in run 042. The base is the same in both
+releases. Release 1.1's aging figures come from the whole sign-off runs 045 and
+046, which wrote its record, and from its own checks in run 046; its layouts
+were built in the working checkout from the files of commit `919cb3a`. SRAM
+timing and power rest on typical-only views, so figures through the SRAMs are estimates.
 
-| Target | Limit | Base | Run | Aging | Run |
-|---|---|---|---|---|---|
-| Sign-off verdict, hopper | `SIGNOFF PASS` | PASS | 041 | PASS | 042 |
-| Sign-off verdict, top | `SIGNOFF PASS` | PASS | 041 | PASS | 042 |
-| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +148.7 ps | 041 | +87.6 ps | 042 |
-| Hold at FF, hopper | slack >= 0 | +11.8 ps | 041 | +10.8 ps | 042 |
-| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +81.6 ps | 041 | +59.4 ps | 042 |
-| Hold at FF, top | slack >= 0 | +10.3 ps | 041 | +10.3 ps | 042 |
-| Flat timing across both levels, both modes, SS and FF | slack >= 0 | setup +88.5 ps, hold +10.3 ps | 041 | setup +71.8 ps, hold +10.3 ps | 041 |
-| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | from the mean arrival at the port registers | top port registers within 11.9 ps of their mean at SS | 041 | the same | 042 |
-| Port register latency stated to the neighbours (interface, Clocks) | within 30 ps on both sides | clk 408 / 262 ps, reg_clk 123 / 83 ps at SS / FF | 025 | the same top layout | 042 |
-| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 463.7 ps | 041 | 463.7 ps | 041 |
-| Clock skew, die / inside a hopper | <= 100 / 80 ps | 86.1 / 39.8 ps | 041 | 87.7 / 37.2 ps | 041 |
-| Clock-gate levels inside a hopper | <= 1 | 1 | 041 | 1 | 041 |
-| Idle standard-cell power against full load | <= 15% | 13.1% | 041 | 14.3% | 041 |
-| SLVT share of cells | <= 35% | 1.8% of the die (hopper 1.4%, top 8.4%) | 041 | 1.7% of the die (hopper 1.3%, top 8.4%) | 041 |
-| Scan shift through every chain | every flop | 11 chains, 46,539 flops | 041 | 11 chains, 52,771 flops | 041 |
-| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 50.0% | 041 | 55.8% | 041, 030 |
-| Die area, hopper / top (specification's goal, frozen outline) | <= 13,605 / 141,019 um2 | 13,604.9 / 141,018.7 um2 | 041 | the same outline | 042 |
-| Static IR drop, hopper share | <= 0.5% | 0.40% VDD, 0.40% VSS | 041 | 0.40% VDD, 0.38% VSS | 042 |
-| Static IR drop, top share | <= 2.5% | 2.18% VDD, 2.37% VSS | 041 | 2.19% VDD, 2.37% VSS | 042 |
-| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | 041 | 100 | 042 |
-| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 041 | 100 | 042 |
-| Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 041 | 100 | 042 |
-| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 041 | 7 | 042 |
-| Overdue head boosted at the first slot start past its threshold (bench `boost_lag_slots`) | 0 slots | - | - | 0 | 042 |
-| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 041 | 29 of 30 / 17 of 20 | 042 |
-| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 041 | 29 of 30 / 17 of 20 | 042 |
-| Line and branch coverage, hopper / top | >= 90% | 100% / 100% (two exclusions at the top, with reasons) | 041 | 100% / 100% | 042 |
-| Hopper cells at synthesis (size check limit 72,000, planned 48,000, estimate 24,000) | <= 72,000 | 28,482 | 041 | 31,157 | 042 |
-| Top cells at synthesis (planned 28,000, estimate 14,000) | within the size check | 5,484 | 041 | the same netlist | 042 |
-| Power at TT on `test=workload`, hopper / die | estimate | 54.1 / 435.6 mW | 041 | 54.2 / 436.7 mW | 042 |
-| DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 041 | 0 markers in 36 of 144 windows, LVS pass | 042 |
-| DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 041 | 0 markers in 292 of 1,458 windows, LVS pass | 042 |
-| Frozen floorplan (sign-off: pins, pin order, outline, placement; own check: grid, macros, taps) | unchanged | - | - | 0 changes at hopper and top, grid, macros and taps equal | 042, 041 |
+| Target | Limit | Base | Run | Aging 1.0 | Run | Aging 1.1 | Run |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict, hopper | `SIGNOFF PASS` | PASS | 041 | PASS | 042 | PASS | 045 |
+| Sign-off verdict, top | `SIGNOFF PASS` | PASS | 041 | PASS | 042 | PASS | 046 |
+| Clock at SS, hopper (setup slack, sign-off, extracted) | 1.25 ns, slack >= 0 | +148.7 ps | 041 | +87.6 ps | 042 | +141.3 ps | 045 |
+| Hold at FF, hopper | slack >= 0 | +11.8 ps | 041 | +10.8 ps | 042 | +11.3 ps | 045 |
+| Clock at SS, top with the hoppers as timing views | 1.25 ns, slack >= 0 | +81.6 ps | 041 | +59.4 ps | 042 | +90.4 ps | 046 |
+| Hold at FF, top | slack >= 0 | +10.3 ps | 041 | +10.3 ps | 042 | +10.3 ps | 046 |
+| Flat timing across both levels, both modes, SS and FF | slack >= 0 | setup +88.5 ps, hold +10.3 ps | 041 | setup +71.8 ps, hold +10.3 ps | 041 | setup +55.7 ps, hold +10.3 ps | 046 |
+| Port budgets (bm_ 500, rel_ 560, copy_ 680, bf_ and slot_sync 625 ps, reg_ 4.0 ns) | from the mean arrival at the port registers | top port registers within 11.9 ps of their mean at SS | 041 | the same | 042 | top port registers within 11.9 ps of their mean at SS | 046 |
+| Port register latency stated to the neighbours (interface, Clocks) | within 30 ps on both sides | clk 408 / 262 ps, reg_clk 123 / 83 ps at SS / FF | 025 | the same top layout | 042 | the same top layout | 046 |
+| Insertion delay, clk pin to any flop, SS, late derate | <= 600 ps | 463.7 ps | 041 | 463.7 ps | 041 | 463.7 ps | 046 |
+| Clock skew, die / inside a hopper | <= 100 / 80 ps | 86.1 / 39.8 ps | 041 | 87.7 / 37.2 ps | 041 | 83.9 / 48.7 ps | 046 |
+| Clock-gate levels inside a hopper | <= 1 | 1 | 041 | 1 | 041 | 1 | 046 |
+| Idle standard-cell power against full load | <= 15% | 13.1% | 041 | 14.3% | 041 | 13.96% (own goal 14.0%) | 046 |
+| SLVT share of cells | <= 35% | 1.8% of the die (hopper 1.4%, top 8.4%) | 041 | 1.7% of the die (hopper 1.3%, top 8.4%) | 041 | 2.0% of the die (hopper 1.6%, top 8.4%) | 046 |
+| Scan shift through every chain | every flop | 11 chains, 46,539 flops | 041 | 11 chains, 52,771 flops | 041 | 11 chains, 52,779 flops | 046 |
+| Hopper utilization (scan-inserted, as the specification defines it) | 50% base, <= 56% | 50.0% | 041 | 55.8% | 041, 030 | 49.4% (own goal 54.0%) | 044 |
+| Die area, hopper / top (specification's goal, frozen outline) | <= 13,605 / 141,019 um2 | 13,604.9 / 141,018.7 um2 | 041 | the same outline | 042 | the same outline | 045, 046 |
+| Static IR drop, hopper share | <= 0.5% | 0.40% VDD, 0.40% VSS | 041 | 0.40% VDD, 0.38% VSS | 042 | 0.40% VDD, 0.41% VSS | 045 |
+| Static IR drop, top share | <= 2.5% | 2.18% VDD, 2.37% VSS | 041 | 2.19% VDD, 2.37% VSS | 042 | 2.18% VDD, 2.37% VSS | 046 |
+| Descriptors accepted (bench `ingress_pct`) | >= 100 | 100 | 041 | 100 | 042 | 100 | 045 |
+| Copy efficiency (bench `copy_pct`) | >= 99 | 100 | 041 | 100 | 042 | 100 | 045 |
+| Copy rate while allocate waits for the copied bank (bench `contention_copy_pct`) | >= 99 | 100 | 041 | 100 | 042 | 100 | 045 |
+| Dwell start to first copy (bench `first_copy_cycles`) | <= 10 cycles | 7 | 041 | 7 | 042 | 7 | 045 |
+| Overdue head boosted at the first slot start past its threshold (bench `boost_lag_slots`) | 0 slots | - | - | 0 | 042 | 0 | 045 |
+| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 041 | 29 of 30 / 17 of 20 | 042 | 29 of 30 / 16 of 20 | 045 |
+| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 041 | 29 of 30 / 17 of 20 | 042 | 29 of 30 / 17 of 20 | 046 |
+| Line and branch coverage, hopper / top | >= 90% | 100% / 100% (two exclusions at the top, with reasons) | 041 | 100% / 100% | 042 | 100% / 100% | 045, 046 |
+| Hopper cells at synthesis (size check limit 72,000, planned 48,000, estimate 24,000) | <= 72,000 | 28,482 | 041 | 31,157 | 042 | 28,836 | 045 |
+| Top cells at synthesis (planned 28,000, estimate 14,000) | within the size check | 5,484 | 041 | the same netlist | 042 | the same netlist | 046 |
+| Power at TT on `test=workload`, hopper / die | estimate | 54.1 / 435.6 mW | 041 | 54.2 / 436.7 mW | 042 | 54.2 / 436.3 mW | 045, 046 |
+| DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 041 | 0 markers in 36 of 144 windows, LVS pass | 042 | 0 markers in 36 of 144 windows, LVS pass | 045 |
+| DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 041 | 0 markers in 292 of 1,458 windows, LVS pass | 042 | 0 markers in 292 of 1,458 windows, LVS pass | 046 |
+| Frozen floorplan (sign-off: pins, pin order, outline, placement; own check: grid, macros, taps) | unchanged | - | - | 0 changes at hopper and top, grid, macros and taps equal | 042, 041 | 0 changes at hopper and top, grid, macros and taps equal | 045, 046 |
 
 ## Release 1.0
 
@@ -112,6 +121,43 @@ Release bars (`--release`, nothing open, every recorded figure compared):
 | `bhs_hopper-aging` | `SIGNOFF PASS`, 19 of 19 figures equal | 042 (also 041) | `1e14164` |
 | `bhs_top-aging` | `SIGNOFF PASS`, 20 of 20 figures equal | 042 (also 041) | `1e14164` |
 
+## Release 1.1 (aging revision)
+
+Release 1.1 gives back area and idle power at the aging revision's age unit,
+with the revision's behaviour kept exactly and the base unchanged:
+
+* The age unit's ages and counts get a gate apart from the slot count's,
+  opened at a slot start only when a list held a pointer or the enqueue stage
+  was busy in the cycle before (one register beside the gate), so an idle
+  hopper clocks only its slot count at each slot start. Two reviews of the
+  change (DR-18 to DR-22) dropped per-footprint gates, which need a second
+  gate level, and moved the enable into a register. `make aging-compare` runs
+  release 1.0's unit beside the new one and finds every register equal in two
+  million random cycles, and the revision's twelve bench runs pass.
+* Synthesis is one build at high effort with the kit's weak xp cells free, in
+  place of the best of four seeded builds. The gate change alone left 56.0%
+  at high and at the highest effort (run 044).
+* The revision's own goals, beside the specification's limits: utilization at
+  most 54.0% (`make aging-check`) and idle power at most 14.0% (`make
+  aging-own-checks`). Both are met, the second by 0.04 points.
+* The hand-off now carries self-contained SDCs, written from the final
+  layouts with every port reference pin named, and checked in a fresh timer
+  session with the hand-off's netlist, Liberty and SPEF alone (`make
+  handoff-sdc-check`; all 16 pass on the base and release 1.1 layouts). Each
+  whole sign-off record names its worst setup and hold paths.
+
+| Configuration | Verdict | Run | Commit |
+|---|---|---|---|
+| `bhs_hopper-base` | as release 1.0, same netlist and layout | 041 | `9b235ac` |
+| `bhs_top-base` | as release 1.0, same netlist and layout | 041 | `9b235ac` |
+| `bhs_hopper-aging` | `SIGNOFF PASS`, record written | 045 | files of `919cb3a` |
+| `bhs_top-aging` | `SIGNOFF PASS`, record written | 046 | files of `919cb3a` |
+
+The release run of release 1.1 from a clean checkout with an empty build
+folder (`make signoff SIGNOFF_FLAGS=--release`: all four configurations with
+the release bars, the own checks, the abstract comparison and the hand-off)
+has not been made yet.
+
 The integration notes (`doc/integration.rst`) give the outline and pin map,
 port budgets and the latency condition, clocks, resets, power hookup, scan,
 the register map of each revision and the hand-off views.
@@ -122,7 +168,7 @@ Done:
 
 * Specification (`doc/spec.rst`, with the RTL freeze, its outline and the
   aging revision), interface (`doc/interface.rst`), design review
-  (`doc/design_review.rst`, DR-1 to DR-17), the Murphi models
+  (`doc/design_review.rst`, DR-1 to DR-22), the Murphi models
   (`doc/protocol_models.rst`) and the integration notes
   (`doc/integration.rst`).
 * RTL of both levels at full size, frozen for the base revision, and the aging
@@ -139,28 +185,34 @@ Done:
 * Whole sign-off runs with `SIGNOFF PASS` at all four configurations, the own
   checks of both revisions, the comparison of the two revisions' grids,
   macros, taps and abstracts, and the hand-off of both revisions.
+* Release 1.1 of the aging revision: the age unit's gate change, one-build
+  synthesis, both levels through the whole sign-off with the record written
+  and the revision's own goals met (runs 043 to 046).
 
 Open:
 
+* Release 1.1's release run from a clean checkout with the release bars, the
+  own checks of both revisions, the abstract comparison and the hand-off has
+  not been made. Its aging configurations passed the whole sign-off in the
+  working checkout (runs 045 and 046), not the release bars.
 * Mutants that survive the bars' draw. The base's nine (hopper 12, 27, 90,
   103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs 026 and
-  027, and no tool has proved them. The aging revision's survivors in run 042
-  are their counterparts (hopper 13, 90, 104, 107; top 23, 101, 106, 109),
-  whose logic the revision does not change. Its own seven survivors of runs
-  036 and 037 and the widened weight's bit 9 (hopper 29, run 041) each got a
-  bench case (runs 039 and 042).
+  027, and no tool has proved them. Release 1.1's aging survivors are their
+  counterparts (hopper 13, 91, 105, 108; top 23, 101, 106, 109) and hopper
+  110, which only opens the new age gate at every strobe as release 1.0 did;
+  no register or port shows it, only idle power (run 045).
 * The port latency in the interface is a condition on the neighbours' clock
   trees (DR-14). Chip integration still has to accept it.
 * What the whole runs left out: DRC ran on the windows that the sign-off
   command draws (36 of 144 at each hopper, 292 of 1,458 at each top); 5
   registers of each hopper rest on random cycles in the RTL comparison; the
-  SRAMs' timing and power come from typical-only views.
-* The aging top's run 042 read the aging hopper's whole report of run 036
-  for its levels check, on the same hopper layout, since both ran side by
-  side. Run 041 judged the pair in order.
-* Small margins: the aging hopper fills 55.8% of its core against 56% (13 um2
-  of cells), its idle power is 14.3% against 15%, and the top's drop is 2.37%
-  against 2.5% in both revisions.
+  SRAMs' timing and power come from typical-only views. The hand-off SDCs
+  name the reference pins that the hand-off's own SPEF gives, which can differ
+  from those of the sign-off's extraction by a few picoseconds of latency.
+* Small margins: release 1.1's aging idle power is 13.96% against its own
+  goal of 14.0%, and the top's drop is 2.37% against 2.5% in both revisions.
+  The release 1.1 aging top's flat setup slack is +55.7 ps (release 1.0:
+  +71.8 ps).
 
 ## Building and testing
 
@@ -173,8 +225,9 @@ the sign-off command (`--only lock,design,bench` of all four configurations),
 the aging bench on its own, the mutants, the coverage, and the hopper flow
 through global placement with its floorplan and scan check (and that check on
 damaged layouts), equivalence of the stitched hopper netlist with the RTL,
-early sign-off of both placed levels, the scan shift through every chain and
-the four-state reset check. It ends with a line `N passed, N failed`. On this machine (15 cores), on a
+early sign-off of both placed levels, the scan shift through every chain, the
+four-state reset check and the comparison of the aging age unit with release
+1.0's (and its damaged copy). It ends with a line `N passed, N failed`. On this machine (15 cores), on a
 clean clone with an empty `HOME` and nothing else running, commit `ed8da33`
 passed 16 of 16 targets in 14 minutes (832 s). The aging bench, whose compile
 is one large compiler process, is the longest chain (831 s), ahead of the
@@ -192,7 +245,12 @@ Other targets:
 | `make hopper-gds`, `make top-gds` | each base level from synthesis to GDS, restarting from the stage whose inputs changed |
 | `make aging-gds`, `make aging-top-gds` | the aging hopper as an ECO in the base's frozen floorplan, and the aging top, to GDS |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command at all four configurations (recording their figures, or with `SIGNOFF_FLAGS=--release` the release bars), the own checks of both revisions, the abstract comparison and the hand-off |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF at SS, TT and FF, netlist, the SDC of each mode and the sign-off report of both levels and both revisions in `build/handoff/REVISION/DESIGN`, with `build/handoff/MANIFEST.tsv`; it builds nothing and fails on a missing file |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF at SS, TT and FF, netlist, a self-contained SDC of each mode at SS and FF and the sign-off report of both levels and both revisions in `build/handoff/REVISION/DESIGN`, with `build/handoff/MANIFEST.tsv`; it builds no layout and fails on a missing file |
+| `make handoff-sdc-check` | writes the self-contained SDCs from the final layouts and reads each back with the hand-off's netlist, Liberty and SPEF alone (`handoff-sdc-check-fault`: an SDC that sources a file, a renamed pin and a missing delay must fail it) |
+| `make aging-check` | the floorplan and scan targets on the placed aging hopper, with the revision's own utilization goal of 54.0% |
+| `make aging-compare` | release 1.0's age unit beside the revision's on random inputs, every register compared (`aging-compare-fault`: a lost wrap count must fail it) |
+| `make aging-edit`, `make aging-diffs` | an editable copy of the patched revision, and the revision's patches written back from it in one step |
+| `make aging-unit-area` | cells, area and flops of the age unit's parts and the pick in both revisions' synthesized netlists |
 | `make abstracts-compare` | the base and aging abstract LEFs of each level: the same outline and the same pins and port shapes (`abstracts-compare-fault`: a moved pin must fail it) |
 | `make aging-frozen-grid` | the power grid, supply pins, macros and taps of both revisions' final hopper layouts (`aging-frozen-grid-fault`: a moved macro must fail it) |
 | `make -f scripts/checks.mk own-checks`, `make aging-own-checks` | the own checks of each revision (scan shift, four-state reset, SLVT share, flat timing, clock tree, idle power) |
