@@ -26,7 +26,8 @@ PASS` at all four configurations with every recorded figure equal (run 041),
 and the aging configurations passed the bars again on `1e14164` (run 042).
 Release 1.1 changes the aging revision alone. Its age unit no longer clocks
 its ages and counts at the slot starts of an idle hopper, with every register
-equal to release 1.0's in every cycle, and it is synthesized in one build with
+equal to release 1.0's in two million compared cycles (a simulation, not a
+proof), and it is synthesized in one build with
 the kit's weak xp cells free for logic with time to spare. Its hopper fills
 49.4% of the frozen core against 55.8%, and its idle power is 13.96% of full
 load against 14.3% (runs 043 to 046). `bhs_hopper-aging` and `bhs_top-aging`
