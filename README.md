@@ -234,7 +234,9 @@ passed 16 of 16 targets in 14 minutes (832 s). The aging bench, whose compile
 is one large compiler process, is the longest chain (831 s), ahead of the
 mutants (661 s). Under load the same check took 22 minutes on `9b235ac`
 (1,311 s, beside the release run's layout build and a whole top run) and 30
-minutes on `1e14164` (1,811 s, beside two whole sign-off runs).
+minutes on `1e14164` (1,811 s, beside two whole sign-off runs). With the age
+unit's comparison added, 18 targets, commit `9349acf` passed 18 of 18 in
+17 minutes (1,033 s) at low priority beside a release run's layout build.
 
 Other targets:
 
