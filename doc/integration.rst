@@ -15,8 +15,8 @@ Release 1.0 of both revisions is signed off at both levels with the sign-off
 command's release bars, in a release run from a clean checkout (run 041), and
 the aging revision again on its final bench (run 042). Release 1.1 changes the
 aging revision alone: its hopper is smaller and idles at lower power, with the
-same behaviour at every port, and both its levels pass the whole sign-off
-(runs 045 and 046). The base layouts are those of runs 024 and 025, and the
+same behaviour at every port, and both revisions pass the release bars at both
+levels in a release run from a clean checkout (run 047). The base layouts are those of runs 024 and 025, and the
 aging layouts of release 1.1 those of runs 044 to 046. The aging revision has
 the same outline and pins and is described under `Revisions`_.
 
@@ -711,11 +711,9 @@ release run's whole runs with the release bars (041) read::
     SIGNOFF PASS bhs_top-aging: 32 passed; not applicable: antenna, faults
 
 Release 1.1's aging levels passed the whole sign-off that wrote their record
-(runs 045 and 046); the release run of release 1.1 from a clean checkout, with
-the release bars and the hand-off, is still to be made::
-
-    SIGNOFF PASS bhs_hopper-aging: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS bhs_top-aging: 31 passed; not applicable: antenna, faults, record
+(runs 045 and 046), and the release run of release 1.1 from a clean checkout
+of ``9349acf`` passed the release bars at all four configurations, with the
+own checks and the hand-off (run 047).
 
 The aging revision's folder holds the same files, from its own layouts. The SRAM macros
 have no layout in the kit, so their cells are empty in both GDS files and the

@@ -376,6 +376,16 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in the drawn windows
      - \-
+   * - 047
+     - Release 1.1 release run from a clean checkout of ``9349acf`` with the
+       release bars: SIGNOFF PASS at all four, own checks, hand-off
+     - sign-off
+     - +148.7 / +81.6 / +141.3 / +90.4
+     - 0
+     - +11.8 / +10.3 / +11.3 / +10.3
+     - 0
+     - 0 in the drawn windows at all four
+     - \-
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
@@ -389,6 +399,7 @@ come from runs 033 and 034 (equal to those of runs 028 and 029), the aging
 rows from runs 045 and 046 (release 1.1; release 1.0's were those of runs 036
 and 037). With ``SIGNOFF_FLAGS=--release`` the same targets
 run the release bars, which compare every figure with this record instead of
-writing it. Runs 038, 040, 041 and 042 found every figure equal.
+writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
+every figure within the record at all four configurations.
 
 A record's Worst paths section is printed by ``python3 scripts/worst_paths.py --rst FOLDER...``, given the output folders of its whole sign-off runs.

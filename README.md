@@ -17,10 +17,8 @@ aging to each hopper's pick (`eco/README.rst`).
 
 ![Routed top: eight hoppers in two rows of four](doc/images/top_layout.png)
 
-**Status: release 1.0 is signed off at both levels of both revisions, with
-the release bars; release 1.1 of the aging revision passes the whole sign-off
-at both levels, and its release run from a clean checkout is still to be
-made.** Release 1.0 is commit `1e14164`: `make signoff
+**Status: release 1.1, commit `9349acf`. Both revisions are signed off at
+both levels with the release bars, from a clean checkout (run 047).** Release 1.0 is commit `1e14164`: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout of `9b235ac` ended in `SIGNOFF
 PASS` at all four configurations with every recorded figure equal (run 041),
 and the aging configurations passed the bars again on `1e14164` (run 042).
@@ -32,7 +30,11 @@ the kit's weak xp cells free for logic with time to spare. Its hopper fills
 49.4% of the frozen core against 55.8%, and its idle power is 13.96% of full
 load against 14.3% (runs 043 to 046). `bhs_hopper-aging` and `bhs_top-aging`
 ended in `SIGNOFF PASS` with their record written (runs 045 and 046, on the
-files of commit `919cb3a`), and the own checks pass. The base revision
+files of commit `919cb3a`), and the own checks pass. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of `9349acf` then ended in
+`SIGNOFF PASS` at all four configurations with every recorded figure within
+the record, with the own checks, the abstract comparison and the hand-off, in
+165 minutes (run 047). The base revision
 is unchanged: its netlist is byte for byte release 1.0's, so its layouts are
 too. Nothing stands in `signoff/pending`. What stays open is listed below.
 
@@ -149,15 +151,19 @@ with the revision's behaviour kept exactly and the base unchanged:
 
 | Configuration | Verdict | Run | Commit |
 |---|---|---|---|
-| `bhs_hopper-base` | as release 1.0, same netlist and layout | 041 | `9b235ac` |
-| `bhs_top-base` | as release 1.0, same netlist and layout | 041 | `9b235ac` |
-| `bhs_hopper-aging` | `SIGNOFF PASS`, record written | 045 | files of `919cb3a` |
-| `bhs_top-aging` | `SIGNOFF PASS`, record written | 046 | files of `919cb3a` |
+| `bhs_hopper-base` | `SIGNOFF PASS` with the release bars, every figure within the record | 047 (also 041) | `9349acf` |
+| `bhs_top-base` | `SIGNOFF PASS` with the release bars, every figure within the record | 047 (also 041) | `9349acf` |
+| `bhs_hopper-aging` | `SIGNOFF PASS` with the release bars, every figure within the record | 047 (record written in 045) | `9349acf` |
+| `bhs_top-aging` | `SIGNOFF PASS` with the release bars, every figure within the record | 047 (record written in 046) | `9349acf` |
 
-The release run of release 1.1 from a clean checkout with an empty build
-folder (`make signoff SIGNOFF_FLAGS=--release`: all four configurations with
-the release bars, the own checks, the abstract comparison and the hand-off)
-has not been made yet.
+Release 1.1 is commit `9349acf`: `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout with an empty build folder judged all four configurations with
+the release bars, ran the own checks of both revisions, the abstract
+comparison and the hand-off (run 047). Its final DEFs are byte for byte those
+of the working checkout: the base's are release 1.0's, the aging revision's
+those of runs 045 and 046. The sign-off command's lock check was not
+applicable where the clean clone lay; it passed on the same files in runs 045
+and 046.
 
 The integration notes (`doc/integration.rst`) give the outline and pin map,
 port budgets and the latency condition, clocks, resets, power hookup, scan,
@@ -192,10 +198,6 @@ Done:
 
 Open:
 
-* Release 1.1's release run from a clean checkout with the release bars, the
-  own checks of both revisions, the abstract comparison and the hand-off has
-  not been made. Its aging configurations passed the whole sign-off in the
-  working checkout (runs 045 and 046), not the release bars.
 * Mutants that survive the bars' draw. The base's nine (hopper 12, 27, 90,
   103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs 026 and
   027, and no tool has proved them. Release 1.1's aging survivors are their
