@@ -5,10 +5,23 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/route.mk
 include flow/top.mk
+# The bench's own list of RTL files has no place for the revision byte's
+# wrapper and its tie cells, which the top's register space instantiates, so
+# the list is set here in full ahead of the bench's rules.
+override BENCH_RTL := rtl/bhs_pkg.sv rtl/bhs_clock_gate.sv rtl/bhs_sync.sv \
+  rtl/bhs_ram_group.sv rtl/bhs_ram_plan.sv rtl/bhs_rf_128x64.sv rtl/bhs_rf_64x64.sv \
+  rtl/bhs_hop_find_first.sv rtl/bhs_hop_free_pool.sv rtl/bhs_hop_alloc.sv rtl/bhs_hop_node_pool.sv \
+  rtl/bhs_hop_enqueue.sv rtl/bhs_hop_footprints.sv rtl/bhs_hop_copy.sv rtl/bhs_hop_credit.sv \
+  rtl/bhs_hop_release_queue.sv rtl/bhs_hop_queue.sv rtl/bhs_hop_pick.sv rtl/bhs_hop_dwell.sv \
+  rtl/bhs_hop_ingress.sv rtl/bhs_hop_regs.sv rtl/bhs_hopper.sv \
+  rtl/bhs_top_reset.sv rtl/bhs_top_ingress.sv rtl/bhs_top_release.sv rtl/bhs_top_slot.sv \
+  tests/cells/tie_cells.sv rtl/bhs_top_revision.sv \
+  rtl/bhs_top_regs.sv rtl/bhs_reg_front.sv rtl/bhs_reg_core.sv rtl/bhs_top.sv
 include tb/bench.mk
 include eco/aging.mk
 include eco/flow.mk
 include eco/top.mk
+include eco/metal.mk
 include scripts/checks.mk
 include models/model.mk
 include flow/handoff.mk

@@ -45,6 +45,7 @@
       "build/aging/rtl/bhs_top_ingress.sv",
       "build/aging/rtl/bhs_top_release.sv",
       "build/aging/rtl/bhs_top_slot.sv",
+      "build/aging/rtl/bhs_top_revision.sv",
       "build/aging/rtl/bhs_top_regs.sv",
       "build/aging/rtl/bhs_reg_front.sv",
       "build/aging/rtl/bhs_reg_core.sv",

@@ -27,6 +27,7 @@
     "rtl/bhs_top_ingress.sv",
     "rtl/bhs_top_release.sv",
     "rtl/bhs_top_slot.sv",
+    "rtl/bhs_top_revision.sv",
     "rtl/bhs_top_regs.sv",
     "rtl/bhs_reg_front.sv",
     "rtl/bhs_reg_core.sv",

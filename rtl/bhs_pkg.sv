@@ -45,5 +45,7 @@ package bhs_pkg;
   parameter logic [11:0] TOP_DESC_COUNT = 12'h005;
   parameter logic [11:0] TOP_TOKEN_COUNT = 12'h006;
   parameter logic [31:0] ID_VALUE = 32'h4248_5301;
+  // revision byte of ID, held by tie cells that a metal-only change can swap
+  parameter logic [7:0] REVISION = ID_VALUE[7:0];
 
 endpackage

@@ -25,6 +25,12 @@ module bhs_top_regs
 );
 
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  // revision byte
+  bhs_top_revision u_revision (
+    .revision(revision)
+  );
 
   // Write strobes
   assign control_write = access && write && offset == TOP_SLOT_CTRL;
@@ -34,7 +40,7 @@ module bhs_top_regs
   // Read mux
   always_comb begin
     case (offset)
-      TOP_ID:               read_value = ID_VALUE;
+      TOP_ID:               read_value = {ID_VALUE[31:8], revision};
       TOP_SLOT_CTRL:        read_value = {31'd0, slot_enable};
       TOP_SLOT_CYCLES:      read_value = {16'd0, slot_cycles};
       TOP_SUPERFRAME_SLOTS: read_value = {24'd0, superframe_slots};

@@ -95,7 +95,7 @@ scan-shift-fault: $(CELL_MODELS)
 	  --out $(CHECKS_BUILD)/fault/scan_shift,$(CHECKS_BUILD)/fault/scan_shift.log)
 
 # control outputs known after reset, in four states
-xprop_run = $(call tool_check,xprop,$(CHECK_SIM) $(1) $(MACRO_MODELS) tests/cases/xprop_tb.sv $(CHECK_SIM_TOP) xprop_tb,$(2))
+xprop_run = $(call tool_check,xprop,$(CHECK_SIM) $(1) tests/cells/tie_cells.sv $(MACRO_MODELS) tests/cases/xprop_tb.sv $(CHECK_SIM_TOP) xprop_tb,$(2))
 
 xprop:
 	@$(call xprop_run,$(CHECK_RTL),$(CHECKS_BUILD)/xprop/xprop.log)
