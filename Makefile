@@ -98,8 +98,8 @@ check:
 # hopper ahead of its top, whose levels check reads the hopper's report, at
 # thread counts that keep both within the machine.
 SIGNOFF_BUILD := hopper-gds+hopper-final-views+top-gds+top-views+aging-gds+aging-final-views+aging-top-gds+aging-top-views
-SIGNOFF_CHAINS := hopper-signoff+top-signoff+hopper-check+own-checks+own-checks-fault \
-  aging-hopper-signoff+aging-top-signoff+aging-check+aging-own-checks+aging-frozen-grid+aging-frozen-grid-fault
+SIGNOFF_CHAINS := hopper-signoff+top-signoff+hopper-check+hopper-spares-final+top-spares-check+top-spares-final+own-checks+own-checks-fault \
+  aging-hopper-signoff+aging-top-signoff+aging-check+aging-spares-final+aging-own-checks+aging-frozen-grid+aging-frozen-grid-fault
 SIGNOFF_HANDOFF := abstracts-compare+abstracts-compare-fault+handoff
 
 signoff:

@@ -60,7 +60,8 @@ $(AGING_HOPPER_BUILD)/5_taps.odb: $(AGING_HOPPER_BUILD)/5_taps.key
 AGING_STAGES := \
   6_scan_swap:scan_swap:5_taps:$(THREADS) \
   7_global_place:global_place:6_scan_swap:$(THREADS) \
-  8_scan_stitch:scan_stitch:7_global_place:$(THREADS) \
+  7_1_spares:spares:7_global_place:$(THREADS) \
+  8_scan_stitch:scan_stitch:7_1_spares:$(THREADS) \
   9_place:detail_place:8_scan_stitch:$(THREADS) \
   10_cts:10_cts:9_place:$(ROUTE_THREADS) \
   11_route:11_route:10_cts:$(ROUTE_THREADS) \
@@ -70,8 +71,8 @@ AGING_STAGES := \
 define aging_stage
 $(AGING_HOPPER_BUILD)/$(1).key $(AGING_HOPPER_BUILD)/$(1).odb: private THREADS := $(4)
 
-$(AGING_HOPPER_BUILD)/$(1).key: $(AGING_HOPPER_BUILD)/$(3).odb flow/hopper/$(2).tcl $(ROUTE_SETTINGS) FORCE
-	$$(call content_key,$(AGING_HOPPER_BUILD)/$(3).odb flow/hopper/$(2).tcl $(ROUTE_SETTINGS) $(wildcard $(PNR_HOOK)),$$(PNR_ID))
+$(AGING_HOPPER_BUILD)/$(1).key: $(AGING_HOPPER_BUILD)/$(3).odb flow/hopper/$(2).tcl $(STAGE_SOURCES_$(2)) $(ROUTE_SETTINGS) FORCE
+	$$(call content_key,$(AGING_HOPPER_BUILD)/$(3).odb flow/hopper/$(2).tcl $(STAGE_SOURCES_$(2)) $(ROUTE_SETTINGS) $(wildcard $(PNR_HOOK)),$$(PNR_ID))
 
 $(AGING_HOPPER_BUILD)/$(1).odb: $(AGING_HOPPER_BUILD)/$(1).key
 	$$(aging_env) $$(PNR) flow/hopper/$(2).tcl > $(AGING_HOPPER_BUILD)/logs/$(1).log 2>&1 \
@@ -138,8 +139,15 @@ aging-doc-picture: $(AGING_HOPPER_BUILD)/final.def
 # so that about 170 um2 of cells stay in hand for a later fix.
 AGING_UTILIZATION_MAX := 54.0
 
+# the spare cells of the final layout, where the insertion placed them
+.PHONY: aging-spares-final
+aging-spares-final: $(call built,$(AGING_HOPPER_BUILD)/final.def)
+	CHECK_ONLY=spares CHECK_DEF=$(AGING_HOPPER_BUILD)/final.def SPARE_REPORT=$(AGING_HOPPER_BUILD)/reports/7_1_spares.txt \
+	  $(aging_env) openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 aging-check: $(call built,$(AGING_HOPPER_BUILD)/8_scan_stitch.odb)
-	CHECK_DEF=$(AGING_HOPPER_BUILD)/8_scan_stitch.def UTILIZATION_MAX=$(AGING_UTILIZATION_MAX) $(aging_env) openroad -threads $(THREADS) -no_init -no_splash \
+	CHECK_DEF=$(AGING_HOPPER_BUILD)/8_scan_stitch.def UTILIZATION_MAX=$(AGING_UTILIZATION_MAX) \
+	  SPARE_REPORT=$(AGING_HOPPER_BUILD)/reports/7_1_spares.txt $(aging_env) openroad -threads $(THREADS) -no_init -no_splash \
 	  -exit scripts/check_floorplan.tcl
 
 # The power grid, supply pins, macros and taps of the revision's final layout

@@ -28,9 +28,18 @@ built = $(if $(SIGNOFF_NO_BUILD),,$(1))
 .PHONY: FORCE hopper-synth hopper-gpl hopper-place hopper-views hopper-equiv \
   hopper-check hopper-check-fault hopper-picture hopper-early hopper-ir
 
-# synthesis
+# Synthesis in one build at high effort with the weak xp cells free, the cell
+# policy of both revisions' hoppers. The logic that has time to spare then gets
+# the smallest cells, which leaves room for the spare cells in the frozen core;
+# the back end still adds no xp cell.
+HOPPER_SYNTH_EFFORT ?= high
+HOPPER_SYNTH_WEAK_CELLS ?= 1
+$(HOPPER_BUILD)/synth.key $(HOPPER_BUILD)/synth.v: private SYNTH_EFFORT := $(HOPPER_SYNTH_EFFORT)
+$(HOPPER_BUILD)/synth.key $(HOPPER_BUILD)/synth.v: private SYNTH_TRIES :=
+$(HOPPER_BUILD)/synth.key $(HOPPER_BUILD)/synth.v: private SYNTH_WEAK_CELLS := $(HOPPER_SYNTH_WEAK_CELLS)
+
 $(HOPPER_BUILD)/synth.key: $(HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl FORCE
-	$(call content_key,$(HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl,$(SYNTH_ID))
+	$(call content_key,$(HOPPER_RTL) $(HOPPER_SDC) tools/synth.tcl,$(SYNTH_ID) effort $(SYNTH_EFFORT) weak cells $(SYNTH_WEAK_CELLS))
 
 $(HOPPER_BUILD)/synth.v: $(HOPPER_BUILD)/synth.key
 	@mkdir -p $(HOPPER_BUILD)/logs
@@ -47,12 +56,16 @@ HOPPER_STAGES := \
   5_taps:taps:4_pdn.odb \
   6_scan_swap:scan_swap:5_taps.odb \
   7_global_place:global_place:6_scan_swap.odb \
-  8_scan_stitch:scan_stitch:7_global_place.odb \
+  7_1_spares:spares:7_global_place.odb \
+  8_scan_stitch:scan_stitch:7_1_spares.odb \
   9_place:detail_place:8_scan_stitch.odb
 
+# scripts that a stage sources beside its own
+STAGE_SOURCES_spares := flow/common/spares.tcl
+
 define hopper_stage
-$(HOPPER_BUILD)/$(1).key: $(HOPPER_BUILD)/$(3) flow/hopper/$(2).tcl $(HOPPER_SETTINGS) FORCE
-	$$(call content_key,$(HOPPER_BUILD)/$(3) flow/hopper/$(2).tcl $(HOPPER_SETTINGS) $(wildcard $(PNR_HOOK)),$$(PNR_ID))
+$(HOPPER_BUILD)/$(1).key: $(HOPPER_BUILD)/$(3) flow/hopper/$(2).tcl $(STAGE_SOURCES_$(2)) $(HOPPER_SETTINGS) FORCE
+	$$(call content_key,$(HOPPER_BUILD)/$(3) flow/hopper/$(2).tcl $(STAGE_SOURCES_$(2)) $(HOPPER_SETTINGS) $(wildcard $(PNR_HOOK)),$$(PNR_ID))
 
 $(HOPPER_BUILD)/$(1).odb: $(HOPPER_BUILD)/$(1).key
 	@mkdir -p $(HOPPER_BUILD)/logs
@@ -90,8 +103,12 @@ hopper-equiv: $(HOPPER_BUILD)/8_scan_stitch.odb
 # floorplan and scan targets, and the same check on a damaged copy
 HOPPER_CHECK = $(hopper_env) openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The base revision holds itself to the 50% from which the outline was
+# derived, spare cells counted, below the specification's 56%.
+HOPPER_UTILIZATION_MAX := 50.0
+
 hopper-check: $(call built,$(HOPPER_BUILD)/8_scan_stitch.odb)
-	CHECK_DEF=$(HOPPER_BUILD)/8_scan_stitch.def $(HOPPER_CHECK)
+	CHECK_DEF=$(HOPPER_BUILD)/8_scan_stitch.def UTILIZATION_MAX=$(HOPPER_UTILIZATION_MAX) SPARE_REPORT=$(HOPPER_BUILD)/reports/7_1_spares.txt $(HOPPER_CHECK)
 
 hopper-check-fault: $(call built,$(HOPPER_BUILD)/8_scan_stitch.odb)
 	@mkdir -p $(HOPPER_BUILD)/fault
@@ -116,6 +133,13 @@ hopper-ir: $(HOPPER_BUILD)/9_place.odb
 hopper-picture: $(HOPPER_BUILD)/9_place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOPPER_BUILD)/9_place.def PICTURE_FILE=$(abspath $(HOPPER_BUILD))/9_place.png \
 	  openroad -threads $(THREADS) -gui -no_splash -exit flow/common/picture.tcl > $(HOPPER_BUILD)/logs/picture.log 2>&1
+
+# Placement picture by unit, with the spare clusters ringed, for the documents.
+# It reads the placed DEF alone and is written only when asked for.
+.PHONY: hopper-unit-picture
+hopper-unit-picture: $(HOPPER_BUILD)/9_place.odb scripts/unit_picture.py
+	$(or $(PYTHON_EXE),python3) scripts/unit_picture.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  $(HOPPER_BUILD)/9_place.def doc/images/hopper_units.png
 
 # early sign-off of the placed hopper
 HOPPER_EARLY_STAGE ?= 9_place

@@ -85,6 +85,12 @@ $(HOPPER_BUILD)/views_final/bhs_hopper_ss.lib $(HOPPER_BUILD)/views_final/bhs_ho
 
 hopper-final-views: $(HOPPER_BUILD)/views_final/bhs_hopper.lef
 
+# The final layout still holds every spare cell where the insertion placed it,
+# connected as planned.
+.PHONY: hopper-spares-final
+hopper-spares-final: $(call built,$(HOPPER_BUILD)/final.def)
+	CHECK_ONLY=spares CHECK_DEF=$(HOPPER_BUILD)/final.def SPARE_REPORT=$(HOPPER_BUILD)/reports/7_1_spares.txt $(HOPPER_CHECK)
+
 # picture of the final layout
 hopper-final-picture: $(HOPPER_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(HOPPER_BUILD)/final.def PICTURE_FILE=$(abspath $(HOPPER_BUILD))/final.png \

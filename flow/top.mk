@@ -46,6 +46,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 	@$(call synth_summary,$(TOP_BUILD)/logs/synth.log)
 
 # layout stages: database and script, database it starts from
+STAGE_SOURCES_6_1_spares := flow/common/spares.tcl
 TOP_STAGES := \
   1_floorplan:synth.v \
   2_pins:1_floorplan.odb \
@@ -53,12 +54,13 @@ TOP_STAGES := \
   4_taps:3_pdn.odb \
   5_scan_swap:4_taps.odb \
   6_global_place:5_scan_swap.odb \
-  7_scan_stitch:6_global_place.odb \
+  6_1_spares:6_global_place.odb \
+  7_scan_stitch:6_1_spares.odb \
   8_place:7_scan_stitch.odb
 
 define top_stage
-$(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(2) flow/top/$(1).tcl $(TOP_SETTINGS) $(TOP_VIEWS) FORCE
-	$$(call top_key,$(TOP_BUILD)/$(2) flow/top/$(1).tcl $(TOP_SETTINGS) $(TOP_VIEWS) $(wildcard $(PNR_HOOK)),$$(PNR_ID))
+$(TOP_BUILD)/$(1).key: $(TOP_BUILD)/$(2) flow/top/$(1).tcl $(STAGE_SOURCES_$(1)) $(TOP_SETTINGS) $(TOP_VIEWS) FORCE
+	$$(call top_key,$(TOP_BUILD)/$(2) flow/top/$(1).tcl $(STAGE_SOURCES_$(1)) $(TOP_SETTINGS) $(TOP_VIEWS) $(wildcard $(PNR_HOOK)),$$(PNR_ID))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 	@mkdir -p $(TOP_BUILD)/logs
@@ -66,6 +68,14 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
 	  || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))))))
+
+# spare clusters and the revision byte's tie cells of the stitched top
+TOP_SPARE_CHECK = FLOW_HOME=$(FLOW_HOME) HOPPER_VIEWS=$(HOPPER_VIEWS) HOPPER_LEF=$(HOPPER_VIEWS)/bhs_hopper.lef \
+  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit scripts/check_top_spares.tcl
+
+.PHONY: top-spares-check
+top-spares-check: $(call built,$(TOP_BUILD)/7_scan_stitch.odb)
+	CHECK_DEF=$(TOP_BUILD)/7_scan_stitch.def SPARE_REPORT=$(TOP_BUILD)/reports/6_1_spares.txt $(TOP_SPARE_CHECK)
 
 top-synth: $(TOP_BUILD)/synth.v
 top-gpl: $(TOP_BUILD)/7_scan_stitch.odb

@@ -95,3 +95,9 @@ $(TOP_BUILD)/views/bhs_top.lef: $(TOP_BUILD)/views.key
 	done
 
 top-views: $(TOP_BUILD)/views/bhs_top.lef
+
+# The final top still holds every spare cell and revision tie cell where the
+# insertion placed them, connected as planned.
+.PHONY: top-spares-final
+top-spares-final: $(call built,$(TOP_BUILD)/final.def)
+	CHECK_DEF=$(TOP_BUILD)/final.def SPARE_REPORT=$(TOP_BUILD)/reports/6_1_spares.txt $(TOP_SPARE_CHECK)

@@ -1,6 +1,7 @@
 # Floorplan and scan targets of the hopper, checked on a placed DEF
 # usage: CHECK_DEF=file.def openroad -no_init -exit scripts/check_floorplan.tcl
 source flow/hopper/config.tcl
+source scripts/spare_checks.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -33,8 +34,15 @@ proc overlap {a b} {
 }
 
 # Each check runs in a catch, so one that can't run counts as failed.
+# CHECK_ONLY, where set, names the checks to run; the rest are listed as not
+# run. The final layout is held to the spare plan this way, since its
+# utilization counts the clock tree and repair cells.
 proc check {name body} {
   global failures
+  if {[info exists ::env(CHECK_ONLY)] && $name ni $::env(CHECK_ONLY)} {
+    puts "NOT RUN $name: not selected"
+    return
+  }
   if {[catch {uplevel 1 $body} result]} {
     puts "FAIL $name: $result"
     incr failures
@@ -84,6 +92,9 @@ proc union_area {boxes clip} {
   return $area
 }
 
+# The outline is frozen, so the floor only catches a netlist that has lost most of its logic.
+set utilization_min 40.0
+
 # A revision may hold itself to a lower bar than the specification's 56%.
 set utilization_max 56.0
 if {[info exists ::env(UTILIZATION_MAX)]} {
@@ -101,8 +112,8 @@ check utilization {
   set free [expr {double($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $keepouts $core]}]
   set percent [expr {100.0 * $cell_area / $free}]
   set text [format "%.1f%% (%.0f um2 of cells over %.0f um2 outside macros and halos)" $percent [um [um $cell_area]] [um [um $free]]]
-  if {$percent > $::utilization_max || $percent < 44.0} {
-    error "$text, outside 44..[format %g $::utilization_max]%"
+  if {$percent > $::utilization_max || $percent < $::utilization_min} {
+    error "$text, outside [format %g $::utilization_min]..[format %g $::utilization_max]%"
   }
   set text
 }
@@ -227,36 +238,37 @@ check macro_orientation {
   format "%d macros, pins toward the logic, orientations as set" [llength $macros]
 }
 
-# the driver of a net, through buffers and inverters, up to a port or a cell
-proc source_of {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return [list none ""]
-    }
-    foreach term [$net getBTerms] {
-      if {[$term getIoType] eq "INPUT"} {
-        return [list port [$term getName]]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return [list none ""]
-    }
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } elseif {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      return [list cell $driver]
-    }
+# Flops of one chain, walked back from its scan output to its scan input
+proc chain_flops {chain} {
+  global block
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan_out\[$chain\] is missing"
   }
-  error "net [$net getName] is deeper than 64 buffers"
+  set net [$port getNet]
+  set flops {}
+  set seen {}
+  while 1 {
+    lassign [source_of $net] kind driver
+    if {$kind eq "port"} {
+      if {$driver ne "scan_in\[$chain\]"} {
+        error "chain $chain starts at $driver"
+      }
+      return $flops
+    }
+    if {$kind eq "none"} {
+      error "chain $chain is cut before [expr {[llength $flops] ? [[lindex $flops end] getName] : "its output"}]"
+    }
+    if {![string match SDF* [[$driver getMaster] getName]]} {
+      error "chain $chain passes through [$driver getName], which is no scan flop"
+    }
+    if {[dict exists $seen $driver]} {
+      error "chain $chain loops at [$driver getName]"
+    }
+    dict set seen $driver 1
+    lappend flops $driver
+    set net [[$driver findITerm SI] getNet]
+  }
 }
 
 check scan_chains {
@@ -276,49 +288,28 @@ check scan_chains {
   set expected [tcl::mathop::+ {*}[dict values $scan_chains]]
   set lengths {}
   for {set chain 0} {$chain < $expected} {incr chain} {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      error "scan_out\[$chain\] is missing"
+    set members [chain_flops $chain]
+    if {![llength $members]} {
+      error "chain $chain holds no flop"
     }
-    # walk back from the scan output to the scan input
-    set net [$port getNet]
-    set length 0
     set clocks {}
-    set last ""
-    while 1 {
-      lassign [source_of $net] kind driver
-      if {$kind eq "port"} {
-        if {$driver ne "scan_in\[$chain\]"} {
-          error "chain $chain starts at $driver"
-        }
-        break
-      }
-      if {$kind eq "none"} {
-        error "chain $chain is cut before [expr {$last eq "" ? "its output" : $name}]"
-      }
-      if {![string match SDF* [[$driver getMaster] getName]]} {
-        error "chain $chain passes through [$driver getName], which is no scan flop"
-      }
-      set name [$driver getName]
+    foreach flop $members {
+      set name [$flop getName]
       if {[dict get $flops $name]} {
         error "$name is on two chains"
       }
       dict set flops $name 1
-      if {$last eq ""} {
-        set last $name
-      }
-      lassign [source_of [[$driver findITerm CLK] getNet]] - clock
+      lassign [source_of [[$flop findITerm CLK] getNet]] - clock
       dict set clocks $clock 1
-      incr length
-      set net [[$driver findITerm SI] getNet]
     }
     if {[dict size $clocks] != 1} {
       error "chain $chain mixes clocks [dict keys $clocks]"
     }
+    set last [[lindex $members 0] getName]
     if {[string match $scan_sync_stage $last]} {
       error "chain $chain ends on a synchronizer's first stage, $last"
     }
-    lappend lengths $length
+    lappend lengths [llength $members]
   }
   dict for {name on} $flops {
     if {!$on} {
@@ -326,6 +317,37 @@ check scan_chains {
     }
   }
   format "%d chains of %s flops, one clock each, every flop on one" $expected [join $lengths /]
+}
+
+check spares {
+  set clusters [spare_count]
+  set cells 0
+  dict for {tag members} $clusters {
+    incr cells [dict size $members]
+  }
+
+  lassign [spare_reach $clusters] largest fourth x y
+  if {$largest > $spare_distance} {
+    error [format "row point at %.1f %.1f is %.1f um from the nearest cluster, over %g um" $x $y $largest $spare_distance]
+  }
+
+  set tied [spare_ties $clusters]
+
+  set chained {}
+  for {set chain 0} {$chain < [tcl::mathop::+ {*}[dict values $scan_chains]]} {incr chain} {
+    foreach flop [chain_flops $chain] {
+      dict set chained [$flop getName] 1
+    }
+  }
+  set flops [spare_flops $clusters]
+  foreach flop $flops {
+    if {![dict exists $chained [$flop getName]]} {
+      error "spare flop [$flop getName] is on no scan chain"
+    }
+  }
+
+  format "%d clusters, %d cells, %d flops on chains, %d tied pins, largest distance %.1f um, fix reach %.1f um, %s" \
+    [dict size $clusters] $cells [llength $flops] $tied $largest $fourth [spare_places]
 }
 
 check routing_layers {

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write damaged copies of a placed hopper DEF, each named after the check of
 scripts/check_floorplan.tcl that must refuse it: a group table turned to face
-the core edge, a scan output pin moved to the north edge, and a scan chain cut
-at one flop."""
+the core edge, a scan output pin moved to the north edge, a scan chain cut at
+one flop, and one spare gate removed."""
 import re
 import sys
 from pathlib import Path
@@ -31,6 +31,17 @@ def main():
     cut, count = re.subn(r" \( [^ ]+ SI \)", "", text, count=1)
     assert count == 1, "no SI connection"
     (folder / "scan_chains.def").write_text(cut)
+
+    # the first spare gate gone from the components and from its nets
+    gate = re.search(r"^ *- (spare_\w+_\d+) (?!SDF|TIE)\w+ \+.*\n", text, flags=re.M)
+    assert gate, "no spare gate"
+    removed = text[:gate.start()] + text[gate.end():]
+    removed, count = re.subn(r"^COMPONENTS (\d+) ;", lambda m: f"COMPONENTS {int(m.group(1)) - 1} ;",
+                             removed, count=1, flags=re.M)
+    assert count == 1, "no COMPONENTS count"
+    removed, count = re.subn(rf"[ \t]*\( {re.escape(gate.group(1))} \w+ \)", "", removed)
+    assert count > 0, f"{gate.group(1)} is on no net"
+    (folder / "spares.def").write_text(removed)
 
 
 if __name__ == "__main__":

@@ -57,3 +57,33 @@ set max_fanout 32
 set scan_chains {clk 4}
 set scan_stripe 6.0
 set scan_sync_stage *first_stage*
+
+# spare cells
+# A cluster holds 20 gates in the mix that this library's netlists use most,
+# two scan flops and a tie cell of each value, so two clusters serve a fix of
+# 40 gates and 4 flops. NAND, AOI and XOR inputs sit on the high tie and the
+# rest on the low one. The grid keeps every row point within spare_distance
+# of a cluster, and the units where fixes are likely get a cluster of their
+# own at the centre of their cells.
+set spare_mix {
+  INVx1_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 2
+  NAND2xp5_ASAP7_75t_R 3
+  NOR2xp33_ASAP7_75t_R 3
+  AOI21xp5_ASAP7_75t_R 2
+  OAI21xp5_ASAP7_75t_R 2
+  AOI22xp5_ASAP7_75t_R 1
+  OAI22xp5_ASAP7_75t_R 3
+  XOR2xp5_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+set spare_high_inputs {NAND* AOI* XOR*}
+set spare_grid {5 5}
+set spare_units {
+  registers u_regs.* clk
+  pick u_dwell.u_pick.* clk
+  copy u_queue.u_copy.* clk
+  footprints u_queue.u_footprints.* clk
+}
+set spare_distance 30.0
+set spare_fix {40 4}

@@ -5,6 +5,39 @@ open_stage 8_scan_stitch {SS FF}
 
 set_routing_layers -signal M2-$max_routing_layer
 
+# port stages at x1 or stronger
+# Synthesis may give the cells next to a port the weak xp sizes, but the
+# port paths are budgeted against the neighbours, and such cells cost the
+# aging top 28.5 ps of setup in release 1.1. Every cell that an input port
+# drives and every cell that drives an output port takes its x1 twin, or x2
+# where the kit has no x1; functions that exist only in xp sizes stay.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set swapped 0
+set kept {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getName] eq "clk"} continue
+  foreach iterm [$net getITerms] {
+    if {[$term getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+?)xp\d+_ASAP7_75t_(\w+)$} $master -> function vt]} continue
+    set twin NULL
+    foreach drive {1 2} {
+      set twin [$db findMaster ${function}x${drive}_ASAP7_75t_$vt]
+      if {$twin ne "NULL"} break
+    }
+    if {$twin eq "NULL"} {
+      dict incr kept $master
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "port stages: $swapped cells sized to x1 or x2, xp-only functions kept: $kept"
+
 # A fanout limit of the flow alone, not of the SDC: it gives scan_en, the
 # reset and wide enables buffer trees. Repair leaves alone a net that case
 # analysis holds, so scan_en is freed while the design is repaired.

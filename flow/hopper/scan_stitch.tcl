@@ -1,7 +1,7 @@
 # Scan stitching by location
 source flow/common/settings.tcl
 source flow/hopper/config.tcl
-open_stage 7_global_place
+open_stage 7_1_spares
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]

@@ -1,7 +1,7 @@
 # Scan chains by location
 source flow/common/settings.tcl
 source flow/top/config.tcl
-open_stage 6_global_place
+open_stage 6_1_spares
 read_hopper_views SS
 
 set block [ord::get_db_block]
@@ -199,9 +199,10 @@ foreach row {0 1} {
 close $listing
 puts "hopper chain pins rewired: $rewired"
 
-# tie cells left without a load
+# Tie cells left without a load go, but for the spares and the revision byte's
+# unused cells, which are do-not-touch and stay for metal-only changes.
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net NULL
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -60,3 +60,34 @@ proc read_hopper_views {corners} {
         }
     }
 }
+
+# spare cells
+# The hopper's cluster mix. Rows lie only in the channels and strips, so a
+# grid over the die would move most of its points onto the same channel rows.
+# The clusters beside the register block, the release merge and the broadcast
+# come first, and the rest stand wherever a row point is farthest from every
+# cluster, which spaces them evenly along the channels and strips. The
+# register front end's cluster has its flops on reg_clk.
+set spare_mix {
+  INVx1_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 2
+  NAND2xp5_ASAP7_75t_R 3
+  NOR2xp33_ASAP7_75t_R 3
+  AOI21xp5_ASAP7_75t_R 2
+  OAI21xp5_ASAP7_75t_R 2
+  AOI22xp5_ASAP7_75t_R 1
+  OAI22xp5_ASAP7_75t_R 3
+  XOR2xp5_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 2
+}
+set spare_high_inputs {NAND* AOI* XOR*}
+set spare_grid {0 0}
+set spare_units {
+  registers u_reg_core.* clk
+  register_front u_reg_front.* reg_clk
+  release u_release.* clk
+  broadcast u_ingress.* clk
+}
+set spare_distance 50.0
+set spare_fix {20 2}
+set revision_cells u_top_regs.u_revision.*
