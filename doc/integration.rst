@@ -662,6 +662,40 @@ changes nothing. Its sign-off figures stand beside the base's in the README's
 targets table.
 
 
+Spare cells and metal-only revisions
+------------------------------------
+
+From release 1.2 on, both revisions carry spare cells in their base layers,
+so a late functional fix can be made in metal alone, on the base masks of
+either revision. Each hopper holds 29 clusters and the top 46, each of 20
+gates (inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22 as a mux,
+XOR2), two scan flops and a high and a low tie cell. Every standard-cell row
+point lies within 30 um of a cluster in a hopper and within 50 um at the
+top, and two hopper clusters hold a fix of 40 gates and 4 flops. The spare
+flops are on the clock tree and in the scan chains, so a fix that uses them
+keeps the block fully scanned and its tree as balanced. The cluster names
+are ``spare_<tag>_<n>`` with tie cells ``spare_<tag>_tie_low`` and
+``spare_<tag>_tie_high``. The Gossau-BHS specification gives the plan under
+Floorplan, Spare cells.
+
+The top's ``ID`` register reads 0x42485301. Its low byte is the revision,
+held bit by bit by a pair of tie cells (``u_top_regs.u_revision.gen_bit[i]``,
+cells ``u_high`` and ``u_low``) standing side by side, of which one is read.
+A metal-only revision sets a new value by moving the read net of each
+changed bit to the other cell, so software can tell metal revisions apart.
+
+A metal-only change is made on the routed, filled database of the level it
+fixes. ``eco/metal/metal_eco.tcl`` reads it, runs an edit script that
+rewires pins of cells already placed (a spare's input taken off its tie, a
+net joined to a spare's output, a revision bit moved), takes the wires off
+the nets whose pins changed, routes them again and proves that no cell was
+added, removed, resized or moved. The fix is then signed off with a
+``[frozen]`` table whose start is the routed database and whose ``keep`` is
+``["base_layers", "pins", "outline"]``. Run 050 did that on copies of the
+release 1.2 aging layouts: a spare buffer on a register input of the hopper,
+and bit 0 of the revision byte at the top.
+
+
 Views and corners
 -----------------
 

@@ -441,7 +441,10 @@ writes.
      - ``ID``
      - ro
      - 0x42485301
-     - Block identifier
+     - Block identifier. ``[31:8]`` is fixed, and ``[7:0]`` is the revision
+       byte, 0x01 in this release. Each revision bit is held by its own pair
+       of tie cells, so a metal-only revision can change it without new base
+       layers, and the reset value then changes with it
    * - 0x001
      - ``SLOT_CTRL``
      - rw

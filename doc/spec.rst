@@ -723,8 +723,10 @@ Floorplan
 Hopper outline
 ~~~~~~~~~~~~~~
 
-Utilization is the standard-cell area of the scan-inserted netlist, taps and
-ties included, over the core area less the macros and their halos. The plan
+Utilization is the standard-cell area of the scan-inserted netlist, taps,
+ties and spare cells included, over the core area less the macros and their
+halos. Clock-tree, repair and fill cells are left out, because they are added
+after the placement that the floorplan check judges. The plan
 sized the hopper for 24,000 cells (about 3,000 um2) in an outline of about
 105 x 103 um, but the first netlist filled that outline to 74.6% (run 001,
 Hopper outline from the first synthesis). We therefore derive the outline from
@@ -804,6 +806,99 @@ register port, ``slot_sync``, clocks, resets and scan sit on the west edge. The
 top routes on M1 to M7, so the south row's broadcast and release wires cross the
 north row on M7, and the north row's copy wires cross the south row on M7.
 Repeaters go only into channels and strips.
+
+
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry spare cells in their base layers, so that a late
+functional fix can be made in metal alone. We size the plan for two kinds of
+fix: up to about 40 gates and 4 flops inside one unit of the hopper, and about
+20 gates and 2 flops near the top's register block, release merge or
+broadcast.
+
+A fix is synthesized like the rest of the design, so the spares follow the
+cells that synthesis picks for this library. In the base hopper's netlist
+(run 048) the flops aside, OAI22 leads with 21% of the cells, because ASAP7
+has no two-input mux and synthesis builds muxes from OAI22 and an inverter.
+Inverters follow with 11%, then NOR2 (7%), NAND2 (5%) and the AOI and OAI
+gates with two or three inputs (about 7% together). XOR gates are rare, but a
+counter or compare fix needs one. A cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 3
+     - inversion, mux select
+   * - ``BUFx2``
+     - 2
+     - drive and hold delay
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 3 each
+     - two-input logic
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 2 each
+     - and-or logic
+   * - ``AOI22xp5``
+     - 1
+     - and-or logic
+   * - ``OAI22xp5``
+     - 3
+     - mux with an inverter
+   * - ``XOR2xp5``
+     - 1
+     - compare, count
+   * - ``SDFHx1``
+     - 2
+     - state
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - hold the spare inputs
+
+That is 20 gates and 2 flops in 2.22 um2, so two clusters serve a hopper fix
+and one a top fix.
+
+Clusters are placed by a script after the first global placement. In the
+hopper they stand on a 5 x 5 grid over the core (22.9 um pitch), a point over
+a macro moving to the nearest row, and beside the units where fixes are most
+likely, at the centre of the register block's, the pick's, the copy engine's
+and the footprint lists' cells. That gives 29 clusters, 696 cells and
+64.3 um2 (0.75 points of utilization). Every standard-cell row point of the
+hopper core must lie within 30 um (Manhattan) of a cluster. The layout reads
+23.1 um, and 45.6 um to the second-nearest, which is how far a 40-gate fix
+reaches at most. At the top the rows lie only in the channels and strips, so
+a grid over the die would pile its points onto a few channel rows. The top
+places clusters beside its register core, register front end (flops on
+``reg_clk``), release merge and broadcast first, and then one at the row
+point farthest from every cluster, until none is beyond 45 um. That gives 46
+clusters, 1,104 cells and 101.9 um2 against a bar of 50 um, and the layout
+reads 44.9 um.
+
+Every gate input and every flop's D pin sits on a tie cell of its own
+cluster (NAND, AOI and XOR inputs high, the rest low), never on a rail, so a
+metal edit can free it, and gate outputs are left open. The flops are scan
+flops with SE on ``scan_en`` and their clock pin on the clock port before the
+tree is built, so the tree balances them and the stitching puts them into
+the chains. A fix that uses them keeps the design fully scanned. The spares
+are placed FIRM, so every later placement works around them, and the gates
+and tie nets are marked do-not-touch, so repair neither sizes nor removes
+them. The flops are not marked, because stitching, the tree and hold repair
+must still rewire their pins. The floorplan check holds the placed and the
+final layouts of both levels to this plan: the cells of every cluster, the
+distance, the ties, the chains, and each spare's master, place and
+orientation as inserted.
+
+The ``ID`` register's revision byte comes from eight pairs of tie cells in
+``bhs_top_revision``, one high and one low for each bit, of which the RTL
+reads the one that the revision value selects. The unread cell stays with its
+output open. The spare stage places each pair side by side where the read
+cell was placed and fixes both like the spares. A metal-only revision moves
+a bit by cutting its read net from one cell and joining it to the other.
 
 
 Power grid
