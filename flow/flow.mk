@@ -62,6 +62,7 @@ HOPPER_STAGES := \
 
 # scripts that a stage sources beside its own
 STAGE_SOURCES_spares := flow/common/spares.tcl
+STAGE_SOURCES_pins := flow/common/frozen_pins.tcl flow/hopper/pins_frozen.tcl
 
 define hopper_stage
 $(HOPPER_BUILD)/$(1).key: $(HOPPER_BUILD)/$(3) flow/hopper/$(2).tcl $(STAGE_SOURCES_$(2)) $(HOPPER_SETTINGS) FORCE

@@ -47,6 +47,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 
 # layout stages: database and script, database it starts from
 STAGE_SOURCES_6_1_spares := flow/common/spares.tcl
+STAGE_SOURCES_2_pins := flow/common/frozen_pins.tcl flow/top/pins_frozen.tcl
 TOP_STAGES := \
   1_floorplan:synth.v \
   2_pins:1_floorplan.odb \

@@ -350,6 +350,38 @@ check spares {
     [dict size $clusters] $cells [llength $flops] $tied $largest $fourth [spare_places]
 }
 
+# Every signal pin keeps the shape frozen with release 1.1.
+check frozen_pins {
+  source flow/hopper/pins_frozen.tcl
+  set shapes {}
+  foreach {name layer rect} $frozen_pins {
+    dict lappend shapes $name [list $layer {*}[lmap value $rect { expr {round($value * $unit)} }]]
+  }
+  set count 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {![dict exists $shapes $name]} {
+      error "$name has no frozen shape"
+    }
+    set found {}
+    foreach pin [$term getBPins] {
+      foreach shape [$pin getBoxes] {
+        lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    if {[lsort $found] ne [lsort [dict get $shapes $name]]} {
+      error "$name is at $found, frozen at [dict get $shapes $name]"
+    }
+    dict unset shapes $name
+    incr count
+  }
+  if {[dict size $shapes]} {
+    error "frozen pins without a port: [dict keys $shapes]"
+  }
+  format "%d signal pins as frozen" $count
+}
+
 check routing_layers {
   if {$max_routing_layer ne "M6"} {
     error "the flow routes up to $max_routing_layer"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Write damaged copies of a placed hopper DEF, each named after the check of
 scripts/check_floorplan.tcl that must refuse it: a group table turned to face
-the core edge, a scan output pin moved to the north edge, a scan chain cut at
-one flop, and one spare gate removed."""
+the core edge, a scan output pin moved to the north edge, a pin moved by one
+track along its edge, a scan chain cut at one flop, and one spare gate
+removed."""
 import re
 import sys
 from pathlib import Path
@@ -26,6 +27,14 @@ def main():
         text, count=1, flags=re.S)
     assert count == 1, "no placed scan_out[0]"
     (folder / "pin_sides.def").write_text(moved)
+
+    # bc_valid one M5 track (48 nm) east along the north edge
+    shifted, count = re.subn(
+        r"(- bc_valid .*?\+ PLACED \( )(\d+)( \d+ \) )",
+        lambda m: f"{m.group(1)}{int(m.group(2)) + 48}{m.group(3)}",
+        text, count=1, flags=re.S)
+    assert count == 1, "no placed bc_valid"
+    (folder / "frozen_pins.def").write_text(shifted)
 
     # one flop's SI taken off its net
     cut, count = re.subn(r" \( [^ ]+ SI \)", "", text, count=1)

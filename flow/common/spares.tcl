@@ -30,7 +30,66 @@ proc spare_rows {} {
     set box [$inst getBBox]
     dict lappend spare_taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  spare_pin_keepouts $rows
   return $rows
+}
+
+# Where spare_pin_clearance is set, no spare stands within that distance of
+# the signal pins of a hard block, where the top's buses leave a hopper and
+# its repair needs the channel rows for their buffers. Pins of one block edge
+# form spans wherever they lie closer than 10 um; each span, widened by the
+# clearance, is taken from the rows it covers.
+proc spare_pin_keepouts {rows} {
+  global spare_block spare_taken spare_pin_clearance
+  if {![info exists spare_pin_clearance]} return
+  set clearance [expr {round($spare_pin_clearance * 1000)}]
+  set boxes {}
+  foreach inst [$spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distances [list [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north \
+        [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east]
+      set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+      dict lappend edges $edge [expr {$edge in {south north} ? $x : $y}]
+    }
+    dict for {edge positions} $edges {
+      set positions [lsort -integer $positions]
+      set start [lindex $positions 0]
+      set last $start
+      foreach position [concat [lrange $positions 1 end] [list inf]] {
+        if {$position ne "inf" && $position - $last < 10000} {
+          set last $position
+          continue
+        }
+        set low [expr {$start - $clearance}]
+        set high [expr {$last + $clearance}]
+        switch $edge {
+          south { lappend boxes [list $low [expr {[$outline yMin] - $clearance}] $high [$outline yMin]] }
+          north { lappend boxes [list $low [$outline yMax] $high [expr {[$outline yMax] + $clearance}]] }
+          west { lappend boxes [list [expr {[$outline xMin] - $clearance}] $low [$outline xMin] $high] }
+          east { lappend boxes [list [$outline xMax] $low [expr {[$outline xMax] + $clearance}] $high] }
+        }
+        set start $position
+        set last $position
+      }
+    }
+  }
+  foreach row $rows {
+    lassign $row x0 x1 y
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$y + 270 > $by0 && $y < $by1 && $x0 < $bx1 && $bx0 < $x1} {
+        dict lappend spare_taken $y [list $bx0 $bx1]
+      }
+    }
+  }
+  puts "spares: [llength $boxes] pin spans of hard blocks kept clear by [format %g $spare_pin_clearance] um"
 }
 
 proc spare_free {x0 x1 y} {
@@ -209,7 +268,7 @@ proc spare_clusters {grid units clock} {
 # together and leave stretches of row far from any cluster. The row point
 # farthest from every cluster then gets a cluster of its own, until none is
 # beyond nine tenths of spare_distance. Rows are sampled every 2 um along
-# every fourth row.
+# every fourth row, and a point on taken sites is not aimed at.
 proc spare_fill_gaps {rows clock} {
   global spare_report spare_distance
   set limit [expr {0.9 * $spare_distance * 1000}]
@@ -238,7 +297,7 @@ proc spare_fill_gaps {rows clock} {
           set near $distance
         }
       }
-      if {$near > $far} {
+      if {$near > $far && [spare_free $x [expr {$x + 1}] [expr {$y - 135}]]} {
         set far $near
         set far_point [list $x $y]
       }

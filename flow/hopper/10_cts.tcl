@@ -35,6 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 # register tree
+# The flow's fanout limit is set ahead of the tree, so that the tree builder
+# keeps every tree buffer within it; after the tree no repair touches a
+# clock net.
+set_max_fanout $max_fanout [current_design]
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 30

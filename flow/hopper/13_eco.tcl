@@ -32,11 +32,13 @@ write_verilog -remove_cells $fill_cells $build/13_eco.v
 # A round runs while an end misses its margin or a limit is broken, three
 # rounds at most. The margins cover the difference between this extraction
 # and sign-off's, which read setup 7 ps better and hold 1 ps worse on a trial
-# layout. The hold cells drive their nets slowly, and a round that repairs
-# slew on estimated wires left them a few ps over the limit once routed, so
-# slew and load keep 10% in hand.
+# layout. Hold keeps 10 ps, because flat timing across both levels reads
+# hold inside a hopper 4 to 6 ps worse than the hopper alone. The hold cells
+# drive their nets slowly, and a round that repairs slew on estimated wires
+# left them a few ps over the limit once routed, so slew and load keep 10% in
+# hand.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 set slew_margin 10
 set max_rounds 3
 set round 0

@@ -66,4 +66,7 @@ span right 1.5 [expr {$east_column_bottom - 1}] [ports scan_out*]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+source flow/common/frozen_pins.tcl
+apply_frozen_pins flow/hopper/pins_frozen.tcl
+
 save_stage 3_pins

@@ -62,4 +62,7 @@ set_io_pin_constraint -region left:[expr {$south_bottom + 2}]-[expr {$south_top 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 4 \
     -min_distance 2 -min_distance_in_tracks
 
+source flow/common/frozen_pins.tcl
+apply_frozen_pins flow/top/pins_frozen.tcl
+
 save_stage 2_pins

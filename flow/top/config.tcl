@@ -89,5 +89,9 @@ set spare_units {
   broadcast u_ingress.* clk
 }
 set spare_distance 50.0
+# Clusters in the channel where a hopper's bus pins leave it took the places
+# of the repeaters that drive those buses across the channels, and cost the
+# copy ports 66 ps of setup (run 048), so they keep 10 um off those pins.
+set spare_pin_clearance 10.0
 set spare_fix {20 2}
 set revision_cells u_top_regs.u_revision.*
