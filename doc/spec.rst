@@ -780,6 +780,15 @@ south edge carries the copy port, the credit and the beamformer report. The west
 edge carries ``clk`` at mid-height, ``rst_n``, ``scan_en`` and ``scan_in``, and
 the east edge ``scan_out``. Hoppers route on M1 to M6.
 
+The pins of both levels are frozen with release 1.1. The pin planner spreads
+each group of pins within its span by the netlist's connections, so release
+1.2's new netlists moved 150 of the hopper's 269 signal pins and 792 of the
+top's 826 pins within their spans (run 048). The pin stages therefore run the
+planner and then give every signal pin its shape from a table written from
+release 1.1's abstracts (``flow/hopper/pins_frozen.tcl`` and
+``flow/top/pins_frozen.tcl``, by ``scripts/freeze_pins.py``), and the hopper's
+floorplan check compares every pin with its table.
+
 Die
 ~~~
 

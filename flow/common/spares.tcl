@@ -266,18 +266,23 @@ proc spare_clusters {grid units clock} {
 
 # Where rows lie only in channels and strips, as at the top, grid points move
 # together and leave stretches of row far from any cluster. The row point
-# farthest from every cluster then gets a cluster of its own, until none is
-# beyond nine tenths of spare_distance. Rows are sampled every 2 um along
-# every fourth row, and a point on taken sites is not aimed at.
+# farthest from every cluster then gets a cluster at the nearest point whose
+# sites are free, until no point is beyond nine tenths of spare_distance or
+# the nearest free point has a cluster already. Rows are sampled every 2 um
+# along every fourth row.
 proc spare_fill_gaps {rows clock} {
   global spare_report spare_distance
   set limit [expr {0.9 * $spare_distance * 1000}]
   set points {}
+  set free_points {}
   foreach row [lsort -integer -index 2 $rows] {
     lassign $row x0 x1 y
     if {[incr row_count] % 4} continue
     for {set x $x0} {$x <= $x1} {incr x 2000} {
       lappend points $x [expr {$y + 135}]
+      if {[spare_free $x [expr {$x + 1}] $y]} {
+        lappend free_points $x [expr {$y + 135}]
+      }
     }
   }
   set centres {}
@@ -287,6 +292,7 @@ proc spare_fill_gaps {rows clock} {
     }
   }
   set number 0
+  set aimed {}
   while 1 {
     set far -1
     foreach {x y} $points {
@@ -297,15 +303,24 @@ proc spare_fill_gaps {rows clock} {
           set near $distance
         }
       }
-      if {$near > $far && [spare_free $x [expr {$x + 1}] [expr {$y - 135}]]} {
+      if {$near > $far} {
         set far $near
-        set far_point [list $x $y]
+        lassign [list $x $y] far_x far_y
       }
     }
     if {$far <= $limit} break
-    lassign $far_point x y
-    spare_cluster [format f%02d [incr number]] $rows $x $y $clock
-    lappend centres $x $y
+    set best inf
+    foreach {x y} $free_points {
+      set distance [expr {abs($x - $far_x) + abs($y - $far_y)}]
+      if {$distance < $best} {
+        set best $distance
+        lassign [list $x $y] aim_x aim_y
+      }
+    }
+    if {[dict exists $aimed $aim_x,$aim_y]} break
+    dict set aimed $aim_x,$aim_y 1
+    spare_cluster [format f%02d [incr number]] $rows $aim_x $aim_y $clock
+    lappend centres $aim_x $aim_y
   }
 }
 
