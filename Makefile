@@ -72,12 +72,13 @@ early-top: $(TOP_BUILD)/7_scan_stitch.odb
 	  --out $(CI_OUT)/top_early
 
 # Chains of checks that run side by side, each in order: the flow through
-# global placement with its checks and the simulations that share one
-# simulator cache (scan shift, four-state reset, and the aging revision's age
+# global placement with its checks (the top's spare plan among them) and the
+# simulations that share one simulator cache (scan shift, four-state reset,
+# and the aging revision's age
 # unit against release 1.0's with its fault), the mutants, coverage, the
 # benches of both revisions under the sign-off command, and the aging bench on
 # its own, whose compile takes about ten minutes.
-CHECK_CHAINS := hopper-gpl+hopper-check+hopper-check-fault+hopper-equiv+early-hopper+top-gpl+early-top+scan-shift+xprop+aging-compare+aging-compare-fault \
+CHECK_CHAINS := hopper-gpl+hopper-check+hopper-check-fault+hopper-equiv+early-hopper+top-gpl+top-spares-check+early-top+scan-shift+xprop+aging-compare+aging-compare-fault \
   mutants coverage function-hopper+function-top+function-hopper-aging+function-top-aging aging-bench
 CHECKS := $(subst +, ,$(CHECK_CHAINS))
 
