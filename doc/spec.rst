@@ -981,7 +981,21 @@ so that it joins the specification's limits:
 The scan-inserted netlist of the frozen RTL fills the hopper core to 50.0%
 (4,307 um2 of cells over the 8,620 um2 outside macros and halos, from the
 floorplan check). From here on every RTL change needs a reason from a report,
-a review or a failing test, and its commit message gives that reason.
+a review or a failing test, and its commit message gives that reason. The one
+change since is the revision byte of the top's ``ID`` register, which
+release 1.2 takes from tie cells behind ``bhs_top_revision`` for the spare
+plan (Spare cells). Its value and every port stay as they were.
+
+Release 1.2 settles one synthesis policy for both revisions' hoppers: one
+build at high effort in which synthesis may use the kit's weak xp cells. The
+base had barred them because they crowd the M2 pins, but the aging hopper
+routed without a violation with them in release 1.1 (run 044), and so did
+both hoppers of release 1.2 (run 048). The base hopper then fills 42.2% of
+the frozen core before spares and 42.9% with them, and the aging hopper 50.1%
+with them. The layout's repair adds no xp cell, and detailed placement gives
+the cells that the hopper's ports drive, or that drive them, their x1 or x2
+size, because those paths are budgeted against the neighbours. The top keeps
+the xp cells barred.
 
 
 Aging revision
@@ -1042,10 +1056,10 @@ With the base's synthesis settings the revision's hopper has 32,449 cells
 against 28,491 of the base and fills 57.0% of the frozen core, above the 56%
 allowed (run 030). Release 1.0 kept the best of four seeded builds at high
 effort, 31,166 cells that fill 55.8%. Release 1.1 is one build at high effort
-in which synthesis may use the kit's weak xp cells, which the base bars
-because they crowd the M2 pins. Synthesis gives them to logic with time to
-spare, so the revision fills 49.4% with 28,845 cells, and its layout routes
-without a violation (run 044).
+in which synthesis may use the kit's weak xp cells. Synthesis gives them to
+logic with time to spare, so the revision fills 49.4% with 28,845 cells, and
+its layout routes without a violation (run 044). Release 1.2 gives the base
+the same policy (RTL freeze).
 The aging top is the base top's layout, unchanged, over eight aging hoppers.
 The base RTL reserves the stamp field (written as 0)
 and the three register addresses (read as 0). The revision is a patch in
