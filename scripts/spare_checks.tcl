@@ -323,7 +323,7 @@ proc spare_places {} {
     incr number
     set line [string trim $line]
     if {$line eq ""
-        || [regexp {^cluster \S+ at -?[\d.]+ -?[\d.]+ clock \S+ cells \d+$} $line]
+        || [regexp {^cluster \S+ at -?[\d.]+ -?[\d.]+ clock \S+ (on \S+ )?cells \d+$} $line]
         || [regexp {^revision \S+ reads \S+$} $line]} {
       continue
     }
