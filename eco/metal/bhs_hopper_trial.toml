@@ -16,7 +16,7 @@ gds = "$trial_build/final.gds"
 # The start is the routed aging hopper. A metal-only change keeps every cell
 # and fill cell in its place, and the pins and outline.
 [frozen]
-start = "$hopper_build/final.def"
+start = "$trial_build/start.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a late fix on committed base layers may change metal and vias only"
 
