@@ -6,8 +6,8 @@
 # so that the placers work around it, and marked do-not-touch so that repair
 # neither sizes nor removes it. Gate outputs stay open; every gate input and
 # flop D pin sits on one of the cluster's tie cells, so a metal edit can free
-# it. Flops take the nearest gated clock, scan_en and their own QN on SI,
-# which the stitching stage then puts into a chain. The flops are not marked
+# it. Flops take the clock port, scan_en and their own QN on SI, which the
+# stitching stage then puts into a chain. The flops are not marked
 # do-not-touch, because the stitching, the clock tree and hold repair must
 # still rewire their pins.
 
@@ -176,58 +176,12 @@ proc spare_net {name} {
   return $net
 }
 
-# The gated clock that a cluster's flops take: the output of the clock gate
-# on the given clock port whose registers lie nearest the aim, as they stand
-# after global placement, or the port's own net where no gate is on it. Flops
-# on the free-running clock, with the tree's branches out to every cluster,
-# took the idle power from 13.1% to 16.7% of full load (run 049); behind a
-# gate they are clocked only while the unit beside them works, and a fix
-# there wants that clock anyway.
-proc spare_clock_net {clock x y} {
-  global spare_block spare_gates
-  set port_net [[$spare_block findBTerm $clock] getNet]
-  if {![info exists spare_gates]} {
-    set spare_gates {}
-    foreach inst [$spare_block getInsts] {
-      if {![string match ICG* [[$inst getMaster] getName]]} continue
-      set source [[$inst findITerm CLK] getNet]
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$source eq "NULL" || $gated eq "NULL"} continue
-      set sum_x 0.0
-      set sum_y 0.0
-      set count 0
-      foreach iterm [$gated getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        set sum_x [expr {$sum_x + $sink_x}]
-        set sum_y [expr {$sum_y + $sink_y}]
-        incr count
-      }
-      if {$count} {
-        lappend spare_gates [list [$source getName] $gated [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-      }
-    }
-  }
-  set best $port_net
-  set best_distance inf
-  foreach gate $spare_gates {
-    lassign $gate source gated gate_x gate_y
-    if {$source ne [$port_net getName]} continue
-    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $gated
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # One cluster at an aim point (dbu), named spare_<tag>_<cell>.
 proc spare_cluster {tag rows x y clock} {
   global spare_db spare_block spare_mix spare_high_inputs spare_report
   set low_net [spare_net spare_${tag}_low]
   set high_net [spare_net spare_${tag}_high]
-  set clock_net [spare_clock_net $clock $x $y]
+  set clock_net [[$spare_block findBTerm $clock] getNet]
   set scan_enable [[$spare_block findBTerm scan_en] getNet]
 
   set low [odb::dbInst_create $spare_block [$spare_db findMaster TIELOx1_ASAP7_75t_R] spare_${tag}_tie_low]
@@ -270,8 +224,8 @@ proc spare_cluster {tag rows x y clock} {
   }
   $low_net setDoNotTouch 1
   $high_net setDoNotTouch 1
-  lappend spare_report [format "cluster %s at %.2f %.2f clock %s on %s cells %d" $tag \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}] $clock [$clock_net getName] [expr {$index + 2}]]
+  lappend spare_report [format "cluster %s at %.2f %.2f clock %s cells %d" $tag \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] $clock [expr {$index + 2}]]
 }
 
 # Aim points: the grid over the core, then the centre of each named unit's

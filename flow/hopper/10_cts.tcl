@@ -71,12 +71,9 @@ proc leaf_buffers {source} {
 
 # mean register clock arrival at SS, the aim for the SRAM clock pins
 estimate_parasitics -placement
-# Spare flops talk to no SRAM, and behind their far gates they would pull the
-# mean late, so they are left out of it.
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
-  set name [get_property [get_property $pin instance] full_name]
-  if {![dict exists $macro_pins $name] && ![string match spare_* $name]} {
+  if {![dict exists $macro_pins [get_property [get_property $pin instance] full_name]]} {
     lappend register_pins $pin
   }
 }

@@ -51,10 +51,7 @@ save_stage 11_global_route
 # Detailed routing takes most of the run, so a layout that is far from
 # timing here goes back to the clock tree stage instead.
 set setup_floor -12.5
-# Hold into the SRAMs may stay up to 10 ps short here, since the ECO stage
-# repairs it on routed wires. With the spare flops on the units' gated trees
-# the base hopper read -7.6 ps here and +15.2 ps after one ECO round (run 051).
-set hold_floor -10.0
+set hold_floor -5.0
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 if {$setup_slack < $setup_floor || $hold_slack < $hold_floor} {
