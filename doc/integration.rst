@@ -20,6 +20,11 @@ levels in a release run from a clean checkout (run 047). The base layouts are th
 aging layouts of release 1.1 those of runs 044 to 046. The aging revision has
 the same outline and pins and is described under `Revisions`_.
 
+Release 1.2, not yet signed off with the release bars, keeps every port,
+register value, outline and pin of release 1.1 and adds spare cells and a
+metal-programmable revision byte to both revisions (`Spare cells and
+metal-only revisions`_).
+
 
 Outline and pins
 ----------------
@@ -673,7 +678,9 @@ XOR2), two scan flops and a high and a low tie cell. Every standard-cell row
 point lies within 30 um of a cluster in a hopper and within 50 um at the
 top, and two hopper clusters hold a fix of 40 gates and 4 flops. The spare
 flops are on the clock tree and in the scan chains, so a fix that uses them
-keeps the block fully scanned and its tree as balanced. The cluster names
+keeps the block fully scanned and its tree as balanced. In release 1.2 as it
+stands they are on the free-running clock, which puts the base revision's
+idle power over its target (see the README's open items). The cluster names
 are ``spare_<tag>_<n>`` with tie cells ``spare_<tag>_tie_low`` and
 ``spare_<tag>_tie_high``. The Gossau-BHS specification gives the plan under
 Floorplan, Spare cells.

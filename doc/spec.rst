@@ -893,10 +893,17 @@ cluster (NAND, AOI and XOR inputs high, the rest low), never on a rail, so a
 metal edit can free it, and gate outputs are left open. The flops are scan
 flops with SE on ``scan_en`` and their clock pin on the clock port before the
 tree is built, so the tree balances them and the stitching puts them into
-the chains. A fix that uses them keeps the design fully scanned. The spares
-are placed FIRM, so every later placement works around them, and the gates
-and tie nets are marked do-not-touch, so repair neither sizes nor removes
-them. The flops are not marked, because stitching, the tree and hold repair
+the chains. A fix that uses them keeps the design fully scanned. Clocked in
+every cycle, with the tree's branches out to every cluster, they take the
+base revision's idle power from 13.1% to 16.7% of full load, over the 15%
+allowed (run 049). Behind the units' clock gates they met it (13.1%), but
+sign-off's equivalence check could not decide the next states of some of
+them, and behind a gate of their own with its enable tied off the timer saw
+them as unclocked (run 051). How the spare flops are clocked is still open.
+
+The spares are placed FIRM, so every later placement works around them, and
+the gates and tie nets are marked do-not-touch, so repair neither sizes nor
+removes them. The flops are not marked, because stitching, the tree and hold repair
 must still rewire their pins. The floorplan check holds the placed and the
 final layouts of both levels to this plan: the cells of every cluster, the
 distance, the ties, the chains, and each spare's master, place and

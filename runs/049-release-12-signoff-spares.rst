@@ -81,11 +81,22 @@ own-checks``) then failed on idle power::
 Against release 1.1 (4.97 mW, 13.1%), idle power grew by 0.54 mW in
 sequential cells and 0.98 mW in the clock network. Each hopper's 58 spare
 flops and the top's 94 were on the free-running clock, clocked in every
-cycle, and the tree reached out to every cluster on the free clock. The fix
-(commit after this record) puts each cluster's flops on the output of the
-clock gate whose registers lie nearest the cluster, so they are clocked only
-while that unit works, still on the tree and in the chains. The aging
-revision's own checks were not run on these layouts.
+cycle, and the tree reached out to every cluster on the free clock. What was
+tried next is in run 051; neither way it tried could be signed off, and the
+flow went back to these layouts.
 
-The record written here is that of these layouts. The layouts with gated
-spare flops differ, so their whole sign-off must write the record again.
+The layouts were rebuilt unchanged from commit ``d4ab11c``'s files (the same
+ECO-stage figures at every level), the hoppers' parasitics were extracted
+again by ``signoff run ... --only parasitics``, and the own checks of both
+revisions ran on them. The base gave the lines above again, and its damaged
+inputs were all refused. The aging revision::
+
+    scan-shift top: 11 of 11 chains shift, 53337 of 53337 scan flops, lengths 6460/6460/6460/6460/6460/6460/6460/6460/782/782/93 PASS
+    flat-timing: worst setup 91.0 ps (func SS), worst hold 14.4 ps (func FF), 0 loaded nets without parasitics PASS
+    clock-tree: insertion 453.9 ps (limit 600), skew 68.8 ps over the die (limit 100), 21.5 ps in a hopper (limit 80), 1 gate levels (limit 1) PASS
+    idle-power: idle at 16.8% of full load (limit 14%) FAIL
+
+Its frozen grid, macros and taps equal the base's (``make
+aging-frozen-grid``, and its damaged copy is refused). Idle power of both
+revisions stands in ``signoff/pending``. The record written here is that of
+these layouts.

@@ -386,6 +386,46 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in the drawn windows at all four
      - \-
+   * - 048
+     - Release 1.2 layouts: spare clusters, one synthesis policy, port stages at
+       x1, pins frozen with release 1.1, four attempts to GDS
+     - ECO stage, all four
+     - +135.8 / +87.4 / +132.2 / +96.3
+     - 0
+     - +15.2 / +15.3 / +13.2 / +13.5
+     - 2 (top)
+     - 0 (router)
+     - 3,700 / 4,320 of 8,620 (42.9% / 50.1%)
+   * - 049
+     - Release 1.2 with spare flops on the free clock, whole sign-off with the
+       record written: SIGNOFF PASS at all four; base idle power 16.7% (fails)
+     - sign-off
+     - +155.0 / +136.8 / +94.6 / +128.8
+     - 0
+     - +15.0 / +7.9 / +15.1 / +14.3
+     - 0
+     - 0 in the drawn windows at all four
+     - 4,047 / 4,728 cells (um2)
+   * - 050
+     - Metal-only trial on copies of run 048's aging hopper and top: a spare
+       buffer into a register input, revision bit 0 moved; frozen base layers
+     - sign-off (hopper), partial (top)
+     - +87.4 / +96.3
+     - 0
+     - +15.3 / +13.5
+     - 0
+     - 0 (router)
+     - \-
+   * - 051
+     - Spare flops on the units' gated clocks (idle 13.1%, equivalence
+       undecided on 6 hopper and 21 top spare flops) and behind a tied-off
+       gate (104 unconstrained endpoints); reverted to run 049's flow
+     - sign-off (partial)
+     - +153.7 / +129.2 / +75.6 / +39.8 (flow)
+     - 0
+     - +15.2 / +15.6 / +8.5 / +8.5 (flow)
+     - 0
+     - \-
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
@@ -394,11 +434,10 @@ README's table of targets.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration. The sign-off command writes it (``--record``, in ``make
 hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
-``make aging-top-signoff``), and it is committed as written. The base rows
-come from runs 033 and 034 (equal to those of runs 028 and 029), the aging
-rows from runs 045 and 046 (release 1.1; release 1.0's were those of runs 036
-and 037). With ``SIGNOFF_FLAGS=--release`` the same targets
-run the release bars, which compare every figure with this record instead of
+``make aging-top-signoff``), and it is committed as written. Every row comes
+from run 049, release 1.2's layouts with the spare flops on the clock ports
+(release 1.1's rows were those of runs 033, 034, 045 and 046). With
+``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
 every figure within the record at all four configurations.
 

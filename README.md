@@ -17,30 +17,25 @@ aging to each hopper's pick (`eco/README.rst`).
 
 ![Routed top: eight hoppers in two rows of four](doc/images/top_layout.png)
 
-**Status: release 1.1, commit `9349acf`. Both revisions are signed off at
-both levels with the release bars, from a clean checkout (run 047).** Release 1.0 is commit `1e14164`: `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of `9b235ac` ended in `SIGNOFF
-PASS` at all four configurations with every recorded figure equal (run 041),
-and the aging configurations passed the bars again on `1e14164` (run 042).
-Release 1.1 changes the aging revision alone. Its age unit no longer clocks
-its ages and counts at the slot starts of an idle hopper, with every register
-equal to release 1.0's in two million compared cycles (a simulation, not a
-proof), and it is synthesized in one build with
-the kit's weak xp cells free for logic with time to spare. Its hopper fills
-49.4% of the frozen core against 55.8%, and its idle power is 13.96% of full
-load against 14.3% (runs 043 to 046). `bhs_hopper-aging` and `bhs_top-aging`
-ended in `SIGNOFF PASS` with their record written (runs 045 and 046, on the
-files of commit `919cb3a`), and the own checks pass. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of `9349acf` then ended in
-`SIGNOFF PASS` at all four configurations with every recorded figure within
-the record, with the own checks, the abstract comparison and the hand-off, in
-165 minutes (run 047). The base revision
-is unchanged: its netlist is byte for byte release 1.0's, so its layouts are
-too. Nothing stands in `signoff/pending`. What stays open is listed below.
+**Status: release 1.1 (commit `9349acf`, run 047) is the last release signed
+off with the release bars. Release 1.2 is not finished.** Release 1.2 puts
+spare cells and a metal-programmable revision byte into the base layers of
+both revisions, with one synthesis policy for both hoppers and the pins of
+both levels frozen with release 1.1 (section Release 1.2 below). Its layouts
+ended in `SIGNOFF PASS` at all four configurations with the record written
+(run 049, layouts of the flow files of commit `0fd7bfa`, which the last
+commit rebuilds unchanged), and both revisions' abstracts equal release
+1.1's. The base revision's idle power is 16.7% of full load against 15%,
+because the spare flops are on the free-running clock; two other ways of
+clocking them failed sign-off's equivalence or the timer's constraint check
+(run 051), so idle power stands in `signoff/pending`. The release run from a
+clean checkout with the lock applied has not been made. What stays open is
+listed below.
 
 ## Targets and measured results
 
-Each figure names the run that made it (records in `runs/`). Run 041 built
+This table gives releases 1.0 and 1.1; release 1.2's figures so far follow in
+its own section. Each figure names the run that made it (records in `runs/`). Run 041 built
 every level of both revisions from a clean checkout of commit `9b235ac` and
 judged all four configurations with the release bars, with the own checks of
 both revisions, and the base figures and release 1.0's aging own checks come
@@ -86,6 +81,65 @@ timing and power rest on typical-only views, so figures through the SRAMs are es
 | DRC and LVS, hopper | clean | 0 markers in 36 of 144 windows, LVS pass | 041 | 0 markers in 36 of 144 windows, LVS pass | 042 | 0 markers in 36 of 144 windows, LVS pass | 045 |
 | DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 041 | 0 markers in 292 of 1,458 windows, LVS pass | 042 | 0 markers in 292 of 1,458 windows, LVS pass | 046 |
 | Frozen floorplan (sign-off: pins, pin order, outline, placement; own check: grid, macros, taps) | unchanged | - | - | 0 changes at hopper and top, grid, macros and taps equal | 042, 041 | 0 changes at hopper and top, grid, macros and taps equal | 045, 046 |
+
+## Release 1.2 (in progress)
+
+Release 1.2 changes no port or register behaviour. It adds:
+
+* Spare cells in both revisions' base layers, so a late functional fix can
+  be made in metal alone. A cluster holds 20 gates in the mix that this
+  library's netlists use (inverters, buffers, NAND2, NOR2, AOI21, OAI21,
+  AOI22, OAI22 as the kit's mux, XOR2), two scan flops and a high and a low
+  tie cell; every spare input sits on a tie cell and every gate output is
+  open. Each hopper holds 29 clusters (a 5 x 5 grid plus the register block,
+  pick, copy engine and footprint lists; 696 cells, 64.3 um2) with every row
+  point within 23.1 um of one (bar 30 um) and two clusters, one 40-gate,
+  4-flop fix, within 45.6 um. The top holds 47 (beside the register core,
+  register front end, release merge and broadcast, then wherever a row
+  point was farthest from all; 1,128 cells) within 46.5 um (bar 50 um), kept
+  10 um off the hoppers' bus pins. The spares are placed after the first
+  global placement, fixed, and held to the plan by the floorplan checks at
+  placement and on the final layouts (run 048). The plan is derived in the
+  specification (Floorplan, Spare cells).
+* The `ID` register's revision byte from eight pairs of tie cells behind
+  `bhs_top_revision`, one cell of each pair read, so a metal-only revision
+  can change any bit (value 0x01, unchanged).
+* One synthesis policy for both hoppers, high effort with the kit's xp cells
+  free: the base falls from 50.0% to 42.2% of the frozen core, 42.9% with
+  spares (bar 50.0%), the aging hopper is at 50.1% with spares (bar 54.0%).
+  The cells next to the hopper's ports are sized to x1 or x2 at placement
+  (83 and 101 cells). The reason from routed layouts is in `tools/README.rst`.
+* The pins of both levels frozen with release 1.1. The pin planner moved 150
+  hopper pins and 792 top pins with the new netlists, so the pin stages apply
+  tables written from release 1.1's abstracts, and the floorplan check
+  compares every hopper pin with its table. Both revisions' abstracts equal
+  release 1.1's in outline and pins at both levels (run 048).
+* A metal-only change flow (`eco/metal/metal_eco.tcl`), and a trial of it on
+  copies of the routed aging layouts (run 050): a spare buffer into a
+  register input of the hopper and bit 0 of the revision byte at the top,
+  each routed with no violation, no cell added, moved or resized, and the
+  `[frozen]` table with `keep = ["base_layers", "pins", "outline"]` passing.
+
+| Configuration | Verdict (run 049) | Setup / hold | Release 1.1 (runs 041, 045, 046) |
+|---|---|---|---|
+| `bhs_hopper-base` | `SIGNOFF PASS`, record written | +155.0 / +15.0 ps | +148.7 / +11.8 ps |
+| `bhs_top-base` | `SIGNOFF PASS`, record written | +136.8 / +7.9 ps | +81.6 / +10.3 ps |
+| `bhs_hopper-aging` | `SIGNOFF PASS`, record written | +94.6 / +15.1 ps | +141.3 / +11.3 ps |
+| `bhs_top-aging` | `SIGNOFF PASS`, record written | +128.8 / +14.3 ps | +90.4 / +10.3 ps |
+
+The own checks on the same layouts, rebuilt unchanged from commit `d4ab11c`'s
+files: scan shift through all 11 chains (47,097 flops in the base, 53,337 in
+the aging revision), the four-state reset check, SLVT share 2.0% of the die,
+flat timing (base setup +126.8 / hold +8.1 ps, aging +91.0 / +14.4 ps), the
+clock tree (insertion 461.4 ps, skew 83.8 ps over the die and 44.7 ps in a
+hopper, one gate level; aging 453.9 ps, 68.8 / 21.5 ps) and the aging
+revision's frozen grid, macros and taps all pass, and every damaged input of
+the base's checks is refused. Idle power fails: 16.7% of full load in the
+base (limit 15%) and 16.8% in the aging revision (its own goal 14.0%).
+
+Setup at SS and hold at FF, as sign-off reads them. The integration notes
+give the spare plan, the revision byte and how a metal-only change is made on
+these layouts (`doc/integration.rst`, Spare cells and metal-only revisions).
 
 ## Release 1.0
 
@@ -195,8 +249,34 @@ Done:
 * Release 1.1 of the aging revision: the age unit's gate change, one-build
   synthesis, both levels through the whole sign-off with the record written
   and the revision's own goals met (runs 043 to 046).
+* Release 1.2 so far: the spare plan in the specification, the revision
+  byte, the spare stages and their checks (in CI for the hopper and the
+  top's placement), one synthesis policy, frozen pins, the metal-only change
+  flow and its trial, and whole sign-off of every configuration with the
+  record written (runs 048 to 050). A placement picture by unit with the
+  spare clusters: `doc/images/hopper_units.png`.
 
 Open:
+
+* Release 1.2 is not finished. The base revision's idle power is 16.7% of
+  full load against 15% (`signoff/pending`, run 049): the spare flops are on
+  the free-running clock. Behind the units' clock gates they met it (13.1%),
+  but sign-off's equivalence check left the next states of 6 hopper and 21
+  top spare flops undecided; behind a gate of their own with the enable tied
+  off the timer saw them as unclocked (run 051). The aging revision reads 16.8% against its own goal of 14.0%. The release
+  run from a clean checkout with an empty build folder and the lock beside
+  it (`make signoff SIGNOFF_FLAGS=--release`) has not been made, so the lock
+  check applied in a clean clone and the hand-off of release 1.2 are still
+  to come from it.
+* Weaknesses of the spare plan found so far: the spare checks match cells to
+  the plan by name, and at the top they hold a spare flop only to a driven
+  SI and a loaded QN, not to a path to a scan port. The top trial's frozen
+  figures count one removed cell that neither layout nor netlist shows
+  (run 050). Twelve port cells of functions that the kit has only in xp
+  sizes stay xp (run 048), and the aging hopper's worst path runs through
+  two of them; its setup slack fell from +141.3 ps (release 1.1) to +94.6 ps.
+  The metal-only trial's hopper run was stopped before DRC, IR drop,
+  gate-level simulation and mutants, and the top's was partial (run 050).
 
 * Mutants that survive the bars' draw. The base's nine (hopper 12, 27, 90,
   103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs 026 and
@@ -239,6 +319,8 @@ mutants (661 s). Under load the same check took 22 minutes on `9b235ac`
 minutes on `1e14164` (1,811 s, beside two whole sign-off runs). With the age
 unit's comparison added, 18 targets, commit `9349acf` passed 18 of 18 in
 17 minutes (1,033 s) at low priority beside a release run's layout build.
+With the top's spare check added, commit `d4ab11c` passed 19 of 19 in 16
+minutes (972 s) at low priority beside the own checks.
 
 Other targets:
 
@@ -255,6 +337,10 @@ Other targets:
 | `make aging-check` | the floorplan and scan targets on the placed aging hopper, with the revision's own utilization goal of 54.0% |
 | `make aging-compare` | release 1.0's age unit beside the revision's on random inputs, every register compared (`aging-compare-fault`: a lost wrap count must fail it) |
 | `make aging-edit`, `make aging-diffs` | an editable copy of the patched revision, and the revision's patches written back from it in one step |
+| `make hopper-check`, `make top-spares-check` | the floorplan, scan, spare and frozen-pin targets on the placed hopper (`hopper-check-fault`: each check refuses its damaged layout, a removed spare among them), and the top's spare clusters and revision pairs |
+| `make hopper-spares-final`, `make aging-spares-final`, `make top-spares-final` | every spare cell and revision tie cell of a final layout where the insertion placed it, connected as planned |
+| `make metal-trial-hopper`, `make metal-trial-top` | the metal-only trial on copies of the routed aging layouts in `build/trial`, and its sign-off (`metal-trial-hopper-signoff`, `metal-trial-top-signoff`) |
+| `make hopper-unit-picture` | the placed hopper coloured by unit with the spare clusters ringed (`doc/images/hopper_units.png`) |
 | `make aging-unit-area` | cells, area and flops of the age unit's parts and the pick in both revisions' synthesized netlists |
 | `make abstracts-compare` | the base and aging abstract LEFs of each level: the same outline and the same pins and port shapes (`abstracts-compare-fault`: a moved pin must fail it) |
 | `make aging-frozen-grid` | the power grid, supply pins, macros and taps of both revisions' final hopper layouts (`aging-frozen-grid-fault`: a moved macro must fail it) |
@@ -279,6 +365,7 @@ for `make model`.
 | `tb/` | self-checking testbench, reference model and the SRAM simulation models |
 | `eco/` | the aging revision: RTL, model and bench patches, its start from the frozen floorplan and its make rules |
 | `tests/cases/` | benches and inputs of the own checks |
+| `tests/cells/` | behavioural models of the kit's tie cells, for simulation outside sign-off |
 | `models/` | Murphi models |
 | `constraints/` | SDC of both levels by mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage, and their make rules, with the hand-off |
