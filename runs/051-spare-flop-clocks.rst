@@ -71,7 +71,18 @@ stopped on its own constraint check::
     Error: scan_stitch.tcl, 140 timing: Warning: There are 104 unconstrained endpoints.
 
 With the enable held low the timer sees no clock at those flops, so their
-data and scan inputs are not timed. This was not carried further.
+data and scan inputs are not timed. A second scratch build took the gate's
+enable from a flop on the free clock whose D sits on a tie cell, through an
+inverter, so the timer sees a real enable: placement then passed the flow's
+constraint checks, but sign-off's equivalence on the placed hopper left more
+spare flops undecided than before::
+
+    ERROR equiv        5 of 6 items passed, 58 s
+            error registers: 45 of 5669 registers' next states are undecided: spare_copy_21, spare_copy_22, spare_footprints_22, spare_g02_22, spare_g03_22 and 40 more
+
+Behind any gate a spare flop's next state is its own present state while
+the gate is shut, and the check does not settle it; on the free clock it is
+the tied D, which it settles.
 
 Other things that failed or went unchecked
 ------------------------------------------
@@ -84,8 +95,10 @@ runs, the metal-only trial's run and a landing check shared the machine::
             error rules: openroad exited with -9: ...
     Out of memory: Killed process 23539 (openroad.bin) ... anon-rss:5602372kB
 
-It was stopped, as was the base top's partial run. The next attempt needs a
-spare flop that is clocked in function mode without toggling in idle and
-whose state the equivalence check can decide, for example a gated clock
-whose enable a register holds, or fewer spare flops on the free clock with
-the clusters closer to the tree.
+It was stopped, as was the base top's partial run. The spare flops can
+therefore stay on the free clock only if there are fewer of them where the
+tree does not already reach: for example flops in the clusters beside the
+units alone (registers, pick, copy engine, footprint lists, and more units
+beside them) and gates only in the grid clusters, which keeps two clusters
+within reach of a fix in those units at a small part of today's 1.5 mW.
+That has not been built.
