@@ -898,8 +898,9 @@ every cycle, with the tree's branches out to every cluster, they take the
 base revision's idle power from 13.1% to 16.7% of full load, over the 15%
 allowed (run 049). Behind the units' clock gates they met it (13.1%), but
 sign-off's equivalence check could not decide the next states of some of
-them, and behind a gate of their own with its enable tied off the timer saw
-them as unclocked (run 051). How the spare flops are clocked is still open.
+them, and behind a gate of their own the timer saw them as unclocked with
+the enable tied off, or equivalence left them undecided with the enable held
+by a flop (run 051). How the spare flops are clocked is still open.
 
 The spares are placed FIRM, so every later placement works around them, and
 the gates and tie nets are marked do-not-touch, so repair neither sizes nor

@@ -26,8 +26,8 @@ ended in `SIGNOFF PASS` at all four configurations with the record written
 (run 049, layouts of the flow files of commit `0fd7bfa`, which the last
 commit rebuilds unchanged), and both revisions' abstracts equal release
 1.1's. The base revision's idle power is 16.7% of full load against 15%,
-because the spare flops are on the free-running clock; two other ways of
-clocking them failed sign-off's equivalence or the timer's constraint check
+because the spare flops are on the free-running clock; three ways of gating
+their clock failed sign-off's equivalence or the timer's constraint check
 (run 051), so idle power stands in `signoff/pending`. The release run from a
 clean checkout with the lock applied has not been made. What stays open is
 listed below.
@@ -262,8 +262,10 @@ Open:
   full load against 15% (`signoff/pending`, run 049): the spare flops are on
   the free-running clock. Behind the units' clock gates they met it (13.1%),
   but sign-off's equivalence check left the next states of 6 hopper and 21
-  top spare flops undecided; behind a gate of their own with the enable tied
-  off the timer saw them as unclocked (run 051). The aging revision reads 16.8% against its own goal of 14.0%. The release
+  top spare flops undecided; behind a gate of their own the timer saw them
+  as unclocked with the enable tied off, and equivalence left 45 undecided
+  with the enable held by a flop (run 051). Fewer spare flops, in the unit
+  clusters alone, on the free clock is the way left to try. The aging revision reads 16.8% against its own goal of 14.0%. The release
   run from a clean checkout with an empty build folder and the lock beside
   it (`make signoff SIGNOFF_FLAGS=--release`) has not been made, so the lock
   check applied in a clean clone and the hand-off of release 1.2 are still
