@@ -23,9 +23,9 @@ spare cells and a metal-programmable revision byte into the base layers of
 both revisions, with one synthesis policy for both hoppers and the pins of
 both levels frozen with release 1.1 (section Release 1.2 below). Its layouts
 ended in `SIGNOFF PASS` at all four configurations with the record written
-(run 049, layouts of the flow files of commit `0fd7bfa`, which the last
-commit rebuilds unchanged), and both revisions' abstracts equal release
-1.1's. The base revision's idle power is 16.7% of full load against 15%,
+(run 049, layouts of the flow files of commit `0fd7bfa`, which commit
+`d4ab11c` and the later ones rebuild unchanged), and both revisions'
+abstracts equal release 1.1's. The base revision's idle power is 16.7% of full load against 15%,
 because the spare flops are on the free-running clock; three ways of gating
 their clock failed sign-off's equivalence or the timer's constraint check
 (run 051), so idle power stands in `signoff/pending`. The release run from a
