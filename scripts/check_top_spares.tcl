@@ -59,7 +59,7 @@ check spares {
     incr cells [dict size $members]
   }
 
-  lassign [spare_reach $clusters] largest fourth x y
+  lassign [spare_reach $clusters] largest gate_reach flop_reach x y
   if {$largest > $spare_distance} {
     error [format "row point at %.1f %.1f is %.1f um from the nearest cluster, over %g um" $x $y $largest $spare_distance]
   }
@@ -84,8 +84,8 @@ check spares {
     }
   }
 
-  format "%d clusters, %d cells, %d flops stitched, %d tied pins, largest distance %.1f um, fix reach %.1f um, %s" \
-    [dict size $clusters] $cells [llength $flops] $tied $largest $fourth [spare_places]
+  format "%d clusters, %d cells, %d flops stitched, %d tied pins, largest distance %.1f um, fix reach %.1f um (gates) and %.1f um (flops), %s" \
+    [dict size $clusters] $cells [llength $flops] $tied $largest $gate_reach $flop_reach [spare_places]
 }
 
 # Each revision bit has a high and a low tie cell side by side, and exactly

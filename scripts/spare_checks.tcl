@@ -54,16 +54,19 @@ proc spare_is_flop {master} {
 
 # Planned cells by cluster tag, each name with its master. Tags and cell
 # numbers follow the insertion: grid points from the lower left, then the
-# units, and the mix in its listed order.
+# units, and the mix in its listed order. Unit clusters take spare_unit_mix
+# where it is set, all others spare_mix.
 proc spare_plan {} {
-  global spare_grid spare_units spare_mix
+  global spare_grid spare_units spare_mix spare_unit_mix
   lassign $spare_grid columns lines
   set tags {}
   for {set number 1} {$number <= $columns * $lines} {incr number} {
     lappend tags [format g%02d $number]
   }
+  set unit_tags {}
   foreach {name pattern clock} $spare_units {
     lappend tags $name
+    dict set unit_tags $name 1
   }
   # Gap clusters are numbered from f01 on, as many as the insertion needed;
   # the distance check judges whether they are enough.
@@ -79,7 +82,11 @@ proc spare_plan {} {
   foreach tag $tags {
     set cells [dict create spare_${tag}_tie_low TIELOx1_ASAP7_75t_R spare_${tag}_tie_high TIEHIx1_ASAP7_75t_R]
     set index 0
-    foreach {master count} $spare_mix {
+    set mix $spare_mix
+    if {[dict exists $unit_tags $tag] && [info exists spare_unit_mix]} {
+      set mix $spare_unit_mix
+    }
+    foreach {master count} $mix {
       for {set copy 0} {$copy < $count} {incr copy} {
         dict set cells spare_${tag}_[incr index] $master
       }
@@ -120,43 +127,41 @@ proc spare_count {} {
   return $found
 }
 
-# Clusters that one fix of spare_fix gates and flops needs
-proc spare_fix_clusters {} {
-  global spare_mix spare_fix
-  set gates 0
-  set flops 0
-  foreach {master count} $spare_mix {
-    if {[spare_is_flop $master]} {
-      incr flops $count
-    } else {
-      incr gates $count
-    }
-  }
-  lassign $spare_fix fix_gates fix_flops
-  expr {max(1, (($fix_gates + $gates - 1) / $gates), (($fix_flops + $flops - 1) / $flops))}
-}
-
 # Largest Manhattan distance from a row point of the core to the nearest
-# cluster centre, and to the nearest clusters that together hold one fix
-# (the fix reach), with the worst point, all in um.
+# cluster centre, and the fix reaches: the distances within which the nearest
+# clusters together hold the gates, and the flops, of one fix of spare_fix, at
+# the worst row point; with the worst point of the first, all in um.
 # Rows are sampled at 1 um steps and at their east end, at mid-height.
 proc spare_reach {clusters} {
+  global spare_fix
   set block [ord::get_db_block]
   set step [$block getDbUnitsPerMicron]
+  lassign $spare_fix fix_gates fix_flops
   set centres {}
+  set total_gates 0
+  set total_flops 0
   dict for {tag cells} $clusters {
     set sum_x 0.0
     set sum_y 0.0
+    set gates 0
+    set flops 0
     dict for {name inst} $cells {
       set box [$inst getBBox]
       set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
       set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      set master [[$inst getMaster] getName]
+      if {[spare_is_flop $master]} {
+        incr flops
+      } elseif {![string match TIE* $master]} {
+        incr gates
+      }
     }
-    lappend centres [expr {$sum_x / [dict size $cells]}] [expr {$sum_y / [dict size $cells]}]
+    lappend centres [list [expr {$sum_x / [dict size $cells]}] [expr {$sum_y / [dict size $cells]}] $gates $flops]
+    incr total_gates $gates
+    incr total_flops $flops
   }
-  set need [spare_fix_clusters]
-  if {[llength $centres] < 2 * $need} {
-    error "[expr {[llength $centres] / 2}] clusters, one fix needs $need"
+  if {$total_gates < $fix_gates || $total_flops < $fix_flops} {
+    error "the clusters hold $total_gates gates and $total_flops flops, one fix needs $fix_gates and $fix_flops"
   }
   set rows [$block getRows]
   if {![llength $rows]} {
@@ -164,14 +169,16 @@ proc spare_reach {clusters} {
   }
 
   set largest -1.0
-  set fourth -1.0
+  set gate_reach -1.0
+  set flop_reach -1.0
   set worst {}
   foreach row $rows {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set offsets {}
-    foreach {centre_x centre_y} $centres {
-      lappend offsets [expr {abs($centre_y - $y)}] $centre_x
+    foreach centre $centres {
+      lassign $centre centre_x centre_y gates flops
+      lappend offsets [list [expr {abs($centre_y - $y)}] $centre_x $gates $flops]
     }
     set points {}
     for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
@@ -179,18 +186,36 @@ proc spare_reach {clusters} {
     }
     lappend points [$box xMax]
     foreach x $points {
-      set distances [lsort -real [lmap {dy centre_x} $offsets {expr {$dy + abs($x - $centre_x)}}]]
-      if {[lindex $distances 0] > $largest} {
-        set largest [lindex $distances 0]
+      set near [lsort -real -index 0 [lmap offset $offsets {
+        lassign $offset dy centre_x gates flops
+        list [expr {$dy + abs($x - $centre_x)}] $gates $flops
+      }]]
+      if {[lindex $near 0 0] > $largest} {
+        set largest [lindex $near 0 0]
         set worst [list $x $y]
       }
-      if {[lindex $distances $need-1] > $fourth} {
-        set fourth [lindex $distances $need-1]
+      set gates 0
+      set flops 0
+      set gates_at -1.0
+      set flops_at -1.0
+      foreach cluster $near {
+        lassign $cluster distance cluster_gates cluster_flops
+        incr gates $cluster_gates
+        incr flops $cluster_flops
+        if {$gates_at < 0 && $gates >= $fix_gates} {
+          set gates_at $distance
+        }
+        if {$flops_at < 0 && $flops >= $fix_flops} {
+          set flops_at $distance
+        }
+        if {$gates_at >= 0 && $flops_at >= 0} break
       }
+      set gate_reach [expr {max($gate_reach, $gates_at)}]
+      set flop_reach [expr {max($flop_reach, $flops_at)}]
     }
   }
   lassign $worst x y
-  lmap value [list $largest $fourth $x $y] {expr {$value / $step}}
+  lmap value [list $largest $gate_reach $flop_reach $x $y] {expr {$value / $step}}
 }
 
 # Gate inputs and flop D pins must sit on a tie net of their own cluster

@@ -1,8 +1,9 @@
 # Spare-cell clusters, placed after the first global placement
 #
-# A cluster is a fixed mix of gates, scan flops and two tie cells. Clusters
-# stand on a uniform grid over the core and beside the units where late fixes
-# are most likely. Each is placed on free row sites near its aim, marked FIRM
+# A cluster is a fixed mix of gates and two tie cells. Clusters stand on a
+# uniform grid over the core and beside the units where late fixes are most
+# likely; the units' clusters also hold the scan flops (spare_unit_mix), so
+# that only those few flops load the free-running clock in idle. Each is placed on free row sites near its aim, marked FIRM
 # so that the placers work around it, and marked do-not-touch so that repair
 # neither sizes nor removes it. Gate outputs stay open; every gate input and
 # flop D pin sits on one of the cluster's tie cells, so a metal edit can free
@@ -176,9 +177,14 @@ proc spare_net {name} {
   return $net
 }
 
-# One cluster at an aim point (dbu), named spare_<tag>_<cell>.
-proc spare_cluster {tag rows x y clock} {
+# One cluster at an aim point (dbu), named spare_<tag>_<cell>, of the given
+# mix (default spare_mix).
+proc spare_cluster {tag rows x y clock {mix ""}} {
   global spare_db spare_block spare_mix spare_high_inputs spare_report
+  if {$mix eq ""} {
+    set mix $spare_mix
+  }
+  set flops 0
   set low_net [spare_net spare_${tag}_low]
   set high_net [spare_net spare_${tag}_high]
   set clock_net [[$spare_block findBTerm $clock] getNet]
@@ -192,7 +198,7 @@ proc spare_cluster {tag rows x y clock} {
   spare_place $high $rows $x $y
 
   set index 0
-  foreach {master_name count} $spare_mix {
+  foreach {master_name count} $mix {
     set master [$spare_db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spare cell $master_name is not in the library"
@@ -200,6 +206,7 @@ proc spare_cluster {tag rows x y clock} {
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst [odb::dbInst_create $spare_block $master spare_${tag}_[incr index]]
       if {[string match SDF* $master_name]} {
+        incr flops
         [$inst findITerm CLK] connect $clock_net
         [$inst findITerm SE] connect $scan_enable
         [$inst findITerm D] connect $low_net
@@ -225,13 +232,18 @@ proc spare_cluster {tag rows x y clock} {
   $low_net setDoNotTouch 1
   $high_net setDoNotTouch 1
   lappend spare_report [format "cluster %s at %.2f %.2f clock %s cells %d" $tag \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}] $clock [expr {$index + 2}]]
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$flops ? $clock : "-"}] [expr {$index + 2}]]
 }
 
 # Aim points: the grid over the core, then the centre of each named unit's
 # globally placed cells. A grid point over a macro moves to the nearest row.
+# Unit clusters take spare_unit_mix where it is set.
 proc spare_clusters {grid units clock} {
-  global spare_block spare_site spare_report
+  global spare_block spare_site spare_report spare_mix spare_unit_mix
+  set unit_mix $spare_mix
+  if {[info exists spare_unit_mix]} {
+    set unit_mix $spare_unit_mix
+  }
   set spare_site [[[lindex [$spare_block getRows] 0] getSite] getWidth]
   set rows [spare_rows]
   set core [$spare_block getCoreArea]
@@ -258,7 +270,7 @@ proc spare_clusters {grid units clock} {
     if {$count == 0} {
       error "spare unit $unit: no cell matches $pattern"
     }
-    spare_cluster $unit $rows [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $unit_clock
+    spare_cluster $unit $rows [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $unit_clock $unit_mix
   }
   spare_fill_gaps $rows $clock
   return $rows

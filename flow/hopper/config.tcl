@@ -59,12 +59,15 @@ set scan_stripe 6.0
 set scan_sync_stage *first_stage*
 
 # spare cells
-# A cluster holds 20 gates in the mix that this library's netlists use most,
-# two scan flops and a tie cell of each value, so two clusters serve a fix of
-# 40 gates and 4 flops. NAND, AOI and XOR inputs sit on the high tie and the
-# rest on the low one. The grid keeps every row point within spare_distance
-# of a cluster, and the units where fixes are likely get a cluster of their
-# own at the centre of their cells.
+# A cluster holds 20 gates in the mix that this library's netlists use most
+# and a tie cell of each value, so two clusters serve a fix of 40 gates. NAND,
+# AOI and XOR inputs sit on the high tie and the rest on the low one. The grid
+# keeps every row point within spare_distance of a cluster, and the units
+# where fixes are likely get a cluster of their own at the centre of their
+# cells, which also holds four scan flops for a fix of 4 flops in that unit.
+# Flops stand only there: on the free-running clock, the 58 flops of the
+# earlier plan (two in every cluster) and their tree cost the block 3.6 points
+# of idle power (run 049).
 set spare_mix {
   INVx1_ASAP7_75t_R 3
   BUFx2_ASAP7_75t_R 2
@@ -75,8 +78,8 @@ set spare_mix {
   AOI22xp5_ASAP7_75t_R 1
   OAI22xp5_ASAP7_75t_R 3
   XOR2xp5_ASAP7_75t_R 1
-  SDFHx1_ASAP7_75t_R 2
 }
+set spare_unit_mix [concat $spare_mix {SDFHx1_ASAP7_75t_R 4}]
 set spare_high_inputs {NAND* AOI* XOR*}
 set spare_grid {5 5}
 set spare_units {

@@ -62,12 +62,13 @@ proc read_hopper_views {corners} {
 }
 
 # spare cells
-# The hopper's cluster mix. Rows lie only in the channels and strips, so a
-# grid over the die would move most of its points onto the same channel rows.
-# The clusters beside the register block, the release merge and the broadcast
-# come first, and the rest stand wherever a row point is farthest from every
-# cluster, which spaces them evenly along the channels and strips. The
-# register front end's cluster has its flops on reg_clk.
+# The hopper's cluster mix, with two scan flops in the units' clusters only.
+# Rows lie only in the channels and strips, so a grid over the die would move
+# most of its points onto the same channel rows. The clusters beside the
+# register block, the release merge and the broadcast come first, and the rest
+# stand wherever a row point is farthest from every cluster, which spaces them
+# evenly along the channels and strips. The register front end's cluster has
+# its flops on reg_clk.
 set spare_mix {
   INVx1_ASAP7_75t_R 3
   BUFx2_ASAP7_75t_R 2
@@ -78,8 +79,8 @@ set spare_mix {
   AOI22xp5_ASAP7_75t_R 1
   OAI22xp5_ASAP7_75t_R 3
   XOR2xp5_ASAP7_75t_R 1
-  SDFHx1_ASAP7_75t_R 2
 }
+set spare_unit_mix [concat $spare_mix {SDFHx1_ASAP7_75t_R 2}]
 set spare_high_inputs {NAND* AOI* XOR*}
 set spare_grid {0 0}
 set spare_units {
