@@ -426,6 +426,17 @@ that stock ASAP7 blocks break too.
      - +15.2 / +15.6 / +8.5 / +8.5 (flow)
      - 0
      - \-
+   * - 052
+     - Release 1.2 with the spare flops in the units' clusters only (16 per
+       hopper, 8 at the top), layouts and whole sign-off with the record
+       written: SIGNOFF PASS at all four, idle power 14.3% / 13.9%
+     - sign-off
+     - +130.4 / +107.8 / +130.2 / +82.8
+     - 0
+     - +14.7 / +11.9 / +11.9 / +11.9
+     - 0
+     - 0 in the drawn windows at all four
+     - 4,048 / 4,713 cells (um2)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
@@ -435,8 +446,9 @@ README's table of targets.
 configuration. The sign-off command writes it (``--record``, in ``make
 hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
 ``make aging-top-signoff``), and it is committed as written. Every row comes
-from run 049, release 1.2's layouts with the spare flops on the clock ports
-(release 1.1's rows were those of runs 033, 034, 045 and 046). With
+from run 052, release 1.2's layouts with the spare flops in the units'
+clusters (run 049's rows were those of the first spare plan, release 1.1's
+those of runs 033, 034, 045 and 046). With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
 every figure within the record at all four configurations.

@@ -4,66 +4,66 @@ bhs_hopper-aging,bench_contention_copy_pct,100
 bhs_hopper-aging,bench_copy_pct,100
 bhs_hopper-aging,bench_first_copy_cycles,7
 bhs_hopper-aging,bench_ingress_pct,100
-bhs_hopper-aging,cell_area_um2,4727.52
+bhs_hopper-aging,cell_area_um2,4713.39
 bhs_hopper-aging,core_area_um2,13105.7
 bhs_hopper-aging,die_area_um2,13604.9
 bhs_hopper-aging,excepted_endpoints,0
 bhs_hopper-aging,exceptions,2
-bhs_hopper-aging,hold_slack_ns,0.015098
+bhs_hopper-aging,hold_slack_ns,0.011895
 bhs_hopper-aging,period_ns,1.25
-bhs_hopper-aging,power_mw,54.3252
-bhs_hopper-aging,setup_slack_ns,0.094569
+bhs_hopper-aging,power_mw,54.1777
+bhs_hopper-aging,setup_slack_ns,0.13017
 bhs_hopper-aging,synth_cells,28836
-bhs_hopper-aging,timed_endpoints,27912
-bhs_hopper-aging,wire_length_um,203778
+bhs_hopper-aging,timed_endpoints,27828
+bhs_hopper-aging,wire_length_um,202783
 bhs_hopper-base,bench_contention_copy_pct,100
 bhs_hopper-base,bench_copy_pct,100
 bhs_hopper-base,bench_first_copy_cycles,7
 bhs_hopper-base,bench_ingress_pct,100
-bhs_hopper-base,cell_area_um2,4047.45
+bhs_hopper-base,cell_area_um2,4048.14
 bhs_hopper-base,core_area_um2,13105.7
 bhs_hopper-base,die_area_um2,13604.9
 bhs_hopper-base,excepted_endpoints,0
 bhs_hopper-base,exceptions,2
-bhs_hopper-base,hold_slack_ns,0.014959
+bhs_hopper-base,hold_slack_ns,0.014714
 bhs_hopper-base,period_ns,1.25
-bhs_hopper-base,power_mw,54.1953
-bhs_hopper-base,setup_slack_ns,0.154983
+bhs_hopper-base,power_mw,54.1127
+bhs_hopper-base,setup_slack_ns,0.130412
 bhs_hopper-base,synth_cells,23951
-bhs_hopper-base,timed_endpoints,24728
-bhs_hopper-base,wire_length_um,170232
+bhs_hopper-base,timed_endpoints,24644
+bhs_hopper-base,wire_length_um,167761
 bhs_top-aging,bench_boost_lag_slots,0
 bhs_top-aging,bench_contention_copy_pct,100
 bhs_top-aging,bench_copy_pct,100
 bhs_top-aging,bench_first_copy_cycles,7
 bhs_top-aging,bench_ingress_pct,100
-bhs_top-aging,cell_area_um2,1923.66
+bhs_top-aging,cell_area_um2,1888.68
 bhs_top-aging,core_area_um2,139227
 bhs_top-aging,die_area_um2,141019
 bhs_top-aging,excepted_endpoints,344
 bhs_top-aging,exceptions,14
-bhs_top-aging,hold_slack_ns,0.014341
+bhs_top-aging,hold_slack_ns,0.011923
 bhs_top-aging,max_delays_ns,11.25
 bhs_top-aging,period_ns,1.25
-bhs_top-aging,power_mw,437.851
-bhs_top-aging,setup_slack_ns,0.128801
-bhs_top-aging,synth_cells,5491
-bhs_top-aging,timed_endpoints,9834
-bhs_top-aging,wire_length_um,347231
+bhs_top-aging,power_mw,436.276
+bhs_top-aging,setup_slack_ns,0.08281
+bhs_top-aging,synth_cells,5493
+bhs_top-aging,timed_endpoints,9662
+bhs_top-aging,wire_length_um,346517
 bhs_top-base,bench_contention_copy_pct,100
 bhs_top-base,bench_copy_pct,100
 bhs_top-base,bench_first_copy_cycles,7
 bhs_top-base,bench_ingress_pct,100
-bhs_top-base,cell_area_um2,1923.66
+bhs_top-base,cell_area_um2,1888.68
 bhs_top-base,core_area_um2,139227
 bhs_top-base,die_area_um2,141019
 bhs_top-base,excepted_endpoints,344
 bhs_top-base,exceptions,14
-bhs_top-base,hold_slack_ns,0.007935
+bhs_top-base,hold_slack_ns,0.011923
 bhs_top-base,max_delays_ns,11.25
 bhs_top-base,period_ns,1.25
-bhs_top-base,power_mw,436.813
-bhs_top-base,setup_slack_ns,0.136774
-bhs_top-base,synth_cells,5491
-bhs_top-base,timed_endpoints,9834
-bhs_top-base,wire_length_um,347256
+bhs_top-base,power_mw,435.76
+bhs_top-base,setup_slack_ns,0.107788
+bhs_top-base,synth_cells,5493
+bhs_top-base,timed_endpoints,9662
+bhs_top-base,wire_length_um,346517
