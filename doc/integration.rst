@@ -672,15 +672,19 @@ Spare cells and metal-only revisions
 
 From release 1.2 on, both revisions carry spare cells in their base layers,
 so a late functional fix can be made in metal alone, on the base masks of
-either revision. Each hopper holds 29 clusters and the top 46, each of 20
+either revision. Each hopper holds 29 clusters and the top 45, each of 20
 gates (inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22 as a mux,
-XOR2), two scan flops and a high and a low tie cell. Every standard-cell row
-point lies within 30 um of a cluster in a hopper and within 50 um at the
-top, and two hopper clusters hold a fix of 40 gates and 4 flops. The spare
-flops are on the clock tree and in the scan chains, so a fix that uses them
-keeps the block fully scanned and its tree as balanced. In release 1.2 as it
-stands they are on the free-running clock, which puts the base revision's
-idle power over its target (see the README's open items). The cluster names
+XOR2) and a high and a low tie cell. The clusters beside the units where
+fixes are most likely also hold scan flops: four in each of the hopper's
+register, pick, copy-engine and footprint-list clusters, and two in each of
+the top's register core, register front end (on ``reg_clk``), release merge
+and broadcast clusters. Every standard-cell row point lies within 30 um of a
+cluster in a hopper and within 50 um at the top, and two hopper clusters
+hold a fix of 40 gates. The spare flops are on the clock tree and in the
+scan chains, so a fix that uses them keeps the block fully scanned and its
+tree as balanced; they are on the free-running clock, and a 4-flop fix
+outside those four hopper units takes them from the nearest unit cluster,
+at most 116 um away. The cluster names
 are ``spare_<tag>_<n>`` with tie cells ``spare_<tag>_tie_low`` and
 ``spare_<tag>_tie_high``. The Gossau-BHS specification gives the plan under
 Floorplan, Spare cells.
@@ -698,9 +702,9 @@ net joined to a spare's output, a revision bit moved), takes the wires off
 the nets whose pins changed, routes them again and proves that no cell was
 added, removed, resized or moved. The fix is then signed off with a
 ``[frozen]`` table whose start is the routed database and whose ``keep`` is
-``["base_layers", "pins", "outline"]``. Run 050 did that on copies of the
-release 1.2 aging layouts: a spare buffer on a register input of the hopper,
-and bit 0 of the revision byte at the top.
+``["base_layers", "pins", "outline"]``. Runs 050 and 052 did that on copies
+of the release 1.2 aging layouts: a spare buffer on a register input of the
+hopper, and bit 0 of the revision byte at the top.
 
 
 Views and corners

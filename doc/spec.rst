@@ -862,45 +862,50 @@ counter or compare fix needs one. A cluster therefore holds:
    * - ``XOR2xp5``
      - 1
      - compare, count
-   * - ``SDFHx1``
-     - 2
-     - state
    * - ``TIELOx1``, ``TIEHIx1``
      - 1 each
      - hold the spare inputs
 
-That is 20 gates and 2 flops in 2.22 um2, so two clusters serve a hopper fix
-and one a top fix.
+That is 20 gates in 1.49 um2, so two clusters serve a hopper fix and one a
+top fix. The clusters beside the units where fixes are most likely also hold
+the scan flops (``SDFHx1``, for state): four in a hopper unit's cluster, for
+a fix of 4 flops in that unit, and two in a top unit's cluster. Flops stand
+nowhere else, because every spare flop loads the free-running clock in idle
+(below).
 
 Clusters are placed by a script after the first global placement. In the
 hopper they stand on a 5 x 5 grid over the core (22.9 um pitch), a point over
 a macro moving to the nearest row, and beside the units where fixes are most
 likely, at the centre of the register block's, the pick's, the copy engine's
-and the footprint lists' cells. That gives 29 clusters, 696 cells and
-64.3 um2 (0.75 points of utilization). Every standard-cell row point of the
-hopper core must lie within 30 um (Manhattan) of a cluster. The layout reads
-23.1 um, and 45.6 um to the second-nearest, which is how far a 40-gate fix
-reaches at most. At the top the rows lie only in the channels and strips, so
-a grid over the die would pile its points onto a few channel rows. The top
-places clusters beside its register core, register front end (flops on
-``reg_clk``), release merge and broadcast first, and then one at the row
-point farthest from every cluster, until none is beyond 45 um. That gives 46
-clusters, 1,104 cells and 101.9 um2 against a bar of 50 um, and the layout
-reads 44.9 um.
+and the footprint lists' cells. That gives 29 clusters, 654 cells (16 of them
+flops) and 49.0 um2 (0.57 points of utilization). Every standard-cell row
+point of the hopper core must lie within 30 um (Manhattan) of a cluster. The
+layout reads 23.1 um, and 45.6 um to the second-nearest, which is how far a
+40-gate fix reaches at most. A 4-flop fix outside the four units reaches the
+nearest unit cluster within 116.1 um, at the far corner of the core. At the
+top the rows lie only in the channels and strips, so a grid over the die
+would pile its points onto a few channel rows. The top places clusters
+beside its register core, register front end (flops on ``reg_clk``), release
+merge and broadcast first, and then one at the row point farthest from every
+cluster, until none is beyond 45 um. That gives 45 clusters, 998 cells (8 of
+them flops) and 69.8 um2 against a bar of 50 um, and the layout reads 46.7 um
+(run 052).
 
 Every gate input and every flop's D pin sits on a tie cell of its own
 cluster (NAND, AOI and XOR inputs high, the rest low), never on a rail, so a
 metal edit can free it, and gate outputs are left open. The flops are scan
 flops with SE on ``scan_en`` and their clock pin on the clock port before the
 tree is built, so the tree balances them and the stitching puts them into
-the chains. A fix that uses them keeps the design fully scanned. Clocked in
-every cycle, with the tree's branches out to every cluster, they take the
-base revision's idle power from 13.1% to 16.7% of full load, over the 15%
-allowed (run 049). Behind the units' clock gates they met it (13.1%), but
-sign-off's equivalence check could not decide the next states of some of
-them, and behind a gate of their own the timer saw them as unclocked with
-the enable tied off, or equivalence left them undecided with the enable held
-by a flop (run 051). How the spare flops are clocked is still open.
+the chains. A fix that uses them keeps the design fully scanned. They are
+clocked in every cycle. With two in every cluster (58 per hopper, 94 at the
+top) and the tree's branches out to every cluster, they took the base
+revision's idle power from 13.1% to 16.7% of full load, over the 15% allowed
+(run 049). Behind the units' clock gates they met it (13.1%), but sign-off's
+equivalence check could not decide the next states of some of them, and
+behind a gate of their own the timer saw them as unclocked with the enable
+tied off, or equivalence left them undecided with the enable held by a flop
+(run 051). So the plan keeps them on the free clock and holds them to the
+units' clusters, beside flops that the tree reaches anyway.
 
 The spares are placed FIRM, so every later placement works around them, and
 the gates and tie nets are marked do-not-touch, so repair neither sizes nor
