@@ -905,7 +905,9 @@ equivalence check could not decide the next states of some of them, and
 behind a gate of their own the timer saw them as unclocked with the enable
 tied off, or equivalence left them undecided with the enable held by a flop
 (run 051). So the plan keeps them on the free clock and holds them to the
-units' clusters, beside flops that the tree reaches anyway.
+units' clusters, beside flops that the tree reaches anyway: idle power is
+then 14.3% of full load in the base and 13.9% in the aging revision (run
+052).
 
 The spares are placed FIRM, so every later placement works around them, and
 the gates and tie nets are marked do-not-touch, so repair neither sizes nor
@@ -1003,9 +1005,9 @@ Release 1.2 settles one synthesis policy for both revisions' hoppers: one
 build at high effort in which synthesis may use the kit's weak xp cells. The
 base had barred them because they crowd the M2 pins, but the aging hopper
 routed without a violation with them in release 1.1 (run 044), and so did
-both hoppers of release 1.2 (run 048). The base hopper then fills 42.2% of
-the frozen core before spares and 42.9% with them, and the aging hopper 50.1%
-with them. The layout's repair adds no xp cell, and detailed placement gives
+both hoppers of release 1.2 (runs 048 and 052). The base hopper then fills
+42.2% of the frozen core before spares and 42.7% with them, and the aging
+hopper 49.9% with them (run 052). The layout's repair adds no xp cell, and detailed placement gives
 the cells that the hopper's ports drive, or that drive them, their x1 or x2
 size, because those paths are budgeted against the neighbours. The top keeps
 the xp cells barred.

@@ -75,7 +75,7 @@ effort, because one build did not fit the frozen core's 56% (run 030).
 Release 1.1 is one build at high effort with the xp cells free, which
 synthesis gives to the logic that has time to spare (run 044). Release 1.2
 synthesizes the base the same way, and both revisions carry the same spare
-cells (run 048).
+cells (runs 048 and 052).
 
 .. list-table::
    :header-rows: 1
@@ -101,10 +101,10 @@ cells (run 048).
      - 50.0%
      - 55.8%
      - 49.4%
-   * - Release 1.2: cells at synthesis, utilization with spares
-     - 23,960, 42.9%
+   * - Release 1.2: cells at synthesis, utilization with spares (run 052)
+     - 23,960, 42.7%
      - \-
-     - 28,845, 50.1%
+     - 28,845, 49.9%
 
 The age unit takes about 445 um2, half of it in its 624 flops, and the pick
 about 130 um2 more than the base's, most of it the three-input sum of each

@@ -21,16 +21,13 @@ aging to each hopper's pick (`eco/README.rst`).
 off with the release bars. Release 1.2 is not finished.** Release 1.2 puts
 spare cells and a metal-programmable revision byte into the base layers of
 both revisions, with one synthesis policy for both hoppers and the pins of
-both levels frozen with release 1.1 (section Release 1.2 below). Its layouts
-ended in `SIGNOFF PASS` at all four configurations with the record written
-(run 049, layouts of the flow files of commit `0fd7bfa`, which commit
-`d4ab11c` and the later ones rebuild unchanged), and both revisions'
-abstracts equal release 1.1's. The base revision's idle power is 16.7% of full load against 15%,
-because the spare flops are on the free-running clock; three ways of gating
-their clock failed sign-off's equivalence or the timer's constraint check
-(run 051), so idle power stands in `signoff/pending`. The release run from a
-clean checkout with the lock applied has not been made. What stays open is
-listed below.
+both levels frozen with release 1.1 (section Release 1.2 below). Its layouts,
+with the spare flops in the units' clusters only, ended in `SIGNOFF PASS` at
+all four configurations with the record written, and both revisions' own
+checks pass, idle power among them (run 052, layouts of commit `c69fb33`'s
+flow files). Both revisions' abstracts equal release 1.1's. The release run
+from a clean checkout of commit `9d678f4` with the lock applied has been
+started and has not ended. What stays open is listed below.
 
 ## Targets and measured results
 
@@ -89,53 +86,58 @@ Release 1.2 changes no port or register behaviour. It adds:
 * Spare cells in both revisions' base layers, so a late functional fix can
   be made in metal alone. A cluster holds 20 gates in the mix that this
   library's netlists use (inverters, buffers, NAND2, NOR2, AOI21, OAI21,
-  AOI22, OAI22 as the kit's mux, XOR2), two scan flops and a high and a low
-  tie cell; every spare input sits on a tie cell and every gate output is
-  open. Each hopper holds 29 clusters (a 5 x 5 grid plus the register block,
-  pick, copy engine and footprint lists; 696 cells, 64.3 um2) with every row
-  point within 23.1 um of one (bar 30 um) and two clusters, one 40-gate,
-  4-flop fix, within 45.6 um. The top holds 47 (beside the register core,
-  register front end, release merge and broadcast, then wherever a row
-  point was farthest from all; 1,128 cells) within 46.5 um (bar 50 um), kept
-  10 um off the hoppers' bus pins. The spares are placed after the first
-  global placement, fixed, and held to the plan by the floorplan checks at
-  placement and on the final layouts (run 048). The plan is derived in the
-  specification (Floorplan, Spare cells).
+  AOI22, OAI22 as the kit's mux, XOR2) and a high and a low tie cell; every
+  spare input sits on a tie cell and every gate output is open. Each hopper
+  holds 29 clusters (a 5 x 5 grid plus the register block, pick, copy engine
+  and footprint lists; 654 cells, 49.0 um2) with every row point within
+  23.1 um of one (bar 30 um) and two clusters, one 40-gate fix, within
+  45.6 um. The four unit clusters also hold four scan flops each (16 per
+  hopper), which a 4-flop fix elsewhere reaches within 116.1 um. The top
+  holds 45 (beside the register core, register front end, release merge and
+  broadcast, each with two scan flops, then wherever a row point was
+  farthest from all; 998 cells) within 46.7 um (bar 50 um), kept 10 um off
+  the hoppers' bus pins. The spares are placed after the first global
+  placement, fixed, and held to the plan by the floorplan checks at
+  placement and on the final layouts (run 052). The plan is derived in the
+  specification (Floorplan, Spare cells). The first plan, two flops in every
+  cluster, put idle power over its target (runs 049 to 051).
 * The `ID` register's revision byte from eight pairs of tie cells behind
   `bhs_top_revision`, one cell of each pair read, so a metal-only revision
   can change any bit (value 0x01, unchanged).
 * One synthesis policy for both hoppers, high effort with the kit's xp cells
-  free: the base falls from 50.0% to 42.2% of the frozen core, 42.9% with
-  spares (bar 50.0%), the aging hopper is at 50.1% with spares (bar 54.0%).
+  free: the base falls from 50.0% to 42.2% of the frozen core, 42.7% with
+  spares (bar 50.0%), the aging hopper is at 49.9% with spares (bar 54.0%,
+  run 052).
   The cells next to the hopper's ports are sized to x1 or x2 at placement
   (83 and 101 cells). The reason from routed layouts is in `tools/README.rst`.
 * The pins of both levels frozen with release 1.1. The pin planner moved 150
   hopper pins and 792 top pins with the new netlists, so the pin stages apply
   tables written from release 1.1's abstracts, and the floorplan check
   compares every hopper pin with its table. Both revisions' abstracts equal
-  release 1.1's in outline and pins at both levels (run 048).
+  release 1.1's in outline and pins at both levels (runs 048 and 052).
 * A metal-only change flow (`eco/metal/metal_eco.tcl`), and a trial of it on
   copies of the routed aging layouts (run 050): a spare buffer into a
   register input of the hopper and bit 0 of the revision byte at the top,
   each routed with no violation, no cell added, moved or resized, and the
   `[frozen]` table with `keep = ["base_layers", "pins", "outline"]` passing.
+  The same edits route with no violation on run 052's layouts.
 
-| Configuration | Verdict (run 049) | Setup / hold | Release 1.1 (runs 041, 045, 046) |
+| Configuration | Verdict (run 052) | Setup / hold | Release 1.1 (runs 041, 045, 046) |
 |---|---|---|---|
-| `bhs_hopper-base` | `SIGNOFF PASS`, record written | +155.0 / +15.0 ps | +148.7 / +11.8 ps |
-| `bhs_top-base` | `SIGNOFF PASS`, record written | +136.8 / +7.9 ps | +81.6 / +10.3 ps |
-| `bhs_hopper-aging` | `SIGNOFF PASS`, record written | +94.6 / +15.1 ps | +141.3 / +11.3 ps |
-| `bhs_top-aging` | `SIGNOFF PASS`, record written | +128.8 / +14.3 ps | +90.4 / +10.3 ps |
+| `bhs_hopper-base` | `SIGNOFF PASS`, record written | +130.4 / +14.7 ps | +148.7 / +11.8 ps |
+| `bhs_top-base` | `SIGNOFF PASS`, record written | +107.8 / +11.9 ps | +81.6 / +10.3 ps |
+| `bhs_hopper-aging` | `SIGNOFF PASS`, record written | +130.2 / +11.9 ps | +141.3 / +11.3 ps |
+| `bhs_top-aging` | `SIGNOFF PASS`, record written | +82.8 / +11.9 ps | +90.4 / +10.3 ps |
 
-The own checks on the same layouts, rebuilt unchanged from commit `d4ab11c`'s
-files: scan shift through all 11 chains (47,097 flops in the base, 53,337 in
-the aging revision), the four-state reset check, SLVT share 2.0% of the die,
-flat timing (base setup +126.8 / hold +8.1 ps, aging +91.0 / +14.4 ps), the
-clock tree (insertion 461.4 ps, skew 83.8 ps over the die and 44.7 ps in a
-hopper, one gate level; aging 453.9 ps, 68.8 / 21.5 ps) and the aging
-revision's frozen grid, macros and taps all pass, and every damaged input of
-the base's checks is refused. Idle power fails: 16.7% of full load in the
-base (limit 15%) and 16.8% in the aging revision (its own goal 14.0%).
+The own checks on the same layouts (run 052) all pass, and every damaged
+input of the base's checks is refused: scan shift through all 11 chains
+(46,675 flops in the base, 52,915 in the aging revision), the four-state
+reset check, SLVT share 1.7% / 1.8% of the die, flat timing (base setup
++110.0 / hold +11.9 ps, aging +76.9 / +11.9 ps), the clock tree (insertion
+454.2 ps, skew 81.1 ps over the die and 28.1 ps in a hopper, one gate level;
+aging 454.2 ps, 76.7 / 41.9 ps), idle power 14.3% of full load in the base
+(limit 15%) and 13.9% in the aging revision (its own goal 14.0%), and the
+aging revision's frozen grid, macros and taps.
 
 Setup at SS and hold at FF, as sign-off reads them. The integration notes
 give the spare plan, the revision byte and how a metal-only change is made on
@@ -253,21 +255,15 @@ Done:
   byte, the spare stages and their checks (in CI for the hopper and the
   top's placement), one synthesis policy, frozen pins, the metal-only change
   flow and its trial, and whole sign-off of every configuration with the
-  record written (runs 048 to 050). A placement picture by unit with the
-  spare clusters: `doc/images/hopper_units.png`.
+  record written and the own checks of both revisions passing, idle power
+  among them (runs 048 to 052). A placement picture by unit with the spare
+  clusters: `doc/images/hopper_units.png`.
 
 Open:
 
-* Release 1.2 is not finished. The base revision's idle power is 16.7% of
-  full load against 15% (`signoff/pending`, run 049): the spare flops are on
-  the free-running clock. Behind the units' clock gates they met it (13.1%),
-  but sign-off's equivalence check left the next states of 6 hopper and 21
-  top spare flops undecided; behind a gate of their own the timer saw them
-  as unclocked with the enable tied off, and equivalence left 45 undecided
-  with the enable held by a flop (run 051). Fewer spare flops, in the unit
-  clusters alone, on the free clock is the way left to try. The aging revision reads 16.8% against its own goal of 14.0%. The release
-  run from a clean checkout with an empty build folder and the lock beside
-  it (`make signoff SIGNOFF_FLAGS=--release`) has not been made, so the lock
+* Release 1.2 is not finished: the release run from a clean checkout with
+  an empty build folder and the lock beside it (`make signoff
+  SIGNOFF_FLAGS=--release`, commit `9d678f4`) has not ended, so the lock
   check applied in a clean clone and the hand-off of release 1.2 are still
   to come from it.
 * Weaknesses of the spare plan found so far: the spare checks match cells to
@@ -275,10 +271,15 @@ Open:
   SI and a loaded QN, not to a path to a scan port. The top trial's frozen
   figures count one removed cell that neither layout nor netlist shows
   (run 050). Twelve port cells of functions that the kit has only in xp
-  sizes stay xp (run 048), and the aging hopper's worst path runs through
-  two of them; its setup slack fell from +141.3 ps (release 1.1) to +94.6 ps.
-  The metal-only trial's hopper run was stopped before DRC, IR drop,
-  gate-level simulation and mutants, and the top's was partial (run 050).
+  sizes stay xp (run 048). The metal-only trial's hopper run was stopped
+  before DRC, IR drop, gate-level simulation and mutants, and the top's was
+  partial (run 050); on run 052's layouts the edits were routed again and
+  only the hopper's trial was judged again by the sign-off command. The
+  spare flops stand in four hopper clusters, so a 4-flop fix away from the
+  register block, pick, copy engine and footprint lists wires them from up
+  to 116.1 um (120.6 um in the aging hopper), and the top's eight serve
+  fixes beside its four units only (run 052). The aging revision's idle
+  power is 13.9% against its own goal of 14.0%, a margin of 0.1 point.
 
 * Mutants that survive the bars' draw. The base's nine (hopper 12, 27, 90,
   103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs 026 and
@@ -295,7 +296,7 @@ Open:
   name the reference pins that the hand-off's own SPEF gives, which can differ
   from those of the sign-off's extraction by a few picoseconds of latency.
 * Small margins: release 1.1's aging idle power is 13.96% against its own
-  goal of 14.0%, and the top's drop is 2.37% against 2.5% in both revisions.
+  goal of 14.0% (release 1.2's 13.9%), and the top's drop is 2.37% against 2.5% in both revisions.
   The release 1.1 aging top's flat setup slack is +55.7 ps (release 1.0:
   +71.8 ps).
 
