@@ -157,8 +157,9 @@ edits on copies of these aging layouts::
     metal edit: 2 nets to route again: _03839_ _05871_
 
 Both routed with an empty violation report, the hopper at +120.6 / +11.9 ps
-and the top at +71.7 / +14.6 ps in the router's own timing. The sign-off of
-the hopper trial is recorded below when it has ended.
+and the top at +71.7 / +14.6 ps in the router's own timing. The hopper trial's
+sign-off did not end in that session (the machine was replaced while it
+ran); it was run again on the same layouts and is recorded in run 054.
 
 The record in ``runs/signoff.csv`` is that of these layouts.
 

@@ -437,6 +437,30 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in the drawn windows at all four
      - 4,048 / 4,713 cells (um2)
+   * - 053
+     - Release 1.2, the release run from a clean checkout of ``3dbc363``
+       with the lock applied: SIGNOFF PASS with the release bars at all
+       four, every recorded figure equal, own checks, abstracts and
+       hand-off
+     - sign-off
+     - +130.4 / +107.8 / +130.2 / +82.8
+     - 0
+     - +14.7 / +11.9 / +11.9 / +11.9
+     - 0
+     - 0 in the drawn windows at all four
+     - 4,048 / 4,713 cells (um2)
+   * - 054
+     - Metal-only trial on release 1.2's aging hopper: a spare buffer into
+       a register input, routed clean; whole sign-off passes all but the
+       record (no row for a trial), frozen base layers, pins and outline
+       unchanged
+     - sign-off
+     - +130.2
+     - 0
+     - +11.6
+     - 0
+     - 0 in the drawn windows
+     - 4,713 cells (um2)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in the
@@ -451,6 +475,7 @@ clusters (run 049's rows were those of the first spare plan, release 1.1's
 those of runs 033, 034, 045 and 046). With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
-every figure within the record at all four configurations.
+every figure within the record at all four configurations, and run 053 (release
+1.2) every figure equal at all four.
 
 A record's Worst paths section is printed by ``python3 scripts/worst_paths.py --rst FOLDER...``, given the output folders of its whole sign-off runs.
