@@ -20,10 +20,12 @@ levels in a release run from a clean checkout (run 047). The base layouts are th
 aging layouts of release 1.1 those of runs 044 to 046. The aging revision has
 the same outline and pins and is described under `Revisions`_.
 
-Release 1.2, not yet signed off with the release bars, keeps every port,
-register value, outline and pin of release 1.1 and adds spare cells and a
-metal-programmable revision byte to both revisions (`Spare cells and
-metal-only revisions`_).
+Release 1.2 keeps every port, register value, outline and pin of release 1.1
+and adds spare cells and a metal-programmable revision byte to both revisions
+(`Spare cells and metal-only revisions`_). Both revisions pass the release
+bars at both levels in a release run from a clean checkout of ``3dbc363``,
+with the sign-off command's lock check applied (run 053); their layouts are
+those of run 052.
 
 
 Outline and pins
@@ -702,9 +704,12 @@ net joined to a spare's output, a revision bit moved), takes the wires off
 the nets whose pins changed, routes them again and proves that no cell was
 added, removed, resized or moved. The fix is then signed off with a
 ``[frozen]`` table whose start is the routed database and whose ``keep`` is
-``["base_layers", "pins", "outline"]``. Runs 050 and 052 did that on copies
-of the release 1.2 aging layouts: a spare buffer on a register input of the
-hopper, and bit 0 of the revision byte at the top.
+``["base_layers", "pins", "outline"]``. Runs 050, 052 and 054 did that on
+copies of the aging layouts: a spare buffer on a register input of the
+hopper, and bit 0 of the revision byte at the top. On the release 1.2 hopper
+(run 054) the change routed clean and the whole sign-off found the base
+layers, pins and outline unchanged and passed every check but the run
+record, which keeps no figures for a trial.
 
 
 Views and corners
@@ -758,7 +763,10 @@ release run's whole runs with the release bars (041) read::
 Release 1.1's aging levels passed the whole sign-off that wrote their record
 (runs 045 and 046), and the release run of release 1.1 from a clean checkout
 of ``9349acf`` passed the release bars at all four configurations, with the
-own checks and the hand-off (run 047).
+own checks and the hand-off (run 047). Release 1.2's release run from a
+clean checkout of ``3dbc363`` passed them at all four configurations with the
+lock check applied and every recorded figure equal to run 052's, and handed
+off 30 files a revision (run 053).
 
 The aging revision's folder holds the same files, from its own layouts. The SRAM macros
 have no layout in the kit, so their cells are empty in both GDS files and the

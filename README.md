@@ -17,17 +17,19 @@ aging to each hopper's pick (`eco/README.rst`).
 
 ![Routed top: eight hoppers in two rows of four](doc/images/top_layout.png)
 
-**Status: release 1.1 (commit `9349acf`, run 047) is the last release signed
-off with the release bars. Release 1.2 is not finished.** Release 1.2 puts
-spare cells and a metal-programmable revision byte into the base layers of
-both revisions, with one synthesis policy for both hoppers and the pins of
-both levels frozen with release 1.1 (section Release 1.2 below). Its layouts,
-with the spare flops in the units' clusters only, ended in `SIGNOFF PASS` at
-all four configurations with the record written, and both revisions' own
-checks pass, idle power among them (run 052, layouts of commit `c69fb33`'s
-flow files). Both revisions' abstracts equal release 1.1's. The release run
-from a clean checkout of commit `9d678f4` with the lock applied has been
-started and has not ended. What stays open is listed below.
+**Status: release 1.2 (commit `3dbc363`, release run 053) is signed off at
+all four configurations with the release bars.** `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout with an empty build folder, with
+the specification's locked limits and bench beside it so that the sign-off
+command's lock check was applied, ended in `SIGNOFF PASS` at both levels of
+both revisions with every recorded figure equal to run 052's record, and ran
+the own checks, spare checks, abstract comparison and hand-off of both
+revisions. Release 1.2 puts spare cells and a metal-programmable revision
+byte into the base layers of both revisions, with one synthesis policy for
+both hoppers and the pins of both levels frozen with release 1.1 (section
+Release 1.2 below). A metal-only change on a copy of its routed aging hopper
+passed every check of the sign-off command but the run record, which holds
+no figures for a trial (run 054). What stays open is listed below.
 
 ## Targets and measured results
 
@@ -79,9 +81,10 @@ timing and power rest on typical-only views, so figures through the SRAMs are es
 | DRC and LVS, top | clean | 0 markers in 292 of 1,458 windows, LVS pass | 041 | 0 markers in 292 of 1,458 windows, LVS pass | 042 | 0 markers in 292 of 1,458 windows, LVS pass | 046 |
 | Frozen floorplan (sign-off: pins, pin order, outline, placement; own check: grid, macros, taps) | unchanged | - | - | 0 changes at hopper and top, grid, macros and taps equal | 042, 041 | 0 changes at hopper and top, grid, macros and taps equal | 045, 046 |
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 changes no port or register behaviour. It adds:
+Release 1.2 is commit `3dbc363`. It changes no port or register behaviour.
+It adds:
 
 * Spare cells in both revisions' base layers, so a late functional fix can
   be made in metal alone. A cluster holds 20 gates in the mix that this
@@ -120,16 +123,22 @@ Release 1.2 changes no port or register behaviour. It adds:
   register input of the hopper and bit 0 of the revision byte at the top,
   each routed with no violation, no cell added, moved or resized, and the
   `[frozen]` table with `keep = ["base_layers", "pins", "outline"]` passing.
-  The same edits route with no violation on run 052's layouts.
+  On release 1.2's layouts the hopper's trial routed with no violation and
+  its whole sign-off passed every check but the run record, which has no
+  row for a trial configuration: frozen (0 changes to base layers, pins and
+  outline; no cell added, removed, resized or moved), LVS, DRC, equivalence,
+  timing (+130.2 / +11.6 ps), IR drop, gate-level simulation and mutants
+  (run 054). The top's edit routed with no violation on those layouts too
+  (run 052).
 
-| Configuration | Verdict (run 052) | Setup / hold | Release 1.1 (runs 041, 045, 046) |
-|---|---|---|---|
-| `bhs_hopper-base` | `SIGNOFF PASS`, record written | +130.4 / +14.7 ps | +148.7 / +11.8 ps |
-| `bhs_top-base` | `SIGNOFF PASS`, record written | +107.8 / +11.9 ps | +81.6 / +10.3 ps |
-| `bhs_hopper-aging` | `SIGNOFF PASS`, record written | +130.2 / +11.9 ps | +141.3 / +11.3 ps |
-| `bhs_top-aging` | `SIGNOFF PASS`, record written | +82.8 / +11.9 ps | +90.4 / +10.3 ps |
+| Configuration | Release bars (run 053, commit `3dbc363`) | Record (run 052) | Setup / hold | Release 1.1 (runs 041, 045, 046) |
+|---|---|---|---|---|
+| `bhs_hopper-base` | `SIGNOFF PASS`, lock applied, 18 of 18 figures equal | `SIGNOFF PASS`, record written | +130.4 / +14.7 ps | +148.7 / +11.8 ps |
+| `bhs_top-base` | `SIGNOFF PASS`, lock applied, 19 of 19 figures equal | `SIGNOFF PASS`, record written | +107.8 / +11.9 ps | +81.6 / +10.3 ps |
+| `bhs_hopper-aging` | `SIGNOFF PASS`, lock applied, 19 of 19 figures equal | `SIGNOFF PASS`, record written | +130.2 / +11.9 ps | +141.3 / +11.3 ps |
+| `bhs_top-aging` | `SIGNOFF PASS`, lock applied, 20 of 20 figures equal | `SIGNOFF PASS`, record written | +82.8 / +11.9 ps | +90.4 / +10.3 ps |
 
-The own checks on the same layouts (run 052) all pass, and every damaged
+The own checks on the same layouts (runs 052 and 053) all pass, and every damaged
 input of the base's checks is refused: scan shift through all 11 chains
 (46,675 flops in the base, 52,915 in the aging revision), the four-state
 reset check, SLVT share 1.7% / 1.8% of the die, flat timing (base setup
@@ -139,7 +148,9 @@ aging 454.2 ps, 76.7 / 41.9 ps), idle power 14.3% of full load in the base
 (limit 15%) and 13.9% in the aging revision (its own goal 14.0%), and the
 aging revision's frozen grid, macros and taps.
 
-Setup at SS and hold at FF, as sign-off reads them. The integration notes
+Setup at SS and hold at FF, as sign-off reads them. The release run's
+hand-off holds 30 files a revision, each with commit `3dbc363` and its
+configuration's verdict in the manifest (run 053). The integration notes
 give the spare plan, the revision byte and how a metal-only change is made on
 these layouts (`doc/integration.rst`, Spare cells and metal-only revisions).
 
@@ -251,35 +262,37 @@ Done:
 * Release 1.1 of the aging revision: the age unit's gate change, one-build
   synthesis, both levels through the whole sign-off with the record written
   and the revision's own goals met (runs 043 to 046).
-* Release 1.2 so far: the spare plan in the specification, the revision
-  byte, the spare stages and their checks (in CI for the hopper and the
-  top's placement), one synthesis policy, frozen pins, the metal-only change
-  flow and its trial, and whole sign-off of every configuration with the
-  record written and the own checks of both revisions passing, idle power
-  among them (runs 048 to 052). A placement picture by unit with the spare
-  clusters: `doc/images/hopper_units.png`.
+* Release 1.2 (commit `3dbc363`): the spare plan in the specification, the
+  revision byte, the spare stages and their checks (in CI for the hopper and
+  the top's placement), one synthesis policy, frozen pins, the metal-only
+  change flow and its trial, whole sign-off of every configuration with the
+  record written, and the release run from a clean checkout with the lock
+  applied, the own checks of both revisions passing, idle power among them
+  (runs 048 to 054). A placement picture by unit with the spare clusters:
+  `doc/images/hopper_units.png`.
 
 Open:
 
-* Release 1.2 is not finished: the release run from a clean checkout with
-  an empty build folder and the lock beside it (`make signoff
-  SIGNOFF_FLAGS=--release`, commit `9d678f4`) has not ended, so the lock
-  check applied in a clean clone and the hand-off of release 1.2 are still
-  to come from it.
 * Weaknesses of the spare plan found so far: the spare checks match cells to
   the plan by name, and at the top they hold a spare flop only to a driven
   SI and a loaded QN, not to a path to a scan port. The top trial's frozen
   figures count one removed cell that neither layout nor netlist shows
   (run 050). Twelve port cells of functions that the kit has only in xp
-  sizes stay xp (run 048). The metal-only trial's hopper run was stopped
-  before DRC, IR drop, gate-level simulation and mutants, and the top's was
-  partial (run 050); on run 052's layouts the edits were routed again and
-  only the hopper's trial was judged again by the sign-off command. The
+  sizes stay xp (run 048). The metal-only trial's sign-off fails its record
+  check, as a trial configuration has no recorded figures, and was not run
+  with `--record` (run 054); the top's trial was judged only on the checks
+  that a changed `ID` leaves meaningful, on run 048's layouts (run 050). The
   spare flops stand in four hopper clusters, so a 4-flop fix away from the
   register block, pick, copy engine and footprint lists wires them from up
   to 116.1 um (120.6 um in the aging hopper), and the top's eight serve
   fixes beside its four units only (run 052). The aging revision's idle
   power is 13.9% against its own goal of 14.0%, a margin of 0.1 point.
+* A top target called on a build folder that has no routed hopper views yet
+  (`make top-gds`, `make metal-trial-top` from an empty folder) builds the
+  top against the placed hopper's views, whose clock latency is not the
+  routed hopper's, and stops at the top's global-route timing gate (seen
+  once, setup -182.3 ps). `make signoff` builds `hopper-final-views` first;
+  by hand, run `make hopper-final-views` before a top target.
 
 * Mutants that survive the bars' draw. The base's nine (hopper 12, 27, 90,
   103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs 026 and
