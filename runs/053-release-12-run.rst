@@ -144,8 +144,21 @@ the configuration that judged it.
 What was not checked
 --------------------
 
+Release 1.1's abstracts
+-----------------------
+
+After the run, release 1.1's views were built again from a clean checkout of
+``9349acf`` (commit of release 1.1) and each of this run's four abstracts was
+compared with its release 1.1 counterpart::
+
+    python3 scripts/compare_abstracts.py --names rel11,rel12 REL11_LEF REL12_LEF
+    abstracts-compare: bhs_hopper (271 pins): same outline and pins, ... hopper/views_final/bhs_hopper.lef PASS
+    abstracts-compare: bhs_hopper (271 pins): same outline and pins, ... aging/hopper/views_final/bhs_hopper.lef PASS
+    abstracts-compare: bhs_top (826 pins): same outline and pins, ... top/views/bhs_top.lef PASS
+    abstracts-compare: bhs_top (826 pins): same outline and pins, ... aging/top/views/bhs_top.lef PASS
+
+What was not checked
+--------------------
+
 DRC ran on the windows that the sign-off command draws, as in every run. The
-abstracts were not compared with release 1.1's in this run: that comparison
-(``scripts/compare_abstracts.py`` against a clean build of ``9349acf``) was
-made in run 052 on the same layouts, which this run's record check found equal
-in every figure. The SRAMs' timing and power rest on typical-only views.
+SRAMs' timing and power rest on typical-only views.

@@ -117,7 +117,7 @@ It adds:
   hopper pins and 792 top pins with the new netlists, so the pin stages apply
   tables written from release 1.1's abstracts, and the floorplan check
   compares every hopper pin with its table. Both revisions' abstracts equal
-  release 1.1's in outline and pins at both levels (runs 048 and 052).
+  release 1.1's in outline and pins at both levels (runs 048, 052 and 053).
 * A metal-only change flow (`eco/metal/metal_eco.tcl`), and a trial of it on
   copies of the routed aging layouts (run 050): a spare buffer into a
   register input of the hopper and bit 0 of the revision byte at the top,
