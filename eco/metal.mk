@@ -29,8 +29,12 @@ $(TRIAL_HOPPER)/final.gds: $(TRIAL_HOPPER)/final.odb
 
 metal-trial-hopper: $(TRIAL_HOPPER)/final.gds
 
+# The hopper's trial is a whole sign-off of a configuration of its own
+# (bhs_hopper-aging-metal-trial). Like the other whole runs it writes its
+# figures to runs/signoff.csv (SIGNOFF_FLAGS, --record unless given), under
+# its own name, which no release target reads.
 metal-trial-hopper-signoff: $(call built,$(TRIAL_HOPPER)/final.gds)
-	signoff run eco/metal/bhs_hopper_trial.toml -j $(HOPPER_SIGNOFF_THREADS) --out $(TRIAL_HOPPER)/so_full \
+	signoff run eco/metal/bhs_hopper_trial.toml -j $(HOPPER_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(TRIAL_HOPPER)/so_full \
 	  > $(TRIAL_HOPPER)/so_full.log
 
 $(TRIAL_TOP)/final.odb: $(AGING_TOP_BUILD)/final.odb eco/metal/metal_eco.tcl eco/metal/trial_top.tcl
@@ -44,7 +48,8 @@ $(TRIAL_TOP)/final.odb: $(AGING_TOP_BUILD)/final.odb eco/metal/metal_eco.tcl eco
 	  $(PNR) eco/metal/metal_eco.tcl > $(TRIAL_TOP)/logs/metal.log 2>&1 \
 	  || { rm -f $@; tail -30 $(TRIAL_TOP)/logs/metal.log; exit 1; }
 
-$(TRIAL_TOP)/final.gds: $(TRIAL_TOP)/final.odb
+# The top's GDS merges the aging hopper's routed GDS.
+$(TRIAL_TOP)/final.gds: $(TRIAL_TOP)/final.odb $(AGING_HOPPER_BUILD)/final.gds
 	$(PYTHON_EXE) flow/common/gds_merge.py --def $(TRIAL_TOP)/final.def $(AGING_TOP_GDS_ARGS) \
 	  --out $@.part > $(TRIAL_TOP)/logs/gds.log 2>&1 \
 	  || { tail -30 $(TRIAL_TOP)/logs/gds.log; exit 1; }
