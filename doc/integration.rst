@@ -695,7 +695,8 @@ The top's ``ID`` register reads 0x42485301. Its low byte is the revision,
 held bit by bit by a pair of tie cells (``u_top_regs.u_revision.gen_bit[i]``,
 cells ``u_high`` and ``u_low``) standing side by side, of which one is read.
 A metal-only revision sets a new value by moving the read net of each
-changed bit to the other cell, so software can tell metal revisions apart.
+changed bit to the other cell, so software can tell metal revisions apart;
+the cell no longer read takes the other's open stub, so both stay on a net.
 
 A metal-only change is made on the routed, filled database of the level it
 fixes. ``eco/metal/metal_eco.tcl`` reads it, runs an edit script that
@@ -707,9 +708,9 @@ added, removed, resized or moved. The fix is then signed off with a
 ``["base_layers", "pins", "outline"]``. Runs 050, 052 and 054 did that on
 copies of the aging layouts: a spare buffer on a register input of the
 hopper, and bit 0 of the revision byte at the top. On the release 1.2 hopper
-(run 054) the change routed clean and the whole sign-off found the base
-layers, pins and outline unchanged and passed every check but the run
-record, which keeps no figures for a trial.
+(run 054) the change routed clean and the whole sign-off ended in ``SIGNOFF
+PASS`` with the base layers, pins and outline unchanged and no cell added,
+removed, resized or moved.
 
 
 Views and corners

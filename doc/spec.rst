@@ -922,7 +922,12 @@ The ``ID`` register's revision byte comes from eight pairs of tie cells in
 reads the one that the revision value selects. The unread cell stays with its
 output open. The spare stage places each pair side by side where the read
 cell was placed and fixes both like the spares. A metal-only revision moves
-a bit by cutting its read net from one cell and joining it to the other.
+a bit by cutting its read net from one cell and joining it to the other. The
+two cells swap nets: the cell no longer read takes the other's open stub, so
+that no tie cell is left without a net. With the high cell of bit 0 left
+without one, the sign-off command's frozen figures counted one cell removed
+while the layouts held the same cells; with the swap they counted none
+(run 054).
 
 
 Power grid

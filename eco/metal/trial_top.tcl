@@ -12,5 +12,14 @@ if {$read eq "NULL" || [llength [$read getITerms]] < 2 || ($open ne "NULL" && [l
   error "trial: revision bit 0 does not read its high tie cell alone"
 }
 set name [$read getName]
-metal_disconnect [$high getName]/H
-metal_connect [$low getName]/L $name
+# The two cells swap nets: the low cell takes the read net, and the high cell
+# takes the low cell's open stub, so that neither tie cell is left without a
+# net and a later revision moves the bit back by the same swap.
+if {$open ne "NULL"} {
+  set stub [$open getName]
+  metal_connect [$low getName]/L $name
+  metal_connect [$high getName]/H $stub
+} else {
+  metal_disconnect [$high getName]/H
+  metal_connect [$low getName]/L $name
+}
