@@ -450,10 +450,11 @@ that stock ASAP7 blocks break too.
      - 0 in the drawn windows at all four
      - 4,048 / 4,713 cells (um2)
    * - 054
-     - Metal-only trial on release 1.2's aging hopper: a spare buffer into
-       a register input, routed clean; whole sign-off passes all but the
-       record (no row for a trial), frozen base layers, pins and outline
-       unchanged
+     - Metal-only trial on release 1.2's aging layouts: a spare buffer into
+       a hopper register input, routed clean, whole sign-off SIGNOFF PASS
+       with its record written (first run failed only the record); the
+       top's revision bit 0 moved by a net swap, partial checks pass; frozen
+       base layers, pins and outline unchanged
      - sign-off
      - +130.2
      - 0
@@ -469,9 +470,11 @@ README's table of targets.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration. The sign-off command writes it (``--record``, in ``make
 hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
-``make aging-top-signoff``), and it is committed as written. Every row comes
-from run 052, release 1.2's layouts with the spare flops in the units'
-clusters (run 049's rows were those of the first spare plan, release 1.1's
+``make aging-top-signoff``), and it is committed as written. Every row of
+the four configurations comes from run 052, release 1.2's layouts with the
+spare flops in the units' clusters; the rows of
+``bhs_hopper-aging-metal-trial`` come from the metal-only trial of run 054
+(``make metal-trial-hopper-signoff``), which no release target reads (run 049's rows were those of the first spare plan, release 1.1's
 those of runs 033, 034, 045 and 046). With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047

@@ -16,6 +16,23 @@ bhs_hopper-aging,setup_slack_ns,0.13017
 bhs_hopper-aging,synth_cells,28836
 bhs_hopper-aging,timed_endpoints,27828
 bhs_hopper-aging,wire_length_um,202783
+bhs_hopper-aging-metal-trial,bench_boost_lag_slots,0
+bhs_hopper-aging-metal-trial,bench_contention_copy_pct,100
+bhs_hopper-aging-metal-trial,bench_copy_pct,100
+bhs_hopper-aging-metal-trial,bench_first_copy_cycles,7
+bhs_hopper-aging-metal-trial,bench_ingress_pct,100
+bhs_hopper-aging-metal-trial,cell_area_um2,4713.39
+bhs_hopper-aging-metal-trial,core_area_um2,13105.7
+bhs_hopper-aging-metal-trial,die_area_um2,13604.9
+bhs_hopper-aging-metal-trial,excepted_endpoints,0
+bhs_hopper-aging-metal-trial,exceptions,2
+bhs_hopper-aging-metal-trial,hold_slack_ns,0.011638
+bhs_hopper-aging-metal-trial,period_ns,1.25
+bhs_hopper-aging-metal-trial,power_mw,54.1778
+bhs_hopper-aging-metal-trial,setup_slack_ns,0.130169
+bhs_hopper-aging-metal-trial,synth_cells,28836
+bhs_hopper-aging-metal-trial,timed_endpoints,27828
+bhs_hopper-aging-metal-trial,wire_length_um,202814
 bhs_hopper-base,bench_contention_copy_pct,100
 bhs_hopper-base,bench_copy_pct,100
 bhs_hopper-base,bench_first_copy_cycles,7
