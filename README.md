@@ -28,8 +28,8 @@ revisions. Release 1.2 puts spare cells and a metal-programmable revision
 byte into the base layers of both revisions, with one synthesis policy for
 both hoppers and the pins of both levels frozen with release 1.1 (section
 Release 1.2 below). A metal-only change on a copy of its routed aging hopper
-passed every check of the sign-off command but the run record, which holds
-no figures for a trial (run 054). What stays open is listed below.
+ended in `SIGNOFF PASS` with the base layers, pins and outline unchanged
+(run 054). What stays open is listed below.
 
 ## Targets and measured results
 
@@ -124,12 +124,15 @@ It adds:
   each routed with no violation, no cell added, moved or resized, and the
   `[frozen]` table with `keep = ["base_layers", "pins", "outline"]` passing.
   On release 1.2's layouts the hopper's trial routed with no violation and
-  its whole sign-off passed every check but the run record, which has no
-  row for a trial configuration: frozen (0 changes to base layers, pins and
-  outline; no cell added, removed, resized or moved), LVS, DRC, equivalence,
-  timing (+130.2 / +11.6 ps), IR drop, gate-level simulation and mutants
-  (run 054). The top's edit routed with no violation on those layouts too
-  (run 052).
+  its whole sign-off ended in `SIGNOFF PASS` with its own record written:
+  frozen (0 changes to base layers, pins and outline; no cell added,
+  removed, resized or moved), LVS, DRC, equivalence, timing (+130.2 /
+  +11.6 ps), IR drop, gate-level simulation and mutants (run 054; its first
+  run failed only the record check, as the record held no row for a
+  trial). The top's revision bit, moved by swapping the nets of its two tie
+  cells, routed with no violation and passed the frozen, structure,
+  placement, routing, LVS, slack, electrical and clock checks with no cell
+  counted as removed (run 054).
 
 | Configuration | Release bars (run 053, commit `3dbc363`) | Record (run 052) | Setup / hold | Release 1.1 (runs 041, 045, 046) |
 |---|---|---|---|---|
@@ -275,13 +278,10 @@ Open:
 
 * Weaknesses of the spare plan found so far: the spare checks match cells to
   the plan by name, and at the top they hold a spare flop only to a driven
-  SI and a loaded QN, not to a path to a scan port. The top trial's frozen
-  figures count one removed cell that neither layout nor netlist shows
-  (run 050). Twelve port cells of functions that the kit has only in xp
-  sizes stay xp (run 048). The metal-only trial's sign-off fails its record
-  check, as a trial configuration has no recorded figures, and was not run
-  with `--record` (run 054); the top's trial was judged only on the checks
-  that a changed `ID` leaves meaningful, on run 048's layouts (run 050). The
+  SI and a loaded QN, not to a path to a scan port. Twelve port cells of functions that the kit has only in xp
+  sizes stay xp (run 048). The top's metal-only trial was judged only on
+  the checks that a changed `ID` leaves meaningful, with no DRC, IR drop or
+  RTL check, since its RTL still reads 0x01 (run 054). The
   spare flops stand in four hopper clusters, so a 4-flop fix away from the
   register block, pick, copy engine and footprint lists wires them from up
   to 116.1 um (120.6 um in the aging hopper), and the top's eight serve
@@ -355,7 +355,7 @@ Other targets:
 | `make aging-edit`, `make aging-diffs` | an editable copy of the patched revision, and the revision's patches written back from it in one step |
 | `make hopper-check`, `make top-spares-check` | the floorplan, scan, spare and frozen-pin targets on the placed hopper (`hopper-check-fault`: each check refuses its damaged layout, a removed spare among them), and the top's spare clusters and revision pairs |
 | `make hopper-spares-final`, `make aging-spares-final`, `make top-spares-final` | every spare cell and revision tie cell of a final layout where the insertion placed it, connected as planned |
-| `make metal-trial-hopper`, `make metal-trial-top` | the metal-only trial on copies of the routed aging layouts in `build/trial`, and its sign-off (`metal-trial-hopper-signoff`, `metal-trial-top-signoff`) |
+| `make metal-trial-hopper`, `make metal-trial-top` | the metal-only trial on copies of the routed aging layouts in `build/trial`, and its sign-off (`metal-trial-hopper-signoff`, whole, writing its own record row unless `SIGNOFF_FLAGS` says otherwise; `metal-trial-top-signoff`, the checks that a changed `ID` leaves meaningful) |
 | `make hopper-unit-picture` | the placed hopper coloured by unit with the spare clusters ringed (`doc/images/hopper_units.png`) |
 | `make aging-unit-area` | cells, area and flops of the age unit's parts and the pick in both revisions' synthesized netlists |
 | `make abstracts-compare` | the base and aging abstract LEFs of each level: the same outline and the same pins and port shapes (`abstracts-compare-fault`: a moved pin must fail it) |
