@@ -336,7 +336,9 @@ minutes on `1e14164` (1,811 s, beside two whole sign-off runs). With the age
 unit's comparison added, 18 targets, commit `9349acf` passed 18 of 18 in
 17 minutes (1,033 s) at low priority beside a release run's layout build.
 With the top's spare check added, commit `d4ab11c` passed 19 of 19 in 16
-minutes (972 s) at low priority beside the own checks.
+minutes (972 s) at low priority beside the own checks. Commit `aa16d2e` (release 1.2 with its runs and notes)
+passed 19 of 19 in 9 minutes (555 s) on a clean clone with an empty `HOME`
+and nothing else running; the commits after it change only this README.
 
 Other targets:
 
