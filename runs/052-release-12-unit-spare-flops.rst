@@ -158,7 +158,7 @@ edits on copies of these aging layouts::
 
 Both routed with an empty violation report, the hopper at +120.6 / +11.9 ps
 and the top at +71.7 / +14.6 ps in the router's own timing. The hopper trial's
-sign-off did not end in that session (the machine was replaced while it
+sign-off did not end (the machine was replaced while it
 ran); it was run again on the same layouts and is recorded in run 054.
 
 The record in ``runs/signoff.csv`` is that of these layouts.

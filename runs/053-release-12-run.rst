@@ -64,9 +64,9 @@ The chains of the run::
     PASS handoff (56 s)
 
 The layout stages repeat the working checkout's: the final DEFs of the base
-and aging hoppers that a later build in the working checkout made from the
+and aging hoppers and of the aging top that a later build in the working checkout made from the
 same files are byte for byte this run's. The release run at the same place
-but from commit ``9d678f4``, started in the session before, had reached the
+but from commit ``9d678f4``, started earlier, had reached the
 same final DEFs before the machine was replaced and it was lost.
 
 Sign-off report excerpts
