@@ -7,6 +7,19 @@ TOP_KLAYOUT_ID := $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", kla
 
 .PHONY: top-cts top-route top-final top-gds top-final-picture top-timing top-signoff top-views
 
+# The top's clock tree and every stage after it need the routed hopper's views,
+# whose clock latency the tree balances against. A make call that found none
+# falls back to the placed hopper's views (flow/top.mk); from the tree on it
+# stops here, since a top built on them misses the global-route timing gate.
+.PHONY: top-needs-routed-hopper-views
+top-needs-routed-hopper-views:
+	@echo "top: the clock tree needs the routed hopper's views; run 'make hopper-final-views' first, then this target again"
+	@exit 1
+
+ifeq ($(HOPPER_VIEWS),build/hopper/views)
+$(TOP_BUILD)/9_cts.key: top-needs-routed-hopper-views
+endif
+
 # layout stages: database and the database it starts from
 TOP_ROUTE_STAGES := 9_cts:8_place 10_route:9_cts 11_fill:10_route 12_eco:11_fill
 
