@@ -288,11 +288,13 @@ Open:
   fixes beside its four units only (run 052). The aging revision's idle
   power is 13.9% against its own goal of 14.0%, a margin of 0.1 point.
 * A top target called on a build folder that has no routed hopper views yet
-  (`make top-gds`, `make metal-trial-top` from an empty folder) builds the
-  top against the placed hopper's views, whose clock latency is not the
-  routed hopper's, and stops at the top's global-route timing gate (seen
-  once, setup -182.3 ps). `make signoff` builds `hopper-final-views` first;
-  by hand, run `make hopper-final-views` before a top target.
+  builds the top's placement against the placed hopper's views, as the
+  early checks want, but its clock tree needs the routed hopper's latency: a
+  top routed on the placed views stopped at the global-route timing gate
+  (setup -182.3 ps, seen once on a metal-only trial from an empty folder).
+  The top's tree stage now refuses the placed views with a message to run
+  `make hopper-final-views` first (seen to stop `make top-cts
+  HOPPER_VIEWS=build/hopper/views`); `make signoff` builds them first.
 
 * Mutants that survive the bars' draw. The base's nine (hopper 12, 27, 90,
   103, 105; top 22, 99, 104, 107) have reasons from the RTL in runs 026 and
