@@ -340,8 +340,9 @@ unit's comparison added, 18 targets, commit `9349acf` passed 18 of 18 in
 With the top's spare check added, commit `d4ab11c` passed 19 of 19 in 16
 minutes (972 s) at low priority beside the own checks. Commit `aa16d2e` (release 1.2 with its runs and notes)
 passed 19 of 19 in 9 minutes (555 s) on a clean clone with an empty `HOME`
-and nothing else running; the commits after it change only this README and the
-wording of runs 052 and 053.
+and nothing else running, and commit `197b0b0` (with the top's tree stage
+refusing the placed hopper views) 19 of 19 in 549 s the same way; the
+commits after it change only this README.
 
 Other targets:
 
