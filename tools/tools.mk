@@ -19,6 +19,11 @@ EQUIV_ID := $(shell eqcheck --version 2>/dev/null)
 synthesize = SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TRIES=$(SYNTH_TRIES) SYNTH_WEAK_CELLS=$(SYNTH_WEAK_CELLS) SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) THREADS=$(THREADS) \
   gatesyn --run-record $(4)/synth.run.json tools/synth.tcl
 
+# a metal-only patch mapped onto the spare cells' functions (gatesyn):
+# $(call map_patch,top,patch Verilog,output folder,spare masters)
+map_patch = PATCH_TOP=$(1) PATCH_RTL=$(2) PATCH_OUT=$(3) PATCH_CELLS="$(4)" \
+  gatesyn --run-record $(3)/map.run.json tools/synth_patch.tcl
+
 # place and route (laypnr), on scripts of OpenROAD commands
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 PNR_HOOK := tools/hooks/pnr.tcl
