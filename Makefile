@@ -22,6 +22,7 @@ include eco/aging.mk
 include eco/flow.mk
 include eco/top.mk
 include eco/metal.mk
+include eco/rev02.mk
 include scripts/checks.mk
 include models/model.mk
 include flow/handoff.mk

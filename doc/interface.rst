@@ -273,6 +273,37 @@ makes cycle *t* + 1 the start of slot 0. After that, slot *k* + 1 starts
 middle of a superframe. A dwell start at the ports is a slot start in this
 sense, and the slot with index *k* uses entry *k* of the active plan.
 
+Sync slips
+~~~~~~~~~~
+
+From release 1.3 (revision byte 0x02) software can see a ``slot_sync`` that
+does not fall on a superframe boundary: ``SLOT_STATUS`` bit 8, ``SYNC_SLIP``.
+Take a ``slot_sync`` sampled high at the end of cycle *t* while the unit is
+enabled (a write of ``SLOT_CTRL`` in cycle *t* counts already, as for the
+restart), so that it starts slot 0 in cycle *t* + 1. It is a *slip*, and sets
+``SYNC_SLIP`` in cycle *t* + 1, when both hold:
+
+* the unit has already started a slot since it was last enabled, that is, an
+  earlier ``slot_sync`` sampled while enabled started slot 0 in a cycle *s* <=
+  *t*, and the unit stayed enabled from then to *t*;
+* the counted sequence would not have started slot 0 in cycle *t* + 1: cycle
+  *t* + 1 is not the cycle ``SLOT_CYCLES`` after the last slot start (the
+  length that slot start fixed), or the slot after the last one is not slot 0.
+
+So the first ``slot_sync`` after the unit is enabled (after a reset, or after
+``SLOT_CTRL`` bit 0 was cleared and set again) never sets the flag, nor does one
+that coincides with a counted slot-0 start, nor one sampled while ``SLOT_CTRL``
+bit 0 is clear, which is ignored. Every other ``slot_sync`` sets it: one in the
+middle of a superframe, one that coincides with the counted start of a slot
+other than 0, and one in the cycle of a slot start. Setting the flag changes
+nothing else: the restart is made as before.
+
+``SYNC_SLIP`` holds until a register write to ``SLOT_STATUS`` with bit 8 = 1
+clears it (write one to clear). A write with bit 8 = 0 changes nothing, and
+every other bit of ``SLOT_STATUS`` stays read-only. A slip in the cycle in
+which the core domain performs the clearing write wins, so the flag is then
+set. A core reset clears the flag. A register-port reset alone keeps it.
+
 Consecutive slot starts must be at least 16 cycles apart. ``SLOT_CYCLES``
 ensures this for counted slots, so the environment must not pulse
 ``slot_sync`` in the first 15 cycles of a slot. The block's behaviour is not
@@ -440,11 +471,12 @@ writes.
    * - 0x000
      - ``ID``
      - ro
-     - 0x42485301
+     - 0x42485302
      - Block identifier. ``[31:8]`` is fixed, and ``[7:0]`` is the revision
-       byte, 0x01 in this release. Each revision bit is held by its own pair
-       of tie cells, so a metal-only revision can change it without new base
-       layers, and the reset value then changes with it
+       byte: 0x02 from release 1.3 in both revisions (0x01 in releases 1.0 to
+       1.2). Each revision bit is held by its own pair of tie cells, so a
+       metal-only revision can change it without new base layers, and the reset
+       value then changes with it
    * - 0x001
      - ``SLOT_CTRL``
      - rw
@@ -464,10 +496,11 @@ writes.
        128 is stored as 128, and a read returns the value in use
    * - 0x004
      - ``SLOT_STATUS``
-     - ro
+     - ro, bit 8 w1c
      - 0
-     - ``[6:0]`` index of the current slot, ``[31:16]`` superframes started
-       (slot-0 starts, wrapping)
+     - ``[6:0]`` index of the current slot, ``[8]`` ``SYNC_SLIP`` (from
+       release 1.3, see `Sync slips`_; write 1 to clear), ``[31:16]``
+       superframes started (slot-0 starts, wrapping)
    * - 0x005
      - ``DESC_COUNT``
      - ro
@@ -693,7 +726,14 @@ Requests that meet
    * - Credit pulse in the cycle of a copy
      - Both count, and the credit count is unchanged
    * - ``slot_sync`` in the cycle in which a counted slot would start
-     - Slot 0 starts, and the counted slot does not
+     - Slot 0 starts, and the counted slot does not. ``SYNC_SLIP`` is set
+       unless the counted slot is slot 0 (`Sync slips`_)
+   * - Clear of ``SYNC_SLIP`` whose access overlaps a slip
+     - Order free. A slip between the rise of ``reg_req`` and the rise of
+       ``reg_ack`` of the clearing write may fall before or after the core
+       performs the write, so ``SYNC_SLIP`` reads 0 or 1 afterwards, and the
+       testbench accepts either. A slip in the cycle of the write itself wins,
+       and a slip after ``reg_ack`` rose is always kept: the flag then reads 1
    * - ``SLOT_CYCLES`` or ``SUPERFRAME_SLOTS`` written during a slot
      - Takes effect at the next slot start, as in `Slots and dwells`_
    * - Two or more hoppers with a token in the same cycle

@@ -1,0 +1,131 @@
+# Revision 0x02 of the top (release 1.3): the sync-slip flag, made in metal on
+# release 1.2's routed tops. The RTL, model and bench changes are patches in
+# eco/rev02, applied to copies of the base files and of the aging revision's
+# patched copy. Neither the base files nor the aging patches change.
+
+REV02_DIR ?= build/rev02
+REV02_PATCHES ?= eco/rev02/rtl.diff eco/rev02/model.diff eco/rev02/bench.diff
+
+# base and aging copies, each with its own stamp
+rev02_rtl = $(patsubst rtl/%,$(REV02_DIR)/$(1)/rtl/%,$(2))
+rev02_files = $(patsubst tb/%,$(REV02_DIR)/$(1)/tb/%,$(BENCH_FILES))
+REV02_BASE_RTL := $(call rev02_rtl,base,$(BENCH_RTL))
+REV02_AGING_RTL := $(call rev02_rtl,aging,$(patsubst $(AGING_DIR)/rtl/%,rtl/%,$(AGING_RTL)))
+
+.PHONY: rev02-rtl rev02-bench rev02-bench-aging rev02-synth rev02-patch rev02-gds
+
+# $(call rev02_copy,revision,source folder holding rtl/ and tb/)
+define rev02_copy
+	@rm -rf $(REV02_DIR)/$(1)/stage
+	@mkdir -p $(REV02_DIR)/$(1)/stage $(REV02_DIR)/$(1)/rtl $(REV02_DIR)/$(1)/tb
+	@cp -r $(2)/rtl $(2)/tb $(REV02_DIR)/$(1)/stage/
+	@for diff in $(REV02_PATCHES); do \
+	  patch -d $(REV02_DIR)/$(1)/stage -p1 --fuzz=0 --batch --silent --no-backup-if-mismatch --reject-file=- < $$diff \
+	    || { echo "rev02-rtl: $$diff does not apply to the $(1) files"; exit 1; }; \
+	done
+	@changed=$$(rsync -r --checksum --delete --itemize-changes $(REV02_DIR)/$(1)/stage/rtl/ $(REV02_DIR)/$(1)/rtl/; \
+	  rsync -r --checksum --delete --itemize-changes $(REV02_DIR)/$(1)/stage/tb/ $(REV02_DIR)/$(1)/tb/); \
+	  if [ -n "$$changed" ] || [ ! -f $@ ]; then touch $@; echo "rev02-rtl: $(REV02_DIR)/$(1) updated"; fi
+	@rm -rf $(REV02_DIR)/$(1)/stage
+endef
+
+$(REV02_DIR)/base/revision: $(wildcard rtl/*.sv tb/*.sv) $(REV02_PATCHES)
+	$(call rev02_copy,base,.)
+
+$(REV02_DIR)/aging/revision: $(AGING_DIR)/revision $(REV02_PATCHES)
+	$(call rev02_copy,aging,$(AGING_DIR))
+
+rev02-rtl: $(REV02_DIR)/base/revision $(REV02_DIR)/aging/revision
+
+# the patched benches in the fast simulator, the same runs as make bench
+define rev02_bench
+$(REV02_DIR)/$(1)/bench/verilator/V$(BENCH_TOP): $(REV02_DIR)/$(1)/revision
+	@mkdir -p $(REV02_DIR)/$(1)/bench
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	  -Mdir $(REV02_DIR)/$(1)/bench/verilator -j $(BENCH_THREADS) $(2) $(call rev02_files,$(1)) \
+	  > $(REV02_DIR)/$(1)/bench/verilator.log 2>&1 \
+	  || { tail -20 $(REV02_DIR)/$(1)/bench/verilator.log; exit 1; }
+
+$(3): $(REV02_DIR)/$(1)/bench/verilator/V$(BENCH_TOP)
+	@fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  $$< +test=$$$$run +period_ns=$(BENCH_PERIOD) > $(REV02_DIR)/$(1)/bench/$$$$run.log 2>&1 || fail=1; \
+	  $$(call bench_verdict,$(REV02_DIR)/$(1)/bench/$$$$run.log,$$$$run); \
+	done; \
+	exit $$$$fail
+endef
+
+$(eval $(call rev02_bench,base,$(REV02_BASE_RTL),rev02-bench))
+$(eval $(call rev02_bench,aging,$(REV02_AGING_RTL),rev02-bench-aging))
+
+# Synthesis of the patched top with the base top's settings, the reference for
+# the gate-level change and for sign-off's equivalence check. The aging top's
+# netlist is the base top's, so one netlist serves both revisions.
+REV02_SYNTH := $(REV02_DIR)/synth
+REV02_TOP_RTL := $(patsubst rtl/%,$(REV02_DIR)/base/rtl/%,$(TOP_RTL))
+
+$(REV02_SYNTH)/synth.v: $(REV02_DIR)/base/revision $(TOP_SDC) tools/synth.tcl $(HOPPER_VIEWS)/bhs_hopper_ss.lib
+	@mkdir -p $(REV02_SYNTH)/logs
+	SYNTH_EXTRA_LIBS=$(HOPPER_VIEWS)/bhs_hopper_ss.lib \
+	  $(call synthesize,bhs_top,$(REV02_TOP_RTL),$(TOP_SDC),$(REV02_SYNTH)) > $(REV02_SYNTH)/logs/synth.log 2>&1 \
+	  || { tail -30 $(REV02_SYNTH)/logs/synth.log; exit 1; }
+	@$(call synth_summary,$(REV02_SYNTH)/logs/synth.log)
+
+rev02-synth: $(REV02_SYNTH)/synth.v
+
+# Gate-level change: the patched netlist against release 1.2's routed base
+# top, the changed cones cut where they meet nets of the layout, mapped onto
+# the spare cells' functions and listed for the edit.
+REV02_ECO := $(REV02_DIR)/eco
+REV02_PLATFORM_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
+SPARE_MASTERS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R AOI21xp5_ASAP7_75t_R \
+  OAI21xp5_ASAP7_75t_R AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R
+
+$(REV02_ECO)/patch.json: $(TOP_BUILD)/final.v $(REV02_SYNTH)/synth.v scripts/eco_derive.py scripts/netlist.py
+	@mkdir -p $(REV02_ECO)
+	$(PYTHON_EXE) scripts/eco_derive.py --old $(TOP_BUILD)/final.v --new $(REV02_SYNTH)/synth.v \
+	  $(addprefix --liberty ,$(REV02_PLATFORM_LIBS)) --macro $(HOPPER_VIEWS)/bhs_hopper_ss.lib --hold scan_en=0 \
+	  --out $(REV02_ECO) > $(REV02_ECO)/derive.log 2>&1 || { tail -20 $(REV02_ECO)/derive.log; exit 1; }
+	@grep -v "^  input" $(REV02_ECO)/derive.log
+
+$(REV02_ECO)/patch_mapped.v: $(REV02_ECO)/patch.json tools/synth_patch.tcl
+	$(call map_patch,bhs_top_patch,$(REV02_ECO)/patch.v,$(REV02_ECO),$(SPARE_MASTERS)) > $(REV02_ECO)/map.log 2>&1 \
+	  || { tail -20 $(REV02_ECO)/map.log; exit 1; }
+
+$(REV02_ECO)/patch_list.tcl: $(REV02_ECO)/patch_mapped.v scripts/eco_patch_list.py
+	$(PYTHON_EXE) scripts/eco_patch_list.py --mapped $< --description $(REV02_ECO)/patch.json \
+	  --cells "$(SPARE_MASTERS)" --out $@
+
+rev02-patch: $(REV02_ECO)/patch_list.tcl
+
+# The edit on each revision's routed top, on a copy of its start. The aging
+# top's netlist and layout are the base top's, so the same spares are taken.
+# $(call rev02_edit,folder,start folder,hopper views,GDS arguments)
+define rev02_edit
+$(1)/final.odb: $(2)/final.odb $(REV02_ECO)/patch_list.tcl eco/metal/metal_eco.tcl eco/metal/rev02.tcl
+	@mkdir -p $(1)/logs $(1)/reports
+	cp $(2)/final.odb $(1)/start.odb
+	cp $(2)/final.def $(1)/start.def
+	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(1) DESIGN=bhs_top SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+	  HOPPER_VIEWS=$(3) LEVEL=top METAL_EDITS=eco/metal/rev02.tcl PATCH_LIST=$(REV02_ECO)/patch_list.tcl \
+	  $(PNR) eco/metal/metal_eco.tcl > $(1)/logs/metal.log 2>&1 \
+	  || { rm -f $$@; tail -30 $(1)/logs/metal.log; exit 1; }
+
+$(1)/final.gds: $(1)/final.odb
+	$(PYTHON_EXE) flow/common/gds_merge.py --def $(1)/final.def $(4) --out $$@.part > $(1)/logs/gds.log 2>&1 \
+	  || { tail -30 $(1)/logs/gds.log; exit 1; }
+	mv $$@.part $$@
+endef
+
+REV02_TOP := $(REV02_DIR)/top
+REV02_AGING_TOP := $(REV02_DIR)/aging_top
+$(eval $(call rev02_edit,$(REV02_TOP),$(TOP_BUILD),$(HOPPER_VIEWS),$(TOP_GDS_ARGS)))
+$(eval $(call rev02_edit,$(REV02_AGING_TOP),$(AGING_TOP_BUILD),$(AGING_HOPPER_VIEWS),$(AGING_TOP_GDS_ARGS)))
+
+# both revisions must take the same spares
+$(REV02_DIR)/edits.same: $(REV02_TOP)/final.odb $(REV02_AGING_TOP)/final.odb
+	cmp $(REV02_TOP)/reports/metal_edits.txt $(REV02_AGING_TOP)/reports/metal_edits.txt
+	touch $@
+
+rev02-gds: $(REV02_TOP)/final.gds $(REV02_AGING_TOP)/final.gds $(REV02_DIR)/edits.same
