@@ -21,3 +21,5 @@ in ASAP7 at 800 MHz.
 * `Gossau-BHS integration notes <integration.rst>`_ give the outline and pins,
   port budgets and clock latency, reset and credit rules, power hookup, scan,
   revisions and hand-off views for the chip that takes the block.
+* `Gossau-BHS releases <releases.rst>`_ gives what each release changed, its
+  commit, its release run and its main figures.

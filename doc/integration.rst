@@ -291,8 +291,8 @@ On the frozen layout the worst setup slack at SS is +81.6 ps, on
 gives +88.5 ps and +10.3 ps in both modes (run 025), and run 029 repeats the
 sign-off figures. Over the release 1.1 aging hoppers flat timing gives
 +55.7 ps and +10.3 ps (run 046; +71.8 ps over release 1.0's, run 041), and the
-aging top's sign-off figures are in the README's targets table (runs 045 and
-046).
+aging top's sign-off figures are in the Gossau-BHS releases document, Release 1.1
+(runs 045 and 046).
 
 Port register latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -554,7 +554,8 @@ The top's drop lies 0.13 points inside its share. These figures count from the
 bumps, so the package and the chip's feed to the bumps come on top of them,
 and they hold only for bumps at the places above. The die draws 436.3 mW at TT
 on ``test=workload`` (run 025, 435.6 mW in run 029). The aging revision's
-figures are in the README's targets table (runs 045 and 046, 436.3 mW).
+figures are in the Gossau-BHS releases document, Release 1.1 (runs 045 and 046,
+436.3 mW).
 
 
 Scan
@@ -862,7 +863,7 @@ These means come from the hand-off's SPEF, which the router extracted when it
 wrote the views. The sign-off command extracts the layout again, and on its
 parasitics the top's mean on ``clk`` at SS is 408.0 ps (`Port register
 latency`_). The delivered files follow the delivered SPEF, so the slacks they
-give differ from the sign-off figures in the README's targets table by up to
+give differ from the sign-off figures of the README and its release history by up to
 6 ps either way (the top's setup at SS is 5 ps above, the hopper's 6 ps below).
 
 ``make handoff-sdc-check`` reads every written file in a fresh timer session

@@ -464,8 +464,8 @@ that stock ASAP7 blocks break too.
      - 4,713 cells (um2)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
-power after clock gating, the mutants and the coverage. Their figures are in the
-README's table of targets.
+power after clock gating, the mutants and the coverage. Their figures are in each
+run's own record.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration. The sign-off command writes it (``--record``, in ``make
