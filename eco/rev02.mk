@@ -12,7 +12,7 @@ rev02_files = $(patsubst tb/%,$(REV02_DIR)/$(1)/tb/%,$(BENCH_FILES))
 REV02_BASE_RTL := $(call rev02_rtl,base,$(BENCH_RTL))
 REV02_AGING_RTL := $(call rev02_rtl,aging,$(patsubst $(AGING_DIR)/rtl/%,rtl/%,$(AGING_RTL)))
 
-.PHONY: rev02-rtl rev02-bench rev02-bench-aging rev02-synth rev02-patch rev02-gds
+.PHONY: rev02-rtl rev02-bench rev02-bench-aging rev02-synth rev02-patch rev02-gds rev02-spares-final rev02-spares-final-fault
 
 # $(call rev02_copy,revision,source folder holding rtl/ and tb/)
 define rev02_copy
@@ -129,3 +129,63 @@ $(REV02_DIR)/edits.same: $(REV02_TOP)/final.odb $(REV02_AGING_TOP)/final.odb
 	touch $@
 
 rev02-gds: $(REV02_TOP)/final.gds $(REV02_AGING_TOP)/final.gds $(REV02_DIR)/edits.same
+
+# The edited tops against the spare plan: the spares that the edit list takes
+# are free of the tie and open-output rules, every other spare is held to it.
+.PHONY: rev02-spares-final rev02-spares-final-fault
+rev02-spares-final: $(call built,$(REV02_DIR)/edits.same)
+	CHECK_DEF=$(REV02_TOP)/final.def SPARE_REPORT=$(TOP_BUILD)/reports/6_1_spares.txt \
+	  SPARE_EDITS=$(REV02_TOP)/reports/metal_edits.txt $(TOP_SPARE_CHECK)
+	CHECK_DEF=$(REV02_AGING_TOP)/final.def SPARE_REPORT=$(TOP_BUILD)/reports/6_1_spares.txt \
+	  SPARE_EDITS=$(REV02_AGING_TOP)/reports/metal_edits.txt HOPPER_VIEWS=$(AGING_HOPPER_VIEWS) \
+	  HOPPER_LEF=$(AGING_HOPPER_VIEWS)/bhs_hopper.lef $(TOP_SPARE_CHECK)
+
+# An edit that takes a spare not on the list: the list without its last gate
+# must be refused.
+rev02-spares-final-fault: $(call built,$(REV02_DIR)/edits.same)
+	@mkdir -p $(REV02_DIR)/fault
+	@last=$$(grep -n "^gate " $(REV02_TOP)/reports/metal_edits.txt | tail -1 | cut -d: -f1); \
+	  test -n "$$last" || { echo "rev02-spares-final-fault: the edit list has no gate"; exit 1; }; \
+	  sed "$${last}d" $(REV02_TOP)/reports/metal_edits.txt > $(REV02_DIR)/fault/metal_edits.txt
+	@if CHECK_DEF=$(REV02_TOP)/final.def SPARE_REPORT=$(TOP_BUILD)/reports/6_1_spares.txt \
+	  SPARE_EDITS=$(REV02_DIR)/fault/metal_edits.txt $(TOP_SPARE_CHECK) > $(REV02_DIR)/fault/spares.log 2>&1; then \
+	  echo "rev02-spares-final-fault: passed an edit that takes a spare off the list, see $(REV02_DIR)/fault/spares.log"; exit 1; \
+	elif grep -q "^FAIL spares: .*\(no tie cell\|which has a load\)" $(REV02_DIR)/fault/spares.log; then \
+	  grep "^FAIL spares" $(REV02_DIR)/fault/spares.log; echo "refused as it must be"; \
+	else \
+	  echo "rev02-spares-final-fault: failed for another cause, see $(REV02_DIR)/fault/spares.log"; exit 1; \
+	fi
+
+# Whole sign-off of the edited tops, over the hoppers of release 1.2
+.PHONY: rev02-top-signoff rev02-aging-top-signoff rev02-own-checks rev02-aging-own-checks
+rev02-top-signoff: $(REV02_DIR)/base/revision $(call built,$(REV02_TOP)/final.gds $(REV02_SYNTH)/synth.v)
+	signoff run signoff/bhs_top_rev02.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(REV02_TOP)/so_full \
+	  > $(REV02_TOP)/so_full.log
+
+rev02-aging-top-signoff: $(REV02_DIR)/aging/revision $(call built,$(REV02_AGING_TOP)/final.gds $(REV02_SYNTH)/synth.v)
+	signoff run signoff/bhs_top_aging_rev02.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(REV02_AGING_TOP)/so_full \
+	  > $(REV02_AGING_TOP)/so_full.log
+
+# The own checks on the edited tops, with the patched RTL and testbench. The
+# edit leaves the chains as stitched, so scan shift runs on the stitched netlist.
+REV02_CHECKS = $(MAKE) --no-print-directory -f scripts/checks.mk TOP_SCAN_NETLIST=$(TOP_BUILD)/7_scan_stitch.v
+rev02-own-checks: $(REV02_DIR)/base/revision $(call built,$(REV02_TOP)/final.def)
+	@$(REV02_CHECKS) TOP_BUILD=$(REV02_TOP) CHECKS_BUILD=$(REV02_DIR)/checks/base \
+	  CHECK_RTL="$(patsubst rtl/%,$(REV02_DIR)/base/rtl/%,$(CHECK_RTL))" CHECK_BENCH=$(REV02_DIR)/base/tb own-checks
+
+rev02-aging-own-checks: $(REV02_DIR)/aging/revision $(call built,$(REV02_AGING_TOP)/final.def)
+	@$(REV02_CHECKS) HOPPER_BUILD=$(AGING_HOPPER_BUILD) IDLE_LIMIT_PCT=$(AGING_IDLE_LIMIT_PCT) \
+	  TOP_BUILD=$(REV02_AGING_TOP) CHECKS_BUILD=$(REV02_DIR)/checks/aging \
+	  CHECK_RTL="$(patsubst rtl/%,$(REV02_DIR)/aging/rtl/%,$(CHECK_RTL)) $(REV02_DIR)/aging/rtl/bhs_hop_age.sv" \
+	  CHECK_BENCH=$(REV02_DIR)/aging/tb own-checks
+
+# RTL and bench of both revisions under the sign-off command, and the mutants of the patched RTL
+.PHONY: function-top-rev02 function-top-aging-rev02 mutants-rev02
+function-top-rev02: $(REV02_DIR)/base/revision
+	signoff run signoff/bhs_top_rev02.toml --only lock,design,bench --out $(CI_OUT)/top_rev02_function
+
+function-top-aging-rev02: $(REV02_DIR)/aging/revision
+	signoff run signoff/bhs_top_aging_rev02.toml --only lock,design,bench --out $(CI_OUT)/top_aging_rev02_function
+
+mutants-rev02: $(REV02_DIR)/base/revision
+	signoff run signoff/bhs_top_rev02.toml --only mutants --out $(CI_OUT)/top_rev02_mutants

@@ -84,8 +84,9 @@ check spares {
     }
   }
 
-  format "%d clusters, %d cells, %d flops stitched, %d tied pins, largest distance %.1f um, fix reach %.1f um (gates) and %.1f um (flops), %s" \
-    [dict size $clusters] $cells [llength $flops] $tied $largest $gate_reach $flop_reach [spare_places]
+  set edited [dict size [spare_edited $clusters]]
+  format "%d clusters, %d cells (%d taken by the edit list), %d flops stitched, %d tied pins, largest distance %.1f um, fix reach %.1f um (gates) and %.1f um (flops), %s" \
+    [dict size $clusters] $cells $edited [llength $flops] $tied $largest $gate_reach $flop_reach [spare_places]
 }
 
 # Each revision bit has a high and a low tie cell side by side, and exactly

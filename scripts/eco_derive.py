@@ -464,13 +464,17 @@ def main():
         print(f"added: {name}")
 
     # old nets by value, either polarity; constants say nothing
+    # A port's own net comes last, so that a patch takes an input from behind
+    # its port buffer.
+    port_nets = set(old.inputs())
+    ordered = sorted(old_values, key=lambda net: net in port_nets)
     by_value = {}
-    for net, value in old_values.items():
-        if telling(value):
-            by_value.setdefault(value, net)
-    for net, value in old_values.items():
-        if telling(value):
-            by_value.setdefault(MASK ^ value, "!" + net)
+    for net in ordered:
+        if telling(old_values[net]):
+            by_value.setdefault(old_values[net], net)
+    for net in ordered:
+        if telling(old_values[net]):
+            by_value.setdefault(MASK ^ old_values[net], "!" + net)
 
     added_states = {name: f"state:{name}" for name in added}
     leaves = {}

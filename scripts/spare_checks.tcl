@@ -221,13 +221,47 @@ proc spare_reach {clusters} {
 # Gate inputs and flop D pins must sit on a tie net of their own cluster
 # (high or low as spare_high_inputs sets), gate outputs must drive nothing,
 # and a tie net must stay inside its cluster. Returns the tied pins.
+# Spares that a metal edit took, from the edit's list (SPARE_EDITS): the
+# lines "register NAME: spare CELL ..." and "gate NAME MASTER: spare CELL ...".
+# They are exempt from the tie and open-output rules; every name must be a
+# spare of the plan.
+proc spare_edited {clusters} {
+  if {![info exists ::env(SPARE_EDITS)] || $::env(SPARE_EDITS) eq ""} {
+    return {}
+  }
+  set file [open $::env(SPARE_EDITS)]
+  set lines [split [read $file] \n]
+  close $file
+  set edited {}
+  foreach line $lines {
+    if {[regexp {^(register|gate) .*: spare (\S+) } $line -> kind name]} {
+      set found 0
+      dict for {tag cells} $clusters {
+        if {[dict exists $cells $name]} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        error "the edit list takes $name, which is no spare of the plan"
+      }
+      dict set edited $name $kind
+    }
+  }
+  if {![dict size $edited]} {
+    error "$::env(SPARE_EDITS) names no spare"
+  }
+  return $edited
+}
+
 proc spare_ties {clusters} {
   global spare_high_inputs
   set tied 0
+  set edited [spare_edited $clusters]
   dict for {tag cells} $clusters {
     set ties [dict create spare_${tag}_tie_low low spare_${tag}_tie_high high]
     dict for {name inst} $cells {
       set master [[$inst getMaster] getName]
+      if {[dict exists $edited $name]} continue
 
       # tie nets
       if {[dict exists $ties $name]} {

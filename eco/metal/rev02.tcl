@@ -1,13 +1,12 @@
 # Revision 0x02 of the top: the sync-slip flag in spare cells, and the revision
 # byte moved from 0x01 to 0x02 by tie-cell swaps.
 #
-# PATCH_LIST holds the mapped patch (scripts/eco_patch_list.py). Each patch
-# gate takes the free spare of its master that lies nearest to the pins it
-# joins: the drivers of its inputs, the register it feeds, and the spares
-# already taken for its neighbours. An added register takes a free spare flop
-# on the same clock as the register the patch changes, nearest to the patch's
-# inputs. Every connection is printed, and reports/metal_edits.txt lists the
-# spares taken.
+# PATCH_LIST holds the mapped patch (scripts/eco_patch_list.py). An added
+# register takes the free spare flop on the changed register's clock that lies
+# nearest to the patch's inputs. Each patch gate takes the free spare of its
+# master that lies nearest to the pins it joins, and a net that reaches far
+# gets a spare buffer as repeater. Every connection is printed, and
+# reports/metal_edits.txt lists the spares taken and the connections.
 source $::env(PATCH_LIST)
 set block [ord::get_db_block]
 set edits [open $build/reports/metal_edits.txt w]
@@ -146,24 +145,80 @@ foreach gate $patch_gates {
     }
   }
 }
-foreach gate $patch_gates {
+# the pins a gate joins: the drivers of its inputs and the loads of its
+# output, where they are known
+proc gate_anchors {gate} {
+  global gate_cell new_driver new_loads register_cell
   lassign $gate name master pins
   set anchors {}
   foreach {pin net} $pins {
     switch -glob -- $net {
-      old:* { lappend anchors [driver_point [string range $net 4 end]] }
-      state:* - d:* { lappend anchors [cell_point [dict get $register_cell [string range $net [expr {[string first : $net] + 1}] end]]] }
+      old:* {
+        lappend anchors [driver_point [string range $net 4 end]]
+      }
+      state:* - d:* {
+        set register [string range $net [expr {[string first : $net] + 1}] end]
+        lappend anchors [cell_point [dict get $register_cell $register]]
+      }
       new:* {
-        if {$pin ne "Y" && [dict exists $gate_cell [dict get $new_driver $net]]} {
-          lappend anchors [cell_point [dict get $gate_cell [dict get $new_driver $net]]]
+        if {$pin eq "Y"} {
+          set others [expr {[dict exists $new_loads $net] ? [dict get $new_loads $net] : {}}]
+        } else {
+          set others [list [dict get $new_driver $net]]
+        }
+        foreach other $others {
+          if {[dict exists $gate_cell $other]} {
+            lappend anchors [cell_point [dict get $gate_cell $other]]
+          }
         }
       }
     }
   }
-  set spare [take_spare $master $anchors]
-  dict set gate_cell $name $spare
-  set reach [expr {[llength $anchors] ? max(0, [tcl::mathfunc::max {*}[lmap anchor $anchors {distance [cell_point $spare] $anchor}]]) : 0}]
+  return $anchors
+}
+
+# A first pass in the patch's order, then rounds in which each gate is taken
+# again with both sides of it known, which pulls chains of gates together.
+foreach gate $patch_gates {
+  lassign $gate name master
+  dict set gate_cell $name [take_spare $master [gate_anchors $gate]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach gate $patch_gates {
+    lassign $gate name master
+    dict lappend free $master [dict get $gate_cell $name]
+    dict set gate_cell $name [take_spare $master [gate_anchors $gate]]
+  }
+}
+foreach gate $patch_gates {
+  lassign $gate name master
+  set spare [dict get $gate_cell $name]
+  set reach [tcl::mathfunc::max 0 {*}[lmap anchor [gate_anchors $gate] {distance [cell_point $spare] $anchor}]]
   puts $edits "gate $name $master: spare [$spare getName] at [cell_point $spare], farthest pin [format %.1f [expr {$reach / 1000.0}]] um"
+}
+
+# Repeaters: a patch net whose loads lie more than repeat_reach from its
+# driving spare gets a spare buffer beside the driver, so that the weak spare
+# gate drives a short wire and the buffer the long one.
+set repeat_reach [expr {50 * [$block getDbUnitsPerMicron]}]
+set repeated {}
+foreach gate $patch_gates {
+  lassign $gate name master pins
+  set driver [cell_point [dict get $gate_cell $name]]
+  set net [dict get $pins Y]
+  if {[string match d:* $net]} {
+    set points [list [cell_point [dict get $register_cell [string range $net 2 end]]]]
+  } else {
+    set points [lmap load [expr {[dict exists $new_loads $net] ? [dict get $new_loads $net] : {}}] {
+      cell_point [dict get $gate_cell $load]
+    }]
+  }
+  set reach [tcl::mathfunc::max 0 {*}[lmap point $points {distance $driver $point}]]
+  if {$reach > $repeat_reach} {
+    set buffer [take_spare BUFx2_ASAP7_75t_R [list $driver]]
+    dict set repeated $net $buffer
+    puts $edits "gate repeat_$name BUFx2_ASAP7_75t_R: spare [$buffer getName] at [cell_point $buffer], for a load [format %.1f [expr {$reach / 1000.0}]] um from [[dict get $gate_cell $name] getName]"
+  }
 }
 
 # connections
@@ -184,9 +239,19 @@ foreach gate $patch_gates {
   lassign $gate name master pins
   set spare [dict get $gate_cell $name]
   foreach {pin net} $pins {
-    metal_connect [$spare getName]/$pin [patch_net $net]
-    puts $edits "  [$spare getName]/$pin -> [patch_net $net]"
+    set target [patch_net $net]
+    if {$pin eq "Y" && [dict exists $repeated $net]} {
+      set target ${target}_drive
+    }
+    metal_connect [$spare getName]/$pin $target
+    puts $edits "  [$spare getName]/$pin -> $target"
   }
+}
+dict for {net buffer} $repeated {
+  metal_connect [$buffer getName]/A [patch_net $net]_drive
+  metal_connect [$buffer getName]/Y [patch_net $net]
+  puts $edits "  [$buffer getName]/A -> [patch_net $net]_drive"
+  puts $edits "  [$buffer getName]/Y -> [patch_net $net]"
 }
 foreach register [concat $patch_added $patch_changed] {
   set cell [dict get $register_cell $register]
