@@ -80,7 +80,8 @@ early-top: $(TOP_BUILD)/7_scan_stitch.odb
 # benches of both revisions under the sign-off command, and the aging bench on
 # its own, whose compile takes about ten minutes.
 CHECK_CHAINS := hopper-gpl+hopper-check+hopper-check-fault+hopper-equiv+early-hopper+top-gpl+top-spares-check+early-top+scan-shift+xprop+aging-compare+aging-compare-fault \
-  mutants coverage function-hopper+function-top+function-hopper-aging+function-top-aging aging-bench
+  mutants coverage function-hopper+function-top+function-hopper-aging+function-top-aging aging-bench \
+  function-top-rev02+function-top-aging-rev02 mutants-rev02
 CHECKS := $(subst +, ,$(CHECK_CHAINS))
 
 # the top grid's bump feed points, committed for sign-off's power sources
@@ -93,18 +94,19 @@ check-list:
 check:
 	@scripts/run_checks.sh $(CHECK_CHAINS)
 
-# Every level of both revisions to GDS, then the sign-off command at all four
-# configurations with each revision's own checks, and last the hand-off views.
-# The layouts are built in one chain, since the aging revision starts from the
-# base's floorplan and top. The revisions are then judged side by side, each
-# hopper ahead of its top, whose levels check reads the hopper's report, at
-# thread counts that keep both within the machine.
-SIGNOFF_BUILD := hopper-gds+hopper-final-views+top-gds+top-views+aging-gds+aging-final-views+aging-top-gds+aging-top-views
-SIGNOFF_CHAINS := hopper-signoff+top-signoff+hopper-check+hopper-spares-final+top-spares-check+top-spares-final+own-checks+own-checks-fault \
-  aging-hopper-signoff+aging-top-signoff+aging-check+aging-spares-final+aging-own-checks+aging-frozen-grid+aging-frozen-grid-fault
-SIGNOFF_HANDOFF := abstracts-compare+abstracts-compare-fault+handoff
+# Every level of both revisions to GDS as release 1.2 built them, and the
+# metal-only change of revision 0x02 on both tops, then the sign-off command at
+# all six configurations with each revision's own checks, and last the
+# hand-off. The layouts are built in one chain, since the aging revision starts
+# from the base's floorplan and top. The revisions are then judged side by
+# side, each hopper ahead of its tops, whose levels check reads the hopper's
+# report, at thread counts that keep both within the machine.
+SIGNOFF_BUILD := hopper-gds+hopper-final-views+top-gds+top-views+aging-gds+aging-final-views+aging-top-gds+aging-top-views+rev02-rtl+rev02-gds+rev02-views
+SIGNOFF_CHAINS := hopper-signoff+top-signoff+rev02-top-signoff+hopper-check+hopper-spares-final+top-spares-check+top-spares-final+rev02-spares-final+rev02-spares-final-fault+own-checks+own-checks-fault+rev02-own-checks \
+  aging-hopper-signoff+aging-top-signoff+rev02-aging-top-signoff+aging-check+aging-spares-final+aging-own-checks+rev02-aging-own-checks+aging-frozen-grid+aging-frozen-grid-fault
+SIGNOFF_HANDOFF := abstracts-compare+abstracts-compare-fault+rev02-abstracts-compare+rev02-masks+handoff
 
 signoff:
 	@scripts/run_checks.sh $(SIGNOFF_BUILD)
 	@SIGNOFF_NO_BUILD=1 HOPPER_SIGNOFF_THREADS=6 TOP_SIGNOFF_THREADS=8 scripts/run_checks.sh $(SIGNOFF_CHAINS)
-	@scripts/run_checks.sh $(SIGNOFF_HANDOFF)
+	@HANDOFF_BASE_TOP=$(REV02_TOP) HANDOFF_AGING_TOP=$(REV02_AGING_TOP) scripts/run_checks.sh $(SIGNOFF_HANDOFF)

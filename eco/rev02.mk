@@ -12,7 +12,8 @@ rev02_files = $(patsubst tb/%,$(REV02_DIR)/$(1)/tb/%,$(BENCH_FILES))
 REV02_BASE_RTL := $(call rev02_rtl,base,$(BENCH_RTL))
 REV02_AGING_RTL := $(call rev02_rtl,aging,$(patsubst $(AGING_DIR)/rtl/%,rtl/%,$(AGING_RTL)))
 
-.PHONY: rev02-rtl rev02-bench rev02-bench-aging rev02-synth rev02-patch rev02-gds rev02-spares-final rev02-spares-final-fault
+.PHONY: rev02-rtl rev02-bench rev02-bench-aging rev02-synth rev02-patch rev02-gds rev02-views rev02-abstracts-compare \
+  rev02-spares-final rev02-spares-final-fault rev02-masks
 
 # $(call rev02_copy,revision,source folder holding rtl/ and tb/)
 define rev02_copy
@@ -112,6 +113,16 @@ $(1)/final.odb: $(2)/final.odb $(REV02_ECO)/patch_list.tcl eco/metal/metal_eco.t
 	  $(PNR) eco/metal/metal_eco.tcl > $(1)/logs/metal.log 2>&1 \
 	  || { rm -f $$@; tail -30 $(1)/logs/metal.log; exit 1; }
 
+# abstract and timing views of the edited top, one corner a session
+$(1)/views/bhs_top.lef: $(1)/final.odb flow/top/views.tcl
+	@mkdir -p $(1)/views $(1)/logs
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(1)/views/bhs_top_views.sdc
+	for corner in SS TT FF; do \
+	  FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(1) DESIGN=bhs_top SDC_FILE=$(1)/views/bhs_top_views.sdc THREADS=$(TOP_THREADS) \
+	    HOPPER_VIEWS=$(3) VIEW_CORNER=$$$$corner $(PNR) flow/top/views.tcl > $(1)/logs/views_$$$$corner.log 2>&1 \
+	    || { rm -f $$@; tail -30 $(1)/logs/views_$$$$corner.log; exit 1; }; \
+	done
+
 $(1)/final.gds: $(1)/final.odb
 	$(PYTHON_EXE) flow/common/gds_merge.py --def $(1)/final.def $(4) --out $$@.part > $(1)/logs/gds.log 2>&1 \
 	  || { tail -30 $(1)/logs/gds.log; exit 1; }
@@ -129,6 +140,16 @@ $(REV02_DIR)/edits.same: $(REV02_TOP)/final.odb $(REV02_AGING_TOP)/final.odb
 	touch $@
 
 rev02-gds: $(REV02_TOP)/final.gds $(REV02_AGING_TOP)/final.gds $(REV02_DIR)/edits.same
+
+rev02-views: $(REV02_TOP)/views/bhs_top.lef $(REV02_AGING_TOP)/views/bhs_top.lef
+
+# The edited tops' abstracts against release 1.2's: the same outline and pins.
+rev02-abstracts-compare:
+	@failed=0; \
+	python3 scripts/compare_abstracts.py --names release-1.2,rev02 $(TOP_BUILD)/views/bhs_top.lef \
+	  $(REV02_TOP)/views/bhs_top.lef || failed=1; \
+	python3 scripts/compare_abstracts.py --names release-1.2-aging,rev02-aging $(AGING_TOP_BUILD)/views/bhs_top.lef \
+	  $(REV02_AGING_TOP)/views/bhs_top.lef || failed=1; [ $$failed -eq 0 ]
 
 # The edited tops against the spare plan: the spares that the edit list takes
 # are free of the tie and open-output rules, every other spare is held to it.
@@ -189,3 +210,15 @@ function-top-aging-rev02: $(REV02_DIR)/aging/revision
 
 mutants-rev02: $(REV02_DIR)/base/revision
 	signoff run signoff/bhs_top_rev02.toml --only mutants --out $(CI_OUT)/top_rev02_mutants
+
+# Layers whose masks differ from release 1.2, from the two GDS files of each
+# revision's top: the table for the integration notes.
+.PHONY: rev02-masks
+rev02-masks: $(call built,$(REV02_TOP)/final.gds $(REV02_AGING_TOP)/final.gds)
+	$(PYTHON_EXE) scripts/gds_layers.py --old $(TOP_BUILD)/final.gds --new $(REV02_TOP)/final.gds --top bhs_top \
+	  --out $(REV02_DIR)/masks_base.tsv > $(REV02_DIR)/masks_base.log 2>&1 || { tail -20 $(REV02_DIR)/masks_base.log; exit 1; }
+	$(PYTHON_EXE) scripts/gds_layers.py --old $(AGING_TOP_BUILD)/final.gds --new $(REV02_AGING_TOP)/final.gds --top bhs_top \
+	  --out $(REV02_DIR)/masks_aging.tsv > $(REV02_DIR)/masks_aging.log 2>&1 || { tail -20 $(REV02_DIR)/masks_aging.log; exit 1; }
+	@for revision in base aging; do \
+	  echo "$$revision: $$(awk -F'\t' '$$NF == "yes" { printf "%s%s", sep, $$2; sep = ", " }' $(REV02_DIR)/masks_$$revision.tsv)"; \
+	done
