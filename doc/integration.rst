@@ -667,7 +667,7 @@ the aging top is the base top's layout over eight aging hoppers. The release
 that has time to spare (run 044). Its hopper's timing view asks the top for a
 little more setup time at some inputs, and the aging top's ECO stage still
 changes nothing. Its sign-off figures stand beside the base's in the README's
-targets table.
+targets table and the Gossau-BHS releases document.
 
 
 Spare cells and metal-only revisions
@@ -692,7 +692,8 @@ are ``spare_<tag>_<n>`` with tie cells ``spare_<tag>_tie_low`` and
 ``spare_<tag>_tie_high``. The Gossau-BHS specification gives the plan under
 Floorplan, Spare cells.
 
-The top's ``ID`` register reads 0x42485301. Its low byte is the revision,
+The top's ``ID`` register reads 0x42485302 from release 1.3 (0x42485301 in
+releases 1.0 to 1.2). Its low byte is the revision,
 held bit by bit by a pair of tie cells (``u_top_regs.u_revision.gen_bit[i]``,
 cells ``u_high`` and ``u_low``) standing side by side, of which one is read.
 A metal-only revision sets a new value by moving the read net of each
@@ -712,6 +713,24 @@ hopper, and bit 0 of the revision byte at the top. On the release 1.2 hopper
 (run 054) the change routed clean and the whole sign-off ended in ``SIGNOFF
 PASS`` with the base layers, pins and outline unchanged and no cell added,
 removed, resized or moved.
+
+
+Release 1.3 is the first functional change made this way: the sync-slip flag
+(Gossau-BHS interface, Sync slips) and the revision byte 0x02, on release
+1.2's routed tops of both revisions, with the hoppers of release 1.2
+unchanged. It takes 25 spare gates and one spare flop of the top (the
+Gossau-BHS specification lists them under Revision 0x02: sync slips in
+metal), and bits 0 and 1 of the revision byte swap tie cells. The outline, the
+pins and every cell and fill cell stay where they were, so the abstracts and
+the chip floorplan are those of release 1.2, and the hand-off of release 1.3
+replaces only the tops' GDS, netlist, SPEF, Liberty, SDC and LEF. The
+integrator must take new masks only for the layers that differ from release
+1.2 (`Mask layers of release 1.3`_).
+
+Mask layers of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+MASK_LAYERS_PLACEHOLDER
 
 
 Views and corners

@@ -1088,6 +1088,95 @@ frozen floorplan of the base and signed off with the same limits plus a
 frozen table.
 
 
+Revision 0x02: sync slips in metal
+----------------------------------
+
+Release 1.3 adds the sync-slip flag of the interface (Gossau-BHS interface,
+Sync slips) to both revisions and moves the revision byte to 0x02, in metal
+alone on release 1.2's routed tops. The hoppers do not change. In RTL the
+change is small. The slot unit gains the flag, the register space a clear
+strobe and bit 8 of ``SLOT_STATUS``:
+
+* ``slip = restart && running && !(advance && next_index == 0)``. Here
+  ``restart`` is a sampled ``slot_sync`` while enabled, ``running`` is set
+  from the cycle after the first restart since enabling, and ``advance`` with
+  ``next_index`` is the counted slot start of the next cycle.
+* The flag is set by a slip, else cleared by a write of ``SLOT_STATUS`` with
+  bit 8 set, and cleared by the slot unit's core reset. The slip wins over the
+  clear.
+* ``ID_VALUE`` becomes 0x42485302.
+
+The RTL, model and testbench changes are patches in ``eco/rev02``, applied to
+copies of the base files and of the aging revision's patched copy, so the
+frozen files stay as they were signed off.
+
+The gate-level change is derived by ``scripts/eco_derive.py``, never by hand.
+The patched top is synthesized with the top's own settings and simulated
+against release 1.2's routed netlist on shared random values of ports,
+registers and hopper outputs. Counters take their end values often, so a
+wide compare is seen true. Two registers differ. ``u_top_regs.read_data[8]``
+changed its next state, and ``u_slot.sync_slip`` is new. Every other register
+is unchanged. Each changed cone is cut at the nearest nets whose values equal
+a net of the layout in either polarity. The cuts are the QN of the seven
+``next_index`` flops, the slot unit's advance and restart terms, the core
+reset, the register space's decode of ``SLOT_STATUS`` with the write and data
+bit 8, the access enable and the other terms of read bit 8. The cone between
+them (10 gates of the synthesized netlist) is mapped again onto the spare
+cells' functions alone, into 20 gates (9 ``NAND2xp5``, 4 ``INVx1``, 3
+``NOR2xp33``, 2 ``OAI22xp5``, one ``AOI21xp5`` and one ``OAI21xp5``).
+Sign-off's equivalence check proves the edited netlist equal to the
+synthesized patched RTL, and its RTL check proves it equal to the patched RTL
+(run 055).
+
+``eco/metal/rev02.tcl`` takes the spares by query. The flag takes the free
+spare flop on the changed register's clock nearest to the patch's inputs.
+Each gate takes the free spare of its master nearest to the pins it joins,
+first in the patch's order and then four more rounds with its loads known.
+A patch net that reaches over 50 um from its gate gets a spare ``BUFx2``
+beside the gate. The same list serves both revisions, whose tops are one
+layout, and make checks that both edits took the same spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Cluster
+     - Spares taken
+     - Left for the next fix
+   * - ``registers``
+     - ``SDFHx1`` 21 (the flag), ``INVx1`` 1 to 3, ``NAND2xp5`` 6 to 8,
+       ``NOR2xp33`` 10, ``AOI21xp5`` 12, ``OAI21xp5`` 15, ``OAI22xp5`` 18
+       and 19
+     - ``SDFHx1`` 22, two ``BUFx2``, two ``NOR2xp33``, one each of
+       ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5`` and
+       ``XOR2xp5``
+   * - ``f37``
+     - ``NAND2xp5`` 6 to 8, ``NOR2xp33`` 10 and 11 (the zero test of
+       ``next_index``)
+     - three ``INVx1``, two ``BUFx2``, one ``NOR2xp33``, the AOI, OAI and
+       XOR gates
+   * - ``f30``
+     - ``NAND2xp5`` 6 and 8, ``BUFx2`` 4 and 5 (repeaters)
+     - one ``NAND2xp5``, three ``INVx1``, the NOR, AOI, OAI and XOR gates
+   * - ``release``
+     - ``NAND2xp5`` 6, ``BUFx2`` 4 (repeater)
+     - both ``SDFHx1``, two ``NAND2xp5``, one ``BUFx2`` and the rest
+   * - ``f32``
+     - ``INVx1`` 2, ``BUFx2`` 4 (repeater)
+     - the other 18 gates
+
+The other 40 clusters stay whole, among them ``register_front`` and
+``broadcast`` with both their flops, so the plan's fix of about 20 gates and
+2 flops still finds a whole cluster beside the register front end and the
+broadcast, and the register block keeps one flop and ten gates. The revision
+bits 0 and 1 swap nets between their two tie cells.
+
+The edit rewires 60 nets of the base top and routes them again with no
+violation. No cell is added, removed, resized or moved, and the fill stays.
+The spare checks exempt the spares that the edit list names and hold every
+other spare to the plan. A list that leaves out one taken spare is refused.
+
+
 Verification plan
 -----------------
 

@@ -8,7 +8,8 @@ rev = "aging"
 hopper_build = "build/aging/hopper"
 hopper_views = "build/aging/hopper/views_final"
 top_build = "build/aging/top"
-edit_build = "build/rev02/aging_top"
+edit_dir = "build/rev02"
+edit_build = "$edit_dir/aging_top"
 
 # The reference for equivalence is the patched RTL synthesized with the top's
 # settings (the aging top's netlist is the base top's); the layout is release 1.2's routed top after the metal edit.
@@ -33,7 +34,7 @@ max = 0
 # the revision's own targets: every sync-slip case of the bench is exercised and none misses
 [[goal]]
 figure = "bench_slip_cases"
-min = 1
+min = 6
 
 [[goal]]
 figure = "bench_slip_misses"

@@ -29,7 +29,7 @@ reason = "a functional change on release 1.2's base layers may change metal and 
 # the revision's own targets: every sync-slip case of the bench is exercised and none misses
 [[goal]]
 figure = "bench_slip_cases"
-min = 1
+min = 6
 
 [[goal]]
 figure = "bench_slip_misses"
