@@ -730,7 +730,47 @@ integrator must take new masks only for the layers that differ from release
 Mask layers of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-MASK_LAYERS_PLACEHOLDER
+``make rev02-masks`` compares each revision's top GDS of release 1.3 with
+release 1.2's, layer by layer (``scripts/gds_layers.py``). Every cell
+definition, the hoppers' and the standard cells' among them, and all 122,350
+cell placements are equal in both revisions. The masks that differ are the
+twelve routing layers from M2 to M7 and their vias from V1 to V6, all within
+x = 27 to 296 um and y = 123 to 251 um, around the register block, the slot unit and
+the spares taken (run 055):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Base top, changed area (polygons)
+     - Aging top, changed area (polygons)
+   * - M2, V1
+     - 6.29 um2 (400), 0.079 um2 (245)
+     - 7.23 um2 (444), 0.083 um2 (256)
+   * - M3, V2
+     - 5.15 um2 (452), 0.196 um2 (606)
+     - 5.57 um2 (500), 0.224 um2 (691)
+   * - M4, V3
+     - 8.68 um2 (313), 0.157 um2 (364)
+     - 8.28 um2 (332), 0.163 um2 (378)
+   * - M5, V4
+     - 7.79 um2 (213), 0.140 um2 (243)
+     - 8.79 um2 (250), 0.165 um2 (286)
+   * - M6, V5
+     - 19.01 um2 (187), 0.134 um2 (174)
+     - 19.06 um2 (217), 0.162 um2 (211)
+   * - M7, V6
+     - 3.40 um2 (96), 0.197 um2 (192)
+     - 3.51 um2 (108), 0.220 um2 (215)
+
+The front-end layers, M1 and V0, and V7 to M9 with the bumps' layers, are
+unchanged, so the base layers of release 1.2 serve release 1.3. The M1 shapes
+that the router drew again lie wholly inside unchanged standard cells' M1,
+so the M1 mask does not change. The SRAM stand-ins hold no layout in either
+file, so only their placements were compared. The two revisions' routes of
+the changed nets differ slightly, because each edit routes on its own
+revision's top.
 
 
 Views and corners
