@@ -462,6 +462,19 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in the drawn windows
      - 4,713 cells (um2)
+   * - 055
+     - Revision 0x02 (release 1.3): the sync-slip flag derived from the
+       patched RTL and made in metal on release 1.2's routed tops, 20 spare
+       gates, 4 spare buffers and a spare flop; whole sign-off of both new
+       configurations with the record written, SIGNOFF PASS; frozen base
+       layers, pins and outline unchanged
+     - sign-off
+     - +107.1 / +83.2
+     - 0
+     - +12.1 / +12.1
+     - 0
+     - 0 in the drawn windows
+     - 1,889 / 1,889 cells (um2)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in each
@@ -474,7 +487,8 @@ hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
 the four configurations comes from run 052, release 1.2's layouts with the
 spare flops in the units' clusters; the rows of
 ``bhs_hopper-aging-metal-trial`` come from the metal-only trial of run 054
-(``make metal-trial-hopper-signoff``), which no release target reads (run 049's rows were those of the first spare plan, release 1.1's
+(``make metal-trial-hopper-signoff``), which no release target reads, and
+the rows of ``bhs_top-base-rev02`` and ``bhs_top-aging-rev02`` from run 055 (run 049's rows were those of the first spare plan, release 1.1's
 those of runs 033, 034, 045 and 046). With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047

@@ -67,6 +67,26 @@ bhs_top-aging,setup_slack_ns,0.08281
 bhs_top-aging,synth_cells,5493
 bhs_top-aging,timed_endpoints,9662
 bhs_top-aging,wire_length_um,346517
+bhs_top-aging-rev02,bench_boost_lag_slots,0
+bhs_top-aging-rev02,bench_contention_copy_pct,100
+bhs_top-aging-rev02,bench_copy_pct,100
+bhs_top-aging-rev02,bench_first_copy_cycles,7
+bhs_top-aging-rev02,bench_ingress_pct,100
+bhs_top-aging-rev02,bench_slip_cases,6
+bhs_top-aging-rev02,bench_slip_misses,0
+bhs_top-aging-rev02,cell_area_um2,1888.68
+bhs_top-aging-rev02,core_area_um2,139227
+bhs_top-aging-rev02,die_area_um2,141019
+bhs_top-aging-rev02,excepted_endpoints,344
+bhs_top-aging-rev02,exceptions,14
+bhs_top-aging-rev02,hold_slack_ns,0.012078
+bhs_top-aging-rev02,max_delays_ns,11.25
+bhs_top-aging-rev02,period_ns,1.25
+bhs_top-aging-rev02,power_mw,436.278
+bhs_top-aging-rev02,setup_slack_ns,0.083175
+bhs_top-aging-rev02,synth_cells,5519
+bhs_top-aging-rev02,timed_endpoints,9664
+bhs_top-aging-rev02,wire_length_um,347870
 bhs_top-base,bench_contention_copy_pct,100
 bhs_top-base,bench_copy_pct,100
 bhs_top-base,bench_first_copy_cycles,7
@@ -84,3 +104,22 @@ bhs_top-base,setup_slack_ns,0.107788
 bhs_top-base,synth_cells,5493
 bhs_top-base,timed_endpoints,9662
 bhs_top-base,wire_length_um,346517
+bhs_top-base-rev02,bench_contention_copy_pct,100
+bhs_top-base-rev02,bench_copy_pct,100
+bhs_top-base-rev02,bench_first_copy_cycles,7
+bhs_top-base-rev02,bench_ingress_pct,100
+bhs_top-base-rev02,bench_slip_cases,6
+bhs_top-base-rev02,bench_slip_misses,0
+bhs_top-base-rev02,cell_area_um2,1888.68
+bhs_top-base-rev02,core_area_um2,139227
+bhs_top-base-rev02,die_area_um2,141019
+bhs_top-base-rev02,excepted_endpoints,344
+bhs_top-base-rev02,exceptions,14
+bhs_top-base-rev02,hold_slack_ns,0.012052
+bhs_top-base-rev02,max_delays_ns,11.25
+bhs_top-base-rev02,period_ns,1.25
+bhs_top-base-rev02,power_mw,435.762
+bhs_top-base-rev02,setup_slack_ns,0.107069
+bhs_top-base-rev02,synth_cells,5519
+bhs_top-base-rev02,timed_endpoints,9664
+bhs_top-base-rev02,wire_length_um,347854
