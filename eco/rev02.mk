@@ -222,3 +222,15 @@ rev02-masks: $(call built,$(REV02_TOP)/final.gds $(REV02_AGING_TOP)/final.gds)
 	@for revision in base aging; do \
 	  echo "$$revision: $$(awk -F'\t' '$$NF == "yes" { printf "%s%s", sep, $$2; sep = ", " }' $(REV02_DIR)/masks_$$revision.tsv)"; \
 	done
+
+# Picture of the edit on the base top: the nets it rewired, highlighted over
+# the channel north of the hoppers' south row and the register block
+.PHONY: rev02-picture
+rev02-picture: $(REV02_TOP)/final.odb
+	sed -n 's/^metal edit: [0-9]* nets to route again: //p' $(REV02_TOP)/logs/metal.log | tr ' ' '\n' \
+	  > $(REV02_TOP)/reports/edited_nets.txt
+	@test -s $(REV02_TOP)/reports/edited_nets.txt || { echo "rev02-picture: no rewired nets in the edit's log"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(REV02_TOP)/final.def PICTURE_FILE=$(abspath $(REV02_TOP))/edit.png \
+	  EXTRA_LEFS=$(HOPPER_VIEWS)/bhs_hopper.lef HIGHLIGHT_NETS=$(REV02_TOP)/reports/edited_nets.txt \
+	  PICTURE_AREA="20 110 310 265" PICTURE_WIDTH=1000 openroad -threads $(TOP_THREADS) -gui -no_splash -exit \
+	  flow/common/picture.tcl > $(REV02_TOP)/logs/edit_picture.log 2>&1

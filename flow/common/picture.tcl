@@ -23,9 +23,24 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set unit [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $unit} }]
+
+# optional: nets to highlight, one name a line, and a window in um
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  set file [open $::env(HIGHLIGHT_NETS)]
+  foreach name [split [string trim [read $file]] \n] {
+    select -type Net -name [string map {[ \\[ ] \\]} $name] -highlight 0
+  }
+  close $file
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
 set width 1200.0
 if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
-set resolution [expr {[lindex $area 2] / $width}]
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / double($width)}]
+puts "picture: area $area, [format %.3f $resolution] um a pixel"
 save_image -resolution $resolution -area $area $::env(PICTURE_FILE)
