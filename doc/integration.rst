@@ -736,7 +736,7 @@ definition, the hoppers' and the standard cells' among them, and all 122,350
 cell placements are equal in both revisions. The masks that differ are the
 twelve routing layers from M2 to M7 and their vias from V1 to V6, all within
 x = 27 to 296 um and y = 123 to 251 um, around the register block, the slot unit and
-the spares taken (run 055):
+the spares taken (runs 055 and 056):
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,9 @@ Every release of Gossau-BHS ships both revisions, the base and the aging
 revision, built in one floorplan with the same outline and pins. A release is
 a commit that ``make signoff SIGNOFF_FLAGS=--release`` has judged from a clean
 checkout with an empty build folder. That release run builds every level of
-both revisions to GDS, runs the sign-off command with the release bars at all
-four configurations (nothing open, every recorded figure compared with the
-record), runs the own checks of both revisions and the abstract comparison,
+both revisions to GDS, runs the sign-off command with the release bars at
+every configuration of the release (four up to release 1.2, six from release
+1.3, nothing open, every recorded figure compared with the record), runs the own checks of both revisions and the abstract comparison,
 and collects the hand-off. Each figure below names the run that made it, and
 the runs are listed in `Runs <../runs/README.rst>`_. Setup is read at SS and hold at FF. Figures
 through the SRAMs rest on typical-only views and are estimates.
@@ -267,6 +267,72 @@ cells and metal-only revisions).
 Release 1.3
 -----------
 
-Release 1.3 is a metal-only change at the top that adds the sync-slip flag
-and sets the revision byte to 0x02 on release 1.2's base layers, and its
-figures will follow its release run.
+Release 1.3 is commit ``eed3cfa``, judged in release run 056 from a clean
+clone with the lock check applied. It is the first functional change made in
+metal alone. Both revisions' tops gain the sync-slip flag (Gossau-BHS
+interface, Sync slips), and the revision byte becomes 0x02. The hoppers,
+outline, pins and every cell and fill cell are release 1.2's.
+
+* The RTL, model and testbench changes are patches in ``eco/rev02``, applied
+  to copies of the base files and of the aging revision's copy.
+* ``scripts/eco_derive.py`` finds the changed cones by simulating the patched
+  top's netlist against release 1.2's routed netlist (one register changed,
+  one added, two revision bits moved). It cuts them at nets of the layout,
+  and synthesis maps them onto the spare cells' functions. The edit takes 20
+  spare gates, 4 spare buffers and one spare flop by query and rewires 60 nets
+  (run 055).
+* Two new sign-off configurations, ``bhs_top-base-rev02`` and
+  ``bhs_top-aging-rev02``, judge the edited tops with the same limits, a
+  ``[frozen]`` table from release 1.2's routed top that keeps base layers,
+  pins and outline, and goals of 6 slip cases and no miss.
+* The masks that differ from release 1.2 are M2 to M7 and V1 to V6, in both
+  revisions (Gossau-BHS integration notes, Mask layers of release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Figure
+     - Base
+     - Aging
+     - Run
+   * - Verdict with the release bars, hopper / edited top
+     - ``SIGNOFF PASS`` / ``SIGNOFF PASS``, every figure equal
+     - ``SIGNOFF PASS`` / ``SIGNOFF PASS``, every figure equal
+     - 056
+   * - Release 1.2's top, judged again
+     - ``SIGNOFF PASS``, every figure equal
+     - ``SIGNOFF PASS``, every figure equal
+     - 056
+   * - Frozen: cells added, removed, resized, moved
+     - 0
+     - 0
+     - 056
+   * - Setup / hold, edited top
+     - +107.1 / +12.1 ps
+     - +83.2 / +12.1 ps
+     - 056
+   * - Flat timing of the die, setup / hold
+     - +110.3 / +12.1 ps
+     - +76.9 / +12.1 ps
+     - 056
+   * - Static IR drop, edited top, worst rail
+     - 2.37%
+     - 2.37%
+     - 056
+   * - Idle power against full load
+     - 14.3%
+     - 13.9%
+     - 056
+   * - Bench ``slip_cases`` / ``slip_misses``
+     - 6 / 0
+     - 6 / 0
+     - 056
+   * - Mutants caught, all / control, edited top
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+     - 056
+
+The hand-off of release 1.3 holds the edited tops with the release 1.2
+hoppers, each file naming its commit and its configuration's verdict in the
+manifest.

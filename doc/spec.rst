@@ -1126,7 +1126,7 @@ cells' functions alone, into 20 gates (9 ``NAND2xp5``, 4 ``INVx1``, 3
 ``NOR2xp33``, 2 ``OAI22xp5``, one ``AOI21xp5`` and one ``OAI21xp5``).
 Sign-off's equivalence check proves the edited netlist equal to the
 synthesized patched RTL, and its RTL check proves it equal to the patched RTL
-(run 055).
+(runs 055 and 056).
 
 ``eco/metal/rev02.tcl`` takes the spares by query. The flag takes the free
 spare flop on the changed register's clock nearest to the patch's inputs.

@@ -71,13 +71,16 @@ Checks on the way
 
 ``make rev02-spares-final`` passed on both tops::
 
-    PASS spares: 45 clusters, 998 cells (21 taken by the edit list), 8 flops stitched, 2080 tied pins, ...
+    PASS spares: 45 clusters, 998 cells (25 taken by the edit list), 8 flops stitched, 2076 tied pins, ...
     PASS revision: 8 bits read as 0x02, each pair within 0.4 um
 
-With the last gate taken off the list, ``make rev02-spares-final-fault``
-refused the layout::
+With the list's last gate line (a repeater) taken off, ``make
+rev02-spares-final-fault`` refused the layout::
 
-    FAIL spares: spare_registers_18/A1 is on rev02_18_, driven by spare_registers_1, no tie cell of cluster registers
+    FAIL spares: spare_f32_4/A is on rev02_17__drive, driven by spare_f32_2, no tie cell of cluster f32
+
+On the first edit, before the repeaters, the same fault named the last
+patch gate (``spare_registers_18/A1 is on rev02_18_``).
 
 ``make rev02-abstracts-compare`` found the outline and all 826 pins equal to
 release 1.2's top. ``make rev02-masks`` found every cell definition and all

@@ -475,6 +475,19 @@ that stock ASAP7 blocks break too.
      - 0
      - 0 in the drawn windows
      - 1,889 / 1,889 cells (um2)
+   * - 056
+     - Release 1.3, the release run from a clean clone of ``eed3cfa`` with
+       the lock applied: release 1.2's layouts rebuilt byte for byte, the
+       revision 0x02 edit on both tops, SIGNOFF PASS with the release bars
+       at all six, every recorded figure equal, own checks, spare checks,
+       abstract and mask comparisons and hand-off
+     - sign-off
+     - +130.4 / +107.1 / +130.2 / +83.2
+     - 0
+     - +14.7 / +12.1 / +11.9 / +12.1
+     - 0
+     - 0 in the drawn windows at all six
+     - 4,048 / 4,713 cells (um2)
 
 Runs 007 to 012 and 018 to 020 are the first runs of the own checks, the idle
 power after clock gating, the mutants and the coverage. Their figures are in each
@@ -492,7 +505,8 @@ the rows of ``bhs_top-base-rev02`` and ``bhs_top-aging-rev02`` from run 055 (run
 those of runs 033, 034, 045 and 046). With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
-every figure within the record at all four configurations, and run 053 (release
-1.2) every figure equal at all four.
+every figure within the record at all four configurations, run 053 (release
+1.2) every figure equal at all four, and run 056 (release 1.3) every figure
+equal at all six.
 
 A record's Worst paths section is printed by ``python3 scripts/worst_paths.py --rst FOLDER...``, given the output folders of its whole sign-off runs.

@@ -11,60 +11,69 @@ top logic between them, on a die of 531.072 x 265.536 um in ASAP7 at 800 MHz
 the base and the aging revision, which adds head-of-line aging to each
 hopper's pick.
 
-**Status:** release 1.2 (commit `3dbc363`) is signed off with the release bars
-at both levels of both revisions (run 053). Release 1.3, a metal-only change
-at the top that adds the sync-slip flag (a `slot_sync` seen off the
-superframe boundary) in configurations `bhs_top-base-rev02` and
-`bhs_top-aging-rev02`, is being made.
+**Status:** release 1.3 (commit `eed3cfa`) is signed off with the release
+bars at all six configurations (run 056). It adds the sync-slip flag
+(`SLOT_STATUS` bit 8, a `slot_sync` seen off the superframe boundary) and
+the revision byte 0x02 to both revisions' tops in metal alone, on release
+1.2's base layers. The hoppers are release 1.2's. The history of releases
+1.0 to 1.3 is in [Gossau-BHS releases](doc/releases.rst).
 
-![Routed top of run 052, release 1.2's layout: hoppers 0 to 3 in the north row, 4 to 7 in the south](doc/images/top_layout.png)
+![Routed top of run 052, release 1.2's layout and release 1.3's base layers: hoppers 0 to 3 in the north row, 4 to 7 in the south](doc/images/top_layout.png)
 
 ## Targets and figures
 
-The figures below are those of release 1.2, commit `3dbc363`, as its release
-run 053 judged them from a clean checkout, and of the runs it cites. Run 053
-found every recorded figure equal to run 052's record. Timing is at SS for
-setup and FF for hold, and figures through the SRAMs rest on typical-only
-views, so they are estimates. Release 1.3's figures will go in columns of
-their own once its release run is made.
+The figures are those of release 1.3, commit `eed3cfa`, as its release run
+056 judged them from a clean clone with an empty build folder. The run
+compared every recorded figure with the record (runs 052 and 055) and found
+every one equal. The tops are the edited tops of configurations
+`bhs_top-base-rev02` and `bhs_top-aging-rev02`. Timing is at SS for setup
+and FF for hold, and figures through the SRAMs rest on typical-only views,
+so they are estimates.
 
-| Target | Bar | Base 1.2 | Aging 1.2 | Run |
+| Target | Bar | Base 1.3 | Aging 1.3 | Run |
 |---|---|---|---|---|
-| Sign-off verdict, hopper | `SIGNOFF PASS`, release bars | PASS, 18 of 18 figures equal | PASS, 19 of 19 equal | 053 |
-| Sign-off verdict, top | `SIGNOFF PASS`, release bars | PASS, 19 of 19 equal | PASS, 20 of 20 equal | 053 |
-| Setup slack, hopper, 1.25 ns clock | >= 0 | +130.4 ps | +130.2 ps | 053 |
-| Hold slack, hopper | >= 0 | +14.7 ps | +11.9 ps | 053 |
-| Setup slack, top on the hoppers' timing views | >= 0 | +107.8 ps | +82.8 ps | 053 |
-| Hold slack, top | >= 0 | +11.9 ps | +11.9 ps | 053 |
-| Flat timing of the die, setup / hold | >= 0 | +110.0 / +11.9 ps | +76.9 / +11.9 ps | 053 |
-| Clock tree: insertion, skew over the die, skew in a hopper | <= 600 / 100 / 80 ps | 454.2 / 81.1 / 28.1 ps | 454.2 / 76.7 / 41.9 ps | 053 |
-| Hopper utilization, spares counted | <= 56%, core sized for 50% | 42.7% (42.2% before spares) | 49.9% (own goal 54.0%) | 053, 048 |
-| Cells at synthesis, hopper / top | size check, planned 48,000 / 28,000 | 23,951 / 5,493 | 28,836 / 5,493 | 053 |
-| Static IR drop, hopper (VDD / VSS) | <= 0.5% | 0.40% / 0.38% | 0.40% / 0.38% | 053 |
-| Static IR drop, top (VDD / VSS) | <= 2.5% | 2.18% / 2.37% | 2.18% / 2.37% | 053 |
-| Idle power against full load | <= 15% | 14.3% | 13.9% (own goal 14.0%) | 053 |
-| Bench `ingress_pct` / `copy_pct` | >= 100 / >= 99 | 100 / 100 | 100 / 100 | 053 |
-| Bench `first_copy_cycles` | <= 10 | 7 | 7 | 053 |
-| Bench `boost_lag_slots` | 0 | - | 0 | 053 |
-| Line and branch coverage | >= 90% | check passed | check passed | 053 |
-| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 29 of 30 / 16 of 20 | 053 |
-| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 | 053 |
-| Scan shift through every chain | every flop | 11 chains, 46,675 flops | 11 chains, 52,915 flops | 053 |
-| Spare cells, hopper (distance to a cluster) | <= 30 um | 29 clusters, 654 cells, 16 flops (23.1 um) | the same (23.1 um) | 053 |
-| Spare cells, top (distance to a cluster) | <= 50 um | 45 clusters, 998 cells, 8 flops (46.7 um) | the base top's layout | 053 |
-| Outline and pins against release 1.1 | equal | 271 / 826 pins equal | 271 / 826 pins equal | 053 |
+| Sign-off verdict, hopper | `SIGNOFF PASS`, release bars | PASS, 18 of 18 figures equal | PASS, 19 of 19 equal | 056 |
+| Sign-off verdict, edited top (rev02) | `SIGNOFF PASS`, release bars, frozen base layers | PASS, 19 of 19 equal | PASS, 20 of 20 equal | 056 |
+| Frozen against release 1.2's routed top | base layers, pins, outline unchanged | 0 cells added, removed, resized or moved | the same | 056 |
+| Setup slack, hopper, 1.25 ns clock | >= 0 | +130.4 ps | +130.2 ps | 056 |
+| Hold slack, hopper | >= 0 | +14.7 ps | +11.9 ps | 056 |
+| Setup slack, top on the hoppers' timing views | >= 0 | +107.1 ps | +83.2 ps | 056 |
+| Hold slack, top | >= 0 | +12.1 ps | +12.1 ps | 056 |
+| Flat timing of the die, setup / hold | >= 0 | +110.3 / +12.1 ps | +76.9 / +12.1 ps | 056 |
+| Clock tree: insertion, skew over the die, skew in a hopper | <= 600 / 100 / 80 ps | 454.8 / 81.0 / 28.1 ps | 454.8 / 76.6 / 41.9 ps | 056 |
+| Hopper utilization, spares counted | <= 56% | 42.7% of a core sized for 50% (below) | 49.9% (own goal 54.0%) | 056, 048 |
+| Cells at synthesis, hopper / top | size check, planned 48,000 / 28,000 | 23,951 / 5,519 | 28,836 / 5,519 | 056 |
+| Static IR drop, hopper (VDD / VSS) | <= 0.5% | 0.40% / 0.38% | 0.40% / 0.38% | 056 |
+| Static IR drop, top (VDD / VSS) | <= 2.5% | 2.18% / 2.37% | 2.18% / 2.37% | 056 |
+| Idle power against full load | <= 15% | 14.3% | 13.9% (own goal 14.0%) | 056 |
+| Bench `ingress_pct` / `copy_pct` | >= 100 / >= 99 | 100 / 100 | 100 / 100 | 056 |
+| Bench `first_copy_cycles` | <= 10 | 7 | 7 | 056 |
+| Bench `boost_lag_slots` | 0 | - | 0 | 056 |
+| Bench `slip_cases` / `slip_misses` (revision 0x02) | 6 / 0 | 6 / 0 | 6 / 0 | 056 |
+| Line and branch coverage, hopper and top | >= 90% | 100% / 100% at both | 100% / 100% at both | 056 |
+| Mutants caught, all / control, hopper | 85% / 70% | 28 of 30 / 17 of 20 | 29 of 30 / 16 of 20 | 056 |
+| Mutants caught, all / control, top | 85% / 70% | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 | 056 |
+| Scan shift through every chain | every flop | 11 chains, 46,675 flops | 11 chains, 52,915 flops | 056 |
+| Spare cells, hopper (distance to a cluster) | <= 30 um | 29 clusters, 654 cells, 16 flops (23.1 um) | the same (23.1 um) | 056 |
+| Spare cells, top (distance to a cluster) | <= 50 um | 45 clusters, 998 cells, 8 flops (46.7 um), 25 taken by revision 0x02 | the base top's layout | 056 |
+| Top outline and pins against release 1.2, and base against aging | equal | 826 pins equal | 826 pins equal; hoppers 271 pins equal | 056 |
+| Mask layers that differ from release 1.2 | metal and vias only | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 | 056 |
 
 The hopper core was sized for 50% utilization when the RTL was frozen
 (Gossau-BHS specification, Floorplan and RTL freeze). That 50% is the
 outline's sizing, not a bar the design meets. Since release 1.2's synthesis
 policy, which frees the kit's xp cells in both hoppers, the base hopper fills
-42.7% of that core with its spares and 42.2% before them (runs 048, 052 and
-053). The floorplan check keeps 50.0% as the base's upper limit and 54.0% as
-the aging revision's, both under the specification's 56%.
+42.7% of that core with its spares and 42.2% before them (runs 048, 052, 053
+and 056). The floorplan check keeps 50.0% as the base's upper limit and
+54.0% as the aging revision's, both under the specification's 56%.
 
-The coverage check passed at all four configurations in run 053, whose
-record does not give the percentage. Release 1.1 read 100% of lines and
-branches at both levels (runs 045 and 046).
+The change of release 1.3 is derived from the patched RTL by script and
+mapped onto 20 spare gates, 4 spare buffers and one spare flop of the top
+(Gossau-BHS specification, Revision 0x02: sync slips in metal). The picture
+shows the 60 nets that the edit rewired on the base top (`make rev02-picture`,
+run 055):
+
+![The edit of revision 0x02 on the base top: rewired nets in green over the register block's channel and the strip beside hopper 1](doc/images/top_rev02_edit.png)
 
 ## Open
 
@@ -77,9 +86,6 @@ branches at both levels (runs 045 and 046).
   the register block, pick, copy engine and footprint lists is wired from up
   to 116.1 um (120.6 um in the aging hopper). The top's eight serve fixes
   beside its four units only (run 052).
-- The top's metal-only trial was judged only on the checks that a changed `ID`
-  leaves meaningful, with no DRC, IR drop or RTL check, because its RTL still
-  reads 0x01 (run 054).
 - A top built on a build folder without routed hopper views places against
   the placed hopper's views, and a top routed on them failed the global-route
   timing gate (setup -182.3 ps). The top's tree stage now refuses the placed
@@ -89,7 +95,7 @@ branches at both levels (runs 045 and 046).
   104, 107) are argued from the RTL in runs 026 and 027 and proved by no
   tool. The aging survivors are their counterparts (hopper 13, 91, 105, 108,
   top 23, 101, 106, 109) and hopper 110, which opens the age gate at every
-  strobe and shows only in idle power (run 045). Run 052 found the same
+  strobe and shows only in idle power (run 045). Runs 052, 055 and 056 found the same
   survivors.
 - The port latency in the interface is a condition on the neighbours' clock
   trees (DR-14), which chip integration still has to accept.
@@ -101,9 +107,29 @@ branches at both levels (runs 045 and 046).
   by a few picoseconds of latency.
 - Small margins: aging idle power is 13.9% against its own 14.0%, the top's
   drop 2.37% against 2.5% in both revisions, and the aging die's flat setup
-  slack of +76.9 ps is the smallest setup margin (run 053).
+  slack of +76.9 ps is the smallest setup margin (run 056).
 
-**Release 1.3:** its open items will be added here.
+Release 1.3:
+
+- Revision 0x02 needs new masks for M2 to M7 and V1 to V6 in both
+  revisions (run 056). The router also moved wires of nets next to the 60
+  rewired ones, which the frozen check counts as 173 (base) and 188 (aging)
+  rerouted nets.
+- The register block's spare cluster keeps one flop and ten gates after
+  revision 0x02. The next fix there of more than that takes gates from
+  the grid clusters around it, up to about 65 um away, with spare buffers
+  as repeaters.
+- No mutant that the sign-off command drew lay in the new logic (runs 055
+  and 056). Eight hand mutants of it each failed a run of the patched bench,
+  on scratch copies, outside the sign-off command.
+- The bench does not place a `slot_sync` in the cycle of a clearing write or
+  of a `SLOT_CTRL` write, since neither cycle shows at the ports, nor in the
+  first 15 cycles of a slot, where the interface leaves the behaviour open.
+- The derivation pairs nets of the two netlists by random simulation.
+  Sign-off's equivalence and RTL checks then proved the edited netlists, and
+  a wrong pairing would have failed there, not in the derivation.
+- The scan-shift own check of the edited tops reads release 1.2's stitched
+  netlist, since the edit leaves every scan connection as stitched.
 
 ## Building and testing
 
@@ -114,19 +140,23 @@ command:
 
     make check
 
-It runs the bench of both revisions under the sign-off command, the
-mutants, the coverage, the flow of both levels through global placement
-with the floorplan, scan and spare checks, equivalence, early sign-off of both placed
-levels, scan shift, the four-state reset check and the age unit's comparison
-with release 1.0, and ends with a line `N passed, N failed`. On commit
-`197b0b0` it passed 19 of 19 in 549 s on a clean clone with an empty `HOME`.
+It runs the bench of both revisions and of both revision 0x02
+configurations under the sign-off command, the mutants of the base and of
+the patched RTL, the coverage, the flow of both levels through global
+placement with the floorplan, scan and spare checks, equivalence, early
+sign-off of both placed levels, scan shift, the four-state reset check and
+the age unit's comparison with release 1.0, and ends with a line `N passed,
+N failed`. On commit `cf37e72` it passed 22 of 22 on a clean clone with an
+empty `HOME`, in 16 minutes beside two whole sign-off runs.
 
-    make signoff                          # every level of both revisions to GDS, sign-off recording the figures
+    make signoff                          # release 1.2's layouts, the revision 0x02 edit on both tops, all six sign-offs
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars, compared with the record
     make handoff                          # views of both levels and revisions in build/handoff, with MANIFEST.tsv
 
-`make signoff` also runs the own checks and spare checks of both revisions,
-the abstract comparison and the hand-off. The project needs the installed
+`make signoff` also runs the own checks and spare checks of both revisions
+on release 1.2's and on the edited tops, compares the edited tops' abstracts
+and GDS layers with release 1.2's, and hands off release 1.3, whose tops are
+the edited ones. `make rev02-patch` derives the gate-level change alone. The project needs the installed
 `signoff` command, which is its sign-off. Only a `SIGNOFF PASS` verdict is
 signed off, and a partial or failed run never is. The other tools, their
 versions and the step each runs are in [Tools](tools/README.rst).
