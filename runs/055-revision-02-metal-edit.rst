@@ -1,5 +1,5 @@
 055 Revision 0x02: the sync-slip flag in metal on release 1.2's routed tops
-=========================================================================
+===========================================================================
 
 This run makes the first functional change of the block in metal alone. The
 sync-slip flag of the interface (``SLOT_STATUS`` bit 8) and the revision byte

@@ -426,6 +426,7 @@ that stock ASAP7 blocks break too.
      - +15.2 / +15.6 / +8.5 / +8.5 (flow)
      - 0
      - \-
+     - \-
    * - 052
      - Release 1.2 with the spare flops in the units' clusters only (16 per
        hopper, 8 at the top), layouts and whole sign-off with the record
