@@ -147,8 +147,8 @@ placement with the floorplan, scan and spare checks, equivalence, early
 sign-off of both placed levels, scan shift, the four-state reset check and
 the age unit's comparison with release 1.0, and ends with a line `N passed,
 N failed`. On commit `37437eb` it passed 22 of 22 in 610 s on a clean clone
-with an empty `HOME` and nothing else running. Later commits change only the
-run records and the README.
+with an empty `HOME` and nothing else running. Later commits change only
+documents and run records.
 
     make signoff                          # release 1.2's layouts, the revision 0x02 edit on both tops, all six sign-offs
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars, compared with the record
