@@ -91,7 +91,12 @@ signoff-bumps: $(TOP_BUILD)/3_pdn.odb
 check-list:
 	@echo $(CHECKS)
 
-check:
+# The patched copies that several chains read are made once, before the
+# chains start side by side.
+.PHONY: check-sources
+check-sources: $(AGING_DIR)/revision rev02-rtl
+
+check: check-sources
 	@scripts/run_checks.sh $(CHECK_CHAINS)
 
 # Every level of both revisions to GDS as release 1.2 built them, and the

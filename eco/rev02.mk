@@ -15,19 +15,19 @@ REV02_AGING_RTL := $(call rev02_rtl,aging,$(patsubst $(AGING_DIR)/rtl/%,rtl/%,$(
 .PHONY: rev02-rtl rev02-bench rev02-bench-aging rev02-synth rev02-patch rev02-gds rev02-views rev02-abstracts-compare \
   rev02-spares-final rev02-spares-final-fault rev02-masks
 
-# $(call rev02_copy,revision,source folder holding rtl/ and tb/)
+# $(call rev02_copy,revision,source folder holding rtl/ and tb/), staged in a
+# folder of its own, so that make runs side by side don't share one
 define rev02_copy
-	@rm -rf $(REV02_DIR)/$(1)/stage
-	@mkdir -p $(REV02_DIR)/$(1)/stage $(REV02_DIR)/$(1)/rtl $(REV02_DIR)/$(1)/tb
-	@cp -r $(2)/rtl $(2)/tb $(REV02_DIR)/$(1)/stage/
-	@for diff in $(REV02_PATCHES); do \
-	  patch -d $(REV02_DIR)/$(1)/stage -p1 --fuzz=0 --batch --silent --no-backup-if-mismatch --reject-file=- < $$diff \
+	@mkdir -p $(REV02_DIR)/$(1)/rtl $(REV02_DIR)/$(1)/tb
+	@stage=$$(mktemp -d $(REV02_DIR)/$(1)/stage.XXXXXX) && trap 'rm -rf "$$stage"' EXIT && \
+	cp -r $(2)/rtl $(2)/tb "$$stage"/ && \
+	for diff in $(REV02_PATCHES); do \
+	  patch -d "$$stage" -p1 --fuzz=0 --batch --silent --no-backup-if-mismatch --reject-file=- < $$diff \
 	    || { echo "rev02-rtl: $$diff does not apply to the $(1) files"; exit 1; }; \
-	done
-	@changed=$$(rsync -r --checksum --delete --itemize-changes $(REV02_DIR)/$(1)/stage/rtl/ $(REV02_DIR)/$(1)/rtl/; \
-	  rsync -r --checksum --delete --itemize-changes $(REV02_DIR)/$(1)/stage/tb/ $(REV02_DIR)/$(1)/tb/); \
-	  if [ -n "$$changed" ] || [ ! -f $@ ]; then touch $@; echo "rev02-rtl: $(REV02_DIR)/$(1) updated"; fi
-	@rm -rf $(REV02_DIR)/$(1)/stage
+	done && \
+	changed=$$(rsync -r --checksum --delete --itemize-changes "$$stage"/rtl/ $(REV02_DIR)/$(1)/rtl/ && \
+	  rsync -r --checksum --delete --itemize-changes "$$stage"/tb/ $(REV02_DIR)/$(1)/tb/) && \
+	if [ -n "$$changed" ] || [ ! -f $@ ]; then touch $@; echo "rev02-rtl: $(REV02_DIR)/$(1) updated"; fi
 endef
 
 $(REV02_DIR)/base/revision: $(wildcard rtl/*.sv tb/*.sv) $(REV02_PATCHES)
