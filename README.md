@@ -146,9 +146,12 @@ the patched RTL, the coverage, the flow of both levels through global
 placement with the floorplan, scan and spare checks, equivalence, early
 sign-off of both placed levels, scan shift, the four-state reset check and
 the age unit's comparison with release 1.0, and ends with a line `N passed,
-N failed`. On commit `37437eb` it passed 22 of 22 in 610 s on a clean clone
-with an empty `HOME` and nothing else running. Later commits change only
-documents and run records.
+N failed`. On commit `450c92e` it failed 2 of 22: `function-top-rev02` and
+`mutants-rev02` rebuilt revision 0x02's patched copy side by side in one
+staging folder. Since `08f0133` each copy stages in a folder of its own and
+`make check` makes the patched copies once before the chains start. On
+commit `08f0133` it passed 22 of 22 in 617 s on a clean clone with an empty
+`HOME` and nothing else running. Later commits change only documents.
 
     make signoff                          # release 1.2's layouts, the revision 0x02 edit on both tops, all six sign-offs
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars, compared with the record
