@@ -51,7 +51,7 @@ DR-19, and the second's was changed for DR-21 and DR-22.
      - Every node records a successor candidate in each bank, every footprint
        owns one unwritten candidate per bank, and a push writes the candidate
        of its lane's bank and sets the successor-bank flag of the old tail. Two
-       pushes per cycle for any member set.
+       pushes per cycle for any member set while each bank holds a free node.
      - ``make model`` (hopper pipeline model) and ``test=broadcast`` (every
        footprint, and repeated 16-member groups, at ceil(*m* / 2) cycles per
        descriptor).

@@ -253,9 +253,12 @@ or pointer nodes, and for two cycles for every group-table register access.
 No accepted descriptor is ever dropped.
 
 Each hopper enqueues the pointers of a descriptor with *m* member footprints in
-ceil(*m* / 2) cycles, for any member set. When a hopper's enqueue is the only
-limit (copies stopped, pools not short), the block accepts on average one
-descriptor every ceil(*m* / 2) cycles once ``bm_ready`` has first fallen.
+ceil(*m* / 2) cycles, for any member set, while each of its two node banks
+holds a free node. While one of them has none, it enqueues one pointer a cycle.
+``NODE_FREE`` counts both banks, so it can show room for a descriptor while one
+bank is empty. When a hopper's enqueue is the only limit (copies stopped, pools
+not short and both node banks holding free nodes), the block accepts on average
+one descriptor every ceil(*m* / 2) cycles once ``bm_ready`` has first fallen.
 Descriptor slots (256 per hopper) and usable pointer nodes (464 per hopper at
 the built ``FOOTPRINTS`` of 24, see ``NODE_FREE``) bound how much can be
 queued. When a pool runs out, ``bm_ready`` stays low until copies free enough
@@ -354,9 +357,14 @@ that cycle do not change the pick of slot *S*. The weight is formed without
 overflow.
 
 The testbench cannot see the exact cycle of a push. A descriptor accepted in
-cycle *a* is pushed between *a* + 8 and *a* + 24 when the hopper holds no earlier
-descriptor waiting to be enqueued. A copy seen at the port in cycle *c* was
-popped three cycles earlier, in *c* - 3. The bench checks the full rule for a
+cycle *a* with *m* members in the hopper is pushed between *a* + 8 and
+*a* + 24, or *a* + 8 + *m* while a node bank has no free node, when the hopper
+holds no earlier descriptor waiting to be enqueued. Behind a waiting descriptor
+the push cycle is not bounded, and neither is it while the descriptor itself
+waits for a descriptor slot, which happens while the only slot bank with a free
+slot is the one whose bitmap a copy writes back in every cycle (Gossau-BHS
+specification, Port schedule). A copy seen at the port in cycle *c* was popped
+two cycles earlier, in *c* - 2. The bench checks the full rule for a
 slot start *S* when, for that hopper, no descriptor with members in the hopper was
 accepted in cycles *S* - 32 to *S* + 1 and no copy was seen in cycles *S* - 8
 to *S* + 6, and keeps each estimate as the range that the uncertain push
@@ -379,7 +387,8 @@ dwell's window, hopper *h* sends copies only of the footprint that it reported,
 at most one per cycle, and never after a report with ``bf_idle`` = 1. The first
 copy of a dwell comes no later than *S* + 10 when the picked footprint holds a
 pointer and the hopper holds a credit at the slot start (both as defined for
-``first_copy_cycles`` below). The pipeline gives *S* + 7 in that case.
+``first_copy_cycles`` below), and its release queue has room for the copy's
+token. The pipeline gives *S* + 7 in that case.
 
 Copies of one footprint come in the order in which their descriptors were
 accepted. Every pointer is copied exactly once, with ``copy_desc`` equal to the
@@ -421,13 +430,16 @@ A hopper sends one token for each descriptor that it queued, once the last of
 the descriptor's member footprints in that hopper has been copied. The token
 carries the descriptor's handle in ``rel_handle``. Tokens of the eight hoppers
 are merged round-robin onto ``rel_``, one per cycle while ``rel_ready`` is
-high, and ``rel_ready`` may be held low for any time without loss. Once
-``rel_valid`` is high it stays high, with ``rel_handle`` stable, until the token
-is taken.
+high, and ``rel_ready`` may be held low for any time without loss. For each
+token that it places on ``rel_``, the merge searches the hoppers in order from
+the one after the hopper served last (hopper 7 is followed by 0) and takes the
+first with a token waiting. Hopper 0 counts as served last after a core reset.
+Once ``rel_valid`` is high it stays high, with ``rel_handle`` stable, until the
+token is taken.
 
-The order of tokens is free, both between hoppers and against the copies. A
-token may come before or after its last copy is seen on ``copy_``. A token is
-never seen before the ``bm_count_valid`` pulse of its descriptor.
+Only the order of tokens against the copies is free. A token may come before or
+after its last copy is seen on ``copy_``. A token is never seen before the
+``bm_count_valid`` pulse of its descriptor.
 
 
 Register port
@@ -440,8 +452,8 @@ The register port uses a four-phase handshake on ``reg_clk``:
 2. The block performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The requester drops ``reg_req``.
-4. The block drops ``reg_ack``. The next request may rise once ``reg_ack`` is
-   low.
+4. The block drops ``reg_ack`` in the next ``reg_clk`` cycle. The next request
+   may rise once ``reg_ack`` is low.
 
 ``reg_addr[15:12]`` selects hopper 0 to 7 or the top (8). Spaces 9 to 15 are
 unmapped. An unmapped address, or an unused offset in a mapped space, reads 0,
@@ -487,13 +499,13 @@ writes.
      - rw
      - 256
      - ``[15:0]`` slot length in cycles, 16 to 65,535. A value below 16 is
-       stored as 16, and a read returns the value in use
+       stored as 16, and a read returns the stored value
    * - 0x003
      - ``SUPERFRAME_SLOTS``
      - rw
      - 128
      - ``[7:0]`` slots per superframe, 1 to 128. A write of 0 or of more than
-       128 is stored as 128, and a read returns the value in use
+       128 is stored as 128, and a read returns the stored value
    * - 0x004
      - ``SLOT_STATUS``
      - ro, bit 8 w1c
@@ -676,23 +688,32 @@ complete before it, and its effect is then reset like any other state. An
 access that the core side completed in the last cycles before the reset may
 still raise ``reg_ack`` up to three ``reg_clk`` cycles after ``rst_n`` falls,
 because the acknowledge crosses a synchronizer, and it is not performed again.
+Such a late acknowledge can last a single ``reg_clk`` cycle, even with
+``reg_req`` held high, and it is low again by the fourth rising edge of
+``reg_clk`` after ``rst_n`` falls.
+
 Any other access whose ``reg_ack`` had not yet risen is performed after the
-core domain leaves reset, and ``reg_ack`` rises then. Its result is that of the access
-performed once after the reset, because no register has a side effect on write
-or read (a group-table or plan write that had already been made is simply made
-again with the same data). A requester that still holds ``reg_req`` high after
-an acknowledged access sees ``reg_ack`` low during the core reset and high again
-after it, and the access is not repeated.
+core domain leaves reset, and ``reg_ack`` rises then. No register has a side
+effect on write or read, so the result is that of one access after the reset,
+with one exception. A group-table or plan write that the core side had already
+made stays made, and the repeat of a plan write is ignored where its plan has
+become active. For example, a write to plan 0 made while plan 1 was active
+keeps its data in plan 0, which is active after the reset. A requester that
+still holds ``reg_req`` high after an acknowledged access sees ``reg_ack`` low
+during the core reset and high again after it, and the access is not repeated.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset of the ``reg_clk`` domain resets only the front end of the register
-port. Traffic, registers, tables and plans are not affected. An access that had
-not been acknowledged when ``reg_rst_n`` fell is performed once or not at all,
-and it is never acknowledged. The first access after the reset, even one raised
-in the first ``reg_clk`` cycle after ``reg_rst_n`` rises, is performed exactly
-once and acknowledged with its own read data.
+port. Traffic, registers, tables and plans are not affected. The front end
+still runs at the first two rising edges of ``reg_clk`` that sample
+``reg_rst_n`` low and may raise ``reg_ack`` there. From the third on,
+``reg_ack`` is low. An access that had not been acknowledged when ``reg_rst_n``
+fell is performed once or not at all, and it can be acknowledged only at those
+two edges. The first access after the reset, even one raised in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises, is performed exactly once and
+acknowledged with its own read data.
 
 
 Requests that meet
@@ -737,7 +758,8 @@ Requests that meet
    * - ``SLOT_CYCLES`` or ``SUPERFRAME_SLOTS`` written during a slot
      - Takes effect at the next slot start, as in `Slots and dwells`_
    * - Two or more hoppers with a token in the same cycle
-     - Round-robin. Order free
+     - Round-robin from the hopper after the one served last, as in `Release
+       tokens`_. Only the order against the copies is free
    * - Group-table access while ``bm_ready`` is low for space
      - Proceeds, the borrowed cycles need no space
    * - Reset of one domain in mid-traffic
@@ -754,17 +776,20 @@ Bench figures
 
 The sustained workload (``test=workload``) measures three figures, which the
 testbench prints as ``FIGURE ingress_pct``, ``FIGURE copy_pct`` and
-``FIGURE first_copy_cycles``, each followed by its value.
+``FIGURE first_copy_cycles``, each followed by its value. Directed runs of the
+aging revision and of revision 0x02 print three more in the same way,
+``boost_lag_slots``, ``slip_cases`` and ``slip_misses``.
 
 Workload
 ~~~~~~~~
 
 After reset the testbench writes the groups that the workload uses in every
-hopper, writes every used plan entry of plan 0 with all footprints allowed and
-no copy limit, sets ``SLOT_CYCLES`` to 64 and ``SUPERFRAME_SLOTS`` to 4, sets
-``SLOT_CTRL`` and pulses ``slot_sync``. Each framer returns 32 credits after
-*R*, one per cycle, and then one credit 8 cycles after each copy. ``rel_ready``
-stays high. No register access is made during the measurement window.
+hopper, writes every used plan entry of plan 1 with all footprints allowed and
+no copy limit and arms a swap, sets ``SLOT_CYCLES`` to 64 and
+``SUPERFRAME_SLOTS`` to 4, sets ``SLOT_CTRL`` and pulses ``slot_sync``. Each
+framer returns 32 credits after *R*, one per cycle, and then one credit 8
+cycles after each copy. ``rel_ready`` stays high. No register access is made
+during the measurement window.
 
 The buffer manager offers a descriptor in every cycle (``bm_valid`` high) from
 the first slot start on. The measurement window begins 2,048 cycles later and
@@ -778,10 +803,22 @@ can send one copy per cycle, so this is an eighth of its capacity. The margin
 is needed because a dwell serves only one footprint, so each footprint is picked
 about once every ``FOOTPRINTS`` slots, and the hopper then holds about
 *L* x ``SLOT_CYCLES`` x ``FOOTPRINTS`` / 2 = 1/8 x 64 x 24 / 2 = 96 pointers,
-well within its 256 descriptor slots. For example, groups 0 to 23 are each a
-member of footprint (*g* + 4 *h*) mod 24 in hopper *h*, group 24 is a member of
-no footprint, and each descriptor names group 24 with probability 7/8 and one
-of groups 0 to 23 otherwise.
+well within its 256 descriptor slots.
+
+The release tokens of all hoppers together, one per member hopper of each
+descriptor, must also not exceed one half per descriptor, averaged over any
+1,024 consecutive descriptors. With a descriptor offered in every cycle, that
+is half a token per cycle, half of what the single release port carries. The
+margin is needed because the hoppers free descriptors in bursts, each up to one
+per cycle, while the port takes one token per cycle for the whole die.
+
+The testbench's workload meets both bounds. Groups 0 to 11 are each a member of
+footprints (*g* + 4 *h*) mod 24 and (*g* + 4 *h* + 12) mod 24 in hopper *h*, and
+group 16 is a member of no footprint. Every sixteenth descriptor names one of
+groups 0 to 11, each of them once in every twelve such descriptors in a random
+order, and the others name group 16. Each hopper then has a load of 2/16 = 1/8,
+and each member descriptor brings eight tokens, so the release port sees half a
+token per cycle.
 
 Definitions
 ~~~~~~~~~~~
@@ -815,6 +852,26 @@ hopper *h* seen before *c*.
     before *S*, because they belong to the previous dwell. A dwell of this kind
     that sends no copy counts as *S'* + 6 - *S*. Goal: at most 10.
 
+``boost_lag_slots``
+    Aging revision, ``test=registers``. A footprint's head age first exceeds
+    ``AGE_THRESHOLD`` at a slot start *S*, while another footprint would win
+    the pick without the boost. The figure is the number of slot starts after
+    *S* that pass before every hopper reports the aged footprint: 0 when all
+    report it at *S*, 1 when all do by the next slot start, and 2 otherwise.
+    Goal: 0.
+
+``slip_cases``
+    Revision 0x02, ``test=slot_restart``. The number of the six kinds of
+    sync-slip case whose sub-cases were all run with no check of the kind
+    failing. The kinds are a restart in mid-superframe, a ``slot_sync`` on a
+    slot boundary (also first after enabling and while disabled), a clear, a
+    clear overlapped by a slip, the two resets and the revision byte. Goal: 6.
+
+``slip_misses``
+    Revision 0x02, ``test=slot_restart``. The number of sync-slip checks that
+    failed in the run, each a read of ``SLOT_STATUS`` or ``ID`` compared with
+    the value that this page gives. Goal: 0.
+
 
 Aging revision
 --------------
@@ -847,6 +904,8 @@ becomes
 
 ``BOOSTED_PICKS`` counts the reports whose footprint was boosted with a non-zero
 ``AGE_BOOST``. With the reset values no footprint is boosted, so the aging
-revision then behaves as the base. The testbench allows one slot of uncertainty
-in the age of a footprint whose pushes or copies fell within 32 cycles of a slot
-start.
+revision then behaves as the base. A copy popped in *S* - 1 or *S* (seen on
+``copy_valid`` in *S* + 1 or *S* + 2) reaches the age only at the next slot
+start, so the pick of *S* uses the popped head's age. The testbench allows one
+slot of uncertainty in the age of a footprint whose pushes or copies fell within
+32 cycles of a slot start.

@@ -100,10 +100,12 @@ which is low from a core reset until the core side has seen the request level
 low, and the ``reg_clk`` side raises no request while the synchronized ``alive``
 is low. A request still waiting when the core domain is reset is therefore
 raised again after the reset and performed once. An access that the core side
-had finished just before its reset is still acknowledged, up to about three
-``reg_clk`` cycles later, and is not repeated. A core reset shorter than the
-``reg_clk`` synchronizer, with no request pending, is not seen on the
-``reg_clk`` side at all.
+had finished just before its reset is still acknowledged, up to three
+``reg_clk`` cycles after ``rst_n`` falls (Gossau-BHS interface, Core reset
+alone), and is not repeated. The core side clears its acknowledge and ``alive``
+levels together at its reset, so that acknowledge can last a single ``reg_clk``
+cycle. A core reset shorter than the ``reg_clk`` synchronizer, with no request
+pending, is not seen on the ``reg_clk`` side at all.
 
 This handshake was chosen to fix DR-5 of the Gossau-BHS design review. Before
 it, a register-domain reset during a slow hopper access let the next access
@@ -197,7 +199,8 @@ Cycle numbers count from the cycle *t* in which a descriptor is at
      - Enqueue takes the lowest and highest pending member
    * - *t* + 6
      - First pair of pushes (node writes). A descriptor with *m* members takes
-       ceil(*m* / 2) cycles
+       ceil(*m* / 2) cycles while both node banks hold a free node, and one
+       push per cycle while one has none
    * - *t* + 7
      - Depth counts the new pointer. If its footprint is the dwell's and the
        list was empty, its node is read
@@ -513,15 +516,17 @@ A node is 32 bits: ``[7:0]`` descriptor slot, ``[15:8]`` successor candidate
 in bank 0, ``[23:16]`` successor candidate in bank 1, ``[31:24]`` spare (the
 enqueue stamp in the aging revision, written as 0 in the base).
 
-Two pushes per cycle must be possible for any member set, with one write to
-each bank, so the bank of a push can't depend on the bank of the previous node
-of the same list. Every footprint therefore owns one unwritten candidate node
-in each bank at all times, and every node records both candidates that its
-footprint owned when it was written. A push works as follows:
+Two pushes per cycle must be possible for any member set while each bank
+holds a free node, with one write to each bank, so the bank of a push can't
+depend on the bank of the previous node of the same list. Every footprint
+therefore owns one unwritten candidate node in each bank at all times, and
+every node records both candidates that its footprint owned when it was
+written. A push works as follows:
 
 1. Lane 0 takes the lowest pending member and writes bank 0, and lane 1 takes
-   the highest and writes bank 1. A single push goes to the bank with more
-   free nodes, bank 0 on a tie.
+   the highest and writes bank 1. While one bank has no free node, one push
+   a cycle goes to the other. Otherwise a single push goes to the bank with
+   more free nodes, bank 0 on a tie.
 2. The push writes its slot and the footprint's two current candidates into
    the candidate of its bank, which becomes the new tail.
 3. The successor-bank flag of the old tail (512 flags in flops, because that
