@@ -22,12 +22,17 @@ include eco/aging.mk
 include eco/flow.mk
 include eco/top.mk
 include eco/metal.mk
+include eco/slot_status.mk
 include eco/rev02.mk
 include scripts/checks.mk
 include models/model.mk
 include flow/handoff.mk
 
 CI_OUT := build/ci
+
+# The tops' configurations read their testbench from the patched copies.
+function-top mutants coverage early-top top-early top-timing top-signoff: $(SLOT_STATUS_DIR)/base/revision
+function-top-aging aging-top-signoff: $(SLOT_STATUS_DIR)/aging/revision
 
 .PHONY: signoff signoff-bumps help check check-list function-top function-hopper function-hopper-aging function-top-aging mutants coverage early-hopper early-top
 
@@ -94,7 +99,7 @@ check-list:
 # The patched copies that several chains read are made once, before the
 # chains start side by side.
 .PHONY: check-sources
-check-sources: $(AGING_DIR)/revision rev02-rtl
+check-sources: $(AGING_DIR)/revision rev02-rtl slot-status-bench
 
 check: check-sources
 	@scripts/run_checks.sh $(CHECK_CHAINS)
@@ -106,7 +111,7 @@ check: check-sources
 # from the base's floorplan and top. The revisions are then judged side by
 # side, each hopper ahead of its tops, whose levels check reads the hopper's
 # report, at thread counts that keep both within the machine.
-SIGNOFF_BUILD := hopper-gds+hopper-final-views+top-gds+top-views+aging-gds+aging-final-views+aging-top-gds+aging-top-views+rev02-rtl+rev02-gds+rev02-views
+SIGNOFF_BUILD := hopper-gds+hopper-final-views+top-gds+top-views+aging-gds+aging-final-views+aging-top-gds+aging-top-views+rev02-rtl+slot-status-bench+rev02-gds+rev02-views
 SIGNOFF_CHAINS := hopper-signoff+top-signoff+rev02-top-signoff+hopper-check+hopper-spares-final+top-spares-check+top-spares-final+rev02-spares-final+rev02-spares-final-fault+own-checks+own-checks-fault+rev02-own-checks \
   aging-hopper-signoff+aging-top-signoff+rev02-aging-top-signoff+aging-check+aging-spares-final+aging-own-checks+rev02-aging-own-checks+aging-frozen-grid+aging-frozen-grid-fault
 SIGNOFF_HANDOFF := abstracts-compare+abstracts-compare-fault+rev02-abstracts-compare+rev02-masks+handoff

@@ -61,12 +61,12 @@
   "bench": {
     "top": "bhs_tb",
     "files": [
-      "tb/fakeram_256x128.sv",
-      "tb/fakeram7_128x64.sv",
-      "tb/fakeregfile_128x64.sv",
-      "tb/fakeregfile_64x64.sv",
-      "tb/bhs_model.sv",
-      "tb/bhs_tb.sv"
+      "build/slot_status/base/tb/fakeram_256x128.sv",
+      "build/slot_status/base/tb/fakeram7_128x64.sv",
+      "build/slot_status/base/tb/fakeregfile_128x64.sv",
+      "build/slot_status/base/tb/fakeregfile_64x64.sv",
+      "build/slot_status/base/tb/bhs_model.sv",
+      "build/slot_status/base/tb/bhs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -87,7 +87,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/bhs_model.sv",
+  "model": "build/slot_status/base/tb/bhs_model.sv",
   "macros": [
     "bhs_hopper",
     "fakeram_256x128",

@@ -62,12 +62,12 @@
   "bench": {
     "top": "bhs_tb",
     "files": [
-      "build/aging/tb/fakeram_256x128.sv",
-      "build/aging/tb/fakeram7_128x64.sv",
-      "build/aging/tb/fakeregfile_128x64.sv",
-      "build/aging/tb/fakeregfile_64x64.sv",
-      "build/aging/tb/bhs_model.sv",
-      "build/aging/tb/bhs_tb.sv"
+      "build/slot_status/aging/tb/fakeram_256x128.sv",
+      "build/slot_status/aging/tb/fakeram7_128x64.sv",
+      "build/slot_status/aging/tb/fakeregfile_128x64.sv",
+      "build/slot_status/aging/tb/fakeregfile_64x64.sv",
+      "build/slot_status/aging/tb/bhs_model.sv",
+      "build/slot_status/aging/tb/bhs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -88,7 +88,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/aging/tb/bhs_model.sv",
+  "model": "build/slot_status/aging/tb/bhs_model.sv",
   "macros": [
     "bhs_hopper",
     "fakeram_256x128",

@@ -4,7 +4,7 @@
 # patched copy. Neither the base files nor the aging patches change.
 
 REV02_DIR ?= build/rev02
-REV02_PATCHES ?= eco/rev02/rtl.diff eco/rev02/model.diff eco/rev02/bench.diff
+REV02_PATCHES ?= eco/rev02/rtl.diff eco/rev02/model.diff eco/rev02/bench.diff $(SLOT_STATUS_PATCHES)
 
 # base and aging copies, each with its own stamp
 rev02_rtl = $(patsubst rtl/%,$(REV02_DIR)/$(1)/rtl/%,$(2))
