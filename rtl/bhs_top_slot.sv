@@ -43,7 +43,7 @@ module bhs_top_slot
   // Configuration
   //
   // Out-of-range values are folded in when written, so the counters never
-  // see them and a read returns the value in use.
+  // see them and a read returns the stored value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_enable <= 1'b0;
@@ -98,7 +98,7 @@ module bhs_top_slot
       end else if (advance) begin
         slot_index <= next_index;
       end
-      if (slot_start && slot_index == '0) begin
+      if (restart || (advance && next_index == '0)) begin
         superframe_count <= superframe_count + 16'd1;
       end
     end
