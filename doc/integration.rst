@@ -692,8 +692,8 @@ are ``spare_<tag>_<n>`` with tie cells ``spare_<tag>_tie_low`` and
 ``spare_<tag>_tie_high``. The Gossau-BHS specification gives the plan under
 Floorplan, Spare cells.
 
-The top's ``ID`` register reads 0x42485302 from release 1.3 (0x42485301 in
-releases 1.0 to 1.2). Its low byte is the revision,
+The top's ``ID`` register reads 0x42485301 on the base layers as built and
+0x42485302 after revision 0x02's edit. Its low byte is the revision,
 held bit by bit by a pair of tie cells (``u_top_regs.u_revision.gen_bit[i]``,
 cells ``u_high`` and ``u_low``) standing side by side, of which one is read.
 A metal-only revision sets a new value by moving the read net of each
@@ -715,28 +715,33 @@ PASS`` with the base layers, pins and outline unchanged and no cell added,
 removed, resized or moved.
 
 
-Release 1.3 is the first functional change made this way: the sync-slip flag
-(Gossau-BHS interface, Sync slips) and the revision byte 0x02, on release
-1.2's routed tops of both revisions, with the hoppers of release 1.2
-unchanged. It takes 25 spare gates and one spare flop of the top (the
-Gossau-BHS specification lists them under Revision 0x02: sync slips in
-metal), and bits 0 and 1 of the revision byte swap tie cells. The outline, the
-pins and every cell and fill cell stay where they were, so the abstracts and
-the chip floorplan are those of release 1.2, and the hand-off of release 1.3
-replaces only the tops' GDS, netlist, SPEF, Liberty, SDC and LEF. The
-integrator must take new masks only for the layers that differ from release
-1.2 (`Mask layers of release 1.3`_).
+Revision 0x02 is a functional change made this way: the sync-slip flag
+(Gossau-BHS interface, Sync slips) and the revision byte 0x02, on the routed
+base top that both revisions share, with the hoppers unchanged. It takes 11
+spare gates, one spare buffer and one spare flop of the top (the Gossau-BHS
+specification lists them under Revision 0x02: sync slips in metal), and bits
+0 and 1 of the revision byte swap tie cells. The outline, the pins and every
+cell and fill cell stay where they were, so the abstracts and the chip
+floorplan are those of the base top, and the edited top differs from it only
+in the layers listed below (`Mask layers of revision 0x02`_).
 
-Mask layers of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4 lays the top out again, because the slot unit changed (the
+superframe count steps in the cycle in which the slot index returns to 0).
+Its top therefore needs a full mask set in both revisions, with revision
+0x02's edit on the new base layers. The hoppers, the outline and the pins are
+those of releases 1.2 and 1.3, so the abstracts and the chip floorplan do not
+change.
 
-``make rev02-masks`` compares each revision's top GDS of release 1.3 with
-release 1.2's, layer by layer (``scripts/gds_layers.py``). Every cell
-definition, the hoppers' and the standard cells' among them, and all 122,350
-cell placements are equal in both revisions. The masks that differ are the
-twelve routing layers from M2 to M7 and their vias from V1 to V6, all within
-x = 27 to 296 um and y = 123 to 251 um, around the register block, the slot unit and
-the spares taken (runs 055 and 056):
+Mask layers of revision 0x02
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rev02-masks`` compares each revision's edited top GDS with the routed
+top that the edit started from, layer by layer (``scripts/gds_layers.py``).
+Every cell definition, the hoppers' and the standard cells' among them, and
+all 123,381 cell placements are equal in both revisions. The masks that
+differ are the twelve routing layers from M2 to M7 and their vias from V1 to
+V6, all within x = 93 to 408 um and y = 121 to 252 um, around the register
+block, the slot unit and the spares taken (run 057):
 
 .. list-table::
    :header-rows: 1
@@ -746,31 +751,30 @@ the spares taken (runs 055 and 056):
      - Base top, changed area (polygons)
      - Aging top, changed area (polygons)
    * - M2, V1
-     - 6.29 um2 (400), 0.079 um2 (245)
-     - 7.23 um2 (444), 0.083 um2 (256)
+     - 3.47 um2 (215), 0.044 um2 (135)
+     - 3.39 um2 (217), 0.044 um2 (135)
    * - M3, V2
-     - 5.15 um2 (452), 0.196 um2 (606)
-     - 5.57 um2 (500), 0.224 um2 (691)
+     - 2.26 um2 (212), 0.099 um2 (307)
+     - 2.29 um2 (213), 0.101 um2 (311)
    * - M4, V3
-     - 8.68 um2 (313), 0.157 um2 (364)
-     - 8.28 um2 (332), 0.163 um2 (378)
+     - 2.73 um2 (139), 0.067 um2 (156)
+     - 2.87 um2 (142), 0.067 um2 (156)
    * - M5, V4
-     - 7.79 um2 (213), 0.140 um2 (243)
-     - 8.79 um2 (250), 0.165 um2 (286)
+     - 2.67 um2 (113), 0.068 um2 (118)
+     - 2.70 um2 (117), 0.071 um2 (124)
    * - M6, V5
-     - 19.01 um2 (187), 0.134 um2 (174)
-     - 19.06 um2 (217), 0.162 um2 (211)
+     - 15.05 um2 (138), 0.079 um2 (103)
+     - 14.92 um2 (136), 0.081 um2 (105)
    * - M7, V6
-     - 3.40 um2 (96), 0.197 um2 (192)
-     - 3.51 um2 (108), 0.220 um2 (215)
+     - 7.30 um2 (86), 0.170 um2 (166)
+     - 7.27 um2 (83), 0.164 um2 (160)
 
 The front-end layers, M1 and V0, and V7 to M9 with the bumps' layers, are
-unchanged, so the base layers of release 1.2 serve release 1.3. The M1 shapes
-that the router drew again lie wholly inside unchanged standard cells' M1,
-so the M1 mask does not change. The SRAM stand-ins hold no layout in either
-file, so only their placements were compared. The two revisions' routes of
-the changed nets differ slightly, because each edit routes on its own
-revision's top.
+unchanged. The M1 shapes that the router drew again lie wholly inside
+unchanged standard cells' M1, so the M1 mask does not change. The SRAM
+stand-ins hold no layout in either file, so only their placements were
+compared. The two revisions' routes of the changed nets differ slightly,
+because each edit routes on its own revision's top.
 
 
 Views and corners

@@ -285,8 +285,8 @@ outline, pins and every cell and fill cell are release 1.2's.
   ``bhs_top-aging-rev02``, judge the edited tops with the same limits, a
   ``[frozen]`` table from release 1.2's routed top that keeps base layers,
   pins and outline, and goals of 6 slip cases and no miss.
-* The masks that differ from release 1.2 are M2 to M7 and V1 to V6, in both
-  revisions (Gossau-BHS integration notes, Mask layers of release 1.3).
+* The masks that differed from release 1.2 were M2 to M7 and V1 to V6, in
+  both revisions.
 
 .. list-table::
    :header-rows: 1

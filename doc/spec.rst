@@ -61,7 +61,9 @@ Slot unit
     hopper, on wires of its own and outside the broadcast pipeline, so every
     hopper sees ``ss_valid`` in *S* + 1 with the index of the starting slot
     (``ss_index``) and of the one after it (``ss_next``). Both indices and the
-    slot length are fixed at the slot start.
+    slot length are fixed at the slot start. The superframe count steps at the
+    edge that loads index 0, so ``SLOT_STATUS`` never shows index 0 with the
+    count of the superframe before.
 
 Register bridge
     Takes requests in the ``reg_clk`` domain and crosses them to ``clk`` with a
@@ -1096,11 +1098,11 @@ frozen table.
 Revision 0x02: sync slips in metal
 ----------------------------------
 
-Release 1.3 adds the sync-slip flag of the interface (Gossau-BHS interface,
+Revision 0x02 adds the sync-slip flag of the interface (Gossau-BHS interface,
 Sync slips) to both revisions and moves the revision byte to 0x02, in metal
-alone on release 1.2's routed tops. The hoppers do not change. In RTL the
-change is small. The slot unit gains the flag, the register space a clear
-strobe and bit 8 of ``SLOT_STATUS``:
+alone on the routed base top, whose layout both revisions share. The hoppers
+do not change. In RTL the change is small. The slot unit gains the flag, the
+register space a clear strobe and bit 8 of ``SLOT_STATUS``:
 
 * ``slip = restart && running && !(advance && next_index == 0)``. Here
   ``restart`` is a sampled ``slot_sync`` while enabled, ``running`` is set
@@ -1113,25 +1115,22 @@ strobe and bit 8 of ``SLOT_STATUS``:
 
 The RTL, model and testbench changes are patches in ``eco/rev02``, applied to
 copies of the base files and of the aging revision's patched copy, so the
-frozen files stay as they were signed off.
+base files stay as the base top was built from them.
 
 The gate-level change is derived by ``scripts/eco_derive.py``, never by hand.
 The patched top is synthesized with the top's own settings and simulated
-against release 1.2's routed netlist on shared random values of ports,
+against the routed base top's netlist on shared random values of ports,
 registers and hopper outputs. Counters take their end values often, so a
 wide compare is seen true. Two registers differ. ``u_top_regs.read_data[8]``
 changed its next state, and ``u_slot.sync_slip`` is new. Every other register
 is unchanged. Each changed cone is cut at the nearest nets whose values equal
-a net of the layout in either polarity. The cuts are the QN of the seven
-``next_index`` flops, the slot unit's advance and restart terms, the core
-reset, the register space's decode of ``SLOT_STATUS`` with the write and data
-bit 8, the access enable and the other terms of read bit 8. The cone between
-them (10 gates of the synthesized netlist) is mapped again onto the spare
-cells' functions alone, into 20 gates (9 ``NAND2xp5``, 4 ``INVx1``, 3
-``NOR2xp33``, 2 ``OAI22xp5``, one ``AOI21xp5`` and one ``OAI21xp5``).
-Sign-off's equivalence check proves the edited netlist equal to the
-synthesized patched RTL, and its RTL check proves it equal to the patched RTL
-(runs 055 and 056).
+a net of the layout in either polarity, 17 nets in all, which the
+derivation's description lists (``build/rev02/eco/patch.json``). The cone
+between them (8 gates of the synthesized netlist) is mapped again onto the
+spare cells' functions alone, into 11 gates (3 ``AOI21xp5``, 2 each of
+``NAND2xp5``, ``NOR2xp33``, ``OAI22xp5`` and ``INVx1``). Sign-off's
+equivalence check proves the edited netlist equal to the synthesized patched
+RTL, and its RTL check proves it equal to the patched RTL.
 
 ``eco/metal/rev02.tcl`` takes the spares by query. The flag takes the free
 spare flop on the changed register's clock nearest to the patch's inputs.
@@ -1149,34 +1148,24 @@ layout, and make checks that both edits took the same spares:
      - Spares taken
      - Left for the next fix
    * - ``registers``
-     - ``SDFHx1`` 21 (the flag), ``INVx1`` 1 to 3, ``NAND2xp5`` 6 to 8,
-       ``NOR2xp33`` 10, ``AOI21xp5`` 12, ``OAI21xp5`` 15, ``OAI22xp5`` 18
-       and 19
-     - ``SDFHx1`` 22, two ``BUFx2``, two ``NOR2xp33``, one each of
-       ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5`` and
-       ``XOR2xp5``
-   * - ``f37``
-     - ``NAND2xp5`` 6 to 8, ``NOR2xp33`` 10 and 11 (the zero test of
-       ``next_index``)
-     - three ``INVx1``, two ``BUFx2``, one ``NOR2xp33``, the AOI, OAI and
-       XOR gates
-   * - ``f30``
-     - ``NAND2xp5`` 6 and 8, ``BUFx2`` 4 and 5 (repeaters)
-     - one ``NAND2xp5``, three ``INVx1``, the NOR, AOI, OAI and XOR gates
-   * - ``release``
-     - ``NAND2xp5`` 6, ``BUFx2`` 4 (repeater)
-     - both ``SDFHx1``, two ``NAND2xp5``, one ``BUFx2`` and the rest
-   * - ``f32``
-     - ``INVx1`` 2, ``BUFx2`` 4 (repeater)
-     - the other 18 gates
+     - ``SDFHx1`` 22 (the flag), ``INVx1`` 2 and 3, ``NAND2xp5`` 6,
+       ``NOR2xp33`` 11, ``AOI21xp5`` 12 and 13
+     - ``SDFHx1`` 21 and 14 gates (one ``INVx1``, two each of ``BUFx2``,
+       ``NAND2xp5``, ``NOR2xp33`` and ``OAI21xp5``, one ``AOI22xp5``, three
+       ``OAI22xp5`` and the ``XOR2xp5``)
+   * - ``f31``
+     - ``NAND2xp5`` 7, ``AOI21xp5`` 12, ``BUFx2`` 5 (repeater)
+     - the other 17 gates
+   * - ``f36``
+     - ``NOR2xp33`` 10, ``OAI22xp5`` 18 and 19
+     - the other 17 gates
 
-The other 40 clusters stay whole, among them ``register_front`` and
+The other 42 clusters stay whole, among them ``register_front`` and
 ``broadcast`` with both their flops, so the plan's fix of about 20 gates and
 2 flops still finds a whole cluster beside the register front end and the
-broadcast, and the register block keeps one flop and ten gates. The revision
-bits 0 and 1 swap nets between their two tie cells.
+broadcast. The revision bits 0 and 1 swap nets between their two tie cells.
 
-The edit rewires 60 nets of the base top and routes them again with no
+The edit rewires 39 nets of the base top and routes them again with no
 violation. No cell is added, removed, resized or moved, and the fill stays.
 The spare checks exempt the spares that the edit list names and hold every
 other spare to the plan. A list that leaves out one taken spare is refused.
@@ -1256,7 +1245,14 @@ document by someone other than the RTL's author. Its runs are:
        must leave the active plan's entry 0 alone. Then, in 320-cycle slots, a
        footprint with 64 pushes in one slot must win 96 to 80 after one
        halving of its estimate against 80 settled pointers of another, for
-       every footprint over three rounds
+       every footprint over three rounds. The tops' benches add a patch
+       (``eco/slot_status``) that reads ``SLOT_STATUS`` back to back across
+       counted superframe starts and ones made by ``slot_sync``, in 24-, 20-
+       and 27-cycle slots of 3, 4 and 5 to a superframe. Every read must be a
+       value that the register held during the access, and slot time must
+       never go back. A search finds the cycle in which a read samples the
+       register, and the run fails unless reads met that cycle at both kinds
+       of start
    * - ``test=footprint_mask``
      - All-ones member and plan masks at the chosen ``FOOTPRINTS``
 

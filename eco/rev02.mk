@@ -1,5 +1,5 @@
-# Revision 0x02 of the top (release 1.3): the sync-slip flag, made in metal on
-# release 1.2's routed tops. The RTL, model and bench changes are patches in
+# Revision 0x02 of the top: the sync-slip flag, made in metal on the routed
+# tops. The RTL, model and bench changes are patches in
 # eco/rev02, applied to copies of the base files and of the aging revision's
 # patched copy. Neither the base files nor the aging patches change.
 
@@ -74,7 +74,7 @@ $(REV02_SYNTH)/synth.v: $(REV02_DIR)/base/revision $(TOP_SDC) tools/synth.tcl $(
 
 rev02-synth: $(REV02_SYNTH)/synth.v
 
-# Gate-level change: the patched netlist against release 1.2's routed base
+# Gate-level change: the patched netlist against the routed base
 # top, the changed cones cut where they meet nets of the layout, mapped onto
 # the spare cells' functions and listed for the edit.
 REV02_ECO := $(REV02_DIR)/eco
@@ -143,12 +143,12 @@ rev02-gds: $(REV02_TOP)/final.gds $(REV02_AGING_TOP)/final.gds $(REV02_DIR)/edit
 
 rev02-views: $(REV02_TOP)/views/bhs_top.lef $(REV02_AGING_TOP)/views/bhs_top.lef
 
-# The edited tops' abstracts against release 1.2's: the same outline and pins.
+# The edited tops' abstracts against the routed tops': the same outline and pins.
 rev02-abstracts-compare:
 	@failed=0; \
-	python3 scripts/compare_abstracts.py --names release-1.2,rev02 $(TOP_BUILD)/views/bhs_top.lef \
+	python3 scripts/compare_abstracts.py --names routed,rev02 $(TOP_BUILD)/views/bhs_top.lef \
 	  $(REV02_TOP)/views/bhs_top.lef || failed=1; \
-	python3 scripts/compare_abstracts.py --names release-1.2-aging,rev02-aging $(AGING_TOP_BUILD)/views/bhs_top.lef \
+	python3 scripts/compare_abstracts.py --names routed-aging,rev02-aging $(AGING_TOP_BUILD)/views/bhs_top.lef \
 	  $(REV02_AGING_TOP)/views/bhs_top.lef || failed=1; [ $$failed -eq 0 ]
 
 # The edited tops against the spare plan: the spares that the edit list takes
@@ -177,7 +177,7 @@ rev02-spares-final-fault: $(call built,$(REV02_DIR)/edits.same)
 	  echo "rev02-spares-final-fault: failed for another cause, see $(REV02_DIR)/fault/spares.log"; exit 1; \
 	fi
 
-# Whole sign-off of the edited tops, over the hoppers of release 1.2
+# Whole sign-off of the edited tops, over the hoppers
 .PHONY: rev02-top-signoff rev02-aging-top-signoff rev02-own-checks rev02-aging-own-checks
 rev02-top-signoff: $(REV02_DIR)/base/revision $(call built,$(REV02_TOP)/final.gds $(REV02_SYNTH)/synth.v)
 	signoff run signoff/bhs_top_rev02.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(REV02_TOP)/so_full \
@@ -211,7 +211,7 @@ function-top-aging-rev02: $(REV02_DIR)/aging/revision
 mutants-rev02: $(REV02_DIR)/base/revision
 	signoff run signoff/bhs_top_rev02.toml --only mutants --out $(CI_OUT)/top_rev02_mutants
 
-# Layers whose masks differ from release 1.2, from the two GDS files of each
+# Layers whose masks differ from the routed top's, from the two GDS files of each
 # revision's top: the table for the integration notes.
 .PHONY: rev02-masks
 rev02-masks: $(call built,$(REV02_TOP)/final.gds $(REV02_AGING_TOP)/final.gds)

@@ -1,4 +1,4 @@
-# Gossau-BHS top level, aging revision, revision 0x02 (release 1.3): the sync-slip flag made in metal on release 1.2's routed aging top
+# Gossau-BHS top level, aging revision, revision 0x02: the sync-slip flag made in metal on the routed aging top
 include = ["signoff/bhs_top.limits.toml", "signoff/bhs_top.bumps.toml", "signoff/bhs_top.coverage.toml"]
 name = "bhs_top-$rev-rev02"
 design = "designs/bhs_top_aging_rev02.json"
@@ -12,19 +12,19 @@ edit_dir = "build/rev02"
 edit_build = "$edit_dir/aging_top"
 
 # The reference for equivalence is the patched RTL synthesized with the top's
-# settings (the aging top's netlist is the base top's); the layout is release 1.2's routed top after the metal edit.
+# settings (the aging top's netlist is the base top's); the layout is the routed top after the metal edit.
 [files]
 synth = "build/rev02/synth/synth.v"
 def = "$edit_build/final.def"
 gds = "$edit_build/final.gds"
 
-# The start is release 1.2's routed top. The edit rewires spare cells and tie
+# The start is the routed top. The edit rewires spare cells and tie
 # cells that are already placed, so every cell and fill cell keeps its place,
 # and the pins and outline stay.
 [frozen]
 start = "$top_build/final.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "a functional change on release 1.2's base layers may change metal and vias only"
+reason = "a functional change on the routed top's base layers may change metal and vias only"
 
 # the aging revision's target: an overdue head is boosted at the first slot start past its threshold
 [[goal]]
