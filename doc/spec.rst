@@ -1137,7 +1137,10 @@ spare flop on the changed register's clock nearest to the patch's inputs.
 Each gate takes the free spare of its master nearest to the pins it joins,
 first in the patch's order and then four more rounds with its loads known.
 A patch net that reaches over 50 um from its gate gets a spare ``BUFx2``
-beside the gate. The same list serves both revisions, whose tops are one
+beside the gate, and a net of the routed top that a patch gate reads over
+50 um from the net's driver gets a spare ``BUFx2`` beside that driver, which
+carries the net to the patch gates; the old driver then drives only a short
+wire more. The same list serves both revisions, whose tops are one
 layout, and make checks that both edits took the same spares:
 
 .. list-table::
@@ -1159,13 +1162,22 @@ layout, and make checks that both edits took the same spares:
    * - ``f36``
      - ``NOR2xp33`` 10, ``OAI22xp5`` 18 and 19
      - the other 17 gates
+   * - ``register_front``
+     - ``BUFx2`` 5 (tap of ``_02943_``)
+     - both flops and the other 19 gates
+   * - ``f27``
+     - ``BUFx2`` 4 (tap of ``net162``)
+     - the other 19 gates
+   * - ``f32``
+     - ``BUFx2`` 4 (tap of ``_01489_``)
+     - the other 19 gates
 
-The other 42 clusters stay whole, among them ``register_front`` and
-``broadcast`` with both their flops, so the plan's fix of about 20 gates and
-2 flops still finds a whole cluster beside the register front end and the
-broadcast. The revision bits 0 and 1 swap nets between their two tie cells.
+The other 39 clusters stay whole, among them ``broadcast`` with both its
+flops, and ``register_front`` keeps both its flops, so the plan's fix of
+about 20 gates and 2 flops still finds its flops beside the register front
+end and the broadcast. The revision bits 0 and 1 swap nets between their two tie cells.
 
-The edit rewires 39 nets of the base top and routes them again with no
+The edit rewires 45 nets of the base top and routes them again with no
 violation. No cell is added, removed, resized or moved, and the fill stays.
 The spare checks exempt the spares that the edit list names and hold every
 other spare to the plan. A list that leaves out one taken spare is refused.

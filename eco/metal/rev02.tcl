@@ -5,7 +5,8 @@
 # register takes the free spare flop on the changed register's clock that lies
 # nearest to the patch's inputs. Each patch gate takes the free spare of its
 # master that lies nearest to the pins it joins, and a net that reaches far
-# gets a spare buffer as repeater. Every connection is printed, and
+# gets a spare buffer as repeater; so does a net of the routed top that a
+# patch gate reads far from its driver. Every connection is printed, and
 # reports/metal_edits.txt lists the spares taken and the connections.
 source $::env(PATCH_LIST)
 set block [ord::get_db_block]
@@ -221,11 +222,42 @@ foreach gate $patch_gates {
   }
 }
 
+# Taps: a net of the routed top that a patch gate reads, with such a gate
+# more than repeat_reach from the net's driver, gets a spare buffer beside
+# that driver, whose output carries the net to the patch gates. The weak
+# driver of an old net then drives one more short wire, not a long one.
+set tapped {}
+set tap_loads {}
+foreach gate $patch_gates {
+  lassign $gate name master pins
+  foreach {pin net} $pins {
+    if {$pin ne "Y" && [string match old:* $net]} {
+      dict lappend tap_loads [string range $net 4 end] [cell_point [dict get $gate_cell $name]]
+    }
+  }
+}
+dict for {net points} $tap_loads {
+  set driver [driver_point $net]
+  set reach [tcl::mathfunc::max 0 {*}[lmap point $points {distance $driver $point}]]
+  if {$reach > $repeat_reach} {
+    set buffer [take_spare BUFx2_ASAP7_75t_R [list $driver]]
+    set tap "rev02_tap_[regsub -all {[^A-Za-z0-9]} $net _]"
+    dict set tapped $net [list $buffer $tap]
+    puts $edits "gate tap_$net BUFx2_ASAP7_75t_R: spare [$buffer getName] at [cell_point $buffer], for a load [format %.1f [expr {$reach / 1000.0}]] um from the driver of $net"
+  }
+}
+
 # connections
 proc patch_net {net} {
-  global register_cell
+  global register_cell tapped
   switch -glob -- $net {
-    old:* { return [string range $net 4 end] }
+    old:* {
+      set name [string range $net 4 end]
+      if {[dict exists $tapped $name]} {
+        return [lindex [dict get $tapped $name] 1]
+      }
+      return $name
+    }
     new:* { return "rev02[string range $net 4 end]" }
     state:* {
       set flop [dict get $register_cell [string range $net 6 end]]
@@ -252,6 +284,13 @@ dict for {net buffer} $repeated {
   metal_connect [$buffer getName]/Y [patch_net $net]
   puts $edits "  [$buffer getName]/A -> [patch_net $net]_drive"
   puts $edits "  [$buffer getName]/Y -> [patch_net $net]"
+}
+dict for {net entry} $tapped {
+  lassign $entry buffer tap
+  metal_connect [$buffer getName]/A $net
+  metal_connect [$buffer getName]/Y $tap
+  puts $edits "  [$buffer getName]/A -> $net"
+  puts $edits "  [$buffer getName]/Y -> $tap"
 }
 foreach register [concat $patch_added $patch_changed] {
   set cell [dict get $register_cell $register]
