@@ -718,7 +718,7 @@ removed, resized or moved.
 Revision 0x02 is a functional change made this way: the sync-slip flag
 (Gossau-BHS interface, Sync slips) and the revision byte 0x02, on the routed
 base top that both revisions share, with the hoppers unchanged. It takes 11
-spare gates, one spare buffer and one spare flop of the top (the Gossau-BHS
+spare gates, four spare buffers and one spare flop of the top (the Gossau-BHS
 specification lists them under Revision 0x02: sync slips in metal), and bits
 0 and 1 of the revision byte swap tie cells. The outline, the pins and every
 cell and fill cell stay where they were, so the abstracts and the chip
@@ -740,8 +740,9 @@ top that the edit started from, layer by layer (``scripts/gds_layers.py``).
 Every cell definition, the hoppers' and the standard cells' among them, and
 all 123,381 cell placements are equal in both revisions. The masks that
 differ are the twelve routing layers from M2 to M7 and their vias from V1 to
-V6, all within x = 93 to 408 um and y = 121 to 252 um, around the register
-block, the slot unit and the spares taken (run 057):
+V6, all within x = 48 to 408 um and y = 121 to 252 um, around the register
+block, the slot unit, the spares taken and the drivers of the tapped nets
+(run 057):
 
 .. list-table::
    :header-rows: 1
@@ -751,23 +752,23 @@ block, the slot unit and the spares taken (run 057):
      - Base top, changed area (polygons)
      - Aging top, changed area (polygons)
    * - M2, V1
-     - 3.47 um2 (215), 0.044 um2 (135)
-     - 3.39 um2 (217), 0.044 um2 (135)
+     - 4.06 um2 (234), 0.049 um2 (150)
+     - 4.12 um2 (237), 0.048 um2 (148)
    * - M3, V2
-     - 2.26 um2 (212), 0.099 um2 (307)
-     - 2.29 um2 (213), 0.101 um2 (311)
+     - 2.79 um2 (231), 0.108 um2 (332)
+     - 2.77 um2 (232), 0.110 um2 (338)
    * - M4, V3
-     - 2.73 um2 (139), 0.067 um2 (156)
-     - 2.87 um2 (142), 0.067 um2 (156)
+     - 4.72 um2 (161), 0.077 um2 (178)
+     - 4.36 um2 (154), 0.076 um2 (176)
    * - M5, V4
-     - 2.67 um2 (113), 0.068 um2 (118)
-     - 2.70 um2 (117), 0.071 um2 (124)
+     - 3.10 um2 (126), 0.082 um2 (142)
+     - 2.96 um2 (117), 0.075 um2 (130)
    * - M6, V5
-     - 15.05 um2 (138), 0.079 um2 (103)
-     - 14.92 um2 (136), 0.081 um2 (105)
+     - 16.52 um2 (123), 0.081 um2 (105)
+     - 16.77 um2 (129), 0.076 um2 (99)
    * - M7, V6
-     - 7.30 um2 (86), 0.170 um2 (166)
-     - 7.27 um2 (83), 0.164 um2 (160)
+     - 5.74 um2 (71), 0.139 um2 (136)
+     - 5.95 um2 (80), 0.158 um2 (154)
 
 The front-end layers, M1 and V0, and V7 to M9 with the bumps' layers, are
 unchanged. The M1 shapes that the router drew again lie wholly inside
