@@ -511,3 +511,8 @@ every figure within the record at all four configurations, run 053 (release
 equal at all six.
 
 A record's Worst paths section is printed by ``python3 scripts/worst_paths.py --rst FOLDER...``, given the output folders of its whole sign-off runs.
+
+Run 057 (commits ``c2a5037`` to ``9148fcf``): the slot unit's fix, the top
+laid out again and revision 0x02 derived again, in a working build; not
+signed off, and its figures are not in ``runs/signoff.csv``
+(`057 <057-slot-status-fix-new-top.rst>`_).

@@ -11,12 +11,20 @@ top logic between them, on a die of 531.072 x 265.536 um in ASAP7 at 800 MHz
 the base and the aging revision, which adds head-of-line aging to each
 hopper's pick.
 
-**Status:** release 1.3 (commit `eed3cfa`) is signed off with the release
-bars at all six configurations (run 056). It adds the sync-slip flag
-(`SLOT_STATUS` bit 8, a `slot_sync` seen off the superframe boundary) and
-the revision byte 0x02 to both revisions' tops in metal alone, on release
-1.2's base layers. The hoppers are release 1.2's. The history of releases
-1.0 to 1.3 is in [Gossau-BHS releases](doc/releases.rst).
+**Status:** release 1.3 (commit `eed3cfa`) is the last release signed off
+with the release bars at all six configurations (run 056). It adds the
+sync-slip flag (`SLOT_STATUS` bit 8, a `slot_sync` seen off the superframe
+boundary) and the revision byte 0x02 to both revisions' tops in metal alone,
+on release 1.2's base layers. The hoppers are release 1.2's. The history of
+releases 1.0 to 1.3 is in [Gossau-BHS releases](doc/releases.rst).
+
+Since then (commits `c2a5037` to `9148fcf`, run 057, working build): the
+size check plans 24,000 cells a hopper and 14,000 at the top; the slot unit
+steps the superframe count in the cycle in which the slot index returns to
+0, so a `SLOT_STATUS` read never shows index 0 with the count of the
+superframe before (test `slot_restart`, a patch beside the testbench); the
+top is laid out again in both revisions and revision 0x02's edit is derived
+again on it. This state is **not signed off**: see Open, Release 1.4.
 
 ![Routed top of run 052, release 1.2's layout and release 1.3's base layers: hoppers 0 to 3 in the north row, 4 to 7 in the south](doc/images/top_layout.png)
 
@@ -42,11 +50,11 @@ so they are estimates.
 | Flat timing of the die, setup / hold | >= 0 | +110.3 / +12.1 ps | +76.9 / +12.1 ps | 056 |
 | Clock tree: insertion, skew over the die, skew in a hopper | <= 600 / 100 / 80 ps | 454.8 / 81.0 / 28.1 ps | 454.8 / 76.6 / 41.9 ps | 056 |
 | Hopper utilization, spares counted | <= 56% | 42.7% of a core sized for 50% (below) | 49.9% (own goal 54.0%) | 056, 048 |
-| Cells at synthesis, hopper / top | size check, planned 48,000 / 28,000 | 23,951 / 5,519 | 28,836 / 5,519 | 056 |
+| Cells at synthesis, hopper / top | size check, planned 24,000 / 14,000 (release 1.3 was judged against 48,000 / 28,000) | 23,951 / 5,519 | 28,836 / 5,519 | 056 |
 | Static IR drop, hopper (VDD / VSS) | <= 0.5% | 0.40% / 0.38% | 0.40% / 0.38% | 056 |
 | Static IR drop, top (VDD / VSS) | <= 2.5% | 2.18% / 2.37% | 2.18% / 2.37% | 056 |
 | Idle power against full load | <= 15% | 14.3% | 13.9% (own goal 14.0%) | 056 |
-| Bench `ingress_pct` / `copy_pct` | >= 100 / >= 99 | 100 / 100 | 100 / 100 | 056 |
+| Bench `ingress_pct` / `copy_pct`, `test=workload` (one member descriptor in 16, two footprints in each hopper, half a token a cycle) | >= 100 / >= 99 | 100 / 100 | 100 / 100 | 056 |
 | Bench `first_copy_cycles` | <= 10 | 7 | 7 | 056 |
 | Bench `boost_lag_slots` | 0 | - | 0 | 056 |
 | Bench `slip_cases` / `slip_misses` (revision 0x02) | 6 / 0 | 6 / 0 | 6 / 0 | 056 |
@@ -109,6 +117,34 @@ run 055):
   drop 2.37% against 2.5% in both revisions, and the aging die's flat setup
   slack of +76.9 ps is the smallest setup margin (run 056).
 
+Release 1.4 (not signed off, run 057 in the working build):
+
+- Both hoppers, rebuilt unchanged, ended in `SIGNOFF PASS` (without the
+  release bars) against the new size bar: 23,951 and 28,836 cells at
+  synthesis against 36,000 (run 057).
+- No whole sign-off at the release bars has run on the new layouts. The
+  whole runs of `bhs_top-base` and `bhs_top-aging` passed 27 and 28 checks
+  (size among them: 5,489 cells at synthesis against 21,000) and failed
+  power, ir and levels, because the hoppers' sign-off reports were not in
+  that build folder: those checks did not judge the design. Setup / hold on
+  the hoppers' views were +111.6 / +11.8 ps (base) and +35.1 / +11.8 ps
+  (aging, down from +83.2 ps in release 1.3). These figures are not in the
+  record, which still holds release 1.3's. The edited tops
+  (`bhs_top-base-rev02`, `bhs_top-aging-rev02`) ran only the slack and
+  electrical checks on the base (pass, setup +100.9 ps).
+- The first edit of revision 0x02 on the new top failed the electrical
+  check (slew 0.415 ns against 0.32 at 10 pins): patch gates read nets of
+  the routed top 132 to 176 um from their drivers. The edit now taps such
+  nets with spare buffers (three taps, 45 nets rewired).
+- The new top needs a full mask set in both revisions; revision 0x02 then
+  differs from it in M2 to M7 and V1 to V6 (run 057).
+- The register block's spare cluster keeps one flop and 14 gates after
+  revision 0x02.
+- `slot_restart` samples `SLOT_STATUS` at a fixed offset in each register
+  access and takes the held values from the reference model; it covers
+  superframes of 3 to 5 slots, not of one slot, and no reset, settings
+  change or count wrap during its reads.
+
 Release 1.3:
 
 - Revision 0x02 needs new masks for M2 to M7 and V1 to V6 in both
@@ -151,16 +187,16 @@ N failed`. On commit `450c92e` it failed 2 of 22: `function-top-rev02` and
 staging folder. Since `08f0133` each copy stages in a folder of its own and
 `make check` makes the patched copies once before the chains start. On
 commit `08f0133` it passed 22 of 22 in 617 s on a clean clone with an empty
-`HOME` and nothing else running. Later commits change only documents.
+`HOME` and nothing else running. On commit `9148fcf` (run 057) it passed
+22 of 22 on a clean clone with an empty `HOME`, beside two hopper sign-offs.
 
-    make signoff                          # release 1.2's layouts, the revision 0x02 edit on both tops, all six sign-offs
+    make signoff                          # the layouts of both levels, the revision 0x02 edit on both tops, all six sign-offs
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars, compared with the record
     make handoff                          # views of both levels and revisions in build/handoff, with MANIFEST.tsv
 
 `make signoff` also runs the own checks and spare checks of both revisions
-on release 1.2's and on the edited tops, compares the edited tops' abstracts
-and GDS layers with release 1.2's, and hands off release 1.3, whose tops are
-the edited ones. `make rev02-patch` derives the gate-level change alone. The project needs the installed
+on the routed and on the edited tops, compares the edited tops' abstracts
+and GDS layers with the routed tops', and hands off the edited tops. `make rev02-patch` derives the gate-level change alone. The project needs the installed
 `signoff` command, which is its sign-off. Only a `SIGNOFF PASS` verdict is
 signed off, and a partial or failed run never is. The other tools, their
 versions and the step each runs are in [Tools](tools/README.rst).
