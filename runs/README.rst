@@ -498,11 +498,12 @@ run's own record.
 configuration. The sign-off command writes it (``--record``, in ``make
 hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
 ``make aging-top-signoff``), and it is committed as written. Every row of
-the four configurations comes from run 052, release 1.2's layouts with the
-spare flops in the units' clusters; the rows of
+the six release configurations comes from run 058, the layouts of the
+release 1.4 candidate (the hoppers' rows equal run 052's); the rows of
 ``bhs_hopper-aging-metal-trial`` come from the metal-only trial of run 054
 (``make metal-trial-hopper-signoff``), which no release target reads, and
-the rows of ``bhs_top-base-rev02`` and ``bhs_top-aging-rev02`` from run 055 (run 049's rows were those of the first spare plan, release 1.1's
+(run 055's rows of the edited tops and run 052's of the other four were
+release 1.3's record, run 049's rows were those of the first spare plan, release 1.1's
 those of runs 033, 034, 045 and 046). With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
@@ -516,3 +517,8 @@ Run 057 (commits ``c2a5037`` to ``9148fcf``): the slot unit's fix, the top
 laid out again and revision 0x02 derived again, in a working build; not
 signed off, and its figures are not in ``runs/signoff.csv``
 (`057 <057-slot-status-fix-new-top.rst>`_).
+
+Run 058 (commit ``5d9bc18``): ``make signoff`` in an empty build folder,
+``SIGNOFF PASS`` at all six configurations without the release bars, and
+the record written for all six
+(`058 <058-release-14-record.rst>`_).
