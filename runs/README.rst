@@ -501,10 +501,10 @@ hopper-signoff``, ``make top-signoff``, ``make aging-hopper-signoff`` and
 the six release configurations comes from run 058, the layouts of the
 release 1.4 candidate (the hoppers' rows equal run 052's); the rows of
 ``bhs_hopper-aging-metal-trial`` come from the metal-only trial of run 054
-(``make metal-trial-hopper-signoff``), which no release target reads, and
-(run 055's rows of the edited tops and run 052's of the other four were
-release 1.3's record, run 049's rows were those of the first spare plan, release 1.1's
-those of runs 033, 034, 045 and 046). With
+(``make metal-trial-hopper-signoff``), which no release target reads. Release 1.3's record was run 055's rows
+for the edited tops and run 052's for the other four; run 049's rows were
+those of the first spare plan, and release 1.1's those of runs 033, 034, 045
+and 046. With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
 every figure within the record at all four configurations, run 053 (release

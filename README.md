@@ -24,9 +24,13 @@ steps the superframe count in the cycle in which the slot index returns to
 0, so a `SLOT_STATUS` read never shows index 0 with the count of the
 superframe before (test `slot_restart`, a patch beside the testbench); the
 top is laid out again in both revisions and revision 0x02's edit is derived
-again on it. This state is **not signed off**: see Open, Release 1.4.
+again on it. On commit `8cfa7bd`, `make signoff` in an empty build folder
+ended in `SIGNOFF PASS` at all six configurations without the release bars
+and wrote the record (run 058). The release run with the release bars on a
+clean clone of that commit has not finished, so this state is **not signed
+off**: see Open, Release 1.4.
 
-![Routed top of run 052, release 1.2's layout and release 1.3's base layers: hoppers 0 to 3 in the north row, 4 to 7 in the south](doc/images/top_layout.png)
+![Routed top of run 058, the new top's base layers: hoppers 0 to 3 in the north row, 4 to 7 in the south](doc/images/top_layout.png)
 
 ## Targets and figures
 
@@ -78,8 +82,8 @@ and 056). The floorplan check keeps 50.0% as the base's upper limit and
 The change of release 1.3 is derived from the patched RTL by script and
 mapped onto 20 spare gates, 4 spare buffers and one spare flop of the top
 (Gossau-BHS specification, Revision 0x02: sync slips in metal). The picture
-shows the 60 nets that the edit rewired on the base top (`make rev02-picture`,
-run 055):
+shows the 45 nets that the edit rewired on the new base top (`make
+rev02-picture`, run 058):
 
 ![The edit of revision 0x02 on the base top: rewired nets in green over the register block's channel and the strip beside hopper 1](doc/images/top_rev02_edit.png)
 
@@ -122,16 +126,11 @@ Release 1.4 (not signed off, run 057 in the working build):
 - Both hoppers, rebuilt unchanged, ended in `SIGNOFF PASS` (without the
   release bars) against the new size bar: 23,951 and 28,836 cells at
   synthesis against 36,000 (run 057).
-- No whole sign-off at the release bars has run on the new layouts. The
-  whole runs of `bhs_top-base` and `bhs_top-aging` passed 27 and 28 checks
-  (size among them: 5,489 cells at synthesis against 21,000) and failed
-  power, ir and levels, because the hoppers' sign-off reports were not in
-  that build folder: those checks did not judge the design. Setup / hold on
-  the hoppers' views were +111.6 / +11.8 ps (base) and +35.1 / +11.8 ps
-  (aging, down from +83.2 ps in release 1.3). These figures are not in the
-  record, which still holds release 1.3's. The edited tops
-  (`bhs_top-base-rev02`, `bhs_top-aging-rev02`) ran only the slack and
-  electrical checks on the base (pass, setup +100.9 ps).
+- Run 058 (`make signoff`, commit `8cfa7bd`): `SIGNOFF PASS` at all six
+  configurations without the release bars, the record written. Setup / hold
+  on the hoppers' views at the edited tops: +100.9 / +11.8 ps (base) and
+  +35.0 / +11.8 ps (aging, down from +83.2 ps in release 1.3). The release
+  run has not finished.
 - The first edit of revision 0x02 on the new top failed the electrical
   check (slew 0.415 ns against 0.32 at 10 pins): patch gates read nets of
   the routed top 132 to 176 um from their drivers. The edit now taps such
