@@ -27,6 +27,13 @@ bars at both levels in a release run from a clean checkout of ``3dbc363``,
 with the sign-off command's lock check applied (run 053); their layouts are
 those of run 052.
 
+Release 1.3 adds revision 0x02 (the sync-slip flag and the revision byte
+0x02) to both revisions' tops in metal alone (run 056). Release 1.4 fixes the
+superframe count of ``SLOT_STATUS`` and lays the top out again in both
+revisions, with revision 0x02's edit made again on the new top; the hoppers,
+outline and pins are those of release 1.2. All six configurations pass the
+release bars in a release run from a clean clone of ``8cfa7bd`` (run 059).
+
 
 Outline and pins
 ----------------
@@ -742,7 +749,7 @@ all 123,381 cell placements are equal in both revisions. The masks that
 differ are the twelve routing layers from M2 to M7 and their vias from V1 to
 V6, all within x = 48 to 408 um and y = 121 to 252 um, around the register
 block, the slot unit, the spares taken and the drivers of the tapped nets
-(run 057):
+(runs 057 and 059, the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -832,7 +839,10 @@ of ``9349acf`` passed the release bars at all four configurations, with the
 own checks and the hand-off (run 047). Release 1.2's release run from a
 clean checkout of ``3dbc363`` passed them at all four configurations with the
 lock check applied and every recorded figure equal to run 052's, and handed
-off 30 files a revision (run 053).
+off 30 files a revision (run 053). Release 1.4's release run from a clean
+clone of ``8cfa7bd`` passed them at all six configurations with the lock
+check applied and every recorded figure equal to run 058's, and handed off
+the edited tops with the release 1.2 hoppers (run 059).
 
 The aging revision's folder holds the same files, from its own layouts. The SRAM macros
 have no layout in the kit, so their cells are empty in both GDS files and the

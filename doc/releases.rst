@@ -336,3 +336,83 @@ outline, pins and every cell and fill cell are release 1.2's.
 The hand-off of release 1.3 holds the edited tops with the release 1.2
 hoppers, each file naming its commit and its configuration's verdict in the
 manifest.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``8cfa7bd``, judged in release run 059 from a clean
+clone with the lock check applied, against the record that run 058 wrote on
+the same layouts. It fixes the slot unit and lays the top out again in both
+revisions. The hoppers, the outline, the pins and the floorplan are those of
+releases 1.2 and 1.3.
+
+* ``SLOT_STATUS``: the superframe count steps on the same condition that
+  loads slot index 0 (a restart, or an advance whose next index is 0), so
+  index and count change at the same clock edge. Release 1.3 stepped the
+  count one edge later, and a read in that cycle returned index 0 with the
+  count of the superframe before (Gossau-BHS interface, Top registers). The
+  test ``slot_restart``, a patch beside the testbench, reads ``SLOT_STATUS``
+  back to back across slot-0 starts and fails on release 1.3's RTL.
+* The top is synthesized and laid out again from the committed flow files
+  (5,489 cells at synthesis, 5,522 with revision 0x02's RTL). It needs a full
+  mask set in both revisions.
+* Revision 0x02 is derived again on the new routed top. The edit takes 11
+  spare gates, four spare buffers and one spare flop and rewires 45 nets.
+  Three of the buffers tap nets of the routed top that a patch gate reads
+  more than 50 um from their drivers: the first derivation without them
+  failed the electrical check with a slew of 0.415 ns (run 057). The masks
+  that differ from the routed top are M2 to M7 and V1 to V6, in both
+  revisions.
+* The size check plans 24,000 cells a hopper and 14,000 at the top (at most
+  36,000 and 21,000), the estimates of the Gossau-BHS requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Figure
+     - Base
+     - Aging
+     - Run
+   * - Verdict with the release bars, hopper / routed top / edited top
+     - ``SIGNOFF PASS`` at each, every figure equal to the record
+     - ``SIGNOFF PASS`` at each, every figure equal to the record
+     - 059
+   * - Frozen: cells added, removed, resized, moved; nets rerouted
+     - 0; 103
+     - 0; 103
+     - 059
+   * - Setup / hold, edited top on the hoppers' views
+     - +100.9 / +11.8 ps
+     - +35.0 / +11.8 ps
+     - 059
+   * - Flat timing of the die, setup / hold
+     - +90.5 / +11.3 ps
+     - +44.7 / +11.3 ps
+     - 059
+   * - Clock tree: insertion, skew over the die, in a hopper
+     - 435.7 / 67.0 / 28.1 ps
+     - 435.7 / 62.5 / 41.9 ps
+     - 059
+   * - Static IR drop, edited top, worst rail
+     - 2.37%
+     - 2.37%
+     - 059
+   * - Idle power against full load
+     - 14.4%
+     - 14.0%
+     - 059
+   * - Bench ``slip_cases`` / ``slip_misses``
+     - 6 / 0
+     - 6 / 0
+     - 059
+   * - Mutants caught, all / control, edited top
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+     - 059
+
+The aging top's setup slack fell from +83.2 ps (release 1.3) to +35.0 ps on
+the new layout. The hand-off of release 1.4 holds the edited tops with the
+release 1.2 hoppers, each file naming its commit and its configuration's
+verdict in the manifest.

@@ -508,8 +508,8 @@ and 046. With
 ``SIGNOFF_FLAGS=--release`` the same targets run the release bars, which compare every figure with this record instead of
 writing it. Runs 038, 040, 041 and 042 found every figure equal, and run 047
 every figure within the record at all four configurations, run 053 (release
-1.2) every figure equal at all four, and run 056 (release 1.3) every figure
-equal at all six.
+1.2) every figure equal at all four, run 056 (release 1.3) every figure
+equal at all six, and run 059 (release 1.4) every figure equal at all six.
 
 A record's Worst paths section is printed by ``python3 scripts/worst_paths.py --rst FOLDER...``, given the output folders of its whole sign-off runs.
 
@@ -522,3 +522,8 @@ Run 058 (commit ``5d9bc18``): ``make signoff`` in an empty build folder,
 ``SIGNOFF PASS`` at all six configurations without the release bars, and
 the record written for all six
 (`058 <058-release-14-record.rst>`_).
+
+Run 059 (commit ``8cfa7bd``): the release run of release 1.4 from a clean
+clone, ``SIGNOFF PASS`` with the release bars at all six configurations,
+every recorded figure equal to run 058's
+(`059 <059-release-14-run.rst>`_).
