@@ -488,7 +488,9 @@ be acknowledged up to three ``reg_clk`` cycles after ``rst_n`` falls. Any other
 access not yet acknowledged is performed after the reset and acknowledged then.
 A reset of ``reg_rst_n`` alone leaves traffic, registers, tables and plans
 alone, and an access that was open when it fell is performed once or not at
-all and never acknowledged.
+all and acknowledged, if at all, only at the first two rising edges of
+``reg_clk`` that sample ``reg_rst_n`` low (Gossau-BHS interface, Register-port
+reset alone).
 
 
 Power hookup
